@@ -240,8 +240,8 @@ res_error bit 1 is set when the attribute record was uncorrectable.
 --------------------
 
 A descriptor taken at rising edge n of core_clk gives its result on the
-outputs after edge n+11, so that it is sampled at edge n+11 by the next
-block (a latency of 11 cycles). One descriptor can be taken at every edge,
+outputs after edge n+10, so that the next block samples it at edge n+11 (a
+latency of 11 cycles). One descriptor can be taken at every edge,
 and results leave in the order that descriptors came.
 
 
@@ -291,8 +291,10 @@ has the kind that answers the request, hop zero, the request's address, and
 for a read the register value. A write response carries data zero.
 
 If the core enters reset while a request is open, that request is answered
-with status in reset. A ring master that keeps one request outstanding on
-the whole ring never sees busy.
+with status in reset, also when the core's completion reaches the node in
+the same ring cycle. A request that arrives while the core is in reset is
+answered in reset, whether the node is busy or not. A ring master that keeps
+one request outstanding on the whole ring never sees busy.
 
 3.3 Completion
 --------------

@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// lir_reset_sync.sv    Reset synchronizer with test bypass
+// ----------------------------------------------------------------------------
+
+module lir_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] clear_stage;
+  logic [1:0] retime_stage;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      clear_stage <= 2'b00;
+    end else begin
+      clear_stage <= {clear_stage[0], 1'b1};
+    end
+  end
+
+  // Retiming stages
+  // These flops have no clear, so the internal reset also asserts
+  // synchronously, two edges after the pin falls.
+  always_ff @(posedge clk) begin
+    retime_stage <= {retime_stage[0], clear_stage[1]};
+  end
+
+  // Test bypass
+  assign rst_n_out = test_mode ? rst_n_in : retime_stage[1];
+
+endmodule
