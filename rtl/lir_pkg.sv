@@ -18,10 +18,14 @@ package lir_pkg;
   localparam int ATTR_WIDTH     = 56;
   localparam int CHECK_WIDTH    = 7;
   localparam int ENTRY_DATA     = 57;
+  localparam int ENTRY_WIDTH    = 64;
+  localparam int WAYS           = 2;
   localparam int ROW_WIDTH      = 128;
   localparam int RECORD_WIDTH   = 64;
   localparam int BANK_ROWS      = 256;
   localparam int RING_WIDTH     = 58;
+  localparam int PROFILE_WIDTH  = 57;
+  localparam int OVERFLOW_WIDTH = 114;
 
   // Latency from descriptor to result
   localparam int LATENCY        = 11;
