@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# tools.mk    Tool commands and their fixed options
+# ----------------------------------------------------------------------------
+
+THREADS       := 8
+
+# Synthesis: gatesyn, by the team's script
+SYNTH         := gatesyn
+SYNTH_RUN     := $(SYNTH) tools/synth.tcl
+
+# Layout: laypnr, OpenROAD's commands and Tcl
+PNR           := laypnr
+PNR_RUN       := $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Simulation: Poppy
+SIM           := poppy
+SIM_RUN       := $(SIM) sim
+
+# Equivalence: eqcheck, through the runner beside its job template
+EQUIV         := eqcheck
+EQUIV_RUN     := tools/eqcheck/run.sh
+
+# Pictures: OpenROAD itself, since laypnr draws none
+PICTURE_RUN   := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) --version 2>&1; $(EQUIV) --version 2>&1)
+
+# Verilator front end of the simulator, for the gate-level scan shift
+VERILATE      := $(SIM) verilate
