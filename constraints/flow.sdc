@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# flow.sdc    Layout constraints, functional with shift enable free
+# ----------------------------------------------------------------------------
+
+source constraints/func.sdc
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# The layout releases shift enable and the chain inputs, so that the shift
+# paths through every scan data pin are timed and get hold repair. Test mode
+# stays low, because it only bypasses the reset synchronizers and the resets
+# are constant in shift.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+
+# ============================================================================
+# core_clk and ring_clk: scan ports
+# ============================================================================
+
+# Shift runs at a tenth of the core clock, so the scan ports on the core
+# clock get the shift budget's share of the functional period (4000 of
+# 10000 ps becomes 400 of 1000 ps). The ring chain's input keeps the ring
+# clock's budget, and its output is gated by shift enable, so it is timed on
+# the core clock with the others.
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                 scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -max 400 $scan_core_inputs
+set_input_delay {*}$core_outside -min 0 $scan_core_inputs
+
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
+
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Shift enable reaches the chain outputs only through their output gates.
+# In shift that path has 2000 ps between the two 4000 ps port budgets, which
+# the functional clock used here cannot express.
+set_max_delay 2000 -from [get_ports scan_en] -to [get_ports scan_out*]

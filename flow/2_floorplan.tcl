@@ -1,0 +1,266 @@
+# ----------------------------------------------------------------------------
+# 2_floorplan.tcl    Outline, macros, pins and taps
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+tech_read_lef
+tech_read_liberty
+read_verilog $build_dir/1_synth.v
+link_design $design_name
+tech_apply
+apply_wire_rc
+read_constraints constraints/flow.sdc
+
+# ============================================================================
+# Area to place
+# ============================================================================
+
+# Every DFFHQNx* becomes its SDFHx* twin after the floorplan, and the
+# starting utilization counts the scan flops, so each flop is sized as its
+# twin here.
+set db [ord::get_db]
+set scan_growth 0.0
+set flop_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> drive flavour]} {
+        set twin [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
+        if {$twin eq "NULL"} { stop "$name has no scan twin" }
+        set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area [$inst getMaster]]}]
+        incr flop_count
+    }
+}
+set areas [design_areas]
+set cell_area [expr {[dict get $areas cells] + $scan_growth}]
+set macro_area [dict get $areas macros]
+puts [format "Floorplan: cells %.1f um2 with %d flops at scan size (+%.1f), macros %.1f um2" \
+    $cell_area $flop_count $scan_growth $macro_area]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# Core of the given area at the set aspect, in whole rows and sites, with
+# long edges north and south.
+proc core_size {area} {
+    set height [expr {sqrt($area / $::core_aspect)}]
+    set height [expr {round($height / $::row_height) * $::row_height}]
+    set width [expr {round($area / $height / $::site_width) * $::site_width}]
+    return [list $width $height]
+}
+
+proc make_outline {width height} {
+    set x $::core_margin_x
+    set y $::core_margin_y
+    initialize_floorplan -site $::site_name \
+        -die_area [list 0 0 [expr {$width + 2 * $x}] [expr {$height + 2 * $y}]] \
+        -core_area [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    source $::tracks_tcl
+    apply_routing_layers
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc place_at {inst x y orientation} {
+    set pitch 0.048
+    set x [expr {round($x / $pitch) * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Arrangement A: upright columns flush with the south edge, in mirrored
+# pairs whose pin edges face the logic channels. R0 has its pins on the
+# west edge and MY on the east edge.
+proc place_arrangement_a {banks attributes} {
+    set core [[ord::get_db_block] getCoreArea]
+    set lx [microns [$core xMin]]
+    set ly [microns [$core yMin]]
+    set width [microns [$core dx]]
+    set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+    set attribute_height [microns [[[lindex $attributes 0] getMaster] getHeight]]
+
+    set fixed [expr {8 * $macro_width + 2 * $::bank_gap + 2 * $::edge_strip}]
+    set nominal [tcl::mathop::+ {*}[dict values $::channel_widths]]
+    set scale [expr {($width - $fixed) / $nominal}]
+    set channel [dict map {name value} $::channel_widths { expr {$value * $scale} }]
+
+    set x [expr {$lx + $::edge_strip}]
+    place_at [lindex $banks 0] $x $ly MY
+    set x [expr {$x + $macro_width + [dict get $channel W1]}]
+    place_at [lindex $banks 1] $x $ly R0
+    set x [expr {$x + $macro_width + $::bank_gap}]
+    place_at [lindex $banks 2] $x $ly MY
+    set x [expr {$x + $macro_width + [dict get $channel W2]}]
+    place_at [lindex $attributes 0] $x [expr {$ly + $attribute_height}] MY
+    place_at [lindex $attributes 1] $x $ly MY
+    set centre_lx [expr {$x + $macro_width}]
+    set x [expr {$centre_lx + [dict get $channel centre]}]
+    set centre_ux $x
+    place_at [lindex $attributes 2] $x [expr {$ly + $attribute_height}] R0
+    place_at [lindex $attributes 3] $x $ly R0
+    set x [expr {$x + $macro_width + [dict get $channel E2]}]
+    place_at [lindex $banks 3] $x $ly R0
+    set x [expr {$x + $macro_width + $::bank_gap}]
+    place_at [lindex $banks 4] $x $ly MY
+    set x [expr {$x + $macro_width + [dict get $channel E1]}]
+    place_at [lindex $banks 5] $x $ly R0
+    return [list $centre_lx $centre_ux]
+}
+
+# Arrangement B: banks laid down in a south and a north row of three, pin
+# edges facing the middle band, attribute macros upright in its centre in
+# mirrored pairs. R90 turns the pin edge south and MYR90 turns it north.
+proc place_arrangement_b {banks attributes} {
+    set core [[ord::get_db_block] getCoreArea]
+    set lx [microns [$core xMin]]
+    set ly [microns [$core yMin]]
+    set uy [microns [$core yMax]]
+    set width [microns [$core dx]]
+    set bank_length [microns [[[lindex $banks 0] getMaster] getHeight]]
+    set bank_depth [microns [[[lindex $banks 0] getMaster] getWidth]]
+    set macro_width [microns [[[lindex $attributes 0] getMaster] getWidth]]
+    set attribute_height [microns [[[lindex $attributes 0] getMaster] getHeight]]
+
+    set pitch [expr {$width / 3.0}]
+    set north_y [expr {floor(($uy - $bank_depth) / 0.048) * 0.048}]
+    foreach column {0 1 2} {
+        set x [expr {$lx + ($column + 0.5) * $pitch - $bank_length / 2}]
+        place_on_track [lindex $banks [expr {2 * $column}]] $x $ly MYR90
+        place_on_track [lindex $banks [expr {2 * $column + 1}]] $x $north_y R90
+    }
+
+    set band_y [expr {$ly + $bank_depth + (($uy - $ly) - 2 * $bank_depth - $attribute_height) / 2}]
+    set band_y [expr {round($band_y / 0.048) * 0.048}]
+    set middle [expr {$lx + $width / 2}]
+    set centre [dict get $::channel_widths centre]
+    set pair [dict get $::channel_widths W2]
+    set centre_lx [expr {$middle - $centre / 2}]
+    set centre_ux [expr {$middle + $centre / 2}]
+    place_at [lindex $attributes 1] [expr {$centre_lx - $macro_width}] $band_y R0
+    place_at [lindex $attributes 0] [expr {$centre_lx - 2 * $macro_width - $pair}] $band_y MY
+    place_at [lindex $attributes 2] $centre_ux $band_y MY
+    place_at [lindex $attributes 3] [expr {$centre_ux + $macro_width + $pair}] $band_y R0
+    return [list $centre_lx $centre_ux]
+}
+
+proc place_macros {} {
+    set banks [instances_of fakeram_256x128]
+    set attributes [instances_of fakeram_256x64]
+    if {[llength $banks] != 6 || [llength $attributes] != 4} {
+        stop "expected 6 bank and 4 attribute macros, found [llength $banks] and [llength $attributes]"
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    if {[microns [$core dy]] >= $::arrangement_min_height} {
+        set ::arrangement A
+        set ::allowed_orientations {R0 MY}
+        return [place_arrangement_a $banks $attributes]
+    }
+    set ::arrangement B
+    set ::allowed_orientations {R0 MY R90 MYR90}
+    puts "Floorplan: arrangement B stands only once make trial-bank routes both laid-down banks clean"
+    return [place_arrangement_b $banks $attributes]
+}
+
+proc insert_taps {} {
+    tapcell -distance $::tap_distance -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+        -halo_width_x $::macro_halo -halo_width_y $::macro_halo -row_min_width 14
+}
+
+# ============================================================================
+# Sizing with taps
+# ============================================================================
+
+# A first outline without taps gives the tap share of the core, and the
+# outline is then drawn again with that share in the starting utilization.
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+lassign [core_size $core_area] core_width core_height
+make_outline $core_width $core_height
+place_macros
+insert_taps
+set tap_share [expr {[dict get [design_areas] taps] / ($core_width * $core_height)}]
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
+}
+foreach inst [macro_insts] { $inst setPlacementStatus NONE }
+
+set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
+lassign [core_size $core_area] core_width core_height
+make_outline $core_width $core_height
+lassign [place_macros] centre_lx centre_ux
+check_macros $allowed_orientations
+insert_taps
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+set north [port_names {core_clk core_rst_n desc_*}]
+set south [port_names {res_*}]
+set west  [port_names {ring_clk ring_rst_n ring_in_* scan_in* scan_en test_mode}]
+set east  [port_names {ring_out_* scan_out*}]
+set sided [concat $north $south $west $east]
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni $sided} { stop "port [get_full_name $port] has no edge" }
+}
+
+set channel_lx [expr {$centre_lx + 2.0}]
+set channel_ux [expr {$centre_ux - 2.0}]
+set_io_pin_constraint -pin_names $north -region top:$channel_lx-$channel_ux
+set_io_pin_constraint -pin_names $south -region bottom:$channel_lx-$channel_ux
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+set areas [design_areas]
+set start [expr {($cell_area + [dict get $areas taps] + $macro_area) / [dict get $areas core]}]
+puts [format "Floorplan: core %.3f x %.3f um, arrangement %s, taps %.1f um2, starting utilization %.1f%%" \
+    $core_width $core_height $arrangement [dict get $areas taps] [expr {100 * $start}]]
+
+set channel [open $report_dir/2_floorplan.rpt w]
+puts $channel [format "core_width_um      %.3f" $core_width]
+puts $channel [format "core_height_um     %.3f" $core_height]
+puts $channel [format "arrangement        %s" $arrangement]
+puts $channel [format "cell_area_um2      %.1f" $cell_area]
+puts $channel [format "scan_growth_um2    %.1f" $scan_growth]
+puts $channel [format "tap_area_um2       %.1f" [dict get $areas taps]]
+puts $channel [format "macro_area_um2     %.1f" $macro_area]
+puts $channel [format "start_utilization  %.4f" $start]
+close $channel
+
+save_stage 2_floorplan

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# 5_place_global.tcl    Timing-driven global placement
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+open_stage $build_dir/4_scan.odb
+read_constraints constraints/flow.sdc
+check_macros {R0 MY R90 MYR90}
+
+# ============================================================================
+# Starting utilization
+# ============================================================================
+
+set areas [design_areas]
+set channel [open $report_dir/5_gpl_utilization.rpt w]
+foreach key {cells taps macros core} {
+    puts $channel [format "%-18s %.1f" ${key}_area_um2 [dict get $areas $key]]
+}
+puts $channel [format "%-18s %.4f" utilization [dict get $areas utilization]]
+close $channel
+puts [format "Placement: starting utilization %.1f%% (cells %.1f, taps %.1f, macros %.1f over %.1f um2)" \
+    [expr {100 * [dict get $areas utilization]}] [dict get $areas cells] [dict get $areas taps] \
+    [dict get $areas macros] [dict get $areas core]]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# The placer aims at the stage margin on top of the clock uncertainty.
+set_clock_uncertainty -setup [expr {30 + $place_setup_margin}] [get_clocks {core_clk ring_clk}]
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+report_timing_summary 5_gpl
+save_stage 5_gpl

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set design_name     segrel_lir
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# Signals route on M2 to M7, M1 serving only inside cells. M8 and M9
+# carry only the grid.
+set min_routing_layer   M2
+set max_routing_layer   M7
+set min_clock_layer     M4
+
+# ============================================================================
+# Wire RC before routing
+# ============================================================================
+
+# Resistance in kohm/um and capacitance in fF/um. These start as the
+# platform's correlated values and are refitted to the extraction of the
+# routed block.
+set layer_rc {
+    M1  7.04175E-02  1e-10
+    M2  4.62311E-02  1.84542E-01
+    M3  3.63251E-02  1.53955E-01
+    M4  2.03083E-02  1.89434E-01
+    M5  1.93005E-02  1.71593E-01
+    M6  1.18619E-02  1.76146E-01
+    M7  1.25311E-02  1.47030E-01
+}
+set signal_wire_rc  {3.23151E-02  1.73323E-01}
+set clock_wire_rc   {5.13971E-02  1.44549E-01}
+
+# ============================================================================
+# Setup margins
+# ============================================================================
+
+# Extra setup time in ps that each stage closes to, on top of the 30 ps
+# uncertainty. Routing closes with none.
+set synth_setup_margin  50
+set place_setup_margin  30
+set cts_setup_margin    20
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set synth_effort        medium
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization    0.52
+set core_aspect         4.0
+
+# Die margins in um, whole rows and M4 tracks. The east and west margins are
+# four times the others, so that the die keeps the core's 4:1.
+set core_margin_y       2.16
+set core_margin_x       8.64
+
+# Arrangement A stands the 84.0 um banks upright, flush with the south core
+# edge, and needs only a few rows above them. The laid-down banks of B failed
+# their one-bank routing trial, so A is taken down to 85.0 um.
+set arrangement_min_height 85.0
+
+# Arrangement A, west to east: edge strips, channels and the gap between
+# neighbouring banks, in um at a 364 um core. Channels share any other width
+# in proportion.
+set edge_strip          6.0
+set bank_gap            2.0
+set channel_widths      {W1 40 W2 30 centre 74 E2 30 E1 40}
+
+set macro_halo          2.0
+set tap_distance        25
+set slvt_cap            0.25
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_strap            {width 0.12  spacing 0.072  pitch 5.4   offset 0.300}
+set m6_strap            {width 0.288 spacing 0.096  pitch 5.4   offset 0.513}
+set m7_strap            {width 0.544 spacing 0.256  pitch 10.8  offset 1.0}
+set m8_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}
+set m9_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.60
+set place_seed          1
