@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile    Segrel-LIR build from technology set-up to placement
+# Makefile    Segrel-LIR build from technology set-up to GDS and views
 # ----------------------------------------------------------------------------
 
 SHELL         := bash
@@ -18,6 +18,23 @@ FLOW_DIR      := $(BUILD)/flow
 STAMPS        := $(FLOW_DIR)/stamps
 LOGS          := $(FLOW_DIR)/logs
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
+VIEWS_DIR     := $(BUILD)/views
+PYTHON_EXE    ?= python3
+
+# The kit's layer map and cell layouts, read where they lie. The macros have
+# no layout in the kit and stay black boxes in the GDS.
+GDS_TECH      := $(PLATFORM)/KLayout/asap7.lyt
+GDS_CELLS     := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_BLACK_BOX := fakeram_.*
+
+# Sign-off's parasitics for the ECO stage, the parasitics folder of a
+# sign-off run on this layout (empty: the flow's own extraction), and
+# ECO_ROUND=1 for a repair round whatever the slack
+ECO_SPEF_DIR  ?=
+ECO_ROUND     ?= 0
+export ECO_SPEF_DIR ECO_ROUND
 
 # ============================================================================
 # Content stamps
@@ -42,6 +59,14 @@ SCAN_HASH     := $(call content_hash,flow/4_scan_swap.tcl flow/scan_procs.tcl $(
 GPL_HASH      := $(call content_hash,flow/5_place_global.tcl $(STAGE_COMMON) $(CONSTRAINTS),$(SCAN_HASH))
 STITCH_HASH   := $(call content_hash,flow/6_scan_stitch.tcl flow/scan_procs.tcl $(STAGE_COMMON),$(GPL_HASH))
 PLACE_HASH    := $(call content_hash,flow/7_place_detail.tcl $(STAGE_COMMON) $(CONSTRAINTS),$(STITCH_HASH))
+CLOSING_COMMON:= $(STAGE_COMMON) flow/closing_procs.tcl $(CONSTRAINTS)
+CTS_HASH      := $(call content_hash,flow/8_cts.tcl $(CLOSING_COMMON),$(PLACE_HASH))
+GRT_HASH      := $(call content_hash,flow/9_route_global.tcl $(CLOSING_COMMON),$(CTS_HASH))
+ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),$(GRT_HASH))
+ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
+FINISH_HASH   := $(call content_hash,flow/12_finish.tcl $(CLOSING_COMMON),$(ECO_HASH))
+GDS_HASH      := $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(FINISH_HASH))
+VIEWS_HASH    := $(call content_hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(GDS_HASH))
 
 TECH_STAMP      := $(STAMPS)/tech.$(TECH_HASH)
 SYNTH_STAMP     := $(STAMPS)/1_synth.$(SYNTH_HASH)
@@ -51,6 +76,13 @@ SCAN_STAMP      := $(STAMPS)/4_scan.$(SCAN_HASH)
 GPL_STAMP       := $(STAMPS)/5_gpl.$(GPL_HASH)
 STITCH_STAMP    := $(STAMPS)/6_stitch.$(STITCH_HASH)
 PLACE_STAMP     := $(STAMPS)/7_place.$(PLACE_HASH)
+CTS_STAMP       := $(STAMPS)/8_cts.$(CTS_HASH)
+GRT_STAMP       := $(STAMPS)/9_grt.$(GRT_HASH)
+ROUTE_STAMP     := $(STAMPS)/10_route.$(ROUTE_HASH)
+ECO_STAMP       := $(STAMPS)/11_eco.$(ECO_HASH)
+FINISH_STAMP    := $(STAMPS)/12_finish.$(FINISH_HASH)
+GDS_STAMP       := $(STAMPS)/gds.$(GDS_HASH)
+VIEWS_STAMP     := $(STAMPS)/views.$(VIEWS_HASH)
 
 # Runs one layout stage, keeps its log, and leaves a stamp only on success
 define layout_stage
@@ -64,6 +96,7 @@ endef
 # ============================================================================
 
 .PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch trial-bank picture clean
+.PHONY: cts grt route eco finish layout views pictures picture-routed
 all: place
 
 tech:      $(TECH_STAMP)
@@ -74,6 +107,13 @@ scan:      $(SCAN_STAMP)
 gpl:       $(GPL_STAMP)
 stitch:    $(STITCH_STAMP)
 place:     $(PLACE_STAMP)
+cts:       $(CTS_STAMP)
+grt:       $(GRT_STAMP)
+route:     $(ROUTE_STAMP)
+eco:       $(ECO_STAMP)
+finish:    $(FINISH_STAMP)
+layout:    $(GDS_STAMP)
+views:     $(VIEWS_STAMP)
 
 # CI runs the flow through global placement and scan stitching.
 ci-flow:   $(STITCH_STAMP)
@@ -109,6 +149,48 @@ $(STITCH_STAMP): $(GPL_STAMP)
 $(PLACE_STAMP): $(STITCH_STAMP)
 	$(call layout_stage,flow/7_place_detail.tcl,7_place)
 
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call layout_stage,flow/8_cts.tcl,8_cts)
+
+$(GRT_STAMP): $(CTS_STAMP)
+	$(call layout_stage,flow/9_route_global.tcl,9_grt)
+
+$(ROUTE_STAMP): $(GRT_STAMP)
+	$(call layout_stage,flow/10_route_detail.tcl,10_route)
+
+$(ECO_STAMP): $(ROUTE_STAMP)
+	$(call layout_stage,flow/11_eco.tcl,11_eco)
+
+# Final database, DEF, netlist and parasitics
+$(FINISH_STAMP): $(ECO_STAMP)
+	$(call layout_stage,flow/12_finish.tcl,12_finish)
+
+$(GDS_STAMP): $(FINISH_STAMP)
+	@mkdir -p $(LOGS) $(STAMPS)
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) \
+	    --lef-list $(TECH_DIR)/lef.list --cells $(GDS_CELLS) --allow-empty '$(GDS_BLACK_BOX)' \
+	    --top segrel_lir --out $(FLOW_DIR)/final.gds 2>&1 | tee $(LOGS)/gds.log
+	@rm -f $(STAMPS)/gds.* && touch $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each Liberty view in a session with its corner alone
+$(VIEWS_STAMP): $(GDS_STAMP)
+	@mkdir -p $(LOGS) $(STAMPS) $(VIEWS_DIR)
+	for corner in ss tt ff; do \
+	    VIEW=timing VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+	for mode in func shift; do \
+	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/segrel_lir.gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/segrel_lir.v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/segrel_lir.spef
+	@rm -f $(STAMPS)/views.* && touch $@
+
 # Proofs against the RTL: the synthesized netlist, and the last netlist of
 # the CI flow with its chains stitched
 equiv: $(SYNTH_STAMP)
@@ -128,6 +210,19 @@ picture: $(PLACE_STAMP)
 	PICTURE_DEF=$(FLOW_DIR)/7_place.def PICTURE_PNG=$(CURDIR)/doc/figures/placed.png \
 	    $(PICTURE_RUN) flow/picture.tcl
 
+# Pictures of the tree, routed and final stages into the build folder, and
+# the final layout into the documents
+pictures: $(FINISH_STAMP)
+	@mkdir -p $(FLOW_DIR)/pictures
+	for stage in 8_cts 10_route final; do \
+	    PICTURE_DEF=$(FLOW_DIR)/$$stage.def PICTURE_PNG=$(CURDIR)/$(FLOW_DIR)/pictures/$$stage.png \
+	        $(PICTURE_RUN) flow/picture.tcl || exit 1; \
+	done
+
+picture-routed: $(FINISH_STAMP)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/routed.png \
+	    $(PICTURE_RUN) flow/picture.tcl
+
 # ============================================================================
 # Scan checks
 # ============================================================================
@@ -135,13 +230,16 @@ picture: $(PLACE_STAMP)
 include flow/scan.mk
 
 # ============================================================================
-# Stages still to come
+# Sign-off and landing checks
 # ============================================================================
 
-.PHONY: cts route eco finish signoff
-cts route eco finish signoff:
-	@echo "make $@: this stage has no script yet" >&2
-	@exit 1
+include flow/signoff.mk
+
+# Landing checks: bench, mutants, flow through placement, equivalence, early
+# sign-off, floorplan and scan targets
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 clean:
-	rm -rf $(FLOW_DIR) $(TECH_DIR)
+	rm -rf $(FLOW_DIR) $(TECH_DIR) $(VIEWS_DIR)

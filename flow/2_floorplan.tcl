@@ -113,12 +113,12 @@ proc place_arrangement_a {banks attributes} {
     set x [expr {$x + $macro_width + $::bank_gap}]
     place_at [lindex $banks 2] $x $ly MY
     set x [expr {$x + $macro_width + [dict get $channel W2]}]
-    place_at [lindex $attributes 0] $x [expr {$ly + $attribute_height}] MY
+    place_at [lindex $attributes 0] $x [expr {$ly + $attribute_height + $::attribute_gap}] MY
     place_at [lindex $attributes 1] $x $ly MY
     set centre_lx [expr {$x + $macro_width}]
     set x [expr {$centre_lx + [dict get $channel centre]}]
     set centre_ux $x
-    place_at [lindex $attributes 2] $x [expr {$ly + $attribute_height}] R0
+    place_at [lindex $attributes 2] $x [expr {$ly + $attribute_height + $::attribute_gap}] R0
     place_at [lindex $attributes 3] $x $ly R0
     set x [expr {$x + $macro_width + [dict get $channel E2]}]
     place_at [lindex $banks 3] $x $ly R0
@@ -185,7 +185,7 @@ proc place_macros {} {
 
 proc insert_taps {} {
     tapcell -distance $::tap_distance -tapcell_master $::tap_cell -endcap_master $::tap_cell \
-        -halo_width_x $::macro_halo -halo_width_y $::macro_halo -row_min_width 14
+        -halo_width_x $::macro_halo -halo_width_y $::macro_halo_y -row_min_width 14
 }
 
 # ============================================================================

@@ -46,7 +46,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # An upright macro's supply stripes run east-west on M4, and the M5 straps
 # of the core grid cross them.
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -cells $macro_masters \
-    -orient {R0 MY R180 MX} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -orient {R0 MY R180 MX} -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
 add_pdn_connect -grid macros_upright -layers {M4 M5}
 
 # A laid-down macro's stripes run north-south, parallel to M5, so M5 straps
@@ -56,7 +56,7 @@ add_pdn_connect -grid macros_upright -layers {M4 M5}
 # The supply checks of the power grid stage stop the flow if either net
 # misses its stripes.
 define_pdn_grid -name macros_turned -voltage_domains CORE -macro -cells $macro_masters \
-    -orient {R90 MYR90 R270 MXR90} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -orient {R90 MYR90 R270 MXR90} -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
 add_pdn_stripe -grid macros_turned -layer M5 -width 0.12 -spacing 0.264 -pitch 0.768 -offset 1.008
 add_pdn_connect -grid macros_turned -layers {M4 M5}
 add_pdn_connect -grid macros_turned -layers {M5 M6}

@@ -22,17 +22,17 @@ set min_clock_layer     M4
 # Wire RC before routing
 # ============================================================================
 
-# Resistance in kohm/um and capacitance in fF/um. These start as the
-# platform's correlated values and are refitted to the extraction of the
-# routed block.
+# Resistance in kohm/um and capacitance in fF/um. M2 to M7 are fitted to
+# OpenRCX extraction of the routed block (make rc-fit), and M1 keeps the
+# platform's value, since signals do not route on it.
 set layer_rc {
     M1  7.04175E-02  1e-10
-    M2  4.62311E-02  1.84542E-01
-    M3  3.63251E-02  1.53955E-01
-    M4  2.03083E-02  1.89434E-01
-    M5  1.93005E-02  1.71593E-01
-    M6  1.18619E-02  1.76146E-01
-    M7  1.25311E-02  1.47030E-01
+    M2  2.9708E-02   1.6573E-01
+    M3  3.1272E-02   1.4991E-01
+    M4  1.8029E-02   1.8877E-01
+    M5  1.8986E-02   1.7078E-01
+    M6  1.1885E-02   1.5397E-01
+    M7  1.2518E-02   1.6889E-01
 }
 set signal_wire_rc  {3.23151E-02  1.73323E-01}
 set clock_wire_rc   {5.13971E-02  1.44549E-01}
@@ -77,7 +77,15 @@ set edge_strip          6.0
 set bank_gap            2.0
 set channel_widths      {W1 40 W2 30 centre 74 E2 30 E1 40}
 
+# The stacked attribute macros stand apart by whole M4 tracks. The upper
+# macro's lowest pin lies 0.048 um above its edge, and with the two abutted
+# the router reaches it only over the lower macro's obstruction.
+set attribute_gap       0.96
+
+# Keep-out around each macro. Above the banks it is two rows, so that the
+# rows over the banks span the whole core and the core keeps its width.
 set macro_halo          2.0
+set macro_halo_y        0.54
 set tap_distance        25
 set slvt_cap            0.25
 
@@ -106,3 +114,30 @@ set m9_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}
 
 set place_density       0.60
 set place_seed          1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk runs east and west from the north-centre root along the strip,
+# so clock wires are estimated on M5 once the tree stands. Leaf clusters stay
+# within the narrowest logic channel.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew         30
+set clock_max_slew         50
+set clock_cluster_diameter 25
+
+# Hold slack kept in hand at the fast corner, in ps
+set hold_margin            10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks that global routing keeps back for the
+# detailed router. M6 is the only horizontal layer over the macros, and the
+# bank buses that cross the strip fill it, so it keeps back less.
+set global_route_adjustment {M2 0.20  M3 0.25  M4 0.20  M5 0.25  M6 0.10  M7 0.25}
+set route_seed          1

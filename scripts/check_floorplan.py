@@ -17,8 +17,10 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 
 # Macro orientation by arrangement (specification, 6.2 Arrangement). A keeps
-# every macro upright (R0, MY). B, for a core under 86 um, lays the banks
-# down (R90, MYR90) and keeps the attribute macros upright.
+# every macro upright (R0, MY). B, for a core under the flow's
+# arrangement_min_height, lays the banks down (R90, MYR90) and keeps the
+# attribute macros upright. The height below stands only if the settings
+# give none.
 UPRIGHT = {"N", "FN"}
 TURNED = {"W", "FE"}
 BANK_MASTER = "fakeram_256x128"
@@ -260,14 +262,14 @@ def macros_of(design, masters):
             if masters[c["master"]]["class"].startswith("BLOCK")}
 
 
-def check_macros(design, masters, core, grid, halo_default):
+def check_macros(design, masters, core, grid, halo_default, arrangement_height):
     dbu = design["dbu"]
     macros = macros_of(design, masters)
     if not macros:
         raise CheckError("the design has no macros")
     faults = []
     core_height = (core[3] - core[1]) / dbu
-    arrangement = "A" if core_height >= ARRANGEMENT_HEIGHT else "B"
+    arrangement = "A" if core_height >= arrangement_height else "B"
     grid_dbu = round((grid or 0) * dbu)
     halos = {}
     for name, macro in sorted(macros.items()):
@@ -495,7 +497,7 @@ def read_settings(paths):
             halo = (float(match.group(1)), float(match.group(2)))
     if "macro_halo" in variables and halo is None:
         value = float(variables["macro_halo"])
-        halo = (value, value)
+        halo = (value, float(variables.get("macro_halo_y", value)))
     return found, variables, halo
 
 
@@ -581,7 +583,8 @@ def main():
 
     run("outline", check_outline, design, core)
     run("utilization", check_utilization, start, masters, core_area(start, masters))
-    run("macros", check_macros, design, masters, core, grid, settings[2])
+    run("macros", check_macros, design, masters, core, grid, settings[2],
+        float(settings[1].get("arrangement_min_height", ARRANGEMENT_HEIGHT)))
     run("pin sides", check_pins, design)
     run("scan chains", check_chains, design, masters, scan_report)
     run("settings", check_settings, design, settings)

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# 8_cts.tcl    Clock trees and post-tree repair
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+source flow/closing_procs.tcl
+open_stage $build_dir/7_place.odb
+read_constraints constraints/flow.sdc
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The macros' clock pins stay on core_clk. The tree builder takes them as
+# sinks of the register tree and balances them with the registers, which the
+# arrival report below holds to the skew limit.
+set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks {core_clk ring_clk}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+
+report_cts -out_file $report_dir/8_cts_tree.rpt
+report_clock_root core_clk
+report_clock_root ring_clk
+
+# ============================================================================
+# Constraints behind the tree
+# ============================================================================
+
+# Port budgets count from the mean register arrival once the tree stands,
+# so the constraints are read again. The stage margin goes on top.
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks {core_clk ring_clk}]
+estimate_parasitics -placement
+report_clock_arrivals 8_cts_tree
+report_corner_slack 8_cts_tree
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+cap_slvt $slvt_cap
+
+detailed_placement
+global_connect
+if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }
+check_macros {R0 MY R90 MYR90}
+check_supply
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_arrivals 8_cts
+report_corner_slack 8_cts
+report_cells 8_cts
+report_port_tree scan_en
+
+save_stage 8_cts

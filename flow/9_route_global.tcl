@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# 9_route_global.tcl    Global routing, repair on its wires, antennas
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+source flow/closing_procs.tcl
+open_stage $build_dir/8_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The stage margins end here, so the constraints' own uncertainty stands.
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/9_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack 9_grt_routed
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+cap_slvt $slvt_cap
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_grt_incremental.rpt
+
+global_connect
+if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+set antennas [check_antennas -report_file $report_dir/9_grt_antennas.rpt]
+puts "Antennas: $antennas nets break the rules on global routes"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    set antennas [check_antennas -report_file $report_dir/9_grt_antennas.rpt]
+    puts "Antennas: $antennas nets after repair"
+}
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_clock_arrivals 9_grt
+report_corner_slack 9_grt
+report_cells 9_grt
+
+save_stage 9_grt

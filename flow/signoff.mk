@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# signoff.mk    Sign-off run and the project's own checks
+# ----------------------------------------------------------------------------
+
+# Included by the Makefile after flow/scan.mk. OpenROAD itself runs the
+# extraction for the RC correlation, because the specification measures the
+# pre-route values against OpenRCX.
+PYTHON          ?= python3
+OPENROAD_RUN    ?= openroad -exit -no_splash -threads 4
+SIGNOFF_CONFIG  := signoff/segrel_lir.toml
+SIGNOFF_JOBS    := 4
+SIGNOFF_REPORT  := $(BUILD)/signoff/segrel_lir/report.json
+
+CHECKS_DIR      := $(BUILD)/signoff_checks
+FINAL_DB        := $(FLOW_DIR)/final.odb
+FINAL_DEF       := $(FLOW_DIR)/final.def
+FINAL_SPEF      := $(FLOW_DIR)/final.spef
+RC_SPEF         := $(CHECKS_DIR)/rc/final.spef
+
+CLOCK_TREE      = CLOCK_TREE_DB=$(FINAL_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) $(PNR_RUN) scripts/clock_tree_report.tcl
+RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh
+UTILIZATION     := $(PYTHON) scripts/utilization.py
+SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
+RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
+SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
+
+.PHONY: signoff signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
+        clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
+        rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# The layout is rebuilt first, and every step after it runs even when one
+# fails, so that the summary lists every miss.
+signoff:
+	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps \
+	    layout=layout signoff=signoff-run reset_four_state=reset-four-state \
+	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
+	    rc_correlation=rc-correlation slack_correlation=slack-correlation \
+	    scan_shift=scan-shift floorplan_check=floorplan-check
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+own-checks: reset-four-state clock-tree slvt-share utilization rc-correlation slack-correlation
+
+own-checks-fail: reset-four-state-fail clock-tree-fail slvt-share-fail utilization-fail \
+                 rc-correlation-fail slack-correlation-fail
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+reset-four-state:
+	$(RESET_CHECK) --work $(CHECKS_DIR)/reset
+
+# The ring node's waiting-response flag loses its reset in a copy of the RTL.
+reset-four-state-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(RESET_CHECK) --work $(CHECKS_DIR)/reset_bad \
+	    --patch tests/cases/reset_four_state_ring_reset.patch > $(CHECKS_DIR)/reset_bad.log 2>&1; then \
+	    echo "reset-four-state-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/reset_bad.log
+	grep -q '^RESET4 FAULT .*no response to the write of 0004' $(CHECKS_DIR)/reset_bad.log
+	grep -q '^RESET4 FAULT .*res_valid 1 with res_attr=.*x' $(CHECKS_DIR)/reset_bad.log
+	@echo "reset-four-state-fail: the bad input failed as expected"
+
+# ============================================================================
+# Clock tree with the macros' clock pins
+# ============================================================================
+
+clock-tree:
+	CLOCK_TREE_REPORT=$(CHECKS_DIR)/clock_tree.rpt $(CLOCK_TREE)
+
+# One attribute macro's clock pin is made 60 ps late.
+clock-tree-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if CLOCK_TREE_REPORT=$(CHECKS_DIR)/clock_tree_bad.rpt CLOCK_TREE_CASE=tests/cases/clock_tree_late_macro.tcl \
+	    $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_bad.log 2>&1; then \
+	    echo "clock-tree-fail: the bad input passed" >&2; exit 1; fi
+	grep -E '^(core_clk|ring_clk|CLOCK TREE)' $(CHECKS_DIR)/clock_tree_bad.log
+	grep -q '^CLOCK TREE FAIL: core_clk skew .* over the 30 ps limit .*u_macro/clk' $(CHECKS_DIR)/clock_tree_bad.log
+	@echo "clock-tree-fail: the bad input failed as expected"
+
+# ============================================================================
+# SLVT share and utilization
+# ============================================================================
+
+slvt-share:
+	$(SLVT_SHARE) $(FINAL_DEF)
+
+slvt-share-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(SLVT_SHARE) tests/cases/slvt_share_bad.def > $(CHECKS_DIR)/slvt_bad.log 2>&1; then \
+	    echo "slvt-share-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/slvt_bad.log
+	grep -q '^SLVT FAIL: 40.00% over the 25% cap' $(CHECKS_DIR)/slvt_bad.log
+	@echo "slvt-share-fail: the bad input failed as expected"
+
+utilization:
+	$(UTILIZATION) $(FLOW_DIR)/4_scan.def --final-def $(FINAL_DEF)
+
+utilization-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(UTILIZATION) tests/cases/utilization_bad.def > $(CHECKS_DIR)/utilization_bad.log 2>&1; then \
+	    echo "utilization-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/utilization_bad.log
+	grep -q '^UTILIZATION FAIL: starting 54.00%' $(CHECKS_DIR)/utilization_bad.log
+	@echo "utilization-fail: the bad input failed as expected"
+
+# ============================================================================
+# RC correlation
+# ============================================================================
+
+rc-extract:
+	@mkdir -p $(CHECKS_DIR)/rc
+	RC_DEF=$(FINAL_DEF) RC_SPEF=$(RC_SPEF) $(OPENROAD_RUN) scripts/rc_extract.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/rc/extract.log
+
+rc-correlation: rc-extract
+	$(RC_CORRELATION)
+
+# Fitted values for the layer_rc block of flow/settings.tcl
+rc-fit: rc-extract
+	$(RC_CORRELATION) --fit
+
+rc-correlation-fail: rc-extract
+	if $(RC_CORRELATION) --settings tests/cases/rc_correlation_bad_settings.tcl \
+	    > $(CHECKS_DIR)/rc_bad.log 2>&1; then \
+	    echo "rc-correlation-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/rc_bad.log
+	grep -q '^RC CORRELATION FAIL: over 10%: .*M4 C +' $(CHECKS_DIR)/rc_bad.log
+	@echo "rc-correlation-fail: the bad input failed as expected"
+
+# ============================================================================
+# Slack correlation
+# ============================================================================
+
+slack-correlation:
+	$(SLACK_CORRELATION) --signoff $(SIGNOFF_REPORT)
+
+# Post-CTS slack of 27.7 ps against a signed-off -60 ps
+slack-correlation-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(SLACK_CORRELATION) --cts-slack tests/cases/slack_correlation_slack.rpt \
+	    --cts-clock tests/cases/slack_correlation_clock.rpt \
+	    --signoff tests/cases/slack_correlation_report.json > $(CHECKS_DIR)/slack_bad.log 2>&1; then \
+	    echo "slack-correlation-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/slack_bad.log
+	grep -q '^SLACK CORRELATION FAIL: post-CTS is +87.7 ps from sign-off' $(CHECKS_DIR)/slack_bad.log
+	@echo "slack-correlation-fail: the bad input failed as expected"

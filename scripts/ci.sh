@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh    Landing checks, in order, with a closing count
+# ----------------------------------------------------------------------------
+# Run from the repository root by 'make ci'. Every step must pass; a step
+# that cannot run fails.
+
+set -uo pipefail
+
+config=signoff/segrel_lir.toml
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+verdict() {
+    local out=$1
+    grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$out/verdict.txt"
+}
+
+signoff_step() {
+    local out=$1
+    shift
+    mkdir -p "$out"
+    signoff run "$config" --out "$out" "$@" | tee "$out.txt"
+    local status=${PIPESTATUS[0]}
+    tail -n 1 "$out.txt" > "$out/verdict.txt"
+    [ "$status" -eq 0 ] && verdict "$out"
+}
+
+mkdir -p build/ci
+
+# Specification's bench, design and lock, with mutants
+step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,design,bench,mutants
+
+# Unit benches of the leaf modules and the ring node
+step unit_benches tests/unit/run.sh
+
+# Flow through detailed placement, with the chains stitched
+step flow make place
+
+# Equivalence of the stitched netlist with the RTL
+step equivalence make equiv-stitch
+
+# Constraints and taps of the placed block
+step signoff_early signoff_step build/signoff/ci_early -j 8 --early build/flow/7_place.def
+
+# Floorplan and scan targets, and the bad inputs that must fail them
+step scan_checks make scan-checks
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed steps: ${failures[*]}" >&2
+    exit 1
+fi
