@@ -66,7 +66,8 @@
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
       "+test=rehash +seed=10",
-      "+test=lookup +seed=11"
+      "+test=lookup +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Findings against the plan and their cover
+.. ----------------------------------------------------------------------------
+
+======================
+Design review findings
+======================
+
+The plan was read against the requirements before design work, in two
+rounds. Each finding below was shown by a concrete case. The table gives the
+case, its severity, the fix made to the plan or the reason for none, and the
+bench run or layout run that covers it. Bench runs are named by their
+plusargs (for example ``test=ecc``), and layout runs by their record in
+runs/.
+
+1 First round
+=============
+
+The findings of the first round are listed below.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-1   Outline sized from 6,000 um2 of cells;  Serious   Cell area re-estimated, utilization   runs/001_trial_floorplan.rst,
+       at 3,500 um2 the 4:1 core is 84.2 um              defined as the sign-off counts it,    scripts/check_floorplan.py in CI
+       tall, under the 84 um banks                       arrangement A or B by core height
+DR-2   The kit marks scan flops and ICG cells  Serious   Own don't-use list keeps SDFHx* and   flow/4_scan_swap.tcl,
+       don't-use and has no test_cell groups,            ICGx*; own swap after the floorplan   flow/6_scan_stitch.tcl, chain
+       so no flop would be scanned                       and stitch after global placement     check in CI, scan shift simulation
+DR-3   Status in the hop field; busy answer    Serious   Separate status field, hop counts     ``test=ring``
+       overtaking done; a full ring starves              from the responder, one request
+       responses                                         outstanding on the ring
+DR-4   A CRC seed cannot separate keys that    Minor     Seed dropped; four fixed polynomials  ``test=rehash``
+       collide, since the CRC is linear                  by hash select
+DR-5   An overflowed rule lost to profile 3    Minor     Home profile in each overflow entry,  ``test=overflow``
+       at equal rank                                     order by {rank, home}
+DR-6   Gated configuration kept its value      Minor     Synchronized reset in the enable of   ``test=reset_core``, four-state
+       through a core reset with no write                every gate whose registers reset      reset simulation
+DR-7   Own macro models held read data after   Minor     Models drive random data after a      Mutants on chip enables,
+       a disabled edge, hiding a stuck chip              disabled edge                         ``test=lookup``
+       enable
+DR-8   About 34,000 placed instances against   Minor     None beyond the requirements' rule:   runs/000_trial_synthesis.rst
+       about 50,000 planned                              count at first synthesis, set
+                                                         PROFILES, correct the planned size
+=====  ======================================  ========  ====================================  ================================
+
+One finding was raised and not taken. It held that a script of the
+project's own for clock skew and insertion delay copies a check of the
+sign-off command. The command's clock figures count only registers, while
+this block's skew and insertion must include the clock pins of the ten
+macros, so the script reports figures that the command does not produce.
+
+2 Second round
+==============
+
+The second round worked reset and table cases through the plan. Each case
+was first run on the design as it stood. The table gives the outcome.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-9   The reset synchronizer output falls     Serious   Two plain flops after each            ``test=reset_core``,
+       between clock edges, so flops and                 synchronizer drive every synchronous  ``test=reset_both``, timing of
+       macro enables can take a core reset on            reset and gate enable; both edges     the reset paths at sign-off
+       different edges mid-write                         are timed; length counted in the
+                                                         minimum reset
+DR-10  A command waiting under full load       Serious   The core holds the open command       ``test=reset_ring``
+       outlasts a ring reset; the cleared                through a ring reset and the node
+       node takes a new request and the old              answers busy until it has acted; the
+       completion answers it                             old response is dropped
+DR-11  A read with raw clear that returned     Minor     Reads with raw clear return corrected ``test=ecc``
+       stored bits lets a read-modify-write              data bits and per-way status; raw
+       seal a flipped key bit under new check            set returns stored bits
+       bits
+DR-12  A disabled profile's bank of random     Minor     Each probe carries its profile's      ``test=ecc``
+       data flagged errors on most lookups               applies bit, which qualifies the hit,
+                                                         res_error bit 0 and both counters
+DR-13  A bank and an overflow entry with the   Minor     Order by {rank, home, source} with    ``test=overflow``
+       same rank and home had no stated                  the bank first
+       winner
+=====  ======================================  ========  ====================================  ================================

@@ -1,0 +1,319 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Design specification of the resolver
+.. ----------------------------------------------------------------------------
+
+============================
+Segrel-LIR specification
+============================
+
+Segrel-LIR resolves the logical interface of every frame in one 400G ingress
+pipeline of a carrier Ethernet switch. Each core cycle it can take one
+descriptor from the header parser, looks its key up in six hashed
+exact-match banks and a 16-entry ternary overflow table, picks the winner by
+programmable rank, reads the winner's attribute record and presents the
+result to the forwarding block exactly 11 cycles later. Configuration and
+table writes arrive over the chip's register ring and use idle descriptor
+slots.
+
+The block is one flat level, ``segrel_lir``, on ASAP7, with ten SRAM macros.
+Ports, registers and every behaviour seen from outside are given in the
+interface document. This document gives the structure, the floorplan, the
+clocking and the budgets from which the layout is built.
+
+
+1 Targets
+=========
+
+The targets below are the specification's. The locked sign-off limits hold
+the ones that the sign-off command measures.
+
+=====================================  ======================================
+Item                                   Target
+=====================================  ======================================
+Core clock                             1.0 GHz at SS, 0.63 V, 100 C, 5% OCV
+Setup and hold uncertainty             30 ps and 8 ps, hold also at FF
+Ring clock                             100 MHz, asynchronous to core_clk
+Modes                                  func, and shift at 100 MHz
+Descriptor input delay                 400 ps
+Result output delay                    450 ps
+Ring port delays                       4 ns each way
+Latency                                Fixed, at most 12 cycles (11 used)
+Rate                                   One lookup per cycle, 1,000 M/s
+Outline                                4:1, long edges north and south
+Starting utilization                   52%
+Signal layers                          M1 to M7, M8 and M9 for power only
+SLVT share                             At most 25% of cells
+Static IR drop                         At most 2% per rail
+Macro power                            2.5 mW per 256x128, 1.5 mW per 256x64
+Pre-route RC against extraction        Within 10% on each of M2 to M7
+Post-CTS slack with margin             Within 25 ps of signed-off slack
+=====================================  ======================================
+
+The rate needed is 595 Mpps, the rate of minimum-size frames at 400GbE, so
+one lookup per cycle at 1.0 GHz leaves 68% headroom for table commands in
+idle slots.
+
+
+2 Pipeline
+==========
+
+The pipeline has eleven register stages. A descriptor taken at edge n gives
+its result after edge n+11. The twelfth cycle that the requirements allow is
+not used and stays in reserve.
+
+The table below gives the register at the end of each stage, the work in the
+cycle before it and the estimated path at SS with LVT cells. The estimates
+take the flop clock-to-output as 71 ps, an XOR2 as 36 ps, the macros' 218 ps
+read and 50 ps setup raised by the 10% derate of their typical-only view,
+5% OCV, 30 ps uncertainty and 30 ps of skew, which leaves about 900 ps of
+each cycle for logic and wire.
+
+=======  ======  =================================================  ========
+Stage    Cycle   Work in the cycle before                           Est. ps
+=======  ======  =================================================  ========
+IN       1       Descriptor pins into the input register             550
+KEY      2       VID zeroing, one key copy at each probe             320
+HASH     3       Tag test, mask, four CRC-8, address into the bank   410
+READ     4       Bank read data, syndromes of both ways              510
+CHECK    5       Correction, compare, way select, candidate          450
+GATHER   6       Six probe candidates to the strip centre            220
+MERGE    7       Seven-way {rank, home, source} select               500
+FETCH    8       Winner row into the four attribute macros           280
+ATTR     9       Attribute read data, 4:1 macro select               420
+ECC      10      Attribute syndrome and correction                   450
+OUT      11      Result register, then 450 ps to the next block      600
+=======  ======  =================================================  ========
+
+The overflow table compares in the HASH cycle and selects its lowest
+candidate over the READ and CHECK cycles, so its candidate reaches GATHER
+with the bank candidates.
+
+
+3 Units
+=======
+
+The RTL has one module per file. The units and where each is placed are
+listed below.
+
+====================  ======================================================
+Unit                  Contents
+====================  ======================================================
+segrel_lir            Top, wiring only
+lir_desc_in           IN and KEY stages
+lir_bank_probe        One per profile: profile registers, mask, CRC, bank
+                      wrapper, READ and CHECK
+lir_overflow_table    Overflow entries in flip-flops, compare and select
+lir_merge             GATHER and MERGE
+lir_attr_fetch        Four attribute wrappers, FETCH, ATTR, ECC
+lir_result_out        OUT stage
+lir_table_engine      Register file, command staging, slot scheduling,
+                      check-bit generation, counters, core side of the ring
+                      handshake
+lir_ring_node         Ring domain: forwarding, request capture, responses
+lir_secded_encode     SEC-DED check bits for 57 or 56 data bits
+lir_secded_decode     Syndrome and correction for 57 or 56 data bits
+lir_crc8              CRC-8 over 46 bits, polynomial as a parameter
+lir_sync              Two-flop synchronizer
+lir_reset_sync        Reset synchronizer with test bypass
+lir_clock_gate        Integrated clock gate
+lir_sram_256x128      Bank macro wrapper
+lir_sram_256x64       Attribute macro wrapper
+====================  ======================================================
+
+PROFILES in the package sets the number of profiles, from 4 to 6. It is 6.
+
+
+4 Memories
+==========
+
+Each profile owns one fakeram_256x128 of 256 rows of 128 bits, and the
+attribute table uses four fakeram_256x64, so there are ten macros. Attribute
+macro k holds the records of subinterfaces 256k to 256k+255, and only the
+addressed macro is enabled on a fetch.
+
+The kit's behavioural models OR a write into the old data. The project's
+own models of both macros, made from their Liberty pins, store the written
+word and drive random data after an edge with the chip enable low, so that
+a read that relies on a disabled cycle fails in simulation. Chip enables are
+driven only by stage valids and table commands, so no macro is enabled with
+an unknown address.
+
+The macros have only a typical timing view, so every timing figure that
+involves them is an estimate. The sign-off derates them by 10%.
+
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+There are two clocks, core_clk and ring_clk, asynchronous to each other. The
+two modes are listed below.
+
+=====  ========  ========  =======  =========  ========================
+Mode   core_clk  ring_clk  scan_en  test_mode  Resets
+=====  ========  ========  =======  =========  ========================
+func   1.0 ns    10 ns     0        0          Functional
+shift  10 ns     10 ns     1        1          Held inactive
+=====  ========  ========  =======  =========  ========================
+
+5.2 Crossings
+-------------
+
+The only crossings are the ring node's request and response handshake and
+the resets. Request and response data are held in registers and qualified by
+synchronized levels (request from the node, acknowledge and done from the
+core). Each side's reset state is passed to the other through a two-flop
+synchronizer, so that a reset of one side never looks like a request or an
+acknowledge on the other. The core keeps a command that was opened before a
+ring reset until it has acted, and the node answers busy until then.
+
+5.3 Resets
+----------
+
+Each reset pin enters a lir_reset_sync in its own domain: two flops with
+asynchronous clear, followed by two plain flops. Every other register resets
+synchronously from the last flop, so both edges of the internal reset are
+synchronous and timed, and no flop or clock gate sees the reset pin between
+clock edges. A write in flight to a macro therefore either completes or is
+dropped whole when a core reset arrives. test_mode selects the pin directly
+so that scan controls the reset. ASAP7 scan flops have no asynchronous
+reset, which is why only the synchronizers use one. Those flops stay out of
+the scan chains.
+
+The minimum assertion of each reset follows from the longest path that it
+must clear, which is the transfer of the core reset state to the ring node.
+
+===========================================================  ============
+Step                                                          Time
+===========================================================  ============
+Core internal reset asserted after the pin falls             2 core cycles
+Core reset state through the ring-side synchronizer          2 ring cycles
+Ring node answers the open request in reset                  1 ring cycle
+Ring internal reset asserted after the pin falls             2 ring cycles
+Ring reset state through the core-side synchronizer          2 core cycles
+===========================================================  ============
+
+Three ring cycles after the core reset pin falls, the node has seen it, so an
+assertion of four ring cycles (40 ns) covers every step with a ring cycle to
+spare. The same length is required of ring_rst_n. Release takes four edges
+of each clock (interface document, section 6.3).
+
+5.4 Clock gates
+---------------
+
+Clock gates sit on each profile's registers, each overflow entry and the
+wide data registers of each stage. Each gate is a lir_clock_gate around the
+kit's ICGx1 cell, whose test enable is scan_en. A gate whose registers have a
+reset has the synchronized reset in its enable, so a core reset clears gated
+configuration with no write.
+
+5.5 Scan
+--------
+
+Full scan uses eight core_clk chains and one ring_clk chain, balanced and
+stitched by location from west to east after the first global placement.
+The kit's flow marks every scan flop and clock gate as don't-use, and its
+scan replacement finds no scan cell in these libraries. The project's
+generated don't-use list therefore keeps SDFHx* and ICGx* usable, and a
+project script swaps each DFFHQNx* for the SDFHx* of the same drive and Vt,
+pin for pin, after the power grid. SDFH has only QN, so each chain inverts
+at every stage. Chain outputs pass an AND with scan_en, so scan_out is low
+in functional operation.
+
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is 4:1 with the long edges north and south. Its area comes from
+the starting utilization of 52%, counted as the sign-off command counts it
+(standard cells, taps and macros over the core) on the database at the start
+of global placement, with scan flops and taps in. The ten macros take
+6 x 16.72 x 84.0 + 4 x 16.72 x 42.0 = 11,236 um2.
+
+The core area is (cell area + 11,236) / 0.52, and the core height is the
+square root of a quarter of it. The banks are 84.0 um tall, so upright banks
+need a core of at least 86 um, which needs about 4,150 um2 of cells. The
+measured cell area of the first synthesis and the arrangement that follows
+from it are given in section 6.2.
+
+6.2 Arrangement
+---------------
+
+Arrangement A, for a core of 86 um or more, puts the macros flush with the
+south core edge in upright columns (R0 or MY), in mirrored pairs whose pin
+edges face shared logic channels. Arrangement B, for a shorter core, lays
+the six banks down (R90 and its mirror) in a north and a south row of three
+with their pins facing the middle band, and keeps the four attribute macros
+upright in the centre. B needs a one-bank trial first, which shows that the
+router reaches every rotated M4 pin from M5 and that the grid joins the
+macro's M4 stripes.
+
+The chosen arrangement, with the measured figures that decide it, is in the
+run record of the first floorplan.
+
+6.3 Data flow
+-------------
+
+The descriptor pins and the clock lie at the centre of the north edge, the
+result pins at the centre of the south edge. The ring, scan and test inputs
+enter on the west edge, and the ring and scan outputs leave on the east
+edge. Key copies and probe candidates cross the strip on M6 over the
+macros. Inside each channel the data flows north to south with the macro
+pins, with addresses near the top and read data in the lower half.
+
+6.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 straps that also meet each macro's M4
+stripes, M6 and M7 straps, and M8 and M9 straps with the block's supply pins
+on M9. The IR budget is 2% of the supply on each rail, with 2.5 mW for each
+bank macro and 1.5 mW for each attribute macro. A chip that places this
+block under its own grid shares the 2% between the levels, since their drops
+add.
+
+
+7 Timing margins and wire models
+================================
+
+7.1 Setup margin by stage
+-------------------------
+
+Each stage of the flow before routing times setup against a tighter clock,
+so that the slack it reports predicts the routed slack. The margin is
+removed at routing. The figures are fitted on this block so that post-CTS
+worst setup slack with its margin lands within 25 ps of the signed-off worst
+setup slack.
+
+==========  ==================================================
+Stage       Setup margin
+==========  ==================================================
+Synthesis   Given in the flow settings and the run record
+Placement   Given in the flow settings and the run record
+Clock tree  Given in the flow settings and the run record
+Routing     None
+==========  ==================================================
+
+7.2 Per-layer R and C
+---------------------
+
+The per-layer resistance and capacitance used before routing start from the
+platform's values and are fitted to OpenRCX extraction of the routed block,
+within 10% on each of M2 to M7. The fitted values and the extraction they
+came from are in the correlation record.
+
+
+8 Size
+======
+
+The plan's estimate for six profiles was about 5,100 flip-flops and 25,000
+synthesized cells, and about 34,000 placed instances once buffering, the
+clock tree and hold repair are in. The requirements plan about 50,000. The
+first synthesis counts cells, PROFILES is set within 4 to 6 to come nearest,
+and the planned size is corrected here if it is still off. No logic is added
+to reach a size. The measured counts are in the run record of the first
+synthesis.

@@ -1,0 +1,219 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst    Testbench, reference model and runs
+.. ----------------------------------------------------------------------------
+
+==========================
+Segrel-LIR verification
+==========================
+
+The block is verified by one self-checking testbench, ``segrel_lir_tb``,
+which drives every port of ``segrel_lir`` and compares each result, ring word
+and register read with a reference model. Testbench and model were written
+from the interface document alone, and the testbench reaches the design only
+through its ports. Tables are programmed only over the register ring, and
+the macros are simulated by the project's own models, which start with
+random contents and drive random data after an edge with chip enable low.
+
+The testbench runs in Verilator with ``--binary --timing``. Each run is
+chosen by ``+test=NAME`` and ``+seed=N``, and ``+period_ns`` sets the core
+clock period (1 ns by default). The ring clock runs at 10 ns, at a phase that
+the seed selects. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends a run that hangs.
+
+
+1 Testbench
+===========
+
+1.1 Parts
+---------
+
+The testbench consists of the parts below. Files are listed in tb/files.f.
+
+=====================  =====================================================
+Part                   Function
+=====================  =====================================================
+Reference model        Package ``lir_model_pkg`` (tb/lir_model.sv): key,
+                       profiles, CRC-8, SEC-DED for 57 and 56 bits, both
+                       ways, overflow table, merge, default subinterface,
+                       attribute fetch, res_error, table commands and the
+                       register map. It checks itself at the start of every
+                       run against the catalogue check values of the four
+                       polynomials and every single and many double errors.
+Descriptor driver      Presents one descriptor or an idle slot at each
+                       falling edge of core_clk: directed frames, frames of a
+                       pool at a set rate, or a single idle slot on request.
+                       Data lines of an idle slot carry random values, except
+                       in the workload run.
+Result checker         Keeps every presented descriptor by its cycle, decides
+                       at the rising edge whether it was taken, and checks
+                       the outputs sampled at the edge 11 cycles later.
+Ring master            Sends one request at a time and waits for its answer.
+                       It also sends a second request while one is open, and
+                       requests with a hop count for later nodes.
+Node monitor           Checks the word leaving ring_out in the cycle after
+                       each arriving word, against the node table, and keeps
+                       the node's open request.
+Port assertions        Concurrent assertions on idle outputs, unknown valids
+                       and silent outputs during reset.
+=====================  =====================================================
+
+1.2 Checking rules
+------------------
+
+The rules below are applied in every run. Where the interface document
+leaves the exact cycle open, the testbench accepts each allowed outcome and
+nothing else.
+
+==========================  ===============================================
+Item                        Rule
+==========================  ===============================================
+Latency                     A descriptor taken at edge n gives its result
+                            at the outputs sampled at edge n+11. A result at
+                            any other distance fails.
+Idle outputs                ``res_`` data are zero while res_valid is low,
+                            ring_out_data is zero while ring_out_valid is
+                            low, and scan_out is zero while scan_en is low.
+Result                      Handle, hit, subinterface, attributes and both
+                            error bits equal the model's result.
+Change in flight            A write that changes lookups may act on lookups
+                            taken from 12 cycles before its request up to its
+                            response, once and in descriptor order. A table
+                            command acts no earlier than the first idle slot
+                            that reaches its stage after the request, and no
+                            later than the first idle slot 100 ns after it.
+Core reset                  Results sampled at the first three edges after
+                            the pin falls may still appear, and none after.
+                            A descriptor is taken only at the fifth and later
+                            edges that see the pin high.
+Ring reset                  ring_out is silent from the fifth ring edge after
+                            the pin falls. A word is taken only at the fifth
+                            and later edges that see the pin high.
+Ring node                   Requests for later nodes leave with hop less one,
+                            responses with hop plus one held at 63. A request
+                            for the node is answered busy or in reset in the
+                            next cycle, or opened. Its response must take the
+                            first empty slot once the request is surely
+                            complete.
+Counters                    A counter read lies between the results counted
+                            before its request and those counted after its
+                            response, taking clears into account. With no
+                            traffic it is exact.
+==========================  ===============================================
+
+
+2 Runs
+======
+
+Each run below names the sections of the interface document that it covers
+and the cases of the design review findings that it answers. Every run
+checks all results and ring words by the rules of section 1.2.
+
+============  ====================================================  ==========  ========
+Run           Cases                                                 Interface   Review
+============  ====================================================  ==========  ========
+workload      Six profiles, 48 frames, rules in every bank and      2, 3.2, 4
+              four overflow entries, then a descriptor in every
+              cycle for 20,000 cycles with ring traffic. Hits,
+              misses and all tag combinations. Gives the rate and
+              the activity for power.
+random        Random profiles (masks, tag tests, ranks with ties,   2, 4, 5
+              polynomials, enables), full buckets moved to the
+              overflow table and random entries, then 250 table
+              operations under traffic with random gaps. The
+              operations add and remove rules, rewrite profiles,
+              overflow entries, DEFAULT_SUBIF and records, inject
+              raw single errors, and read tables, registers,
+              counters and bad addresses.
+overflow      Ties to the lowest entry. Rank, then home, then       2.5, 2.7,   DR-5,
+              entry number. Tag test and mask of an entry. One      5.3         DR-13
+              frame resolved with its rule in bank 1 and with the
+              rule in the overflow table with home 1, against bank
+              3 at equal rank. A bank and an entry at the same
+              rank and home. Home 7. Unused bits read as zero.
+              Each entry against a neighbour by rank and by home,
+              read back among the others, and random tables.
+ecc           Single errors in key and check bits, double errors    2.4, 2.6,   DR-11,
+              in either way, syndrome 63 in both codes, res_error   2.8, 4,     DR-12
+              bits, the four counters and CMD_STATUS. Reads with    5.3
+              raw set and clear, and a read, edit of way 1 and
+              write that leaves way 0 correct. Profiles that do
+              not apply over random or uncorrectable rows give no
+              error and no count. Every single error position in
+              both ways of all six probes and in a record.
+commands      Bank row, record, profile and overflow writes and a   3.3, 4,
+              read command waiting under full load, each acting in  5.1, 5.2,
+              one idle slot, with lookups before it old and after   5.3
+              it new. Register and counter reads under full load.
+              DEFAULT_SUBIF and a counter clear under load. Row
+              writes against lookups of the row with gaps.
+              Commands out of range. CMD read back. Every table
+              written and read back, and commands of other targets
+              with every bank field leaving bank rows alone.
+ring          Forwarding with every slot full and hop counting      3.1, 3.2,   DR-3
+              both ways. A response waiting for an empty slot. A    3.3
+              second request in the next slot answered busy
+              without loss of the first response. Requests during
+              an open command answered busy and ignored. Addresses
+              outside the register map.
+reset_core    Core reset of minimum length in mid-traffic, with a   6.1, 6.3    DR-6,
+              descriptor at every edge around release.                          DR-9
+              Configuration cleared without a write, macros kept.
+              Requests answered in reset, and an open command
+              answered in reset and dropped. Core reset swept
+              across a register read, and across row and record
+              writes, which keep the whole old or new contents.
+reset_ring    Ring reset of minimum length in mid-traffic with      6.2, 6.3    DR-10
+              every ring slot full around release, a request at
+              the fifth edge, and a request during the reset,
+              which is not taken. A command waiting under full
+              load across a ring reset acts unchanged, its
+              response is dropped, and the node answers busy until
+              it has acted. The next request is then answered.
+reset_both    Both resets of minimum length swept in 3.3 ns steps   6.3, 6.4    DR-9
+              across a request's handshake, with the pins up to
+              1.2 ns apart. Both resets from a configured state.
+              Test mode with each reset following its pin, and
+              shift enable during reset. Normal operation after.
+rehash        Three keys in one row under one polynomial, with the  2.3, 2.7    DR-4
+              third rule in the overflow table. The rules are
+              written to their new rows and the profile is moved
+              to another polynomial, which separates the keys.
+              Every profile alone under every polynomial.
+lookup        One subinterface won by two frames back to back and   2.1, 2.2,   DR-7
+              with gaps between, two keys of one bank row back to   2.4, 2.7,
+              back, and misses back to back. Tag tests, including   2.8
+              a value outside the tested bits. VIDs of absent tags
+              left out of the key. Way selection. Equal ranks in
+              two banks. Repeats at full rate.
+============  ====================================================  ==========  ========
+
+
+3 Figures
+=========
+
+Each run prints the figures below as ``FIGURE NAME VALUE`` lines.
+
+==================  ==========  ============================================
+Figure              Run         Meaning
+==================  ==========  ============================================
+latency_cycles      every run   Largest distance in core cycles between a
+                                descriptor and its result (11 expected)
+lookup_rate_mps     workload    Results per microsecond over the steady
+                                window, in millions per second
+cycles              workload    Core cycles of the whole run
+==================  ==========  ============================================
+
+
+4 Limits
+========
+
+The items below are not checked by the testbench.
+
+- Counter saturation at 2^32 - 1 is not reached in simulation.
+- The scan chains are checked by the scan shift simulation, not here. In
+  test mode only the reset path is exercised, and the release is checked
+  loosely (eight edges).
+- The cycle in which a DEFAULT_SUBIF write takes effect is checked only
+  within its request and response.
+- The edge at which a core reset clears the outputs is checked within the
+  three edges after the pin falls.
