@@ -41,8 +41,12 @@ signoff:
 	    rc_correlation=rc-correlation slack_correlation=slack-correlation \
 	    scan_shift=scan-shift floorplan_check=floorplan-check
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS   ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: reset-four-state clock-tree slvt-share utilization rc-correlation slack-correlation
 

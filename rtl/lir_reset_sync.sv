@@ -29,6 +29,18 @@ module lir_reset_sync (
   end
 
   // Test bypass
-  assign rst_n_out = test_mode ? rst_n_in : retime_stage[1];
+  // A kit AO22 forms the select, so that with test_mode held low the pin
+  // reaches no logic through a consensus term of a synthesized mux.
+  logic functional_mode;
+
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional_mode),
+    .B2 (retime_stage[1]),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -56,19 +56,13 @@ modes  = ["func"]
 reason = "reset pins, asserted asynchronously and released through lir_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and both resets are held inactive in shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.request"]
 reason = "request level of the four-phase handshake, synchronized in the table engine"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_table_engine.core_ack", "u_table_engine.core_done", "u_core_reset.retime_stage"]
+from   = ["u_table_engine.core_ack", "u_table_engine.core_done", "u_table_engine.core_in_reset"]
 reason = "acknowledge and done levels and the core reset state, synchronized in the ring node"
 
 [[crossing]]

@@ -12,22 +12,25 @@ BUILD=${BUILD:-$ROOT/build/unit}
 SEED=${SEED:-1}
 VERILATOR=${VERILATOR:-verilator}
 KIT_SEQ=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_AO=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # Sources of each testbench
 declare -A SOURCES=(
   [secded]="rtl/lir_secded_encode.sv rtl/lir_secded_decode.sv"
   [crc8]="rtl/lir_crc8.sv"
-  [reset_sync]="rtl/lir_reset_sync.sv"
-  [ring_node]="rtl/lir_pkg.sv rtl/lir_sync.sv rtl/lir_reset_sync.sv rtl/lir_ring_node.sv"
+  [reset_sync]="rtl/lir_reset_sync.sv -v $KIT_AO"
+  [ring_node]="rtl/lir_pkg.sv rtl/lir_sync.sv rtl/lir_reset_sync.sv rtl/lir_ring_node.sv -v $KIT_AO"
   [clock_gate]="rtl/lir_clock_gate.sv -v $KIT_SEQ"
   [sram]="rtl/lir_sram_256x128.sv rtl/lir_sram_256x64.sv models/fakeram_256x128.sv models/fakeram_256x64.sv"
 )
 ORDER="secded crc8 reset_sync ring_node clock_gate sram"
 
-if [ ! -f "$KIT_SEQ" ]; then
-  echo "missing kit cell models: $KIT_SEQ" >&2
-  exit 2
-fi
+for models in "$KIT_SEQ" "$KIT_AO"; do
+  if [ ! -f "$models" ]; then
+    echo "missing kit cell models: $models" >&2
+    exit 2
+  fi
+done
 
 cd "$ROOT"
 passed=0
