@@ -23,16 +23,18 @@ set min_clock_layer     M4
 # ============================================================================
 
 # Resistance in kohm/um and capacitance in fF/um. M2 to M7 are fitted to
-# OpenRCX extraction of the routed block (make rc-fit), and M1 keeps the
-# platform's value, since signals do not route on it.
+# OpenRCX extraction of the routed block (make rc-fit). Capacitance moves
+# with the routing density from one layout to the next, so each value sits
+# within the spread of the last three routed runs (doc/correlation.rst). M1
+# keeps the platform's value, since signals do not route on it.
 set layer_rc {
     M1  7.04175E-02  1e-10
-    M2  2.9708E-02   1.6573E-01
-    M3  3.1272E-02   1.4991E-01
-    M4  1.8029E-02   1.8877E-01
-    M5  1.8986E-02   1.7078E-01
-    M6  1.1885E-02   1.5397E-01
-    M7  1.2518E-02   1.6889E-01
+    M2  2.9708E-02   1.670E-01
+    M3  3.1272E-02   1.600E-01
+    M4  1.8029E-02   1.870E-01
+    M5  1.8986E-02   1.860E-01
+    M6  1.1885E-02   1.580E-01
+    M7  1.2518E-02   1.860E-01
 }
 set signal_wire_rc  {3.23151E-02  1.73323E-01}
 set clock_wire_rc   {5.13971E-02  1.44549E-01}
@@ -42,10 +44,12 @@ set clock_wire_rc   {5.13971E-02  1.44549E-01}
 # ============================================================================
 
 # Extra setup time in ps that each stage closes to, on top of the 30 ps
-# uncertainty. Routing closes with none.
+# uncertainty. Routing closes with none. With the fitted wire RC, the
+# post-CTS estimate already reads 15 to 35 ps below sign-off, so the CTS
+# margin is small (doc/correlation.rst).
 set synth_setup_margin  50
 set place_setup_margin  30
-set cts_setup_margin    20
+set cts_setup_margin    5
 
 # ============================================================================
 # Synthesis
@@ -72,8 +76,10 @@ set arrangement_min_height 85.0
 
 # Arrangement A, west to east: edge strips, channels and the gap between
 # neighbouring banks, in um at a 364 um core. Channels share any other width
-# in proportion.
-set edge_strip          6.0
+# in proportion. The edge strips hold rows at least 14 um wide beside the end
+# banks' keep-outs, so that they get taps, take the logic of the side pins,
+# and keep the rows spanning the whole core.
+set edge_strip          16.2
 set bank_gap            2.0
 set channel_widths      {W1 40 W2 30 centre 74 E2 30 E1 40}
 
@@ -125,7 +131,7 @@ set place_seed          1
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew         30
+set clock_max_skew         20
 set clock_max_slew         50
 set clock_cluster_diameter 25
 

@@ -47,7 +47,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # Specification's bench, design and lock, with mutants
-step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,design,bench,mutants
+step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,design,bench,coverage,mutants
 
 # Unit benches of the leaf modules and the ring node
 step unit_benches tests/unit/run.sh
