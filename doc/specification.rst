@@ -235,11 +235,23 @@ the starting utilization of 52%, counted as the sign-off command counts it
 of global placement, with scan flops and taps in. The ten macros take
 6 x 16.72 x 84.0 + 4 x 16.72 x 42.0 = 11,236 um2.
 
-The core area is (cell area + 11,236) / 0.52, and the core height is the
-square root of a quarter of it. The banks are 84.0 um tall, so upright banks
-need a core of at least 86 um, which needs about 4,150 um2 of cells. The
-measured cell area of the first synthesis and the arrangement that follows
-from it are given in section 6.2.
+The core area is (cell area + tap area + 11,236) / 0.52, and the core
+height is the square root of a quarter of it. The outline was fixed at RTL
+freeze from the measured figures below.
+
+=====================================  ==================
+Figure, at RTL freeze                  Value
+=====================================  ==================
+Standard cells at scan size            3,890.6 um2
+Taps                                   148.0 um2
+Macros                                 11,235.8 um2
+Starting utilization                   52.0%
+Core                                   343.22 x 85.59 um
+Die                                    360.50 x 89.91 um
+=====================================  ==================
+
+The die keeps the core's 4:1, with margins of 8.64 um to the east and west
+and 2.16 um to the north and south.
 
 6.2 Arrangement
 ---------------
@@ -253,8 +265,15 @@ upright in the centre. B needs a one-bank trial first, which shows that the
 router reaches every rotated M4 pin from M5 and that the grid joins the
 macro's M4 stripes.
 
-The chosen arrangement, with the measured figures that decide it, is in the
-run record of the first floorplan.
+The plan set the limit between the two at a core of 86 um, which allowed
+about 1 um at each edge of a bank. The measured core is 85.59 um. The
+one-bank trial of B failed, with 2,078 router markers at the rotated pin
+edges, because the macro's own M4 supply stripes end 0.024 um from each
+pin. A needs only the bank's 84.0 um and a few rows above it, since the
+banks sit flush with the south core edge, so A is taken for any core of
+85.0 um or more. Strips of 16.2 um at the west and east ends hold rows wide
+enough for taps, the logic of the side pins and the full width of the core.
+The run record of the first floorplan gives the trial's figures.
 
 6.3 Data flow
 -------------
@@ -289,14 +308,18 @@ removed at routing. The figures are fitted on this block so that post-CTS
 worst setup slack with its margin lands within 25 ps of the signed-off worst
 setup slack.
 
-==========  ==================================================
+==========  =============
 Stage       Setup margin
-==========  ==================================================
-Synthesis   Given in the flow settings and the run record
-Placement   Given in the flow settings and the run record
-Clock tree  Given in the flow settings and the run record
+==========  =============
+Synthesis   50 ps
+Placement   30 ps
+Clock tree  5 ps
 Routing     None
-==========  ==================================================
+==========  =============
+
+The clock-tree margin is small because the estimate after the tree, with the
+fitted wire RC, already reads below the signed-off slack. The correlation
+record gives the runs that set it.
 
 7.2 Per-layer R and C
 ---------------------
@@ -312,8 +335,29 @@ came from are in the correlation record.
 
 The plan's estimate for six profiles was about 5,100 flip-flops and 25,000
 synthesized cells, and about 34,000 placed instances once buffering, the
-clock tree and hold repair are in. The requirements plan about 50,000. The
-first synthesis counts cells, PROFILES is set within 4 to 6 to come nearest,
-and the planned size is corrected here if it is still off. No logic is added
-to reach a size. The measured counts are in the run record of the first
-synthesis.
+clock tree and hold repair are in. The requirements plan about 50,000.
+PROFILES stays at its top value of 6, which comes nearest. The planned size
+is therefore corrected to the measured one below. No logic is added to reach
+a size.
+
+=====================================  ==========
+Count, at RTL freeze                   Value
+=====================================  ==========
+Flip-flops                             5,225
+Synthesized cells                      21,343
+Placed cells, without taps and fill    about 27,400
+Taps                                   5,075
+Placed instances, without fill         about 32,500
+Fill and decap cells                   about 60,000
+=====================================  ==========
+
+The placed counts move by some hundred cells from one layout to the next.
+The README gives those of the last signed-off run.
+
+
+9 RTL freeze
+============
+
+The RTL was frozen at commit adb6ce5. The outline of section 6.1 follows
+from it. From then on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.

@@ -1,0 +1,27 @@
+.. ----------------------------------------------------------------------------
+.. index.rst    Table of the block's runs
+.. ----------------------------------------------------------------------------
+
+==========
+Runs table
+==========
+
+Each run that decided something has a record beside this table. Slacks are
+at SS for setup and FF for hold, from the sign-off command where the run
+reached it, and from the flow's own timing otherwise. Overflow is the global
+router's, DRC counts the markers beyond the rules that stock blocks break,
+and area is the standard-cell area without taps and fill.
+
+=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
+Run    Commit    Stage reached      WNS (ps)    TNS    Hold      Overflow  DRC    Area (um2)   Record
+=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
+000    82d0236   Synthesis          +5 (est.)   0      --        --        --     3,647.4      000_trial_synthesis.rst
+001    a9ca5a4   Detailed placement +94.2       0      --        --        --     4,232.0      001_trial_floorplan.rst
+002    7a560a9   Sign-off, FAIL     +50.4       0      +8.0      0         0      4,464.1      002_first_signoff.rst
+003    adb6ce5   Sign-off, PASS     +68.2       0      +6.7      0         0      4,443.5      003_own_checks.rst
+004    0830cca   Sign-off, PASS     +32.8       0      +8.5      0         0      4,472.2      This table and README
+=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
+
+Run 003 passed the sign-off command but missed five of the project's own
+checks. Run 004 is the first on which both passed, and its figures are the
+ones in runs/signoff.csv and the README.

@@ -13,11 +13,59 @@ flat ASAP7 block, `segrel_lir`, with ten SRAM macros, closed at 1.0 GHz at SS.
 
 ## Targets and results
 
-STATUS_TABLE
+The targets are the specification's. Measured figures come from the last
+`make signoff` run, on the layout of commit 0830cca (run 004 in
+[runs/](runs/index.rst)). Figures on paths through the SRAM macros rest on
+their typical-only timing view and are estimates.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz | setup +32.8 ps (func), +182 ps (shift) | `signoff` slack |
+| Hold at FF, 8 ps | met | +8.5 ps | `signoff` slack |
+| Lookup rate | 1,000 M/s | 1,000 M/s (workload run) | `signoff` goals |
+| Descriptor-to-result latency | at most 12 cycles | 11 cycles in every run | `signoff` goals |
+| Port budgets (400 / 450 ps, ring 4 ns) | met | met, port skew 7.8 ps | `signoff` sdc, clocks |
+| Outline | 4:1, long edges N and S | core 343.22 x 85.59 um, die 360.50 x 89.91 um | `scripts/check_floorplan.py` |
+| Starting utilization | 52% | 52.0% (final 54.0%) | `scripts/utilization.py` |
+| Signal layers | M1 to M7 | M2 to M7, none above | `signoff` routing |
+| SLVT share | at most 25% | 10.7% | `scripts/slvt_share.py` |
+| Static IR drop | at most 2% per rail | 0.91% (6.4 mV) | `signoff` ir |
+| Clock skew, macros included | 30 ps at SS | 29.3 ps at SS, 17.6 ps at FF | `scripts/clock_tree_report.tcl` |
+| Pre-route R and C against OpenRCX, M2 to M7 | within 10% | R within 0.1%, C within 8.1% | `scripts/rc_correlation.py` |
+| Post-CTS slack with margin against sign-off | within 25 ps | +15.1 ps (47.9 against 32.8) | `scripts/slack_correlation.py` |
+| Scan | full scan, 8 + 1 chains | 8 core chains of 632 to 633, ring chain of 144 | `scripts/scan_shift.sh`, floorplan check |
+| Size | about 50,000 placed instances | 27,390 cells, 5,075 taps, 60,101 fill and decap | specification, section 8 |
+| DRC, LVS, antennas, equivalence, crossings | clean | clean (DRC: 0 beyond the rules that stock blocks break) | `signoff` |
+| Power, workload at 1.0 GHz, TT | reported | 56.4 mW, of which 50.7 mW the macros | `signoff` power |
 
 ## Status
 
-STATUS_TEXT
+`make signoff` on commit 0830cca gave **SIGNOFF PASS** from the `signoff`
+command (28 checks passed, none open) and every project check passed. The
+block is signed off, and `signoff/pending` is empty. The RTL is frozen at
+commit adb6ce5 (specification, section 9).
+
+Closed: the specification and review table, the RTL with its reference model
+and testbench, constraints by mode, the flow from synthesis to GDS with scan,
+clock trees, routing, an ECO stage and the hand-off views, the sign-off in
+both modes, and both correlation figures.
+
+Open or left alone:
+
+- The macros have no GDS in the kit, so they stand as black boxes in the GDS
+  and at DRC and LVS.
+- The clock skew with the macros included is 29.3 ps against the project's
+  30 ps limit, with little to spare. The tree builder is bounded at 20 ps and
+  repair and routing add the rest.
+- The size falls short of the about 50,000 placed instances that the
+  requirements plan, with PROFILES at its top value of 6. The specification
+  gives the measured size (section 8). No logic was added to reach a size.
+- The ring-node mutant that turns the held response status to done near a
+  core reset survived one of the extra mutant draws, because the testbench
+  accepts either done or in reset close to the reset edge. The mutants check
+  of the default draw passes (30 of 30, and 20 of 20 in control logic).
+- Not checked by any test: counter saturation at 2^32 - 1, and the exact
+  cycle at which a DEFAULT_SUBIF write takes effect (only bounded).
 
 ## Building
 
