@@ -48,27 +48,46 @@ of their length on one layer gave the fitted resistance per micron within
 1.2 Figures
 -----------
 
-The figures below come from the final DEF of the flow through finish, with
-content hash 5028f813 (SHA-256), 28,482 signal nets. The settings are the
-platform's starting values. Differences are the setting against the fit.
+The settings were fitted in two steps. The first fit, on the layout of
+commit 7a560a9, took every layer to its fitted value. The next netlist
+(commit adb6ce5) routed M3, M5 and M7 more densely, and their capacitance
+moved by 11 to 14%, so each capacitance now sits within the spread of the
+fits of the last routed layouts rather than on the newest one.
+Resistance per micron is fixed by the rules and does not move.
+
+The figures below come from the signed-off layout of commit 0830cca (run
+004), 28,300 signal nets. Differences are the setting against the fit.
 
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
 Layer  Length um   R fit        R setting    R diff    C fit       C setting   C diff
                    kohm/um      kohm/um                fF/um       fF/um
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
-M2     39,572      2.9705E-02   4.6231E-02   +55.6%    1.7205E-01  1.8454E-01  +7.3%
-M3     61,700      3.1278E-02   3.6325E-02   +16.1%    1.4976E-01  1.5396E-01  +2.8%
-M4     76,997      1.8035E-02   2.0308E-02   +12.6%    1.7394E-01  1.8943E-01  +8.9%
-M5     53,216      1.8986E-02   1.9301E-02   +1.7%     1.7154E-01  1.7159E-01  +0.0%
-M6     111,598     1.1886E-02   1.1862E-02   -0.2%     1.4670E-01  1.7615E-01  +20.1%
-M7     21,414      1.2508E-02   1.2531E-02   +0.2%     1.6129E-01  1.4703E-01  -8.8%
+M2     38,408      2.9705E-02   2.9708E-02   +0.0%     1.7155E-01  1.6700E-01  -2.7%
+M3     66,368      3.1284E-02   3.1272E-02   -0.0%     1.7417E-01  1.6000E-01  -8.1%
+M4     84,466      1.8029E-02   1.8029E-02   +0.0%     1.8076E-01  1.8700E-01  +3.5%
+M5     62,684      1.8987E-02   1.8986E-02   -0.0%     1.9798E-01  1.8600E-01  -6.1%
+M6     122,753     1.1885E-02   1.1885E-02   +0.0%     1.6165E-01  1.5800E-01  -2.3%
+M7     21,787      1.2511E-02   1.2518E-02   +0.1%     1.9293E-01  1.8600E-01  -3.6%
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
 
-The target is missed on M2, M3 and M4 resistance and on M6 capacitance. The
-settings overestimate both, so the estimates before routing are
-pessimistic there. The fitted values are to be taken into ``layer_rc``, after
-which the block must be routed and measured again, since the fit moves with
-the layout.
+The target holds on every layer. M3 capacitance, at -8.1%, has the least
+room, and is the first to refit if the routing moves again.
+
+The capacitance fits of three routed layouts are listed below, in fF/um.
+The middle one was built with the end strips of commit 0830cca and the
+first fit, and was not signed off. Run 003, on the netlist before the end
+strips, missed on M5 (-10.8%) and M7 (-13.6%) against the first fit.
+
+=====  ==========  ============  ==========
+Layer  Run 002     Intermediate  Run 004
+=====  ==========  ============  ==========
+M2     1.619E-01   1.707E-01   1.716E-01
+M3     1.513E-01   1.684E-01   1.742E-01
+M4     1.851E-01   1.859E-01   1.808E-01
+M5     1.693E-01   1.966E-01   1.980E-01
+M6     1.531E-01   1.618E-01   1.617E-01
+M7     1.733E-01   1.911E-01   1.929E-01
+=====  ==========  ==========  ==========
 
 The fitted via resistance is about 1 ohm a cut on V1 to V6, against 8.2 to
 17.2 ohm in the technology set-up. Via resistance has no target here, and
@@ -102,23 +121,24 @@ Stage       Margin (ps)
 ==========  ===========
 Synthesis   50
 Placement   30
-Clock tree  20
+Clock tree  5
 Routing     0
 ==========  ===========
 
-The comparison below uses the CTS stage of the same flow run as section 1.2
-and a sign-off run limited to the slack check on that final DEF.
+With a CTS margin of 20 ps, the post-CTS slack read 4 ps (run 002) and
+37 ps (run 003) below the signed-off slack. Without the margin, the
+estimate after the tree already lies 16 to 17 ps below sign-off on run 003,
+so the margin was cut to 5 ps. The comparison on the signed-off run is
+given below.
 
 ============================================  ==========
-Figure                                        Value (ps)
+Figure, run 004 (commit 0830cca)              Value (ps)
 ============================================  ==========
-Post-CTS worst setup slack with margin (SS)   26.5
-Signed-off worst setup slack (func, SS)       30.6
-Difference                                    -4.1
+Post-CTS worst setup slack with margin (SS)   47.9
+Signed-off worst setup slack (func, SS)       32.8
+Difference                                    +15.1
 ============================================  ==========
 
-The target holds. The signed-off worst path ends at the address pins of
-bank 1 (``g_probe[1].u_probe.u_bank.u_macro``), and the macros have only a
-typical timing view, derated by 10%, so the signed-off figure and the
-difference are estimates. A full sign-off run has not been made on this
-layout, so ``make signoff`` takes the figure again from its own run.
+The target holds. The signed-off worst path ends at a bank's address pins,
+and the macros have only a typical timing view, derated by 10%, so the
+signed-off figure and the difference are estimates.
