@@ -95,7 +95,7 @@ endef
 # Targets
 # ============================================================================
 
-.PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch trial-bank picture clean
+.PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank picture clean
 .PHONY: cts grt route eco finish layout views pictures picture-routed
 all: place
 
@@ -198,6 +198,11 @@ equiv: $(SYNTH_STAMP)
 
 equiv-stitch: $(STITCH_STAMP)
 	$(EQUIV_RUN) $(FLOW_DIR)/6_stitch.v $(FLOW_DIR)/equiv_stitch $(THREADS) stitched
+
+# The last netlist of the landing flow, after repair and detailed placement
+equiv-place: $(PLACE_STAMP)
+	$(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
+	$(EQUIV_RUN) $(FLOW_DIR)/7_place.v $(FLOW_DIR)/equiv_place $(THREADS) stitched
 
 # Arrangement B's condition: both laid-down bank orientations joined to the
 # grid and routed without a router marker

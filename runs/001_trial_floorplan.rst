@@ -58,3 +58,14 @@ The layout picture of A (doc/figures/placed.png) shows that the logic of
 probes 0, 1, 4 and 5 was pulled out of the outer channels W1 and E1 toward
 the centre, so their bank pins are reached over long wires. Timing met
 regardless. Whether region guides are needed is judged at global routing.
+
+Flow stops
+==========
+
+The flow stops with an error on each fault that the landing checks must
+catch. Each stop was seen to fail once on a bad input made for the purpose
+and not kept: an SDC naming ``dsc_*`` (a constraint that matches nothing),
+an SDC without ring_clk (154 unclocked pins, 296 unconstrained endpoints),
+bank 1 moved onto bank 0 (a macro overlap), a macro VDD pin disconnected (no
+supply net), the M6 VDD straps deleted (PSM-0069) and two overlapping cells
+(DPL-0033).

@@ -55,8 +55,8 @@ step unit_benches tests/unit/run.sh
 # Flow through detailed placement, with the chains stitched
 step flow make place
 
-# Equivalence of the stitched netlist with the RTL
-step equivalence make equiv-stitch
+# Equivalence of the placed netlist, the last of this flow, with the RTL
+step equivalence make equiv-place
 
 # Constraints and taps of the placed block
 step signoff_early signoff_step build/signoff/ci_early -j 8 --early build/flow/7_place.def

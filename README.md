@@ -42,7 +42,7 @@ their typical-only timing view and are estimates.
 
 `make signoff` on commit 0830cca gave **SIGNOFF PASS** from the `signoff`
 command (28 checks passed, none open) and every project check passed. The
-block is signed off, and `signoff/pending` is empty. The RTL is frozen at
+block is signed off, and no miss is open, so there is no `signoff/pending`. The RTL is frozen at
 commit adb6ce5 (specification, section 9).
 
 Closed: the specification and review table, the RTL with its reference model
@@ -66,6 +66,8 @@ Open or left alone:
   of the default draw passes (30 of 30, and 20 of 20 in control logic).
 - Not checked by any test: counter saturation at 2^32 - 1, and the exact
   cycle at which a DEFAULT_SUBIF write takes effect (only bounded).
+- The SDC sets no slew limit on clock paths, so no clock-path slew script is
+  needed. The sign-off's own clock check reads 31.4 ps of clock-pin slew.
 
 ## Building
 
@@ -77,7 +79,7 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench and mutants by `signoff`, unit benches, the flow through detailed placement, equivalence of the stitched netlist with the RTL, `signoff --early` on the placed DEF, floorplan and scan checks with their bad inputs. This is the test command that CI runs. |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, unit benches, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, floorplan and scan checks with their bad inputs. This is the test command that CI runs, in about 5 minutes. |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC |
 | `make signoff` | The layout, the whole `signoff run signoff/segrel_lir.toml` and the project's own checks, with a summary |
@@ -94,4 +96,3 @@ cache. Every stage is redone when the content of its inputs changes.
 | [doc/correlation.rst](doc/correlation.rst) | Pre-route RC and setup margin against the routed block |
 | [doc/integration.rst](doc/integration.rst) | Pins, budgets, resets, ring, power and test for the chip |
 | [runs/](runs/) | Table of runs and a record of each run that decided something |
-| [signoff/pending](signoff/pending) | Every sign-off miss still open, with its figure and cause |
