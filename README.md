@@ -9,7 +9,7 @@ forwarding block exactly 11 cycles later. Configuration and table writes
 arrive over the chip's register ring and use idle descriptor slots. It is one
 flat ASAP7 block, `segrel_lir`, with ten SRAM macros, closed at 1.0 GHz at SS.
 
-![Routed layout](doc/figures/routed.png)
+<img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, run 004" width="720">
 
 ## Targets and results
 
@@ -35,15 +35,16 @@ their typical-only timing view and are estimates.
 | Post-CTS slack with margin against sign-off | within 25 ps | +15.1 ps (47.9 against 32.8) | `scripts/slack_correlation.py` |
 | Scan | full scan, 8 + 1 chains | 8 core chains of 632 to 633, ring chain of 144 | `scripts/scan_shift.sh`, floorplan check |
 | Size | about 50,000 placed instances | 27,390 cells, 5,075 taps, 60,101 fill and decap | specification, section 8 |
-| DRC, LVS, antennas, equivalence, crossings | clean | clean (DRC: 0 beyond the rules that stock blocks break) | `signoff` |
+| DRC, LVS, equivalence, crossings | clean | clean (DRC: 0 beyond the rules that stock blocks break) | `signoff` |
+| Antennas | clean | not judged: the kit has no antenna rules | `signoff` antenna (N/A) |
 | Power, workload at 1.0 GHz, TT | reported | 56.4 mW, of which 50.7 mW the macros | `signoff` power |
 
 ## Status
 
 `make signoff` on commit 0830cca gave **SIGNOFF PASS** from the `signoff`
 command (28 checks passed, none open) and every project check passed. The
-block is signed off, and no miss is open, so there is no `signoff/pending`. The RTL is frozen at
-commit adb6ce5 (specification, section 9).
+block is signed off, and no miss is open, so there is no `signoff/pending`.
+The RTL is frozen at commit adb6ce5 (specification, section 9).
 
 Closed: the specification and review table, the RTL with its reference model
 and testbench, constraints by mode, the flow from synthesis to GDS with scan,
