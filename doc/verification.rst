@@ -83,11 +83,13 @@ Change in flight            A write that changes lookups may act on lookups
                             later than the first idle slot 100 ns after it.
 Core reset                  Results sampled at the first three edges after
                             the pin falls may still appear, and none after.
+                            In test mode none appear after the first edge.
                             A descriptor is taken only at the fifth and later
                             edges that see the pin high.
 Ring reset                  ring_out is silent from the fifth ring edge after
-                            the pin falls. A word is taken only at the fifth
-                            and later edges that see the pin high.
+                            the pin falls, and in test mode from the first.
+                            A word is taken only at the fifth and later edges
+                            that see the pin high.
 Ring node                   Requests for later nodes leave with hop less one,
                             responses with hop plus one held at 63. A request
                             for the node is answered busy or in reset in the
@@ -149,6 +151,9 @@ commands      Bank row, record, profile and overflow writes and a   3.3, 4,
               Commands out of range. CMD read back. Every table
               written and read back, and commands of other targets
               with every bank field leaving bank rows alone.
+              Each overflow entry rewritten in one idle slot at
+              full load, with the lookup just before it old and
+              the one just after it new.
 ring          Forwarding with every slot full and hop counting      3.1, 3.2,   DR-3
               both ways. A response waiting for an empty slot. A    3.3
               second request in the next slot answered busy
@@ -162,6 +167,9 @@ reset_core    Core reset of minimum length in mid-traffic, with a   6.1, 6.3    
               answered in reset and dropped. Core reset swept
               across a register read, and across row and record
               writes, which keep the whole old or new contents.
+              A read completed before a core reset and held by a
+              full ring answered done with its data, and a held
+              command open at the reset answered in reset.
 reset_ring    Ring reset of minimum length in mid-traffic with      6.2, 6.3    DR-10
               every ring slot full around release, a request at
               the fifth edge, and a request during the reset,
@@ -174,6 +182,9 @@ reset_both    Both resets of minimum length swept in 3.3 ns steps   6.3, 6.4    
               1.2 ns apart. Both resets from a configured state.
               Test mode with each reset following its pin, and
               shift enable during reset. Normal operation after.
+              Each reset alone in test mode at full load, with
+              outputs silent from the first edge after the pin
+              falls.
 rehash        Three keys in one row under one polynomial, with the  2.3, 2.7    DR-4
               third rule in the overflow table. The rules are
               written to their new rows and the profile is moved
@@ -215,5 +226,5 @@ The items below are not checked by the testbench.
   loosely (eight edges).
 - The cycle in which a DEFAULT_SUBIF write takes effect is checked only
   within its request and response.
-- The edge at which a core reset clears the outputs is checked within the
-  three edges after the pin falls.
+- In functional operation, the edge at which a core reset clears the
+  outputs is checked within the three edges after the pin falls.
