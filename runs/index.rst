@@ -20,8 +20,11 @@ Run    Commit    Stage reached      WNS (ps)    TNS    Hold      Overflow  DRC  
 002    7a560a9   Sign-off, FAIL     +50.4       0      +8.0      0         0      4,464.1      002_first_signoff.rst
 003    adb6ce5   Sign-off, PASS     +68.2       0      +6.7      0         0      4,443.5      003_own_checks.rst
 004    0830cca   Sign-off, PASS     +32.8       0      +8.5      0         0      4,472.2      This table and README
+005    a216b15   Sign-off, PASS     +32.8       0      +8.5      0         0      4,472.2      This table and README
 =====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
 checks. Run 004 is the first on which both passed, and its figures are the
-ones in runs/signoff.csv and the README.
+ones in runs/signoff.csv. Run 005 repeats it with the bench cases that catch
+three more mutants, on the same layout, and its record check found every
+figure within 2% of run 004's.

@@ -9,13 +9,13 @@ forwarding block exactly 11 cycles later. Configuration and table writes
 arrive over the chip's register ring and use idle descriptor slots. It is one
 flat ASAP7 block, `segrel_lir`, with ten SRAM macros, closed at 1.0 GHz at SS.
 
-<img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, run 004" width="720">
+<img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, runs 004 and 005" width="720">
 
 ## Targets and results
 
-The targets are the specification's. Measured figures come from the last
-`make signoff` run, on the layout of commit 0830cca (run 004 in
-[runs/](runs/index.rst)). Figures on paths through the SRAM macros rest on
+The targets are the specification's. Measured figures come from the
+`make signoff` run on commit a216b15 (run 005 in [runs/](runs/index.rst)),
+whose layout is the same as that of run 004 on commit 0830cca. Figures on paths through the SRAM macros rest on
 their typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Judged by |
@@ -41,8 +41,9 @@ their typical-only timing view and are estimates.
 
 ## Status
 
-`make signoff` on commit 0830cca gave **SIGNOFF PASS** from the `signoff`
-command (28 checks passed, none open) and every project check passed. The
+`make signoff` on commit a216b15 gave **SIGNOFF PASS** from the `signoff`
+command (29 checks passed, the record among them, none open) and every
+project check passed. The
 block is signed off, and no miss is open, so there is no `signoff/pending`.
 The RTL is frozen at commit adb6ce5 (specification, section 9).
 
@@ -61,12 +62,16 @@ Open or left alone:
 - The size falls short of the about 50,000 placed instances that the
   requirements plan, with PROFILES at its top value of 6. The specification
   gives the measured size (section 8). No logic was added to reach a size.
-- The ring-node mutant that turns the held response status to done near a
-  core reset survived one of the extra mutant draws, because the testbench
-  accepts either done or in reset close to the reset edge. The mutants check
-  of the default draw passes (30 of 30, and 20 of 20 in control logic).
+- Three mutants that survived other draws of the mutant check (seeds 7 and
+  11: the ring node's held status, an overflow entry's inverted gate clock,
+  the reset bypass's stuck select) are now caught by directed cases. The
+  default draw catches 30 of 30, and 20 of 20 in control logic.
 - Not checked by any test: counter saturation at 2^32 - 1, and the exact
   cycle at which a DEFAULT_SUBIF write takes effect (only bounded).
+- In one bench case, Verilator 5.046 silently lost an assignment of a whole
+  queue, so that case rebuilds its queue element by element. The cause was
+  not found, and the bench's other whole-queue assignments were not
+  examined.
 - The SDC sets no slew limit on clock paths, so no clock-path slew script is
   needed. The sign-off's own clock check reads 31.4 ps of clock-pin slew.
 
