@@ -52,15 +52,6 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Core of the given area at the set aspect, in whole rows and sites, with
-# long edges north and south.
-proc core_size {area} {
-    set height [expr {sqrt($area / $::core_aspect)}]
-    set height [expr {round($height / $::row_height) * $::row_height}]
-    set width [expr {round($area / $height / $::site_width) * $::site_width}]
-    return [list $width $height]
-}
-
 proc make_outline {width height} {
     set x $::core_margin_x
     set y $::core_margin_y
@@ -189,29 +180,20 @@ proc insert_taps {} {
 }
 
 # ============================================================================
-# Sizing with taps
+# Outline
 # ============================================================================
 
-# A first outline without taps gives the tap share of the core, and the
-# outline is then drawn again with that share in the starting utilization.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-lassign [core_size $core_area] core_width core_height
-make_outline $core_width $core_height
-place_macros
-insert_taps
-set tap_share [expr {[dict get [design_areas] taps] / ($core_width * $core_height)}]
-
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
-}
-foreach inst [macro_insts] { $inst setPlacementStatus NONE }
-
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
-lassign [core_size $core_area] core_width core_height
 make_outline $core_width $core_height
 lassign [place_macros] centre_lx centre_ux
 check_macros $allowed_orientations
 insert_taps
+
+set areas [design_areas]
+set start [expr {($cell_area + [dict get $areas taps] + $macro_area) / [dict get $areas core]}]
+if {abs($start - $core_utilization) > $utilization_band} {
+    stop [format "starting utilization %.1f%% on the fixed outline is outside %.0f%% +/- %.0f" \
+        [expr {100 * $start}] [expr {100 * $core_utilization}] [expr {100 * $utilization_band}]]
+}
 
 # ============================================================================
 # Pins
@@ -247,8 +229,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 # Report and save
 # ============================================================================
 
-set areas [design_areas]
-set start [expr {($cell_area + [dict get $areas taps] + $macro_area) / [dict get $areas core]}]
 puts [format "Floorplan: core %.3f x %.3f um, arrangement %s, taps %.1f um2, starting utilization %.1f%%" \
     $core_width $core_height $arrangement [dict get $areas taps] [expr {100 * $start}]]
 

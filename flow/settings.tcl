@@ -61,8 +61,13 @@ set synth_effort        medium
 # Floorplan
 # ============================================================================
 
+# Outline fixed at RTL freeze, from run 004: a 4:1 core that started at 52%
+# utilization. The floorplan stops if the netlist moves the starting
+# utilization out of the band.
+set core_width          343.224
+set core_height         85.590
 set core_utilization    0.52
-set core_aspect         4.0
+set utilization_band    0.01
 
 # Die margins in um, whole rows and M4 tracks. The east and west margins are
 # four times the others, so that the die keeps the core's 4:1.

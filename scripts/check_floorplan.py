@@ -515,11 +515,15 @@ def check_settings(design, settings):
     faults = []
     if not found:
         faults.append("the settings name no top routing layer")
-    for name, target, tolerance in (("core_aspect", ASPECT, 0.0), ("core_utilization", UTILIZATION, 0.0)):
+    for name in ("core_width", "core_height", "core_utilization"):
         if name not in variables:
             faults.append(f"the settings give no {name}")
-        elif abs(float(variables[name]) - target) > tolerance:
-            faults.append(f"{name} is {variables[name]}, the target is {target}")
+    if not faults:
+        aspect = float(variables["core_width"]) / float(variables["core_height"])
+        if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+            faults.append(f"the settings' core is {aspect:.3f}:1, the target is {ASPECT}:1")
+        if float(variables["core_utilization"]) != UTILIZATION:
+            faults.append(f"core_utilization is {variables['core_utilization']}, the target is {UTILIZATION}")
     for path, source, value in found:
         layer = layer_number(resolve(value, variables))
         if layer is None:
@@ -533,7 +537,8 @@ def check_settings(design, settings):
     if faults:
         raise CheckError("; ".join(faults))
     return (f"top signal layer M{TOP_SIGNAL_LAYER} or lower in {len(found)} settings, "
-            f"core_aspect {variables['core_aspect']}, core_utilization {variables['core_utilization']}")
+            f"core {variables['core_width']} x {variables['core_height']} um, "
+            f"core_utilization {variables['core_utilization']}")
 
 
 # ============================================================================
