@@ -131,14 +131,15 @@ set place_seed          1
 # ============================================================================
 
 # The trunk runs east and west from the north-centre root along the strip,
-# so clock wires are estimated on M5 once the tree stands. Leaf clusters stay
-# within the narrowest logic channel.
+# so clock wires are estimated on M5 once the tree stands. Leaf clusters of
+# 15 um keep each leaf's wire short, so that the routed tree stays close to
+# the skew that the tree builder balanced (runs/007).
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew         20
 set clock_max_slew         50
-set clock_cluster_diameter 25
+set clock_cluster_diameter 15
 
 # Hold slack kept in hand at the fast corner, in ps
 set hold_margin            10
