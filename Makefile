@@ -12,6 +12,8 @@ include tools/tools.mk
 FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
+DESIGN        := segrel_lir
+VIEW_MODES    := $(shell sed -n 's/^set view_modes *{\(.*\)}/\1/p' flow/settings.tcl)
 BUILD         := build
 TECH_DIR      := $(BUILD)/tech
 FLOW_DIR      := $(BUILD)/flow
@@ -49,7 +51,7 @@ RTL_FILES     := $(shell cat rtl/files.f 2>/dev/null)
 STAGE_COMMON  := flow/stage.tcl flow/settings.tcl tools/tools.mk Makefile
 CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc
 
-TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl \
+TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl flow/settings.tcl \
                  $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl,$(FLOW_HOME))
 SYNTH_HASH    := $(call content_hash,tools/synth.tcl rtl/files.f $(RTL_FILES) \
                  constraints/func.sdc flow/settings.tcl,$(TECH_HASH) $(TOOL_VERSIONS))
@@ -66,7 +68,7 @@ ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),
 ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
 FINISH_HASH   := $(call content_hash,flow/12_finish.tcl $(CLOSING_COMMON),$(ECO_HASH))
 GDS_HASH      := $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(FINISH_HASH))
-VIEWS_HASH    := $(call content_hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(GDS_HASH))
+VIEWS_HASH    := $(call content_hash,flow/views.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc),$(GDS_HASH))
 
 TECH_STAMP      := $(STAMPS)/tech.$(TECH_HASH)
 SYNTH_STAMP     := $(STAMPS)/1_synth.$(SYNTH_HASH)
@@ -96,7 +98,7 @@ endef
 # ============================================================================
 
 .PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank picture clean
-.PHONY: cts grt route eco finish layout views pictures picture-routed
+.PHONY: cts grt route eco finish layout views views-copy pictures picture-routed trial-regions
 all: place
 
 tech:      $(TECH_STAMP)
@@ -169,7 +171,7 @@ $(GDS_STAMP): $(FINISH_STAMP)
 	@mkdir -p $(LOGS) $(STAMPS)
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) \
 	    --lef-list $(TECH_DIR)/lef.list --cells $(GDS_CELLS) --allow-empty '$(GDS_BLACK_BOX)' \
-	    --top segrel_lir --out $(FLOW_DIR)/final.gds 2>&1 | tee $(LOGS)/gds.log
+	    --top $(DESIGN) --out $(FLOW_DIR)/final.gds 2>&1 | tee $(LOGS)/gds.log
 	@rm -f $(STAMPS)/gds.* && touch $@
 
 # ============================================================================
@@ -183,13 +185,22 @@ $(VIEWS_STAMP): $(GDS_STAMP)
 	    VIEW=timing VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
 	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
-	for mode in func shift; do \
+	for mode in $(VIEW_MODES); do \
 	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
 	done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/segrel_lir.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/segrel_lir.v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/segrel_lir.spef
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	@rm -f $(STAMPS)/views.* && touch $@
+
+# The views that are committed under views/, which sign-off holds equal to
+# the built ones. GDS, netlist and SPEF stay build products.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib \
+                   $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+
+views-copy: $(VIEWS_STAMP)
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) views/
 
 # Proofs against the RTL: the synthesized netlist, and the last netlist of
 # the CI flow with its chains stitched
@@ -209,6 +220,20 @@ equiv-place: $(PLACE_STAMP)
 trial-bank: $(TECH_STAMP)
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/trial_bank.tcl 2>&1 | tee $(LOGS)/trial_bank.log
+
+# Trial of run 006: each bank probe's logic held in the channel beside its
+# bank during global placement, in a build folder of its own. It stops at
+# global routing, as recorded.
+TRIAL_DIR := $(BUILD)/trial_regions
+trial-regions: $(SCAN_STAMP)
+	@mkdir -p $(TRIAL_DIR)/logs
+	cp $(FLOW_DIR)/4_scan.odb $(TRIAL_DIR)/
+	for stage in 5_place_global 6_scan_stitch 7_place_detail 8_cts 9_route_global; do \
+	    FLOW_DIR=$(TRIAL_DIR) PROBE_REGIONS=1 $(PNR_RUN) flow/$$stage.tcl 2>&1 \
+	        | tee $(TRIAL_DIR)/logs/$$stage.log || exit 1; \
+	done
+	PICTURE_DEF=$(TRIAL_DIR)/7_place.def PICTURE_PNG=$(CURDIR)/$(TRIAL_DIR)/placed.png \
+	    $(PICTURE_RUN) flow/picture.tcl
 
 # Placed layout picture
 picture: $(PLACE_STAMP)

@@ -157,8 +157,8 @@ proc place_arrangement_b {banks attributes} {
 }
 
 proc place_macros {} {
-    set banks [instances_of fakeram_256x128]
-    set attributes [instances_of fakeram_256x64]
+    set banks [instances_of $::bank_master]
+    set attributes [instances_of $::attribute_master]
     if {[llength $banks] != 6 || [llength $attributes] != 4} {
         stop "expected 6 bank and 4 attribute macros, found [llength $banks] and [llength $attributes]"
     }

@@ -9,9 +9,9 @@ open_stage $build_dir/3_pdn.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-set scan_en_port [$block findBTerm scan_en]
+set scan_en_port [$block findBTerm $scan_enable_port]
 if {$scan_en_port eq "NULL"} {
-    stop "the block has no scan_en port"
+    stop "the block has no $scan_enable_port port"
 }
 set scan_en_net [$scan_en_port getNet]
 
@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
     incr gates
     set se [$inst findITerm SE]
     lassign [scan_trace_port $se] port inversions
-    if {$port ne "scan_en" || $inversions % 2} {
+    if {$port ne $::scan_enable_port || $inversions % 2} {
         if {[$se getNet] ne "NULL"} {
             $se disconnect
         }

@@ -26,10 +26,24 @@ puts [format "Placement: starting utilization %.1f%% (cells %.1f, taps %.1f, mac
 # Global placement
 # ============================================================================
 
+# The probe-region trial of run 006 (make trial-regions) holds each bank
+# probe's logic in its bank's channel. The signed-off flow does not use it.
+set probe_regions [expr {[info exists ::env(PROBE_REGIONS)] && $::env(PROBE_REGIONS)}]
+if {$probe_regions} {
+    source flow/probe_regions.tcl
+}
+
 # The placer aims at the stage margin on top of the clock uncertainty.
-set_clock_uncertainty -setup [expr {30 + $place_setup_margin}] [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -setup [expr {30 + $place_setup_margin}] [get_clocks $flow_clocks]
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The regions guide global placement only. Repair and clock buffers join no
+# group, and the legalizer would push them out of a region by up to 150 um.
+if {$probe_regions} {
+    report_region_share
+    dict for {channel region} $regions { odb::dbRegion_destroy $region }
+}
 
 report_timing_summary 5_gpl
 save_stage 5_gpl

@@ -10,10 +10,8 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Chains per clock
-set core_chains   8
-set ring_chain    8
-set column_width  5.0
+set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+set last_chain [expr {$chain_count - 1}]
 
 # ============================================================================
 # Ports
@@ -31,12 +29,12 @@ proc scan_port_net {block name} {
     return $net
 }
 
-set scan_en_net [scan_port_net $block scan_en]
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
-    set head_net($chain) [scan_port_net $block "scan_in\[$chain\]"]
-    set tail_net($chain) [scan_port_net $block "scan_out\[$chain\]"]
+set scan_en_net [scan_port_net $block $scan_enable_port]
+for {set chain 0} {$chain <= $last_chain} {incr chain} {
+    set head_net($chain) [scan_port_net $block "$scan_in_port\[$chain\]"]
+    set tail_net($chain) [scan_port_net $block "$scan_out_port\[$chain\]"]
     if {[$head_net($chain) getITermCount] > 0} {
-        stop "scan_in\[$chain\] already drives cells"
+        stop "$scan_in_port\[$chain\] already drives cells"
     }
 }
 
@@ -44,8 +42,9 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
 # Scan flops by clock domain
 # ============================================================================
 
-set flops(core_clk) {}
-set flops(ring_clk) {}
+foreach clock_name [dict keys $scan_chains] {
+    set flops($clock_name) {}
+}
 set errors {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -86,7 +85,7 @@ if {[llength $errors] > 0} {
 set core_box    [$block getCoreArea]
 set core_x      [$core_box xMin]
 set core_top    [$core_box yMax]
-set column_dbu  [expr {round($column_width * $dbu)}]
+set column_dbu  [expr {round($scan_column_width * $dbu)}]
 
 proc scan_order {entries core_x core_top column_dbu} {
     set keyed {}
@@ -108,31 +107,31 @@ proc scan_order {entries core_x core_top column_dbu} {
     return $order
 }
 
-set core_order [scan_order $flops(core_clk) $core_x $core_top $column_dbu]
-set ring_order [scan_order $flops(ring_clk) $core_x $core_top $column_dbu]
-
-set count [llength $core_order]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last  [expr {($chain + 1) * $count / $core_chains - 1}]
-    set members($chain) [lrange $core_order $first $last]
-    set clock($chain)   core_clk
+# Each clock's flops are cut into its chains of equal length, in port order.
+set chain 0
+dict for {clock_name chains} $scan_chains {
+    set order [scan_order $flops($clock_name) $core_x $core_top $column_dbu]
+    set count [llength $order]
+    for {set index 0} {$index < $chains} {incr index} {
+        set first [expr {$index * $count / $chains}]
+        set last  [expr {($index + 1) * $count / $chains - 1}]
+        set members($chain) [lrange $order $first $last]
+        set clock($chain)   $clock_name
+        incr chain
+    }
 }
-set members($ring_chain) $ring_order
-set clock($ring_chain)   ring_clk
 
-set lengths {}
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+for {set chain 0} {$chain <= $last_chain} {incr chain} {
     if {[llength $members($chain)] == 0} {
         stop "chain $chain ($clock($chain)) is empty"
     }
-    if {$chain < $core_chains} {
-        lappend lengths [llength $members($chain)]
-    }
+    lappend lengths($clock($chain)) [llength $members($chain)]
 }
-set lengths [lsort -integer $lengths]
-if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
-    stop "core chain lengths differ by more than one: $lengths"
+foreach clock_name [dict keys $scan_chains] {
+    set sorted [lsort -integer $lengths($clock_name)]
+    if {[lindex $sorted end] - [lindex $sorted 0] > 1} {
+        stop "$clock_name chain lengths differ by more than one: $sorted"
+    }
 }
 
 # ============================================================================
@@ -196,7 +195,7 @@ proc scan_unhook {iterm} {
 }
 
 set se_moved 0
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+for {set chain 0} {$chain <= $last_chain} {incr chain} {
     set previous $head_net($chain)
     set index 0
     foreach inst $members($chain) {
@@ -206,7 +205,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
 
         set se [$inst findITerm SE]
         lassign [scan_trace_port $se] port inversions
-        if {$port ne "scan_en" || $inversions % 2} {
+        if {$port ne $scan_enable_port || $inversions % 2} {
             scan_unhook $se
             $se connect $scan_en_net
             incr se_moved
@@ -227,7 +226,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
         scan_unhook $driver
     }
     if {[$tail_net($chain) getITermCount] > 0} {
-        stop "scan_out\[$chain\] also loads cells"
+        stop "$scan_out_port\[$chain\] also loads cells"
     }
     set tail [lindex $members($chain) end]
     regexp {_ASAP7_75t_(\w+)$} [[$tail getMaster] getName] -> vt
@@ -254,8 +253,8 @@ foreach name [dict keys $::old_drivers] {
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lassign [scan_trace_port [$inst findITerm SE]] port inversions
-        if {$port ne "scan_en" || $inversions % 2} {
-            stop "[$inst getName]: SE is not on scan_en"
+        if {$port ne $scan_enable_port || $inversions % 2} {
+            stop "[$inst getName]: SE is not on $scan_enable_port"
         }
     }
 }
@@ -267,10 +266,10 @@ foreach inst [$block getInsts] {
 set report [open $build_dir/scan_chains.txt w]
 puts $report "# Scan chains of [$block getName], written by 6_scan_stitch.tcl from 5_gpl.odb"
 puts $report "# Every flop inverts (QN only), so a chain inverts once per flop."
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+for {set chain 0} {$chain <= $last_chain} {incr chain} {
     set length [llength $members($chain)]
-    set line [format "chain %d clock %s length %d head scan_in\[%d\] tail scan_out\[%d\]" \
-        $chain $clock($chain) $length $chain $chain]
+    set line [format "chain %d clock %s length %d head %s\[%d\] tail %s\[%d\]" \
+        $chain $clock($chain) $length $scan_in_port $chain $scan_out_port $chain]
     puts $report $line
     foreach inst $members($chain) {
         puts $report "  [string map {\\ ""} [$inst getName]]"
@@ -278,7 +277,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     puts [format "Scan stitch: chain %d %-8s %6d flops, last %s" $chain $clock($chain) $length $tail_name($chain)]
 }
 close $report
-puts [format "Scan stitch: %6d SE pins moved to scan_en" $se_moved]
+puts [format "Scan stitch: %6d SE pins moved to %s" $se_moved $scan_enable_port]
 puts [format "Scan stitch: %6d tie and buffer cells removed" $swept]
 
 save_stage 6_stitch

@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs
 # that still drives more than one pin, or anything but a buffer, gets one.
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[get_property $port direction] ne "input" || $name in {core_clk ring_clk}} continue
+    if {[get_property $port direction] ne "input" || $name in $::flow_clocks} continue
     set loads [[[ord::get_db_block] findNet $name] getITerms]
     if {![llength $loads]} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue

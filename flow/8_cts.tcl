@@ -12,17 +12,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Clock trees
 # ============================================================================
 
-# The macros' clock pins stay on core_clk. The tree builder takes them as
+# The macros' clock pins stay on their clock. The tree builder takes them as
 # sinks of the register tree and balances them with the registers, which the
 # arrival report below holds to the skew limit.
-set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks $flow_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_max_diameter $clock_cluster_diameter
 
 report_cts -out_file $report_dir/8_cts_tree.rpt
-report_clock_root core_clk
-report_clock_root ring_clk
+foreach clock $flow_clocks {
+    report_clock_root $clock
+}
 
 # ============================================================================
 # Constraints behind the tree
@@ -32,7 +33,7 @@ report_clock_root ring_clk
 # so the constraints are read again. The stage margin goes on top.
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks $flow_clocks]
 estimate_parasitics -placement
 report_clock_arrivals 8_cts_tree
 report_corner_slack 8_cts_tree
@@ -60,6 +61,6 @@ estimate_parasitics -placement
 report_clock_arrivals 8_cts
 report_corner_slack 8_cts
 report_cells 8_cts
-report_port_tree scan_en
+report_port_tree $scan_enable_port
 
 save_stage 8_cts

@@ -83,7 +83,7 @@ proc report_cells {name} {
 proc report_clock_arrivals {name} {
     set channel [open $::report_dir/${name}_clock.rpt w]
     set far {}
-    foreach clock {core_clk ring_clk} {
+    foreach clock $::flow_clocks {
         set pins {}
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
             if {[string match ICG* [get_property [$pin instance] ref_name]]} continue

@@ -4,10 +4,8 @@
 
 # Synchronizer instances
 # The flat netlist keeps each instance path in the cell name, so the flops of
-# every lir_reset_sync (u_core_reset, u_ring_reset) and lir_sync (u_*sync)
-# are found by a path component that matches one of these patterns. The leaf,
-# the register name, is never matched.
-set ::scan_keep_patterns {u_core_reset u_ring_reset u_*sync}
+# every synchronizer are found by a path component that matches one of the
+# settings' scan_keep_patterns. The leaf, the register name, is never matched.
 
 proc scan_path_components {name} {
     set plain [string map {\\ ""} $name]

@@ -9,6 +9,21 @@
 set design_name     segrel_lir
 
 # ============================================================================
+# Block names
+# ============================================================================
+
+# The stage scripts take the block's clocks, macros and scan ports from
+# here and from the floorplan script, and name none of their own.
+set flow_clocks         {core_clk ring_clk}
+set macro_masters       {fakeram_256x128 fakeram_256x64}
+set bank_master         fakeram_256x128
+set attribute_master    fakeram_256x64
+
+# Modes of the hand-off constraints, and the mode that the timing views model
+set view_modes          {func shift}
+set model_mode          func
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 
@@ -120,11 +135,29 @@ set m8_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}
 set m9_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# Chains per clock in port order: scan_in[0] to scan_in[7] on core_clk and
+# scan_in[8] on ring_clk. The synchronizers (lir_reset_sync, lir_sync) are
+# found by their instance names and stay out of the chains.
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_chains         {core_clk 8 ring_clk 1}
+set scan_column_width   5.0
+set scan_keep_patterns  {u_core_reset u_ring_reset u_*sync}
+
+# ============================================================================
 # Placement
 # ============================================================================
 
 set place_density       0.60
 set place_seed          1
+
+# Bank probe instances, for the probe-region trial of run 006 (make
+# trial-regions), which the signed-off flow does not use
+set probe_pattern       {^g_probe\[([0-9]+)\]\.u_probe\.}
 
 # ============================================================================
 # Clock tree

@@ -36,7 +36,7 @@ SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
 # fails, so that the summary lists every miss.
 signoff:
 	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps \
-	    layout=layout signoff=signoff-run reset_four_state=reset-four-state \
+	    layout=views signoff=signoff-run reset_four_state=reset-four-state \
 	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
 	    rc_correlation=rc-correlation slack_correlation=slack-correlation \
 	    scan_shift=scan-shift floorplan_check=floorplan-check

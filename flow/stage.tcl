@@ -5,7 +5,8 @@
 source build/tech/setup.tcl
 source flow/settings.tcl
 
-set build_dir build/flow
+# A trial runs the stages in a build folder of its own (FLOW_DIR).
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

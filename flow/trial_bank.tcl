@@ -22,7 +22,7 @@ foreach bank {north south} {
     dict for {pin width} $widths {
         puts $netlist "  wire \[[expr {$width - 1}]:0\] ${bank}_$pin;"
     }
-    puts $netlist "  fakeram_256x128 ${bank}_bank (.clk(clk), .addr_in(${bank}_addr_in),\
+    puts $netlist "  $bank_master ${bank}_bank (.clk(clk), .addr_in(${bank}_addr_in),\
         .wd_in(${bank}_wd_in), .we_in(${bank}_we_in), .ce_in(${bank}_ce_in), .rd_out(${bank}_rd));"
     for {set bit 0} {$bit < 128} {incr bit} {
         puts $netlist "  wire ${bank}_q$bit;"
@@ -52,8 +52,8 @@ create_clock -name clk -period 1000 [get_ports clk]
 # Floorplan
 # ============================================================================
 
-set bank_length [microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
-set bank_depth [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set bank_length [microns [[[ord::get_db] findMaster $bank_master] getHeight]]
+set bank_depth [microns [[[ord::get_db] findMaster $bank_master] getWidth]]
 set core_width [expr {ceil(($bank_length + 16.0) / 0.432) * 0.432}]
 set core_height [expr {ceil((2 * $bank_depth + 30.0) / 0.27) * 0.27}]
 set x $core_margin_x

@@ -54,7 +54,8 @@ proc read_text {path} {
 # The first flavour is the one the flops and clock buffers are drawn from.
 set flavours {LVT L RVT R SLVT SL}
 set corners  {SS TT FF}
-set macros   {fakeram_256x128 fakeram_256x64}
+source flow/settings.tcl
+set macros   $macro_masters
 
 # ============================================================================
 # LEF
