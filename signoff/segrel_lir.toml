@@ -79,3 +79,22 @@ reason = "request fields held stable while the request level is high"
 scheme = "qualified"
 from   = ["u_table_engine.response_status", "u_table_engine.response_data"]
 reason = "response fields held stable while the done level is high"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The LEF abstract, the Liberty views at SS, TT and FF and the constraints
+# of each mode are committed under views/ (make views-copy). GDS, netlist and
+# SPEF stay build products.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/segrel_lir_*.sdc"
+built     = "build/views/segrel_lir_*.sdc"
