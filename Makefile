@@ -228,12 +228,13 @@ TRIAL_DIR := $(BUILD)/trial_regions
 trial-regions: $(SCAN_STAMP)
 	@mkdir -p $(TRIAL_DIR)/logs
 	cp $(FLOW_DIR)/4_scan.odb $(TRIAL_DIR)/
-	for stage in 5_place_global 6_scan_stitch 7_place_detail 8_cts 9_route_global; do \
+	for stage in 5_place_global 6_scan_stitch 7_place_detail 8_cts; do \
 	    FLOW_DIR=$(TRIAL_DIR) PROBE_REGIONS=1 $(PNR_RUN) flow/$$stage.tcl 2>&1 \
 	        | tee $(TRIAL_DIR)/logs/$$stage.log || exit 1; \
 	done
 	PICTURE_DEF=$(TRIAL_DIR)/7_place.def PICTURE_PNG=$(CURDIR)/$(TRIAL_DIR)/placed.png \
 	    $(PICTURE_RUN) flow/picture.tcl
+	FLOW_DIR=$(TRIAL_DIR) $(PNR_RUN) flow/9_route_global.tcl 2>&1 | tee $(TRIAL_DIR)/logs/9_route_global.log
 
 # Placed layout picture
 picture: $(PLACE_STAMP)

@@ -72,6 +72,10 @@ set cts_setup_margin    5
 
 set synth_effort        medium
 
+# Synthesis closes the core clock with its margin. The ring clock has ten
+# times the period and needs none.
+set synth_clock         core_clk
+
 # ============================================================================
 # Floorplan
 # ============================================================================
