@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl    Synthesis of segrel_lir with gatesyn
+# synth.tcl    Synthesis of the block with gatesyn
 # ----------------------------------------------------------------------------
 #
 # gatesyn tools/synth.tcl FILE_LIST OUT_DIR TECH_DIR THREADS
@@ -69,7 +69,7 @@ set_design_rules -same_polarity
 # ============================================================================
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-set_clock_uncertainty -setup [expr {30 + $synth_setup_margin}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {30 + $synth_setup_margin}] [get_clocks $synth_clock]
 
 # ============================================================================
 # Build and write
