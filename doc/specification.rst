@@ -237,7 +237,11 @@ of global placement, with scan flops and taps in. The ten macros take
 
 The core area is (cell area + tap area + 11,236) / 0.52, and the core
 height is the square root of a quarter of it. The outline was fixed at RTL
-freeze from the measured figures below.
+freeze from the figures below, which run 004 (commit 0830cca) measured. The
+flow settings now hold the core and die as fixed figures, so that a netlist
+change cannot move them, and the floorplan stops if the starting utilization
+on that outline leaves 52% by more than 1 point. The sign-off goals hold the
+die to 32,413 um2.
 
 =====================================  ==================
 Figure, at RTL freeze                  Value
@@ -281,9 +285,24 @@ The run record of the first floorplan gives the trial's figures.
 The descriptor pins and the clock lie at the centre of the north edge, the
 result pins at the centre of the south edge. The ring, scan and test inputs
 enter on the west edge, and the ring and scan outputs leave on the east
-edge. Key copies and probe candidates cross the strip on M6 over the
-macros. Inside each channel the data flows north to south with the macro
-pins, with addresses near the top and read data in the lower half.
+edge.
+
+The probe logic of all six banks lies in the centre channel and in the
+channels W2 and E2 beside it, with the descriptor input, the merge, the
+overflow table and the table engine. Each bank's address, controls and
+write data cross the strip to the bank's pins on M6 over the macros, and its
+128 read-data bits cross back to the probe's READ registers. The outer
+channels W1 and E1 and the end strips hold only a few buffers, taps and
+fill. The attribute records are read in the centre channel, which both
+attribute pairs face.
+
+Holding each probe in its bank's channel was tried in run 006 and
+rejected. The profile registers and the readback row, which the register
+ring writes and reads, and the key copy then cross the strip in place of the
+read data, and global routing needed 2.4 times the wire and overflowed by
+9,632 tracks. The bank address path gained 1 ps at placement and lost
+11 ps after the clock tree, because its delay lies in the mask, the CRC and
+the macro's address setup rather than in the wire across the strip.
 
 6.4 Power grid
 --------------
