@@ -26,7 +26,8 @@ SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
 
 .PHONY: signoff signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
-        rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail
+        rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
+        stage-slack exception-endpoints
 
 # ============================================================================
 # Whole sign-off
@@ -155,3 +156,20 @@ slack-correlation-fail:
 	cat $(CHECKS_DIR)/slack_bad.log
 	grep -q '^SLACK CORRELATION FAIL: post-CTS is +87.7 ps from sign-off' $(CHECKS_DIR)/slack_bad.log
 	@echo "slack-correlation-fail: the bad input failed as expected"
+
+# ============================================================================
+# Reports for the run record
+# ============================================================================
+
+# Worst setup slack into each pipeline stage at SS, with the sign-off run's
+# parasitics, and the endpoints under each timing exception of each mode
+stage-slack:
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(CHECKS_DIR)/stage_slack.log
+
+exception-endpoints:
+	@mkdir -p $(CHECKS_DIR)
+	for mode in $(VIEW_MODES); do \
+	    EXCEPTION_MODE=$$mode $(PNR_RUN) scripts/exception_endpoints.tcl 2>&1 \
+	        | tee $(CHECKS_DIR)/exceptions_$$mode.log || exit 1; \
+	done
