@@ -12,7 +12,7 @@ include tools/tools.mk
 FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
-DESIGN        := segrel_lir
+DESIGN        := $(shell sed -n 's/^set design_name *//p' flow/settings.tcl)
 VIEW_MODES    := $(shell sed -n 's/^set view_modes *{\(.*\)}/\1/p' flow/settings.tcl)
 BUILD         := build
 TECH_DIR      := $(BUILD)/tech

@@ -166,8 +166,8 @@ dict for {component cells} $kept {
         puts "             [lindex $cell 0] ([lindex $cell 1])"
     }
 }
-puts [format "Scan swap: %-22s %6d on scan_en" "clock gates" [expr {$gates - [llength $gates_moved]}]]
-puts [format "Scan swap: %-22s %6d moved to scan_en" "clock gates" [llength $gates_moved]]
+puts [format "Scan swap: %-22s %6d on %s" "clock gates" [expr {$gates - [llength $gates_moved]}] $scan_enable_port]
+puts [format "Scan swap: %-22s %6d moved to %s" "clock gates" [llength $gates_moved] $scan_enable_port]
 foreach name $gates_moved {
     puts "             $name"
 }

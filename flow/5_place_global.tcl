@@ -34,7 +34,7 @@ if {$probe_regions} {
 }
 
 # The placer aims at the stage margin on top of the clock uncertainty.
-set_clock_uncertainty -setup [expr {30 + $place_setup_margin}] [get_clocks $flow_clocks]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $place_setup_margin}] [get_clocks $flow_clocks]
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

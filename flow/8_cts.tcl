@@ -15,7 +15,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The macros' clock pins stay on their clock. The tree builder takes them as
 # sinks of the register tree and balances them with the registers, which the
 # arrival report below holds to the skew limit.
-set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks $flow_clocks]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $cts_setup_margin}] [get_clocks $flow_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_max_diameter $clock_cluster_diameter
@@ -33,7 +33,7 @@ foreach clock $flow_clocks {
 # so the constraints are read again. The stage margin goes on top.
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-set_clock_uncertainty -setup [expr {30 + $cts_setup_margin}] [get_clocks $flow_clocks]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $cts_setup_margin}] [get_clocks $flow_clocks]
 estimate_parasitics -placement
 report_clock_arrivals 8_cts_tree
 report_corner_slack 8_cts_tree

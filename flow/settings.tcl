@@ -19,9 +19,10 @@ set macro_masters       {fakeram_256x128 fakeram_256x64}
 set bank_master         fakeram_256x128
 set attribute_master    fakeram_256x64
 
-# Modes of the hand-off constraints, and the mode that the timing views model
+# Modes of the hand-off constraints. Synthesis, the timing views and the
+# layout's sign-off reports take the functional mode's constraints.
 set view_modes          {func shift}
-set model_mode          func
+set functional_mode     func
 
 # ============================================================================
 # Routing layers
@@ -58,10 +59,12 @@ set clock_wire_rc   {5.13971E-02  1.44549E-01}
 # Setup margins
 # ============================================================================
 
-# Extra setup time in ps that each stage closes to, on top of the 30 ps
-# uncertainty. Routing closes with none. With the fitted wire RC, the
-# post-CTS estimate already reads 15 to 35 ps below sign-off, so the CTS
-# margin is small (doc/correlation.rst).
+# Extra setup time in ps that each stage closes to, on top of the
+# constraints' setup uncertainty, which the stages set again with the margin
+# added. Routing closes with none. With the fitted wire RC, the post-CTS
+# estimate has stayed within 16 ps of sign-off, above it and below
+# (doc/correlation.rst), so the CTS margin is small.
+set setup_uncertainty   30
 set synth_setup_margin  50
 set place_setup_margin  30
 set cts_setup_margin    5

@@ -54,18 +54,18 @@ create_clock -name clk -period 1000 [get_ports clk]
 
 set bank_length [microns [[[ord::get_db] findMaster $bank_master] getHeight]]
 set bank_depth [microns [[[ord::get_db] findMaster $bank_master] getWidth]]
-set core_width [expr {ceil(($bank_length + 16.0) / 0.432) * 0.432}]
-set core_height [expr {ceil((2 * $bank_depth + 30.0) / 0.27) * 0.27}]
+set trial_width [expr {ceil(($bank_length + 16.0) / 0.432) * 0.432}]
+set trial_height [expr {ceil((2 * $bank_depth + 30.0) / 0.27) * 0.27}]
 set x $core_margin_x
 set y $core_margin_y
 initialize_floorplan -site $site_name \
-    -die_area [list 0 0 [expr {$core_width + 2 * $x}] [expr {$core_height + 2 * $y}]] \
-    -core_area [list $x $y [expr {$x + $core_width}] [expr {$y + $core_height}]]
+    -die_area [list 0 0 [expr {$trial_width + 2 * $x}] [expr {$trial_height + 2 * $y}]] \
+    -core_area [list $x $y [expr {$x + $trial_width}] [expr {$y + $trial_height}]]
 source $tracks_tcl
 apply_routing_layers
 
 set bank_x [expr {$x + 8.0}]
-set north_y [expr {floor(($y + $core_height - $bank_depth) / 0.048) * 0.048}]
+set north_y [expr {floor(($y + $trial_height - $bank_depth) / 0.048) * 0.048}]
 place_on_track [[ord::get_db_block] findInst north_bank] $bank_x $north_y R90
 place_on_track [[ord::get_db_block] findInst south_bank] $bank_x $y MYR90
 check_macros {R90 MYR90}

@@ -52,11 +52,11 @@ if {$view eq "timing"} {
 
     # The clock port's driving cell would be counted into every arc of the
     # model, so the constraints are read without set_driving_cell.
-    set source [open constraints/$model_mode.sdc r]
+    set source [open constraints/$functional_mode.sdc r]
     set text [read $source]
     close $source
     set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
-    set sdc $views_dir/${model_mode}_${corner}_model.sdc
+    set sdc $views_dir/${functional_mode}_${corner}_model.sdc
     set channel [open $sdc w]
     puts $channel [join $kept \n]
     close $channel
