@@ -68,8 +68,8 @@ set_design_rules -same_polarity
 # Constraints
 # ============================================================================
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
-set_clock_uncertainty -setup [expr {30 + $synth_setup_margin}] [get_clocks $synth_clock]
+read_sdc -read_dir /opt/signoff constraints/$functional_mode.sdc
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $synth_setup_margin}] [get_clocks $synth_clock]
 
 # ============================================================================
 # Build and write
