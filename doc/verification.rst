@@ -102,6 +102,48 @@ Counters                    A counter read lies between the results counted
                             traffic it is exact.
 ==========================  ===============================================
 
+1.3 Lost stores in Verilator 5.046
+----------------------------------
+
+Verilator 5.046 drops a blocking store to a variable when the same process
+stores the variable again after a loop that waits only inside an inner loop
+or a called task, and does not read it in between. Other processes never see
+the dropped value. The fault lies in the removal of dead assignments, which
+-fno-life switches off, and it is not limited to queues. It showed in the
+overflow slot sweep of the commands run, which swapped the frame pool with
+two whole-queue stores and so drew its frames from the old pool. The sweep
+now rebuilds the pool with delete and push_back, which are not stores of the
+whole variable. While the testbench is built with this version, a variable
+that another process reads is rebuilt that way or read between its stores.
+
+The case tests/cases/lost_store.sv stores each of eight variables twice
+around six clock edges of waiting, and another process counts the edges at
+which it sees the first value. scripts/lost_store.sh builds and runs the
+case, prints the Verilator version and exits 1 when a store is lost. Its
+results with Verilator 5.046 are listed below.
+
+=====================================================  ========  ==========
+Store after the wait                                   Default   -fno-life
+=====================================================  ========  ==========
+Whole queue, wait inside an inner loop                 Lost      Kept
+int, wait inside an inner loop                         Lost      Kept
+Queue rebuilt element by element, inner loop           Kept      Kept
+Whole queue, loop over a task that waits               Lost      Kept
+int, loop over a task that waits                       Lost      Kept
+Queue rebuilt element by element, task that waits      Kept      Kept
+Whole queue, wait directly inside a single loop        Kept      Kept
+int, wait directly inside a single loop                Kept      Kept
+=====================================================  ========  ==========
+
+scripts/lost_store.sh --bench builds segrel_lir_tb and the design with the
+optimizer's trace and lists every removed store to a variable that is
+neither automatic nor a compiler temporary. For the present testbench it
+lists none. The 1432 assignments removed from that build all store automatic
+variables (initial values, loop indices, function results) or temporaries,
+so the other whole-queue stores of the testbench are kept as written. With
+tests/cases/lost_store_bench.patch, which restores the two whole-queue stores
+of the sweep, it reports the store to frame_pool and exits 1.
+
 
 2 Runs
 ======
@@ -220,7 +262,13 @@ cycles              workload    Core cycles of the whole run
 
 The items below are not checked by the testbench.
 
-- Counter saturation at 2^32 - 1 is not reached in simulation.
+- Counter saturation at 2^32 - 1 is not reached by this testbench. The unit
+  testbench tb_counter_saturation presets each of the four counters near the
+  top and checks the increments below it, the hold at 2^32 - 1 under single
+  results and bursts, a clear from the top, and a clear that meets a count at
+  and below the top, which must end at zero. tests/unit/run.sh also applies
+  two planted faults from tests/cases, a counter that wraps and a count that
+  wins over a clear, and fails unless the testbench catches both.
 - The scan chains are checked by the scan shift simulation, not here. In
   test mode only the reset path is exercised, and the release is checked
   loosely (eight edges).

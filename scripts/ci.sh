@@ -44,6 +44,11 @@ signoff_step() {
     [ "$status" -eq 0 ] && verdict "$out"
 }
 
+bench_stores_fail() {
+    WORK=build/lost_store_fail scripts/lost_store.sh --bench --patch tests/cases/lost_store_bench.patch
+    [ $? -eq 1 ]
+}
+
 mkdir -p build/ci
 
 # Specification's bench, design and lock, with mutants
@@ -51,6 +56,11 @@ step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,de
 
 # Unit benches of the leaf modules and the ring node
 step unit_benches tests/unit/run.sh
+
+# No store of the testbench lost to the simulator's optimizer, and the
+# planted whole-queue store that it must report
+step bench_stores scripts/lost_store.sh --bench
+step bench_stores_fail bench_stores_fail
 
 # Flow through detailed placement, with the chains stitched
 step flow make place
