@@ -241,6 +241,17 @@ lookup        One subinterface won by two frames back to back and   2.1, 2.2,   
 ============  ====================================================  ==========  ========
 
 
+The runs above start from zero, the simulator's initial value. The
+sign-off's gate-level simulation repeats every run on the synthesized
+netlist and on the final netlist from three random starts and from all ones,
+which fill the registers, the macro contents and the testbench's
+uninitialised variables, so reset_core, reset_ring and reset_both are also
+run from random register contents. In run 005 each of those 24 items read
+"passes from seed1, seed2, seed3, ones". The four-state reset simulation
+(make reset-four-state) starts every register and memory of the RTL
+unknown and checks that every output is known once the resets have acted.
+No RTL-level run starts from random contents.
+
 3 Figures
 =========
 
