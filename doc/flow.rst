@@ -1,0 +1,299 @@
+.. ----------------------------------------------------------------------------
+.. flow.rst    Layout flow and technology set-up
+.. ----------------------------------------------------------------------------
+
+=======================================
+Segrel-LIR flow and technology set-up
+=======================================
+
+The flow takes the RTL of one flat ASAP7 block through synthesis, floorplan,
+power grid, scan insertion, placement, clock trees, routing and an ECO stage
+to a filled GDS and the hand-off views, under make. The layout scripts use
+OpenROAD's commands only, and tools/README.rst gives the tool that runs each
+step. The block's names and most of its figures are set in flow/settings.tcl
+and flow/2_floorplan.tcl, so that the stage scripts serve another block as
+they stand.
+
+
+1 Stages
+========
+
+The stages, their scripts (in flow/ unless named otherwise), the files each
+saves under build/flow/ and the make target that builds up to each are
+listed below.
+
+==================  ===================  ==========================  =========
+Stage               Script               Saved                       Target
+==================  ===================  ==========================  =========
+Technology set-up   tech/make_tech.tcl   build/tech/                 tech
+Synthesis           tools/synth.tcl      1_synth.v                   synth
+Floorplan           2_floorplan.tcl      2_floorplan.odb, .def       floorplan
+Power grid          3_pdn.tcl, grid.tcl  3_pdn.odb, .def             pdn
+Scan swap           4_scan_swap.tcl      4_scan.odb, .def            scan
+Global placement    5_place_global.tcl   5_gpl.odb, .def             gpl
+Scan stitch         6_scan_stitch.tcl    6_stitch.odb, .def, .v      stitch
+Detailed placement  7_place_detail.tcl   7_place.odb, .def           place
+Clock trees         8_cts.tcl            8_cts.odb, .def             cts
+Global routing      9_route_global.tcl   9_grt.odb, .def             grt
+Detailed routing    10_route_detail.tcl  10_route.odb, .def, .spef   route
+ECO                 11_eco.tcl           11_eco.odb, .def            eco
+Finish              12_finish.tcl        final.odb, .def, .v, .spef  finish
+GDS merge           gds.py               final.gds                   layout
+Hand-off views      views.tcl            build/views/                views
+==================  ===================  ==========================  =========
+
+Synthesis maps every flop to a plain DFFHQNx* and keeps registers by name.
+The floorplan draws the fixed core, places the macros, taps and pins, and
+stops if the starting utilization leaves its band. The scan swap turns each
+DFFHQNx* outside the synchronizers into the SDFHx* of the same drive and
+flavour, and the stitch chains the flops by location after global placement.
+Detailed placement repairs setup, the clock tree and global routing stages
+repair setup and hold, and each caps the SLVT share after its repair. From
+the clock tree on, a stage stops if a macro clock pin lies more than
+clock_max_skew from the registers' mean arrival. The ECO stage reads
+sign-off's parasitics where ECO_SPEF_DIR names them, and repairs only where
+setup, hold or a limit fails or ECO_ROUND=1 is given. The finish stage stops
+on any unplaced cell, unrouted net, antenna, router marker or wiring fault,
+and reports slack at SS and FF, and power and IR drop at SS.
+
+Each stage leaves the stamp ``build/flow/stamps/<stage>.<hash>`` on success.
+The hash covers the content of the stage's inputs and the hash of the stage
+before it, so a stage is redone when an input's content changes, and every
+later stage with it. The settings file is an input of every stage, the
+technology set-up and synthesis included, so any edit of it redoes the whole
+flow. The Makefile, tools/tools.mk and flow/stage.tcl are inputs of every
+layout stage.
+
+The other targets are listed below.
+
+=================  ===========================================================
+Target             Runs
+=================  ===========================================================
+views-copy         Copies the LEF, Liberty and SDC views to views/
+equiv              Equivalence of 1_synth.v with the RTL, and of 6_stitch.v
+                   and 7_place.v for equiv-stitch and equiv-place
+signoff            The views, the whole sign-off run and the own checks
+ci                 The landing checks of scripts/ci.sh, through make place
+own-checks         Reset, clock tree, SLVT, utilization and both correlations
+own-checks-fail    The own checks on bad inputs of tests/cases/, which must fail
+scan-checks        Scan shift and floorplan checks, each also on a bad input
+trial-bank         One-bank trial of laid-down macros (run 001)
+=================  ===========================================================
+
+
+2 Technology set-up
+===================
+
+The tech target runs flow/tech/make_tech.tcl on the kit under
+``$FLOW_HOME/platforms/asap7`` and writes the files below to build/tech/.
+The counts are from build/flow/logs/tech.log.
+
+==================  ============================================================
+File                Content
+==================  ============================================================
+lef.list            Technology LEF, cell LEF of the L, R and SL flavours, and
+                    the LEF of each macro master (6 files)
+lib_ss/tt/ff.list   NLDM Liberty of the five cell groups in the three flavours,
+                    at the dates that the kit's config.mk names, and each
+                    macro's single typical view
+dont_use.txt        220 barred cells
+tie.txt             TIEHIx1_ASAP7_75t_R (H) and TIELOx1_ASAP7_75t_R (L)
+tap.txt             TAPCELL_ASAP7_75t_R, also the end cap
+filler.txt          DECAPx10 to DECAPx1, FILLER, FILLERxp5, offered in every
+                    flavour
+slvt_twins.txt      130 SLVT cells with an LVT twin, for the SLVT cap
+layer_rc.tcl        The kit's setRC.tcl values for M1 to M7, wires and vias,
+                    and M8 and M9 resistance from rcx_patterns.rules
+setup.tcl           Kit paths, site, macro masters, and the procedures that
+                    read LEF and Liberty (SS and FF) and apply the lists and
+                    layer RC
+==================  ============================================================
+
+The don't-use list keeps the kit's x1p and xp patterns. Of the sequential
+cells it leaves only each DFFHQNx* that has an SDFHx* twin, the SDFHx*,
+the ICGx* clock gates, the DHL and DLL latches and the DFFASRHQNx1 of the
+reset synchronizers. It also bars the 7 cells whose timing arcs differ
+between SS and TT or FF. Synthesis bars SDFH* as well. The SLVT cap
+(flow/tech/slvt_cap.tcl) swaps the SLVT cells with the most setup slack to
+their LVT twins until at most slvt_cap of the logic cells are SLVT.
+
+Against the kit's files the set-up only selects and restricts. It copies no
+file and names only kit cells. Against the kit's own flow configuration it
+does two things besides, as listed below.
+
+* It drops the SDF* and ICG* don't-use patterns of config.mk, so that scan
+  flops and clock gates can be used (specification, section 5.5).
+* It adds M8 and M9 resistance from the kit's extraction rules. setRC.tcl
+  has none, and the IR analysis of the finish stage stops without it.
+
+The layout stages then replace the M2 to M7 values of layer_rc.tcl by the
+fitted ones of flow/settings.tcl. Synthesis reads layer_rc.tcl as it stands.
+
+
+3 Margins and wire models
+=========================
+
+Each stage before routing closes setup against the constraints' setup
+uncertainty (setup_uncertainty, 30 ps) raised by its margin, so that its
+slack predicts the routed slack. The margins of flow/settings.tcl are listed
+below.
+
+==========  ==================  ======  ======================================
+Stage       Setting             Value   Applied as
+==========  ==================  ======  ======================================
+Synthesis   synth_setup_margin  50 ps   80 ps uncertainty on synth_clock
+Placement   place_setup_margin  30 ps   60 ps uncertainty, repair margin
+Clock tree  cts_setup_margin    5 ps    35 ps uncertainty
+Routing     None                0       The constraints' 30 ps
+Hold, FF    hold_margin         10 ps   Hold repair from the clock tree on
+==========  ==================  ======  ======================================
+
+The clock tree margin was cut from 20 ps to 5 ps at commit 0830cca, after
+runs 002 and 003 read 4 ps and 37 ps below sign-off. On run 004 the post-CTS
+worst setup slack with margin was 47.9 ps against 32.8 ps signed off, a gap
+of +15.1 ps (doc/correlation.rst, section 2.2).
+
+The per-layer R and C of flow/settings.tcl are listed below with their
+difference from the OpenRCX fit of run 004 (commit 0830cca, 28,300 signal
+nets, doc/correlation.rst, section 1.2).
+
+=====  ===========  ==========  ===========  ===========
+Layer  R kohm/um    C fF/um     R diff, 004  C diff, 004
+=====  ===========  ==========  ===========  ===========
+M2     2.9708E-02   1.670E-01   +0.0%        -2.7%
+M3     3.1272E-02   1.600E-01   -0.0%        -8.1%
+M4     1.8029E-02   1.870E-01   +0.0%        +3.5%
+M5     1.8986E-02   1.860E-01   -0.0%        -6.1%
+M6     1.1885E-02   1.580E-01   +0.0%        -2.3%
+M7     1.2518E-02   1.860E-01   +0.1%        -3.6%
+=====  ===========  ==========  ===========  ===========
+
+Resistance was fitted on run 002 (commit 7a560a9) and does not move.
+Capacitance moves with routing density. Run 003 missed on M5 (-10.8%) and
+M7 (-13.6%) against the fit of run 002, so the values were set from the fits
+of run 002, an unsigned intermediate layout and run 004 together. Each lies
+within the spread of those fits except M4, at 1.870E-01 against a highest fit
+of 1.859E-01. M1 and the signal and clock wire values keep the kit's figures.
+
+A following block refits on its own routed layout (make layout) with the
+targets below. rc-fit and rc-correlation first extract build/flow/final.def
+with OpenRCX and the kit's rules (scripts/rc_extract.tcl), then fit R and C
+per layer by least squares over every signal net (scripts/rc_correlation.py).
+
+==================  ==========================================================
+Target              Report
+==================  ==========================================================
+rc-fit              A layer_rc block and a signal_wire_rc line to paste into
+                    flow/settings.tcl, and the fitted via resistance
+rc-correlation      Length, nets, and R and C fitted, set and their difference
+                    per layer, then RC CORRELATION PASS, or FAIL naming each
+                    layer of M2 to M7 over 10%
+slack-correlation   Post-CTS worst setup slack with margin (8_cts_slack.rpt),
+                    the signed-off worst setup slack (report.json of a sign-off
+                    run), and SLACK CORRELATION PASS, or FAIL on a gap over 25 ps
+==================  ==========================================================
+
+The CTS margin is set last, from the gap that slack-correlation reports.
+
+
+4 Block settings
+================
+
+A block sets the values below in flow/settings.tcl, which groups them by
+stage. The values are those of this block.
+
+==============================  ===========================  =========================
+Setting                         Value here                   Sets
+==============================  ===========================  =========================
+design_name                     segrel_lir                   Top module, view names
+flow_clocks, synth_clock        core_clk ring_clk, core_clk  Clocks margined, reported
+bank_master                     fakeram_256x128              Bank macros
+attribute_master                fakeram_256x64               Attribute macros
+view_modes, functional_mode     func shift, func             SDC views, synthesis and
+                                                             Liberty mode
+setup_uncertainty               30 ps                        Base of the stage margins
+core_width, core_height         343.224, 85.590 um           Fixed core (run 004)
+core_margin_x, core_margin_y    8.64, 2.16 um                Die 360.504 x 89.91 um
+core_utilization                0.52                         Starting utilization
+utilization_band                0.01                         Band the floorplan holds
+arrangement_min_height          85.0 um                      Arrangement A from here
+edge_strip, bank_gap            16.2, 2.0 um                 End strips, bank pairs
+channel_widths                  W1 40, W2 30, centre 74,     Channels, scaled to the
+                                E2 30, E1 40 um              core width
+``scan_*_port``                 scan_en, scan_in, scan_out   Scan ports
+scan_chains                     core_clk 8, ring_clk 1       Chains per clock
+scan_keep_patterns              ``u_*sync``, two resets      Flops kept out of chains
+clock_root_buffer               BUFx16f_ASAP7_75t_L          Root buffer
+clock_buffers                   BUFx4, BUFx8, BUFx12f (L)    Tree buffers
+clock_max_skew, clock_max_slew  20 ps, 50 ps                 Tree builder bounds
+clock_cluster_diameter          15 um                        Leaf clusters
+==============================  ===========================  =========================
+
+The floorplan script holds the two macro arrangements, for six banks and
+four attribute macros, and the pin sides below. North and south pins lie
+within the centre channel, and a port on no edge stops the stage.
+
+=====  ==================================================================
+Edge   Ports
+=====  ==================================================================
+North  core_clk, core_rst_n, ``desc_*``
+South  ``res_*``
+West   ring_clk, ring_rst_n, ``ring_in_*``, ``scan_in*``, scan_en, test_mode
+East   ``ring_out_*``, ``scan_out*``
+=====  ==================================================================
+
+The crossings are the block's own. The functional constraints
+(constraints/func.sdc) bound each reset pin and each crossing between
+core_clk and ring_clk by a set_max_delay that ignores clock latency, with no
+hold check. The sign-off configuration lists
+each crossing as a ``[[crossing]]`` entry with its scheme (reset,
+synchroniser or qualified) and reason, and a crossing without one fails
+sign-off, as on run 002. Each view mode needs its ``constraints/<mode>.sdc``.
+
+
+5 Block names outside the settings
+==================================
+
+A search of flow/\*.tcl, flow/\*.mk, flow/tech/\*.tcl, the Makefile and
+tools/ for the block's design, clock, port, macro, instance and mode names
+found no stage script that takes a name from elsewhere than the settings and
+the floorplan script. The places below name the block for the reason given.
+
+=================================  =========================  ======================
+Place                              Names                      Reason
+=================================  =========================  ======================
+constraints/\*.sdc                 Ports, clocks, instances   The block's by nature
+signoff/segrel_lir.toml            Modes, macros, crossings   The block's sign-off
+Makefile, line 32 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
+Makefile, lines 52 and 57          constraints/func.sdc       Stage inputs
+flow/signoff.mk, lines 10, 12      segrel_lir                 Sign-off configuration
+flow/signoff.mk, lines 87, 88      core_clk, ring_clk         Bad-input case
+flow/scan.mk, lines 42, 67, 68     scan_en, u_attr2           Bad-input cases
+tools/, equivalence job            segrel_lir, clocks,        Top, clocks, held and
+                                   scan_en, scan_out          dropped ports
+scripts/                           Clocks, ports, pin sides   Own checks
+tests/cases/                       Instances, ports           Bad inputs
+=================================  =========================  ======================
+
+Comments in flow/4_scan_swap.tcl and flow/6_scan_stitch.tcl name scan_en
+and scan_out for the reader. The code takes the ports from the settings.
+
+
+6 Known limits
+==============
+
+The template was measured on this block alone, with the limits below.
+
+* The macros have no GDS in the kit, so they stand as black boxes in the GDS
+  and at DRC and LVS (run 005).
+* The macros' only Liberty view is typical (0.7 V, 25 C). It is used at
+  every corner and derated by 10% in the constraints, so every timing figure
+  through a macro is an estimate.
+* The kit's LEF holds no antenna rules, so the flow's antenna checks find
+  nothing and sign-off does not judge antennas.
+* Laid-down banks failed their one-bank trial with 2,078 router markers
+  (run 001). A block that lays macros down must pass make trial-bank first.
+* Clock skew with the macros was 29.3 ps at SS on run 005, against the 30 ps
+  limit of the clock-tree check. The leaf clusters were then cut from 25 um
+  to 15 um (commit 9d32cf1). No run in runs/index.rst has signed off the
+  resulting layout, which is that of commit 44e5f2b.
