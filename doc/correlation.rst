@@ -81,13 +81,13 @@ strips, missed on M5 (-10.8%) and M7 (-13.6%) against the first fit.
 =====  ==========  ============  ==========
 Layer  Run 002     Intermediate  Run 004
 =====  ==========  ============  ==========
-M2     1.619E-01   1.707E-01   1.716E-01
-M3     1.513E-01   1.684E-01   1.742E-01
-M4     1.851E-01   1.859E-01   1.808E-01
-M5     1.693E-01   1.966E-01   1.980E-01
-M6     1.531E-01   1.618E-01   1.617E-01
-M7     1.733E-01   1.911E-01   1.929E-01
-=====  ==========  ==========  ==========
+M2     1.619E-01   1.707E-01     1.716E-01
+M3     1.513E-01   1.684E-01     1.742E-01
+M4     1.851E-01   1.859E-01     1.808E-01
+M5     1.693E-01   1.966E-01     1.980E-01
+M6     1.531E-01   1.618E-01     1.617E-01
+M7     1.733E-01   1.911E-01     1.929E-01
+=====  ==========  ============  ==========
 
 The fitted via resistance is about 1 ohm a cut on V1 to V6, against 8.2 to
 17.2 ohm in the technology set-up. Via resistance has no target here, and

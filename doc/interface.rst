@@ -48,7 +48,7 @@ res_error           out  2      Bit 0 uncorrectable bank entry, bit 1
                                 uncorrectable attribute record
 ==================  ===  =====  ==================================================
 
-Every res_ data field is zero in a cycle where res_valid is low.
+Every ``res_*`` data field is zero in a cycle where res_valid is low.
 
 1.2 Register ring
 -----------------
@@ -378,24 +378,24 @@ descriptors arrive in every cycle the command waits, without limit. Every
 lookup sees the whole of a table entry or profile either before or after the
 command, never a mixture, as the table below shows.
 
-==========================================  =================================
-Requests that meet                          Outcome
-==========================================  =================================
-Bank row write and a lookup of that row     A lookup taken before the slot
-                                            reads the old row, one taken after
-                                            it reads the new row
-Attribute write and a lookup of that record Same rule, at the fetch stage
-Profile or overflow write and lookups in    Same rule: each lookup uses the
-flight                                      whole old or whole new entry
-DEFAULT_SUBIF write and lookups in flight   Section 4
-Two ring requests to the node               The second is answered busy
-Counter clear and a count in one cycle      Counter ends at zero
-Ring reset with a command waiting           The command acts unchanged, its
-                                            response is dropped, and the node
-                                            answers busy until it has acted
-Core reset with a command waiting           The command is dropped, the open
-                                            request is answered in reset
-==========================================  =================================
+===========================================  =================================
+Requests that meet                           Outcome
+===========================================  =================================
+Bank row write and a lookup of that row      A lookup taken before the slot
+                                             reads the old row, one taken after
+                                             it reads the new row
+Attribute write and a lookup of that record  Same rule, at the fetch stage
+Profile or overflow write and lookups in     Same rule: each lookup uses the
+flight                                       whole old or whole new entry
+DEFAULT_SUBIF write and lookups in flight    Section 4
+Two ring requests to the node                The second is answered busy
+Counter clear and a count in one cycle       Counter ends at zero
+Ring reset with a command waiting            The command acts unchanged, its
+                                             response is dropped, and the node
+                                             answers busy until it has acted
+Core reset with a command waiting            The command is dropped, the open
+                                             request is answered in reset
+===========================================  =================================
 
 5.3 Data layout
 ---------------

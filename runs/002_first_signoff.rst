@@ -2,9 +2,9 @@
 .. 002_first_signoff.rst    First layout to GDS and sign-off
 .. ----------------------------------------------------------------------------
 
-===================================
+====================================
 Run 002: first full pass to sign-off
-===================================
+====================================
 
 The first ``make signoff`` ran on commit 7a560a9: the flow to a routed and
 filled GDS, the whole sign-off in both modes, and the project's own checks.

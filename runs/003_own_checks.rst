@@ -2,9 +2,9 @@
 .. 003_own_checks.rst    Sign-off passed, own checks missed
 .. ----------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 003: sign-off passed, own checks missed
-=========================================
+===========================================
 
 On commit adb6ce5 the sign-off command gave SIGNOFF PASS, and its figures
 were recorded in runs/signoff.csv. Five of the project's own checks failed
