@@ -66,16 +66,66 @@ DR-9   The reset synchronizer output falls     Serious   Two plain flops after e
                                                          minimum reset
 DR-10  A command waiting under full load       Serious   The core holds the open command       ``test=reset_ring``
        outlasts a ring reset; the cleared                through a ring reset and the node
-       node takes a new request and the old              answers busy until it has acted; the
-       completion answers it                             old response is dropped
-DR-11  A read with raw clear that returned     Minor     Reads with raw clear return corrected ``test=ecc``
-       stored bits lets a read-modify-write              data bits and per-way status; raw
-       seal a flipped key bit under new check            set returns stored bits
+       node takes a new request and the old              answers busy until it has acted;
+       completion answers it                             the old response is dropped
+DR-11  A read with raw clear that returned     Minor     Reads with raw clear return           ``test=ecc``
+       stored bits lets a read-modify-write              corrected data bits and per-way
+       seal a flipped key bit under new check            status; raw set returns stored bits
        bits
 DR-12  A disabled profile's bank of random     Minor     Each probe carries its profile's      ``test=ecc``
-       data flagged errors on most lookups               applies bit, which qualifies the hit,
-                                                         res_error bit 0 and both counters
+       data flagged errors on most lookups               applies bit, which qualifies the
+                                                         hit, res_error bit 0 and both
+                                                         counters
 DR-13  A bank and an overflow entry with the   Minor     Order by {rank, home, source} with    ``test=overflow``
        same rank and home had no stated                  the bank first
        winner
+=====  ======================================  ========  ====================================  ================================
+
+3 Closure
+=========
+
+The third round read the signed-off layout of run 005, its constraints,
+records and README against the requirements. Each finding below ends in a
+run or a test. None called for an RTL change.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-14  The latency goal named                  Minor     The locked limits now name            ``signoff run --only
+       bench_max_latency_cycles, the largest             bench_latency_cycles, the figure      bench,placement,goals``: three
+       over the runs, not the figure that the            that the bench prints, and add the    goals with their figures,
+       bench prints; the outline was not a               die area goal of 32,413 um2           runs/008_final_signoff.rst
+       goal
+DR-15  The floorplan derived the core from     Minor     Core and die fixed in the flow        Floorplan stop seen on a core of
+       the netlist's cell area, so any                   settings; the floorplan stops if      330.048 um (54.1%),
+       netlist change moved the outline                  the starting utilization leaves       ``make utilization``
+                                                         52% +/- 1 point
+DR-16  Every probe sits in the centre, so      Serious   Trial of each probe held in its       runs/006_probe_regions.rst,
+       each bank's address and read data                 bank's channel: global routing        specification, section 6.3
+       cross up to 140 um over the macros,               overflowed by 9,632 tracks and the
+       against the planned data flow                     address path lost 11 ps, so the
+                                                         present layout stays and section
+                                                         6.3 describes it
+DR-17  Clock skew with the macros 29.3 ps at   Serious   Leaf clusters of 15 um in place of    runs/007_clock_skew.rst,
+       SS against 30 ps, so one ECO round                25 um; gate copies tried and          ``make clock-tree``: 22.1 ps at
+       could cross the limit                             rejected (31.6 ps)                    SS, 20.0 ps at FF
+DR-18  No record of the signed-off run with    Minor     Record with the worst paths, the      runs/008_final_signoff.rst,
+       its paths, stages and exceptions                  report's lines and every exception    ``make stage-slack``, ``make
+                                                         with its endpoints                    exception-endpoints``
+DR-19  Counter saturation at 2^32 - 1 never    Minor     Unit testbench that presets each      tb_counter_saturation with two
+       reached                                           counter near the top                  planted faults
+                                                                                               (tests/unit/run.sh)
+DR-20  The simulator silently dropped a        Minor     Reduced to a case of eight stores;    tests/cases/lost_store.sv,
+       whole-queue store in one bench case,              every dropped store of the bench      ``scripts/lost_store.sh
+       and the other stores were not                     listed from the optimizer's trace:    --bench`` and its planted fault
+       examined                                          none                                  in CI
+DR-21  No reset test was said to start from    Minor     None needed: the sign-off's           Sign-off gatesim, reset runs
+       random register contents                          gate-level runs repeat every bench    from three random starts and
+                                                         run from three random starts and      ones; ``make reset-four-state``
+                                                         all ones; stated in the
+                                                         verification document
+DR-22  Workload power gives the macros         Minor     Both figures stated as estimates,     README, integration notes,
+       50.7 mW from their typical view,                  with the analysis that used each      section 5
+       while IR drop uses the specified
+       21 mW, and neither said so
 =====  ======================================  ========  ====================================  ================================
