@@ -4,7 +4,8 @@
 
 # Included by the Makefile after flow/scan.mk. OpenROAD itself runs the
 # extraction for the RC correlation, because the specification measures the
-# pre-route values against OpenRCX.
+# pre-route values against OpenRCX. It also reads the hand-off views back,
+# as a chip's flow would.
 PYTHON          ?= python3
 OPENROAD_RUN    ?= openroad -exit -no_splash -threads 4
 SIGNOFF_CONFIG  := signoff/segrel_lir.toml
@@ -23,11 +24,12 @@ UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
 RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
 SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
+VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 
 .PHONY: signoff signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
-        stage-slack exception-endpoints
+        stage-slack exception-endpoints views-readback views-readback-fail
 
 # ============================================================================
 # Whole sign-off
@@ -173,3 +175,26 @@ exception-endpoints:
 	    EXCEPTION_MODE=$$mode $(PNR_RUN) scripts/exception_endpoints.tcl 2>&1 \
 	        | tee $(CHECKS_DIR)/exceptions_$$mode.log || exit 1; \
 	done
+
+# ============================================================================
+# Hand-off views read back
+# ============================================================================
+
+views-readback:
+	@mkdir -p $(CHECKS_DIR)
+	$(VIEWS_READBACK) 2>&1 | tee $(CHECKS_DIR)/views_readback.log
+
+# A copy of the committed views with the block's MACRO renamed in the
+# abstract
+VIEWS_BAD       := $(CHECKS_DIR)/views_bad
+
+views-readback-fail:
+	@mkdir -p $(VIEWS_BAD)
+	cp views/* $(VIEWS_BAD)/
+	sed -i 's/^MACRO $(DESIGN)$$/MACRO $(DESIGN)_renamed/; s/^END $(DESIGN)$$/END $(DESIGN)_renamed/' \
+	    $(VIEWS_BAD)/$(DESIGN).lef
+	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_bad.log 2>&1; then \
+	    echo "views-readback-fail: the bad input passed" >&2; exit 1; fi
+	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_bad.log
+	grep -q '^VIEWS READBACK FAIL: .*/$(DESIGN).lef has no MACRO $(DESIGN)$$' $(CHECKS_DIR)/views_readback_bad.log
+	@echo "views-readback-fail: the bad input failed as expected"

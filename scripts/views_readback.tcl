@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# views_readback.tcl    Hand-off views read back as a chip flow would
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set views_dir [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "views"}]
+set mode      [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : ""}]
+set netlist   build/views/$design_name.v
+set tech_dir  build/tech
+
+proc fail {text} {
+    puts "VIEWS READBACK FAIL: $text"
+    exit 1
+}
+
+proc list_file {path} {
+    if {![file readable $path]} { fail "missing $path" }
+    set channel [open $path r]
+    set items {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        lappend items $line
+    }
+    close $channel
+    return $items
+}
+
+proc compare_pins {view found expected} {
+    set missing [lmap name $expected { if {$name in $found} continue; set name }]
+    set extra [lmap name $found { if {$name in $expected} continue; set name }]
+    if {[llength $missing]} { fail "$view lacks [llength $missing] ports of the netlist: [lrange $missing 0 4]" }
+    if {[llength $extra]} { fail "$view has [llength $extra] pins that the netlist lacks: [lrange $extra 0 4]" }
+}
+
+# The kit's Liberty warns of timing groups on output ports, hundreds of
+# times, on every read.
+suppress_message STA 1212
+
+# ============================================================================
+# Files
+# ============================================================================
+
+set kit_lefs [list_file $tech_dir/lef.list]
+set kit_libs [list_file $tech_dir/lib_ss.list]
+set abstract $views_dir/$design_name.lef
+set timing_views [lmap corner {ss tt ff} { list $corner $views_dir/${design_name}_$corner.lib }]
+set constraint_views [lmap name $view_modes { list $name $views_dir/${design_name}_$name.sdc }]
+
+set files [concat $kit_lefs $kit_libs [list $netlist $abstract]]
+foreach view [concat $timing_views $constraint_views] { lappend files [lindex $view 1] }
+foreach file $files {
+    if {![file readable $file]} { fail "missing $file" }
+}
+
+# ============================================================================
+# Kit and netlist
+# ============================================================================
+
+foreach lef $kit_lefs {
+    if {[catch {read_lef $lef} message]} { fail "cannot read $lef: $message" }
+}
+foreach lib $kit_libs {
+    if {[catch {read_liberty $lib} message]} { fail "cannot read $lib: $message" }
+}
+if {[catch {read_verilog $netlist} message]} { fail "cannot read $netlist: $message" }
+if {[catch {link_design $design_name} message]} { fail "cannot link $design_name from $netlist: $message" }
+set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+if {![llength $ports]} { fail "$netlist gives $design_name no ports" }
+
+# ============================================================================
+# Constraints of one mode
+# ============================================================================
+
+# A second read_sdc adds to the constraints of the first, so each mode is
+# read in a session of its own, started further down.
+if {$mode ne ""} {
+    if {$mode ni $view_modes} { fail "READBACK_MODE $mode is none of $view_modes" }
+    set sdc $views_dir/${design_name}_$mode.sdc
+    if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
+
+    set clocks {}
+    foreach name $flow_clocks {
+        set clock [get_clocks -quiet $name]
+        if {$clock eq ""} { fail "$sdc defines no clock $name" }
+        set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+        if {$sources ne [list $name]} { fail "$sdc puts clock $name on $sources, not on port $name" }
+        lappend clocks [format "%s %.0f ps" $name [get_property $clock period]]
+    }
+
+    with_output_to_variable findings {
+        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
+            -unconstrained_endpoints -loops -generated_clocks
+    }
+    set findings [string trim $findings]
+
+    # A clock gate held open by its test enable passes no rising edge in
+    # OpenSTA with the kit's ICG model, whose falling arc carries a when
+    # condition, so the registers behind it read as unconstrained. In a mode
+    # that holds the test enable high, the endpoints are therefore counted
+    # and reported, not judged. The sign-off times that mode itself.
+    set held 0
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set enable [get_pins -quiet [get_full_name $gate]/SE]
+        if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "1"} { incr held }
+    }
+    set judged "no unconstrained endpoint, unclocked register or port without delay"
+    if {$held > 0} {
+        set count 0
+        regexp {There (?:is|are) ([0-9]+) unconstrained} $findings -> count
+        puts "Views readback: $held clock gates held open by the test enable in $sdc, $count endpoints untimed in OpenSTA, not judged"
+        set findings [join [lsearch -all -inline -not -regexp [split $findings \n] {unconstrained endpoints|^\s+\S+$}] \n]
+        set judged "no unclocked register or port without delay, endpoints not judged"
+    }
+    if {[string trim $findings] ne ""} {
+        fail "$sdc: check_setup: [join [lrange [split [string trim $findings] \n] 0 5] { / }]"
+    }
+    puts "Views readback: $sdc clocks [join $clocks {, }]"
+    puts "VIEWS READBACK PASS: $sdc, clocks [join $flow_clocks { and }], check_setup finds $judged"
+    exit 0
+}
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+if {[catch {read_lef $abstract} message]} { fail "cannot read $abstract: $message" }
+set master ""
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findMaster $design_name]
+    if {$found ne "NULL"} { set master $found }
+}
+if {$master eq ""} { fail "$abstract has no MACRO $design_name" }
+if {[$master getType] ne "BLOCK"} { fail "$abstract gives $design_name CLASS [$master getType], not BLOCK" }
+
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+    fail [format "%s gives %s SIZE %.3f BY %.3f, the die is %.3f by %.3f um" \
+        $abstract $design_name $width $height $die_width $die_height]
+}
+
+set signal_pins {}
+set supply_pins {}
+set layer_counts [dict create]
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend supply_pins "$name [$mterm getSigType]"
+        continue
+    }
+    lappend signal_pins $name
+    set layers [lsort -unique [concat {*}[lmap mpin [$mterm getMPins] {
+        lmap box [$mpin getGeometry] { [$box getTechLayer] getName }
+    }]]]
+    if {[llength $layers] != 1 || $layers ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+        fail "$abstract puts pin $name on $layers, not on $pin_layer_horizontal or $pin_layer_vertical"
+    }
+    dict incr layer_counts $layers
+}
+compare_pins $abstract $signal_pins $ports
+foreach supply {{VDD POWER} {VSS GROUND}} {
+    if {$supply ni $supply_pins} { fail "$abstract lacks the supply pin [lindex $supply 0] ([lindex $supply 1])" }
+}
+set layer_text [join [lmap {layer count} [lsort -stride 2 $layer_counts] { list $layer $count }] {, }]
+puts [format "Views readback: %s MACRO %s CLASS BLOCK SIZE %.3f BY %.3f, %d signal pins (%s), VDD and VSS" \
+    $abstract $design_name $width $height [llength $signal_pins] $layer_text]
+puts "VIEWS READBACK PASS: $abstract, block $design_name with its size and every port of the netlist"
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
+foreach view $timing_views {
+    lassign $view corner lib
+    set library ${design_name}_$corner
+    if {[catch {read_liberty $lib} message]} { fail "cannot read $lib: $message" }
+    if {[get_lib_cells -quiet $library/$design_name] eq ""} {
+        fail "$lib has no cell $design_name in library $library"
+    }
+
+    # Bus pins come back with their bits, and only the bits are compared.
+    set names [lmap pin [get_lib_pins $library/$design_name/*] { get_name $pin }]
+    set buses [lsort -unique [lmap name $names {
+        if {![regexp {^(.*)\[[0-9]+\]$} $name -> bus]} continue
+        set bus
+    }]]
+    set bits [lmap name $names { if {$name in $buses} continue; set name }]
+    compare_pins $lib $bits $ports
+    foreach clock $flow_clocks {
+        if {![get_property [get_lib_pins $library/$design_name/$clock] is_clock]} {
+            fail "$lib does not mark $clock as a clock pin"
+        }
+    }
+    puts "Views readback: $lib library $library cell $design_name, [llength $bits] pins, clocks [join $flow_clocks { and }]"
+    puts "VIEWS READBACK PASS: $lib, cell $design_name with every port of the netlist"
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+foreach view $constraint_views {
+    set ::env(READBACK_MODE) [lindex $view 0]
+    set status [catch {exec openroad -exit -no_splash -threads 4 [info script] 2>@1} output]
+    unset ::env(READBACK_MODE)
+    set lines [split [string trim $output] \n]
+    foreach line $lines {
+        if {[regexp {^(Views readback|VIEWS READBACK|\[ERROR|Error)} $line]} { puts $line }
+    }
+    if {$status} {
+        if {![llength [lsearch -all -regexp $lines {^VIEWS READBACK FAIL}]]} {
+            puts [join [lrange $lines end-4 end] \n]
+        }
+        fail "the session that reads [lindex $view 1] failed"
+    }
+}
+
+puts "VIEWS READBACK PASS: [expr {1 + [llength $timing_views] + [llength $constraint_views]}] views in $views_dir read back"
