@@ -8,23 +8,33 @@ Runs table
 
 Each run that decided something has a record beside this table. Slacks are
 at SS for setup and FF for hold, from the sign-off command where the run
-reached it, and from the flow's own timing otherwise. Overflow is the global
-router's, DRC counts the markers beyond the rules that stock blocks break,
-and area is the standard-cell area without taps and fill.
+reached it, and from the flow's own timing otherwise. Overflow counts the
+global router's gcell edges short of tracks, DRC counts the markers beyond
+the rules that stock blocks break, and area is the standard-cell area
+without taps and fill.
 
-=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
-Run    Commit    Stage reached      WNS (ps)    TNS    Hold      Overflow  DRC    Area (um2)   Record
-=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
-000    82d0236   Synthesis          +5 (est.)   0      --        --        --     3,647.4      000_trial_synthesis.rst
-001    a9ca5a4   Detailed placement +94.2       0      --        --        --     4,232.0      001_trial_floorplan.rst
-002    7a560a9   Sign-off, FAIL     +50.4       0      +8.0      0         0      4,464.1      002_first_signoff.rst
-003    adb6ce5   Sign-off, PASS     +68.2       0      +6.7      0         0      4,443.5      003_own_checks.rst
-004    0830cca   Sign-off, PASS     +32.8       0      +8.5      0         0      4,472.2      This table and README
-005    a216b15   Sign-off, PASS     +32.8       0      +8.5      0         0      4,472.2      This table and README
-=====  ========  =================  ==========  =====  ========  ========  =====  ===========  ========================
+=====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
+Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC    Area (um2)   Record
+=====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
+000    82d0236   Synthesis            +5 (est.)   0      --        --        --     3,647.4      000_trial_synthesis.rst
+001    a9ca5a4   Detailed placement   +94.2       0      --        --        --     4,232.0      001_trial_floorplan.rst
+002    7a560a9   Sign-off, FAIL       +50.4       0      +8.0      0         0      4,464.1      002_first_signoff.rst
+003    adb6ce5   Sign-off, PASS       +68.2       0      +6.7      0         0      4,443.5      003_own_checks.rst
+004    0830cca   Sign-off, PASS       +32.8       0      +8.5      0         0      4,472.2      This table and README
+005    a216b15   Sign-off, PASS       +32.8       0      +8.5      0         0      4,472.2      This table and README
+006    b9a7780   Global route, FAIL   +54.4 (CTS  0      --        500       --     --           006_probe_regions.rst
+                                      est.)
+007    9d32cf1   Timing and skew      +72.2       0      +9.3      0         0      4,484.9      007_clock_skew.rst
+008    8929b16   Sign-off, PASS       +72.2       0      +9.3      0         0      4,484.9      008_final_signoff.rst
+=====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
-checks. Run 004 is the first on which both passed, and its figures are the
-ones in runs/signoff.csv. Run 005 repeats it with the bench cases that catch
+checks. Run 004 is the first on which both passed. Run 005 repeats it with the bench cases that catch
 three more mutants, on the same layout, and its record check found every
 figure within 2% of run 004's.
+
+Run 006 tried each probe's logic beside its bank and was rejected at global
+routing. Run 007 found the cause of the small skew margin and cut the clock
+leaves to 15 um, which a sign-off run of the timing checks and the clock
+tree check judged. Run 008 signed off that layout with the outline fixed in
+the settings, and its figures are the ones in runs/signoff.csv.
