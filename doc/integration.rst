@@ -27,8 +27,6 @@ on M4. Each pin is 0.024 um wide and reaches 0.084 um into the block from its
 edge. The pins of each edge are listed below, with the span that they occupy
 in the block's coordinates.
 
-.. FIGURE: pin spans, from views/segrel_lir.lef of the final run
-
 =======  =====  ======================  ===========================================
 Edge     Layer  Span (um)               Pins
 =======  =====  ======================  ===========================================
@@ -63,11 +61,9 @@ edge. The tree of each is built inside the block, ring_clk's separately
 because it is asynchronous to core_clk. The mean arrival of each clock at
 the block's registers, counted from its pin, is listed below. Each figure is the mean of
 the early and late arrivals under the 5% derate, on the routed layout of
-commit 44e5f2b with its parasitics. The SS and FF figures are those of
+commit 44e5f2b (run 008) with its parasitics. The SS and FF figures are those of
 ``make clock-tree``. TT was measured in the same way with the TT Liberty,
 since that report covers only SS and FF.
-
-.. FIGURE: mean register arrival of core_clk and ring_clk at SS, TT and FF, final run
 
 =========  ======  ======  ======  =====================================
 Clock      SS      TT      FF      Sinks
@@ -165,14 +161,12 @@ block's M9 straps and the drop inside the block add, so the two levels share
 the budget as listed below. The block's figure is its sign-off figure, with
 ideal supplies on its 16 straps of each net.
 
-.. FIGURE: block's static IR drop (worse rail) from the final sign-off run
-
 =======================================  ========  ===========
 Share                                    mV        % of 0.7 V
 =======================================  ========  ===========
 Budget, each rail                        14.0      2.0
-Block, run 005 (VSS, the worse rail)     6.35      0.91
-Chip grid up to the block's M9 straps    7.6       1.09
+Block, run 008 (VSS, the worse rail)     7.4       1.06
+Chip grid up to the block's M9 straps    6.6       0.94
 =======================================  ========  ===========
 
 5.3 Macro power
@@ -184,12 +178,10 @@ specification's 2.5 mW for each bank macro and 1.5 mW for each attribute
 macro, 21.0 mW for the ten, to the power that the macros' Liberty gives each
 instance. The static IR drop analysis runs at that same power.
 
-.. FIGURE: workload power and its macro share, final sign-off run
-
 =============================================  =========
-Workload power at TT, run 005                  mW
+Workload power at TT, run 008                  mW
 =============================================  =========
-Whole block                                    56.4
+Whole block                                    56.7
 Macros                                         50.7
 Of which the macros' Liberty, by difference    29.7
 Of which the specification's figures           21.0
@@ -227,8 +219,6 @@ Each scan flop passes its data inverted, so a chain of odd length returns
 the pattern inverted. The chains are listed below. The stitched order of
 each is in the scan report that the flow writes with the layout
 (build/flow/scan_chains.txt).
-
-.. FIGURE: chain lengths, from build/flow/scan_chains.txt of the final run
 
 =======  ========  ============  ======  =================
 Chain    Clock     Port bit      Flops   Pattern at out
@@ -301,8 +291,6 @@ unconstrained endpoints of a mode that holds a test enable high, and does
 not judge them. The sign-off times these registers itself, and a chip that
 times shift mode with the kit's Liberty in OpenSTA must work around the same
 fault of the model.
-
-.. FIGURE: read-back lines, final run
 
 The lines below are from the read-back of the views of commit 44e5f2b, the
 layout of run 008.
