@@ -51,43 +51,47 @@ of their length on one layer gave the fitted resistance per micron within
 The settings were fitted in two steps. The first fit, on the layout of
 commit 7a560a9, took every layer to its fitted value. The next netlist
 (commit adb6ce5) routed M3, M5 and M7 more densely, and their capacitance
-moved by 11 to 14%, so each capacitance now sits within the spread of the
-fits of the last routed layouts rather than on the newest one.
+moved by 11 to 14%, so each capacitance was set within the spread of the
+fits of the routed layouts rather than on the newest one. M4 is the
+exception, at 1.870E-01 against a highest fit of 1.859E-01, which is 2.2%
+over run 008's fit and inside the target.
 Resistance per micron is fixed by the rules and does not move.
 
-The figures below come from the signed-off layout of commit 0830cca (run
-004), 28,300 signal nets. Differences are the setting against the fit.
+The figures below come from the signed-off layout of run 008 (commit
+8929b16, the layout of commit 44e5f2b), 27,506 signal nets. Differences are
+the setting against the fit.
 
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
 Layer  Length um   R fit        R setting    R diff    C fit       C setting   C diff
                    kohm/um      kohm/um                fF/um       fF/um
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
-M2     38,408      2.9705E-02   2.9708E-02   +0.0%     1.7155E-01  1.6700E-01  -2.7%
-M3     66,368      3.1284E-02   3.1272E-02   -0.0%     1.7417E-01  1.6000E-01  -8.1%
-M4     84,466      1.8029E-02   1.8029E-02   +0.0%     1.8076E-01  1.8700E-01  +3.5%
-M5     62,684      1.8987E-02   1.8986E-02   -0.0%     1.9798E-01  1.8600E-01  -6.1%
-M6     122,753     1.1885E-02   1.1885E-02   +0.0%     1.6165E-01  1.5800E-01  -2.3%
-M7     21,787      1.2511E-02   1.2518E-02   +0.1%     1.9293E-01  1.8600E-01  -3.6%
+M2     38,589      2.9702E-02   2.9708E-02   +0.0%     1.7341E-01  1.6700E-01  -3.7%
+M3     66,824      3.1283E-02   3.1272E-02   -0.0%     1.6970E-01  1.6000E-01  -5.7%
+M4     83,019      1.8029E-02   1.8029E-02   +0.0%     1.8294E-01  1.8700E-01  +2.2%
+M5     61,641      1.8988E-02   1.8986E-02   -0.0%     2.0153E-01  1.8600E-01  -7.7%
+M6     123,926     1.1885E-02   1.1885E-02   +0.0%     1.6125E-01  1.5800E-01  -2.0%
+M7     21,648      1.2510E-02   1.2518E-02   +0.1%     1.9265E-01  1.8600E-01  -3.5%
 =====  ==========  ===========  ===========  ========  ==========  ==========  ========
 
-The target holds on every layer. M3 capacitance, at -8.1%, has the least
-room, and is the first to refit if the routing moves again.
+The target holds on every layer. M5 capacitance, at -7.7%, has the least
+room now, and M3 moved from -8.1% on run 004 to -5.7%, since the 15 um
+clock leaves changed the routing.
 
-The capacitance fits of three routed layouts are listed below, in fF/um.
+The capacitance fits of four routed layouts are listed below, in fF/um.
 The middle one was built with the end strips of commit 0830cca and the
 first fit, and was not signed off. Run 003, on the netlist before the end
 strips, missed on M5 (-10.8%) and M7 (-13.6%) against the first fit.
 
-=====  ==========  ============  ==========
-Layer  Run 002     Intermediate  Run 004
-=====  ==========  ============  ==========
-M2     1.619E-01   1.707E-01     1.716E-01
-M3     1.513E-01   1.684E-01     1.742E-01
-M4     1.851E-01   1.859E-01     1.808E-01
-M5     1.693E-01   1.966E-01     1.980E-01
-M6     1.531E-01   1.618E-01     1.617E-01
-M7     1.733E-01   1.911E-01     1.929E-01
-=====  ==========  ============  ==========
+=====  ==========  ============  ==========  ==========
+Layer  Run 002     Intermediate  Run 004     Run 008
+=====  ==========  ============  ==========  ==========
+M2     1.619E-01   1.707E-01     1.716E-01   1.734E-01
+M3     1.513E-01   1.684E-01     1.742E-01   1.697E-01
+M4     1.851E-01   1.859E-01     1.808E-01   1.829E-01
+M5     1.693E-01   1.966E-01     1.980E-01   2.015E-01
+M6     1.531E-01   1.618E-01     1.617E-01   1.613E-01
+M7     1.733E-01   1.911E-01     1.929E-01   1.927E-01
+=====  ==========  ============  ==========  ==========
 
 The fitted via resistance is about 1 ohm a cut on V1 to V6, against 8.2 to
 17.2 ohm in the technology set-up. Via resistance has no target here, and
@@ -128,16 +132,18 @@ Routing     0
 With a CTS margin of 20 ps, the post-CTS slack read 4 ps (run 002) and
 37 ps (run 003) below the signed-off slack. Without the margin, the
 estimate after the tree already lies 16 to 17 ps below sign-off on run 003,
-so the margin was cut to 5 ps. The comparison on the signed-off run is
-given below.
+so the margin was cut to 5 ps. The comparison on the signed-off runs is
+given below. Run 008's tighter tree (run 007) gained 39 ps at sign-off but
+only 8 ps in the estimate after the tree, which judges the tree on its own
+wire estimate, so the difference changed sign.
 
-============================================  ==========
-Figure, run 004 (commit 0830cca)              Value (ps)
-============================================  ==========
-Post-CTS worst setup slack with margin (SS)   47.9
-Signed-off worst setup slack (func, SS)       32.8
-Difference                                    +15.1
-============================================  ==========
+============================================  ==========  ==========
+Figure                                        Run 004     Run 008
+============================================  ==========  ==========
+Post-CTS worst setup slack with margin (SS)   47.9        56.3
+Signed-off worst setup slack (func, SS)       32.8        72.2
+Difference                                    +15.1       -15.9
+============================================  ==========  ==========
 
 The target holds. The signed-off worst path ends at a bank's address pins,
 and the macros have only a typical timing view, derated by 10%, so the
