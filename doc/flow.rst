@@ -151,22 +151,24 @@ Hold, FF    hold_margin         10 ps   Hold repair from the clock tree on
 The clock tree margin was cut from 20 ps to 5 ps at commit 0830cca, after
 runs 002 and 003 read 4 ps and 37 ps below sign-off. On run 004 the post-CTS
 worst setup slack with margin was 47.9 ps against 32.8 ps signed off, a gap
-of +15.1 ps (doc/correlation.rst, section 2.2).
+of +15.1 ps, and on run 008 56.3 ps against 72.2 ps, a gap of -15.9 ps
+(doc/correlation.rst, section 2.2).
 
 The per-layer R and C of flow/settings.tcl are listed below with their
-difference from the OpenRCX fit of run 004 (commit 0830cca, 28,300 signal
-nets, doc/correlation.rst, section 1.2).
+difference from the OpenRCX fits of run 004 (commit 0830cca, 28,300 signal
+nets) and run 008 (commit 8929b16, 27,506 signal nets), from
+doc/correlation.rst, section 1.2.
 
-=====  ===========  ==========  ===========  ===========
-Layer  R kohm/um    C fF/um     R diff, 004  C diff, 004
-=====  ===========  ==========  ===========  ===========
-M2     2.9708E-02   1.670E-01   +0.0%        -2.7%
-M3     3.1272E-02   1.600E-01   -0.0%        -8.1%
-M4     1.8029E-02   1.870E-01   +0.0%        +3.5%
-M5     1.8986E-02   1.860E-01   -0.0%        -6.1%
-M6     1.1885E-02   1.580E-01   +0.0%        -2.3%
-M7     1.2518E-02   1.860E-01   +0.1%        -3.6%
-=====  ===========  ==========  ===========  ===========
+=====  ===========  ==========  ===========  ===========  ===========
+Layer  R kohm/um    C fF/um     R diff, 008  C diff, 004  C diff, 008
+=====  ===========  ==========  ===========  ===========  ===========
+M2     2.9708E-02   1.670E-01   +0.0%        -2.7%        -3.7%
+M3     3.1272E-02   1.600E-01   -0.0%        -8.1%        -5.7%
+M4     1.8029E-02   1.870E-01   +0.0%        +3.5%        +2.2%
+M5     1.8986E-02   1.860E-01   -0.0%        -6.1%        -7.7%
+M6     1.1885E-02   1.580E-01   +0.0%        -2.3%        -2.0%
+M7     1.2518E-02   1.860E-01   +0.1%        -3.6%        -3.5%
+=====  ===========  ==========  ===========  ===========  ===========
 
 Resistance was fitted on run 002 (commit 7a560a9) and does not move.
 Capacitance moves with routing density. Run 003 missed on M5 (-10.8%) and
@@ -295,5 +297,5 @@ The template was measured on this block alone, with the limits below.
   (run 001). A block that lays macros down must pass make trial-bank first.
 * Clock skew with the macros was 29.3 ps at SS on run 005, against the 30 ps
   limit of the clock-tree check. The leaf clusters were then cut from 25 um
-  to 15 um (commit 9d32cf1). No run in runs/index.rst has signed off the
-  resulting layout, which is that of commit 44e5f2b.
+  to 15 um (commit 9d32cf1, run 007), and run 008 signed off 22.1 ps at SS
+  and 20.0 ps at FF.
