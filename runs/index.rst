@@ -26,6 +26,7 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                                       est.)
 007    9d32cf1   Timing and skew      +72.2       0      +9.3      0         0      4,484.9      007_clock_skew.rst
 008    8929b16   Sign-off, PASS       +72.2       0      +9.3      0         0      4,484.9      008_final_signoff.rst
+009    22bb381   Release, PASS        +72.2       0      +9.3      0         0      4,484.9      009_release.rst
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -37,4 +38,6 @@ Run 006 tried each probe's logic beside its bank and was rejected at global
 routing. Run 007 found the cause of the small skew margin and cut the clock
 leaves to 15 um, which a sign-off run of the timing checks and the clock
 tree check judged. Run 008 signed off that layout with the outline fixed in
-the settings, and its figures are the ones in runs/signoff.csv.
+the settings, and its figures are the ones in runs/signoff.csv. Run 009 is
+the release run of 1.0, from a clean clone with no build folder, and found
+the same figures.

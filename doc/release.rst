@@ -1,0 +1,101 @@
+.. ----------------------------------------------------------------------------
+.. release.rst    Release note of Segrel-LIR 1.0
+.. ----------------------------------------------------------------------------
+
+========================
+Segrel-LIR 1.0 release
+========================
+
+Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
+integration as a signed-off hard block, with the flow and technology set-up
+that the other pipeline blocks take as their template and the correlation
+record of its margins and wire models.
+
+
+1 Contents
+==========
+
+The release holds the items below, all at the commit of its sign-off run.
+
+==================================  ==========================================
+Item                                Where
+==================================  ==========================================
+RTL, frozen at commit adb6ce5       rtl/, models/ for the macros' simulation
+Specification and interface         doc/specification.rst, doc/interface.rst
+Testbench and reference model       tb/, doc/verification.rst
+Constraints of func and shift       constraints/
+Flow and technology set-up          Makefile, flow/, tools/, doc/flow.rst
+Hand-off views                      views/ (LEF, Liberty at SS, TT and FF,
+                                    SDC of each mode); GDS, netlist and SPEF
+                                    from ``make views``
+Integration notes                   doc/integration.rst
+Correlation record                  doc/correlation.rst
+Sign-off configuration and record   signoff/, runs/signoff.csv
+Run records                         runs/
+==================================  ==========================================
+
+
+2 Sign-off
+==========
+
+The release run (run 009, runs/009_release.rst) started from a clean clone
+of commit 22bb381 with no build folder. ``make signoff`` rebuilt the block
+from the committed files and ran the whole sign-off and the project's own
+checks, and ``signoff run signoff/segrel_lir.toml --release`` ran the
+sign-off again under the release bars. Their verdict lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   MAKE SIGNOFF PASS
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The main figures are those of run 008 on the same layout: setup +72.2 ps at
+SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
+1.06% and workload power 56.7 mW. The README gives the targets table.
+
+
+3 Not checked
+=============
+
+The checks below were not made, for the reasons given.
+
+* Antennas. The kit has no antenna rules, so the sign-off's antenna check
+  has nothing to judge (N/A).
+* The macros' layout. The kit has no GDS for the fakeram macros, so they
+  stand as black boxes in the GDS, and DRC and LVS take them as their LEF
+  pins. The kit has no LVS deck either, so LVS traces the GDS's metal and
+  vias to the cells' pins and extracts no device.
+* The macros' timing and power at SS and FF. Their only Liberty view is
+  typical, derated by 10% in the constraints, so every path through a macro,
+  the power and the IR drop are estimates.
+* A full proof of the RTL against the final netlist. The sign-off's rtl
+  check settles 207 of 16,948 compare points, among them probe 5's bank
+  address pins, by 20,000 random cycles, and compares the outputs with
+  scan_en and test_mode low, so the scan_out ports are left to the scan
+  shift simulation.
+* Spacing across the block's boundary to the chip's own cells and wires.
+
+
+4 Open items
+============
+
+Nothing is open at the sign-off, so there is no ``signoff/pending``. The
+items below are listed open in the README.
+
+* The size is about 32,500 placed instances without fill, against the
+  planned 50,000, with PROFILES at its top value of 6 (specification,
+  section 8).
+* The exact cycle at which a DEFAULT_SUBIF write takes effect is only
+  bounded by the bench.
+* Read in OpenSTA with the kit's Liberty, the shift constraints leave the
+  endpoints behind the 55 clock gates untimed, because the kit's clock gate
+  model passes no edge with its test enable held high. The sign-off times
+  them.
+* The Liberty views give the block the area of its cells and macros, not its
+  footprint.
+* The flow's own drop analysis at the finish stage, with the default
+  activity, reads a far larger worst drop than the sign-off and was not
+  examined further.
+* The static IR drop rose from 0.91% to 1.06% with the 15 um clock leaves.
+  The cause was not examined further.
