@@ -40,9 +40,10 @@ set min_clock_layer     M4
 
 # Resistance in kohm/um and capacitance in fF/um. M2 to M7 are fitted to
 # OpenRCX extraction of the routed block (make rc-fit). Capacitance moves
-# with the routing density from one layout to the next, so each value sits
-# within the spread of the last three routed runs (doc/correlation.rst). M1
-# keeps the platform's value, since signals do not route on it.
+# with the routing density from one layout to the next, so each value was
+# set within the spread of the routed runs' fits, M4 alone 1% above it
+# (doc/correlation.rst). M1 keeps the platform's value, since signals do not
+# route on it.
 set layer_rc {
     M1  7.04175E-02  1e-10
     M2  2.9708E-02   1.670E-01
