@@ -16,11 +16,29 @@ DESIGN        := $(shell sed -n 's/^set design_name *//p' flow/settings.tcl)
 VIEW_MODES    := $(shell sed -n 's/^set view_modes *{\(.*\)}/\1/p' flow/settings.tcl)
 BUILD         := build
 TECH_DIR      := $(BUILD)/tech
-FLOW_DIR      := $(BUILD)/flow
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A grade is named by its core clock period, which the constraints read from
+# CORE_PERIOD_PS. The main grade builds in build/flow, any other in a folder
+# of its own (build/900ps/flow), from the same sources and technology set-up.
+MAIN_GRADE    := 1000ps
+GRADES        := $(MAIN_GRADE) 900ps
+GRADE         ?= $(MAIN_GRADE)
+ifneq ($(words $(filter $(GRADES),$(GRADE))),1)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+CORE_PERIOD_PS:= $(GRADE:%ps=%)
+GRADE_DIR     := $(if $(filter $(MAIN_GRADE),$(GRADE)),$(BUILD),$(BUILD)/$(GRADE))
+GRADE_NAME    := $(DESIGN)$(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))
+FLOW_DIR      := $(GRADE_DIR)/flow
+VIEWS_DIR     := $(GRADE_DIR)/views
 STAMPS        := $(FLOW_DIR)/stamps
 LOGS          := $(FLOW_DIR)/logs
-PLATFORM      := $(FLOW_HOME)/platforms/asap7
-VIEWS_DIR     := $(BUILD)/views
+export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR
 PYTHON_EXE    ?= python3
 
 # The kit's layer map and cell layouts, read where they lie. The macros have
@@ -54,7 +72,7 @@ CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc
 TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl flow/settings.tcl \
                  $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl,$(FLOW_HOME))
 SYNTH_HASH    := $(call content_hash,tools/synth.tcl rtl/files.f $(RTL_FILES) \
-                 constraints/func.sdc flow/settings.tcl,$(TECH_HASH) $(TOOL_VERSIONS))
+                 constraints/func.sdc flow/settings.tcl,$(TECH_HASH) $(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 FLOORPLAN_HASH:= $(call content_hash,flow/2_floorplan.tcl $(STAGE_COMMON) $(CONSTRAINTS),$(SYNTH_HASH))
 PDN_HASH      := $(call content_hash,flow/3_pdn.tcl flow/grid.tcl $(STAGE_COMMON),$(FLOORPLAN_HASH))
 SCAN_HASH     := $(call content_hash,flow/4_scan_swap.tcl flow/scan_procs.tcl $(STAGE_COMMON),$(PDN_HASH))
@@ -70,7 +88,7 @@ FINISH_HASH   := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl 
 GDS_HASH      := $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(FINISH_HASH))
 VIEWS_HASH    := $(call content_hash,flow/views.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc),$(GDS_HASH))
 
-TECH_STAMP      := $(STAMPS)/tech.$(TECH_HASH)
+TECH_STAMP      := $(TECH_DIR)/stamps/tech.$(TECH_HASH)
 SYNTH_STAMP     := $(STAMPS)/1_synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/2_floorplan.$(FLOORPLAN_HASH)
 PDN_STAMP       := $(STAMPS)/3_pdn.$(PDN_HASH)
@@ -120,10 +138,11 @@ views:     $(VIEWS_STAMP)
 # CI runs the flow through global placement and scan stitching.
 ci-flow:   $(STITCH_STAMP)
 
+# Every grade shares the technology set-up, so its stamp lies beside it.
 $(TECH_STAMP):
-	@mkdir -p $(LOGS) $(STAMPS)
+	@mkdir -p $(LOGS) $(TECH_DIR)/stamps
 	tclsh flow/tech/make_tech.tcl $(TECH_DIR) 2>&1 | tee $(LOGS)/tech.log
-	@rm -f $(STAMPS)/tech.* && touch $@
+	@rm -f $(TECH_DIR)/stamps/tech.* && touch $@
 
 $(SYNTH_STAMP): $(TECH_STAMP)
 	@mkdir -p $(LOGS) $(STAMPS)
@@ -228,7 +247,7 @@ trial-bank: $(TECH_STAMP)
 # Trial of run 006: each bank probe's logic held in the channel beside its
 # bank during global placement, in a build folder of its own. It stops at
 # global routing, as recorded.
-TRIAL_DIR := $(BUILD)/trial_regions
+TRIAL_DIR := $(GRADE_DIR)/trial_regions
 trial-regions: $(SCAN_STAMP)
 	@mkdir -p $(TRIAL_DIR)/logs
 	cp $(FLOW_DIR)/4_scan.odb $(TRIAL_DIR)/

@@ -6,7 +6,13 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core period is the speed grade's, which the flow and each sign-off
+# configuration give in CORE_PERIOD_PS.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
@@ -76,7 +82,7 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # Each reset is asserted asynchronously at its lir_reset_sync and released
 # through it, so the pin has no clock. Its wire is bounded to one period of
 # its own clock.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The pin is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -97,14 +103,14 @@ set ring_crossing [get_cells {u_ring_node.request* u_ring_reset.retime_stage*}]
 # acknowledge and its reset state into the ring node's lir_sync. The ring
 # side reads the word only after the synchronized done, so each bit only has
 # to arrive within one core period of the others.
-set_max_delay -ignore_clock_latency 1000 -from $core_crossing -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from $core_crossing -to [get_clocks ring_clk]
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]
 
 # The ring side holds its request word and raises the request and its reset
 # state into the table engine's lir_sync instances. The core side reads the
 # word only after the synchronized request, so the same bound applies.
-set_max_delay -ignore_clock_latency 1000 -from $ring_crossing -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from $ring_crossing -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
 

@@ -7,7 +7,7 @@
 VERILATE        ?= verilator
 PYTHON          ?= python3
 
-SCAN_WORK       := $(BUILD)/scan
+SCAN_WORK       := $(GRADE_DIR)/scan
 SCAN_NETLIST    := $(FLOW_DIR)/6_stitch.v
 SCAN_REPORT     := $(FLOW_DIR)/scan_chains.txt
 FLOORPLAN_DEF   := $(FLOW_DIR)/7_place.def

@@ -8,11 +8,11 @@
 # as a chip's flow would.
 PYTHON          ?= python3
 OPENROAD_RUN    ?= openroad -exit -no_splash -threads 4
-SIGNOFF_CONFIG  := signoff/segrel_lir.toml
+SIGNOFF_CONFIG  := signoff/$(GRADE_NAME).toml
 SIGNOFF_JOBS    := 4
-SIGNOFF_REPORT  := $(BUILD)/signoff/segrel_lir/report.json
+SIGNOFF_REPORT  := $(BUILD)/signoff/$(GRADE_NAME)/report.json
 
-CHECKS_DIR      := $(BUILD)/signoff_checks
+CHECKS_DIR      := $(GRADE_DIR)/signoff_checks
 FINAL_DB        := $(FLOW_DIR)/final.odb
 FINAL_DEF       := $(FLOW_DIR)/final.def
 FINAL_SPEF      := $(FLOW_DIR)/final.spef
@@ -164,10 +164,14 @@ slack-correlation-fail:
 # ============================================================================
 
 # Worst setup slack into each pipeline stage at SS, with the sign-off run's
-# parasitics, and the endpoints under each timing exception of each mode
+# parasitics, and the ten worst paths. SLACK_STAGE=place or cts reads that
+# stage's database with the flow's estimate and the stage's margin instead.
+SLACK_STAGE     ?= final
+
 stage-slack:
 	@mkdir -p $(CHECKS_DIR)
-	$(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(CHECKS_DIR)/stage_slack.log
+	SLACK_STAGE=$(SLACK_STAGE) STAGE_PATHS=10 STAGE_SPEF=$(BUILD)/signoff/$(GRADE_NAME)/parasitics/SS.spef \
+	    $(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(CHECKS_DIR)/stage_slack_$(SLACK_STAGE).log
 
 exception-endpoints:
 	@mkdir -p $(CHECKS_DIR)
@@ -213,7 +217,7 @@ views-readback-fail:
 # supply, drawn over the die of the abstract
 DROP_SUPPLY     := 0.7
 DROP_MAPS_DIR   := $(CHECKS_DIR)/drop_maps
-SIGNOFF_IR_DIR  := $(BUILD)/signoff/segrel_lir/ir
+SIGNOFF_IR_DIR  := $(BUILD)/signoff/$(GRADE_NAME)/ir
 DIE_SIZE         = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' views/$(DESIGN).lef)
 
 drop-maps: $(FINISH_STAMP)

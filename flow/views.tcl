@@ -11,8 +11,8 @@
 source build/tech/setup.tcl
 source flow/settings.tcl
 
-set build_dir build/flow
-set views_dir build/views
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 file mkdir $views_dir
 
 proc stop {text} {

@@ -2,8 +2,8 @@
 # segrel_lir.toml    Sign-off configuration of the resolver
 # ----------------------------------------------------------------------------
 
-include = "signoff/segrel_lir.limits.toml"
-design  = "design.json"
+include  = ["signoff/segrel_lir.limits.toml", "signoff/segrel_lir_common.toml"]
+design   = "design.json"
 patience = 3
 
 [files]
@@ -15,70 +15,16 @@ gds   = "build/flow/final.gds"
 # Modes
 # ============================================================================
 
+# The constraints take the core period of the grade from CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ============================================================================
-# Macros
-# ============================================================================
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-# ============================================================================
-# Scan
-# ============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the power grid and stitched after global placement"
-
-# ============================================================================
-# Crossings
-# ============================================================================
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "reset pins, asserted asynchronously and released through lir_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request"]
-reason = "request level of the four-phase handshake, synchronized in the table engine"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_table_engine.core_ack", "u_table_engine.core_done", "u_table_engine.core_in_reset"]
-reason = "acknowledge and done levels and the core reset state, synchronized in the ring node"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_reset.retime_stage"]
-reason = "ring reset state, synchronized in the table engine"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
-reason = "request fields held stable while the request level is high"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_table_engine.response_status", "u_table_engine.response_data"]
-reason = "response fields held stable while the done level is high"
+vars = { CORE_PERIOD_PS = "1000" }
 
 # ============================================================================
 # Hand-off views

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# segrel_lir_900ps.toml    Sign-off configuration of the 900 ps grade
+# ----------------------------------------------------------------------------
+
+include  = ["signoff/segrel_lir_900ps.limits.toml", "signoff/segrel_lir_common.toml"]
+design   = "designs/segrel_lir_900ps.json"
+patience = 3
+
+[files]
+synth = "build/900ps/flow/1_synth.v"
+def   = "build/900ps/flow/final.def"
+gds   = "build/900ps/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The constraints take the core period of the grade from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "900" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "900" }
