@@ -18,7 +18,7 @@ netlist=$1
 threads=$3
 stitched=${4:-}
 root=$(pwd -P)
-stages=build/flow/1_synth_stages
+stages=${FLOW_DIR:-build/flow}/1_synth_stages
 for needed in "$netlist" rtl/files.f build/tech/lib_ss.list "$stages/hints.lec"; do
     [ -e "$needed" ] || { echo "equiv: missing $needed" >&2; exit 1; }
 done
