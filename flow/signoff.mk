@@ -29,7 +29,8 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 .PHONY: signoff signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
-        stage-slack exception-endpoints views-readback views-readback-fail drop-maps
+        stage-slack exception-endpoints views-readback views-readback-fail drop-maps \
+        grade-check grade-check-fail
 
 # ============================================================================
 # Whole sign-off
@@ -208,6 +209,29 @@ views-readback-fail:
 	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_area.log | tail -n 1
 	grep -q '^VIEWS READBACK FAIL: .*_tt.lib gives $(DESIGN) area 15492.4' $(CHECKS_DIR)/views_readback_area.log
 	@echo "views-readback-fail: the bad inputs failed as expected"
+
+# ============================================================================
+# Speed grades
+# ============================================================================
+
+# Each grade's design file equals the main one but for the core period and
+# the rate, and its modes and locked limits give the same period.
+GRADE_CONFIGS   := $(foreach grade,$(GRADES),signoff/$(DESIGN)$(if $(filter $(MAIN_GRADE),$(grade)),,_$(grade)).toml)
+GRADE_CHECK     := $(PYTHON) scripts/check_grades.py
+
+grade-check:
+	$(GRADE_CHECK) $(GRADE_CONFIGS)
+
+# A grade whose design file has lost a source and whose mode keeps the main
+# period
+grade-check-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(GRADE_CHECK) tests/cases/grade_bad.toml > $(CHECKS_DIR)/grade_bad.log 2>&1; then \
+	    echo "grade-check-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/grade_bad.log
+	grep -q '^GRADES FAIL: tests/cases/grade_bad.json differs from design.json at files$$' $(CHECKS_DIR)/grade_bad.log
+	grep -q '^GRADES FAIL: .*mode func sets CORE_PERIOD_PS 1000, design file 0.9 ns' $(CHECKS_DIR)/grade_bad.log
+	@echo "grade-check-fail: the bad input failed as expected"
 
 # ============================================================================
 # Drop maps

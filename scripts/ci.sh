@@ -54,6 +54,9 @@ mkdir -p build/ci
 # Specification's bench, design and lock, with mutants
 step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,design,bench,coverage,mutants
 
+# Speed grades agree with the main configuration, and a bad one fails
+step grade_checks make grade-check grade-check-fail
+
 # Unit benches of the leaf modules and the ring node
 step unit_benches tests/unit/run.sh
 
