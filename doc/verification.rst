@@ -16,7 +16,9 @@ random contents and drive random data after an edge with chip enable low.
 
 The testbench runs in Verilator with ``--binary --timing``. Each run is
 chosen by ``+test=NAME`` and ``+seed=N``, and ``+period_ns`` sets the core
-clock period (1 ns by default). The ring clock runs at 10 ns, at a phase that
+clock period (1 ns by default). The testbench serves the core periods of
+both speed grades, 1.0 ns and 0.9 ns, and derives every time that it ties to
+the core clock from the period. The ring clock runs at 10 ns, at a phase that
 the seed selects, and the commands run moves that phase by lengthening single
 low phases of the ring clock. A run ends with ``BENCH PASS`` or ``BENCH
 FAIL``, and a watchdog ends a run that hangs.
@@ -116,10 +118,48 @@ Counters                    A counter read lies between the results counted
 ==========================  ===============================================
 
 The close span of 50 ps holds the setup time of an ASAP7 DFFHQNx1 in the slow
-corner, which is at most 34 ps for data slews up to 80 ps. The four ring
-phases that the seeds select lie at least 120 ps from a core edge, so only the
-phases set by the commands run and the pin times of the reset_core run fall
-within it.
+corner, which is at most 34 ps for data slews up to 80 ps. Because it is a
+setup time, it is 50 ps at both core periods.
+
+At 1.0 ns the ring period is ten core periods, so every ring edge keeps the
+distance to the next core edge that the seed selects. At 0.9 ns the ring
+edges move 100 ps against the core edges in every ring cycle and reach every
+multiple of 100 ps in a run. The seed therefore places the ring edges on the
+greatest common divisor of the ring and core periods (1 ns at 1.0 ns, 100 ps
+at 0.9 ns), between the close span and the next multiple of it. The
+distances of the ring edges before a core edge are given in the table below.
+
+==========  ================  ======================================
+Seed mod 4  At 1.0 ns         At 0.9 ns
+==========  ================  ======================================
+0           406 ps            69 ps plus any multiple of 100 ps
+1           169 ps            56 ps plus any multiple of 100 ps
+2           881 ps            94 ps plus any multiple of 100 ps
+3           644 ps            81 ps plus any multiple of 100 ps
+==========  ================  ======================================
+
+At 1.0 ns every ring edge lies at least 119 ps from a core edge, and at
+0.9 ns at least 56 ps before one, so no ring edge of a seed phase falls
+within the close span. Reset pins change a quarter of the core period after
+a falling core edge, and the resets swept across a request's handshake fall
+at 8 % to 98 % of the period before a core edge, in steps of a tenth.
+Only the phases set by the commands run and the pin times of the reset_core
+run therefore fall within the close span.
+
+The two sweeps of the exact rules judge the same cases at both periods. Each
+DEFAULT_SUBIF phase is written twice, and the sweep fails with a testbench
+error when a write is not taken at its phase. The distances are listed
+below, with P the core period.
+
+=============================  ==============================  ============================
+Case                           DEFAULT_SUBIF, R before C1      core_rst_n before edge 1
+=============================  ==============================  ============================
+Spread over the period         0.88, 0.63, 0.50, 0.38, 0.25    0.90, 0.70, 0.48, 0.30
+                               and 0.13 P                      and 0.12 P
+Just after the edge before     P less 30 ps                    P less 30 ps
+Just outside the close span    70 ps                           70 ps
+Within the close span          40 ps and 20 ps                 40 ps and 20 ps
+=============================  ==============================  ============================
 
 Each run prints how often the two exact rules were judged, in the lines
 below. A DEFAULT_SUBIF write is counted once the results sampled at C8 and C9
@@ -138,6 +178,24 @@ EXACT core_reset         Core resets in functional mode judged at edges 1 to 4,
 A run fails when a count that it is built for is zero. The commands run must
 judge a write with R close to C1, the reset_core run a write and a reset with
 the pin close to the first edge, and the reset_both run a reset.
+
+The bench check of the sign-off (``--only design,bench``) gave the counts
+below at each core period. The other seven runs judged no write and no
+reset at either period. The counts of the random runs vary with the period,
+because the random draws of the descriptor driver and of the test share one
+stream and the number of core cycles per ring request changes.
+
+============  ======================  ======================  ==========  ==========
+Run           Writes, close, results  Writes, close, results  Resets,     Resets,
+              at 1.0 ns               at 0.9 ns               close at    close at
+                                                              1.0 ns      0.9 ns
+============  ======================  ======================  ==========  ==========
+random 2      5, 0, 613               4, 0, 168               0, 0        0, 0
+commands      20, 4, 1495             20, 4, 1626             0, 0        0, 0
+reset_core    9, 0, 1018              9, 0, 1097              13, 2       13, 2
+reset_both    2, 0, 299               2, 0, 321               2, 0        1, 0
+random 12     1, 0, 217               4, 0, 476               0, 0        0, 0
+============  ======================  ======================  ==========  ==========
 
 1.3 Lost stores in Verilator 5.046
 ----------------------------------
@@ -184,14 +242,19 @@ of the sweep, it reports the store to frame_pool and exits 1.
 1.4 Planted faults of the exact rules
 -------------------------------------
 
-Each exact rule of section 1.2 was seen to fail on the planted faults below.
-A patch applies with ``patch -p1`` to a copy of rtl/ made outside the
-repository, and the run is built from that copy with the testbench unchanged.
-No script applies them. The error that each run reports from the exact rule
-is listed below.
+Each exact rule of section 1.2 must fail on the planted faults below, at
+both core periods. scripts/exact_faults.sh applies each patch with
+``patch -p1`` to a copy of rtl/ under build/exact_faults, builds the
+testbench from that copy with Verilator as the sign-off does, and runs the
+listed run with ``+period_ns=0.9`` and ``+period_ns=1.0``. A case passes
+only when the run fails with the error of its rule. The script also builds
+the present design and requires ``BENCH PASS`` from the same runs at both
+periods. A build failure, a patch that does not apply, a missing log or an
+unexpected pass fails the script, which exits 1, and it exits 2 when it
+cannot start.
 
 ===========================  ==========  ======================================
-Patch in tests/cases         Run         Error
+Patch in tests/cases         Run         Error of the rule
 ===========================  ==========  ======================================
 default_subif_late.patch     commands    Result sampled at C9 carries the old
                                          value
@@ -203,12 +266,59 @@ core_reset_late.patch        reset_core  Result at edge 4 after core_rst_n
                                          fell
 ===========================  ==========  ======================================
 
-With core_reset_late.patch the run first reports res_valid unknown at
-3.5 ns, because the added flop has no reset and holds the unknown start for
-one more edge. The testbench with the earlier windows passed the commands and
-random runs on both DEFAULT_SUBIF faults and the reset_core and reset_both
-runs on core_reset_early.patch. It failed on core_reset_late.patch, since it
-already allowed no result after the third edge.
+In two runs of the script on the present testbench, all 12 cases were as
+expected, in 70 s and 85 s, most of it spent in the five builds. Each faulty
+run reported the error of its rule first, in the DEFAULT_SUBIF sweep or the
+core reset sweep of its run. The first error lines are listed below, at 0.9 ns
+and then at 1.0 ns for each patch, with the descriptor fields shortened.
+
+.. code-block:: text
+
+   default_subif_late.patch
+   ERROR 59708.70 ns [commands]: result of descriptor taken at cycle 66332 (...):
+     seen handle=802 hit=0 subif=1000 ..., expected hit=0 subif=1010 ...
+     (DEFAULT_SUBIF write 1010 taken at 59701.158 ns, result sampled at C9,
+     new value due from C9)
+   ERROR 61129.00 ns [commands]: result of descriptor taken at cycle 61118 (...):
+     seen handle=276 hit=0 subif=1000 ..., expected hit=0 subif=1010 ...
+     (DEFAULT_SUBIF write 1010 taken at 61120.620 ns, result sampled at C9,
+     new value due from C9)
+
+   default_subif_early.patch
+   ERROR 59707.80 ns [commands]: result of descriptor taken at cycle 66331 (...):
+     seen handle=801 hit=0 subif=1010 ..., expected hit=0 subif=1000 ...
+     (DEFAULT_SUBIF write 1010 taken at 59701.158 ns, result sampled at C8,
+     new value due from C9)
+   ERROR 61128.00 ns [commands]: result of descriptor taken at cycle 61117 (...):
+     seen handle=275 hit=0 subif=1010 ..., expected hit=0 subif=1000 ...
+     (DEFAULT_SUBIF write 1010 taken at 61120.620 ns, result sampled at C8,
+     new value due from C9)
+
+   core_reset_early.patch
+   ERROR 14280.30 ns [reset_core]: no result at edge 3 after core_rst_n fell
+     (cycle 15867) for descriptor taken at cycle 15856 (...)
+   ERROR 15032.00 ns [reset_core]: no result at edge 3 after core_rst_n fell
+     (cycle 15032) for descriptor taken at cycle 15021 (...)
+
+   core_reset_late.patch
+   ERROR 14281.20 ns [reset_core]: result handle=292 hit=1 subif=22 ...
+     at edge 4 after core_rst_n fell (cycle 15868, taken at 15857)
+   ERROR 15033.00 ns [reset_core]: result handle=292 hit=1 subif=30 ...
+     at edge 4 after core_rst_n fell (cycle 15033, taken at 15022)
+
+The script was seen to fail on bad inputs in a scratch copy of the
+repository. With core_reset_late.patch replaced by a patch that changes only
+a comment of lir_reset_sync.sv, both reset_core runs ended with ``BENCH
+PASS`` and were reported as not caught. With the expected error of
+default_subif_early.patch changed to C7, both commands runs were reported as
+not caught although they failed. The script exited 1 in both cases. A
+missing patch was reported as not applying, and a simulator that does not
+start gave exit 2.
+
+The testbench with the earlier windows passed the commands and random runs
+on both DEFAULT_SUBIF faults and the reset_core and reset_both runs on
+core_reset_early.patch. It failed on core_reset_late.patch, since it already
+allowed no result after the third edge.
 
 
 2 Runs
@@ -263,8 +373,9 @@ commands      Bank row, record, profile and overflow writes and a   3.3, 4,
               full load, with the lookup just before it old and
               the one just after it new. DEFAULT_SUBIF written
               twice at each of ten ring phases under a steady
-              stream of misses, with R from 20 ps to 970 ps
-              before C1, two phases within 50 ps.
+              stream of misses, with R from 20 ps before C1 to
+              30 ps after the edge before, two phases within
+              50 ps.
 ring          Forwarding with every slot full and hop counting      3.1, 3.2,   DR-3
               both ways. A response waiting for an empty slot. A    3.3
               second request in the next slot answered busy
@@ -282,9 +393,9 @@ reset_core    Core reset of minimum length in mid-traffic, with a   6.1, 6.3    
               full ring answered done with its data, and a held
               command open at the reset answered in reset. Nine
               core resets at full load with the pin falling from
-              20 ps to 970 ps before a core edge, two within
-              50 ps, each after a DEFAULT_SUBIF write under
-              misses.
+              20 ps before a core edge to 30 ps after the edge
+              before, two within 50 ps, each after a
+              DEFAULT_SUBIF write under misses.
 reset_ring    Ring reset of minimum length in mid-traffic with      6.2, 6.3    DR-10
               every ring slot full around release, a request at
               the fifth edge, and a request during the reset,
@@ -294,8 +405,8 @@ reset_ring    Ring reset of minimum length in mid-traffic with      6.2, 6.3    
               it has acted. The next request is then answered.
 reset_both    Both resets of minimum length swept in 3.3 ns steps   6.3, 6.4    DR-9
               across a request's handshake, with the pins up to
-              1.2 ns apart. Both resets from a configured state at
-              full load.
+              1.2 core periods apart. Both resets from a
+              configured state at full load.
               Test mode with each reset following its pin, and
               shift enable during reset. Normal operation after.
               Each reset alone in test mode at full load, with
@@ -369,6 +480,11 @@ The items below are not checked by the testbench.
 - Outputs are sampled at the falling edge of core_clk before the edge that
   they belong to. When core_rst_n falls in the half cycle before the first
   edge, a clear of the outputs within that half cycle is not seen.
+- Only the seeds of design.json are known to pass. Some directed steps
+  place a rule in a row that the random configuration may already fill, and
+  the run then fails where the model and the test disagree. Of the 440 runs
+  of every run name with seeds 1 to 20 at both periods, overflow with seed 8
+  at 1.0 ns and lookup with seed 7 at 0.9 ns failed this way.
 - The interface document counts edges as they reach the registers. The
   testbench counts them at the clock pins, which is the same in the runs
   without delays that it is used for, the RTL runs and the sign-off's

@@ -8,6 +8,7 @@
 set -uo pipefail
 
 config=signoff/segrel_lir.toml
+grade_config=signoff/segrel_lir_900ps.toml
 passed=0
 failed=0
 failures=()
@@ -36,9 +37,10 @@ verdict() {
 
 signoff_step() {
     local out=$1
-    shift
+    local run_config=$2
+    shift 2
     mkdir -p "$out"
-    signoff run "$config" --out "$out" "$@" | tee "$out.txt"
+    signoff run "$run_config" --out "$out" "$@" | tee "$out.txt"
     local status=${PIPESTATUS[0]}
     tail -n 1 "$out.txt" > "$out/verdict.txt"
     [ "$status" -eq 0 ] && verdict "$out"
@@ -52,7 +54,12 @@ bench_stores_fail() {
 mkdir -p build/ci
 
 # Specification's bench, design and lock, with mutants
-step signoff_function signoff_step build/signoff/ci_function -j 8 --only lock,design,bench,coverage,mutants
+step signoff_function signoff_step build/signoff/ci_function "$config" -j 8 \
+    --only lock,design,bench,coverage,mutants
+
+# The 900 ps grade's bench at its own clock
+step signoff_function_900ps signoff_step build/signoff/ci_function_900ps "$grade_config" -j 8 \
+    --only lock,design,bench
 
 # Speed grades agree with the main configuration, and a bad one fails
 step grade_checks make grade-check grade-check-fail
@@ -65,6 +72,9 @@ step unit_benches tests/unit/run.sh
 step bench_stores scripts/lost_store.sh --bench
 step bench_stores_fail bench_stores_fail
 
+# Planted faults of the exact rules at both core periods
+step exact_faults scripts/exact_faults.sh
+
 # Flow through detailed placement, with the chains stitched
 step flow make place
 
@@ -72,7 +82,7 @@ step flow make place
 step equivalence make equiv-place
 
 # Constraints and taps of the placed block
-step signoff_early signoff_step build/signoff/ci_early -j 8 --early build/flow/7_place.def
+step signoff_early signoff_step build/signoff/ci_early "$config" -j 8 --early build/flow/7_place.def
 
 # Floorplan and scan targets, and the bad inputs that must fail them
 step scan_checks make scan-checks
