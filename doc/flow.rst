@@ -56,7 +56,7 @@ sign-off's parasitics where ECO_SPEF_DIR names them, and repairs only where
 setup, hold or a limit fails or ECO_ROUND=1 is given. The finish stage stops
 on any unplaced cell, unrouted net, antenna, router marker or wiring fault,
 and reports slack at SS and FF and power at SS. A second session then
-estimates the static drop at TT (section 6).
+estimates the static drop at TT (section 7).
 
 Each stage leaves the stamp ``build/flow/stamps/<stage>.<hash>`` on success.
 The hash covers the content of the stage's inputs and the hash of the stage
@@ -80,6 +80,11 @@ own-checks         Reset, clock tree, SLVT, utilization and both correlations
 own-checks-fail    The own checks on bad inputs of tests/cases/, which must fail
 scan-checks        Scan shift and floorplan checks, each also on a bad input
 trial-bank         One-bank trial of laid-down macros (run 001)
+stage-slack        Worst setup slack into each pipeline stage and the ten
+                   worst paths, final or, with SLACK_STAGE=place or cts, at
+                   that stage with its margin
+grade-check        Each speed grade's configuration against the main one
+                   (section 6), and grade-check-fail on a bad grade
 =================  ===========================================================
 
 
@@ -278,11 +283,12 @@ Place                              Names                      Reason
 =================================  =========================  ======================
 constraints/\*.sdc                 Ports, clocks, instances   The block's by nature
 signoff/segrel_lir.toml            Modes, macros, crossings   The block's sign-off
-Makefile, line 32 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
-Makefile, lines 52 and 57          constraints/func.sdc       Stage inputs
-flow/signoff.mk, 11, 13, 216       segrel_lir                 Sign-off configuration
-                                                              and its drop files
-flow/signoff.mk, lines 90, 91      core_clk, ring_clk         Bad-input case
+signoff/segrel_lir_*.toml          Grades' modes, files       Each grade's sign-off
+designs/                           Grade design files         Each grade's period
+Makefile, lines 28 and 29          1000ps, 900ps              Speed grades
+Makefile, line 50 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
+Makefile, lines 70 and 75          constraints/func.sdc       Stage inputs
+flow/signoff.mk, lines 91, 92      core_clk, ring_clk         Bad-input case
 flow/scan.mk, lines 42, 67, 68     scan_en, u_attr2           Bad-input cases
 tools/, equivalence job            segrel_lir, clocks,        Top, clocks, held and
                                    scan_en, scan_out          dropped ports
@@ -294,7 +300,45 @@ Comments in flow/4_scan_swap.tcl and flow/6_scan_stitch.tcl name scan_en
 and scan_out for the reader. The code takes the ports from the settings.
 
 
-6 Drop estimate
+6 Speed grades
+==============
+
+A speed grade is named by its core clock period, and make's GRADE selects
+it (1000ps by default, or 900ps). The constraints read the period in ps
+from CORE_PERIOD_PS, which make exports from GRADE and each sign-off
+configuration sets in the vars of its modes. func.sdc stops when it is not
+set. Every grade builds from the same RTL, constraints and scripts. The main
+grade builds in build/flow/ and build/views/, any other in
+build/GRADE/flow/ and build/GRADE/views/, and all share the technology
+set-up in build/tech/. The period is part of the synthesis hash, so a
+grade's stages are redone when its period changes.
+
+========================  ==========================  ===========================
+Item                      1000 ps (main)              900 ps
+========================  ==========================  ===========================
+Sign-off configuration    signoff/segrel_lir.toml     signoff/segrel_lir_900ps.toml
+Locked limits             segrel_lir.limits.toml      segrel_lir_900ps.limits.toml
+Design file               design.json                 designs/segrel_lir_900ps.json
+Build folder              build/flow/                 build/900ps/flow/
+Status                    Signed off (runs/011)       Trial through CTS (runs/012)
+========================  ==========================  ===========================
+
+Both configurations include signoff/segrel_lir_common.toml, which holds the
+macros, scan ports and crossings. A grade's design file equals design.json
+but for the core period and the claimed rate, and ``make grade-check``
+holds it so, together with the period of its modes and of its locked
+limits.
+
+The layout constraints time the shift paths between the two clocks
+(shift enable into the ring chain, the ring chain into scan_out[8]) with
+the functional clocks. Where the core period divides the 10 ns ring period,
+the nearest edges lie one core period apart. Where it does not, as at
+900 ps, a ring edge falls 100 ps after a core edge, so constraints/flow.sdc
+bounds those paths to one core period. The bound is left out at 1000 ps,
+where it would change the repair and with it the signed-off layout.
+
+
+7 Drop estimate
 ===============
 
 The finish stage's second session (flow/12_finish_drop.tcl) estimates the
@@ -324,7 +368,7 @@ VSS worst              7.87 mV     6.17 mV
 =====================  ==========  ==========
 
 
-7 Known limits
+8 Known limits
 ==============
 
 The template was measured on this block alone, with the limits below.

@@ -29,6 +29,8 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 009    22bb381   Release, PASS        +72.2       0      +9.3      0         0      4,484.9      009_release.rst
 010    0db6719   Sign-off, PASS       +63.1       0      +5.8      0         0      4,483.1      010_drop_analysis.rst
 011    8144f94   Release, PASS        +63.1       0      +5.8      0         0      4,483.1      011_release.rst
+012    4b56f22   CTS, 900 ps trial    +30.5 (CTS  0      +10.0     0 (GRT)   --     4,407.6      012_grade_900ps_trial.rst
+                                      est.)                (CTS)
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -45,4 +47,6 @@ the release run of 1.0, from a clean clone with no build folder, and found
 the same figures. Run 010 compared the flow's drop analysis with the
 sign-off's, centred the M8 straps and signed off the new layout. Run 011 is
 the release run of 1.1, from a clean clone with no build folder, which
-renewed runs/signoff.csv and found run 010's figures.
+renewed runs/signoff.csv and found run 010's figures. Run 012 took the
+900 ps grade through the clock tree with the release RTL and settings, as a
+trial that sizes its closure. It is not signed off.

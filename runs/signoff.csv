@@ -15,3 +15,6 @@ segrel_lir,setup_slack_ns,0.063149
 segrel_lir,synth_cells,21343
 segrel_lir,timed_endpoints,23492
 segrel_lir,wire_length_um,417260
+segrel_lir_900ps,bench_cycles,54546
+segrel_lir_900ps,bench_latency_cycles,11
+segrel_lir_900ps,bench_lookup_rate_mps,1111

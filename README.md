@@ -23,6 +23,20 @@ project check passing, and renewed `runs/signoff.csv`. `signoff run
 signoff/segrel_lir.toml --release` then gave **SIGNOFF PASS** (30 checks,
 the record among them), with nothing open and no `signoff/pending`.
 
+## 900 ps grade
+
+**The 900 ps grade is started and not signed off.** It runs core_clk at
+0.9 ns (1.11 GHz) at SS with every other target and the function unchanged,
+against its own locked limits (`signoff/segrel_lir_900ps.limits.toml`).
+`make GRADE=900ps` builds it in `build/900ps/` from the same RTL,
+constraints and scripts as the main grade (doc/flow.rst, section 6), and
+`signoff/segrel_lir_900ps.toml` signs it off. So far its testbench passes at
+0.9 ns, and one trial took it through the clock tree with the release RTL
+and settings (run 012). After the tree every stage met 900 ps with the
+stage margins, HASH worst at +30.5 ps. On the global routes it read
+-40.4 ps before repair, so its closure is not done. The figures of release
+1.1 below are those of the 1000 ps grade.
+
 ## Targets and results
 
 The targets are the specification's. The measured figures come from the
@@ -114,6 +128,12 @@ Open or left alone:
   accepted within 50 ps before the edge (doc/verification.rst, section 4).
 - Hold slack at FF fell from +9.3 ps to +5.8 ps with the new clock tree of
   run 010, above the 8 ps of uncertainty that the constraints already hold.
+- Only the seeds that design.json lists are known to pass the testbench.
+  Of 440 runs with seeds 1 to 20 at both periods, overflow with seed 8 at
+  1.0 ns and lookup with seed 7 at 0.9 ns failed, where a directed step puts
+  a rule in a row that the random configuration already filled
+  (doc/verification.rst, section 4).
+- The 900 ps grade is not routed in detail or signed off (run 012).
 - Verilator 5.046, which builds the bench, drops a store across a waiting
   loop (tests/cases/lost_store.sv). `scripts/lost_store.sh --bench` in CI
   lists none in the present testbench.
@@ -128,14 +148,17 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, unit benches, the testbench's dropped-store check with its planted fault, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, floorplan and scan checks with their bad inputs. This is the test command that CI runs, in about 6 minutes. |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's lock, design and bench, the grades' agreement, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, floorplan and scan checks with their bad inputs. This is the test command that CI runs. |
+| `make GRADE=900ps cts` | Any target below for the 900 ps grade, in `build/900ps/` |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC |
 | `make views-copy` | Copies the LEF, Liberty and SDC views to views/, where sign-off holds them to the layout |
 | `make views-readback` | Reads each committed view back in OpenROAD (`views-readback-fail` for its bad inputs) |
 | `make drop-maps` | Maps of the finish stage's drop estimate and of the last sign-off's drop |
 | `make signoff` | The layout and views, the whole `signoff run signoff/segrel_lir.toml`, the project's own checks and the read-back of the views, with a summary |
-| `make stage-slack`, `make exception-endpoints` | Worst setup slack into each pipeline stage, and the endpoints under each timing exception |
+| `make stage-slack`, `make exception-endpoints` | Worst setup slack into each pipeline stage and the ten worst paths (`SLACK_STAGE=place` or `cts` at those stages, with their margins), and the endpoints under each timing exception |
+| `make grade-check` | Each grade's design file, modes and locked limits agree with the main configuration (`grade-check-fail` for its bad input) |
+| `scripts/exact_faults.sh` | The four planted faults of the exact testbench rules, each at 0.9 ns and 1.0 ns, and the present design passing |
 | `make trial-regions` | Repeats the probe-region trial of run 006 in build/trial_regions/ |
 | `tests/unit/run.sh` | Unit benches of the leaf modules, the ring node and the counters, with planted faults |
 
