@@ -169,6 +169,17 @@ bench check of the same commit gave bench_cycles 51131, as recorded.
    figures: bench_lookup_rate_mps=1111 bench_cycles=54546 bench_latency_cycles=11
    SIGNOFF PARTIAL segrel_lir_900ps (not signed off): 3 passed; not applicable: record
 
+Main grade
+==========
+
+The period setting and the testbench were checked on the 1000 ps grade by
+``make signoff`` on clean clones with no build folder. Commit 72d2955 (the
+period setting) and commit bc69e95 (the testbench and this record) both
+gave MAKE SIGNOFF PASS, with 30 checks passing, the record (18 of 18) and
+the rebuilt views (6 of 6) among them, every project check passing and the
+same figures as run 011. On bc69e95 the gate-level runs passed 24 of 24
+with the new testbench.
+
 Not done
 ========
 

@@ -35,7 +35,10 @@ constraints and scripts as the main grade (doc/flow.rst, section 6), and
 and settings (run 012). After the tree every stage met 900 ps with the
 stage margins, HASH worst at +30.5 ps. On the global routes it read
 -40.4 ps before repair, so its closure is not done. The figures of release
-1.1 below are those of the 1000 ps grade.
+1.1 below are those of the 1000 ps grade, which stays signed off. `make
+signoff` on a clean clone of commit bc69e95, which carries the grade setting
+and the new testbench, gave MAKE SIGNOFF PASS with the record and the
+rebuilt views passing (run 012).
 
 ## Targets and results
 
