@@ -101,6 +101,10 @@ the fixed outline and the three goals, the clock skew margin (runs/007), the
 probe-region trial (runs/006, rejected), the record of the signed-off run
 with its paths and exceptions (runs/008), and the comparison of the flow's
 drop analysis with the sign-off's, with the M8 straps centred (runs/010).
+For the 900 ps grade, closed so far: the grade setting of the flow and its
+own sign-off configuration, the testbench at both core periods with the
+planted faults of the exact rules failing at each, and the trial through
+the clock tree (runs/012). Started, not closed: its layout and sign-off.
 The RTL is frozen at commit adb6ce5 (specification, section 9). No miss is
 open, so there is no `signoff/pending`.
 
