@@ -36,9 +36,10 @@ GRADE_DIR     := $(if $(filter $(MAIN_GRADE),$(GRADE)),$(BUILD),$(BUILD)/$(GRADE
 GRADE_NAME    := $(DESIGN)$(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))
 FLOW_DIR      := $(GRADE_DIR)/flow
 VIEWS_DIR     := $(GRADE_DIR)/views
+COMMITTED_VIEWS := views$(if $(filter $(MAIN_GRADE),$(GRADE)),,/$(GRADE))
 STAMPS        := $(FLOW_DIR)/stamps
 LOGS          := $(FLOW_DIR)/logs
-export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR
+export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR COMMITTED_VIEWS
 PYTHON_EXE    ?= python3
 
 # The kit's layer map and cell layouts, read where they lie. The macros have
@@ -216,14 +217,15 @@ $(VIEWS_STAMP): $(GDS_STAMP)
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	@rm -f $(STAMPS)/views.* && touch $@
 
-# The views that are committed under views/, which sign-off holds equal to
-# the built ones. GDS, netlist and SPEF stay build products.
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib \
+# The views that are committed under views/, those of a grade other than the
+# main one under views/GRADE/, which sign-off holds equal to the built ones.
+# GDS, netlist and SPEF stay build products.
+COMMITTED_VIEW_FILES := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib \
                    $(VIEW_MODES:%=$(DESIGN)_%.sdc)
 
 views-copy: $(VIEWS_STAMP)
-	@mkdir -p views
-	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(COMMITTED_VIEW_FILES:%=$(VIEWS_DIR)/%) $(COMMITTED_VIEWS)/
 
 # Proofs against the RTL: the synthesized netlist, and the last netlist of
 # the CI flow with its chains stitched

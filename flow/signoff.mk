@@ -26,19 +26,30 @@ RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
 SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
 VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 
-.PHONY: signoff signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
+.PHONY: signoff signoff-grade signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
         stage-slack exception-endpoints views-readback views-readback-fail drop-maps \
-        grade-check grade-check-fail
+        grade-check grade-check-fail grade-summary-fail
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
 
-# The layout is rebuilt first, and every step after it runs even when one
-# fails, so that the summary lists every miss.
+# Each grade in turn, main grade first. Its layout is rebuilt first, and
+# every step after it runs even when one fails, so that the summary lists
+# every miss.
+SIGNOFF_LOGS    := $(BUILD)/signoff_checks/grades
+
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for grade in $(GRADES); do \
+	    echo "== grade $$grade"; \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$grade.log; \
+	done
+	@$(PYTHON) scripts/grade_summary.py $(GRADES:%=$(SIGNOFF_LOGS)/%.log)
+
+signoff-grade:
 	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps \
 	    layout=views signoff=signoff-run reset_four_state=reset-four-state \
 	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
@@ -146,8 +157,10 @@ rc-correlation-fail: rc-extract
 # Slack correlation
 # ============================================================================
 
+SLACK_CTS_REPORTS := --cts-slack $(FLOW_DIR)/reports/8_cts_slack.rpt --cts-clock $(FLOW_DIR)/reports/8_cts_clock.rpt
+
 slack-correlation:
-	$(SLACK_CORRELATION) --signoff $(SIGNOFF_REPORT)
+	$(SLACK_CORRELATION) $(SLACK_CTS_REPORTS) --signoff $(SIGNOFF_REPORT)
 
 # Post-CTS slack of 27.7 ps against a signed-off -60 ps
 slack-correlation-fail:
@@ -187,7 +200,7 @@ exception-endpoints:
 
 views-readback:
 	@mkdir -p $(CHECKS_DIR)
-	$(VIEWS_READBACK) 2>&1 | tee $(CHECKS_DIR)/views_readback.log
+	READBACK_VIEWS=$(COMMITTED_VIEWS) $(VIEWS_READBACK) 2>&1 | tee $(CHECKS_DIR)/views_readback.log
 
 # Copies of the committed views, one with the block's MACRO renamed in the
 # abstract, one with the cells' area in place of the footprint at TT
@@ -195,14 +208,14 @@ VIEWS_BAD       := $(CHECKS_DIR)/views_bad
 
 views-readback-fail:
 	@mkdir -p $(VIEWS_BAD)
-	cp views/* $(VIEWS_BAD)/
+	cp $(COMMITTED_VIEWS)/*.* $(VIEWS_BAD)/
 	sed -i 's/^MACRO $(DESIGN)$$/MACRO $(DESIGN)_renamed/; s/^END $(DESIGN)$$/END $(DESIGN)_renamed/' \
 	    $(VIEWS_BAD)/$(DESIGN).lef
 	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_bad.log 2>&1; then \
 	    echo "views-readback-fail: the bad input passed" >&2; exit 1; fi
 	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_bad.log
 	grep -q '^VIEWS READBACK FAIL: .*/$(DESIGN).lef has no MACRO $(DESIGN)$$' $(CHECKS_DIR)/views_readback_bad.log
-	cp views/* $(VIEWS_BAD)/
+	cp $(COMMITTED_VIEWS)/*.* $(VIEWS_BAD)/
 	sed -i 's/^\( *area : \)[0-9.]*;/\115492.427;/' $(VIEWS_BAD)/$(DESIGN)_tt.lib
 	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_area.log 2>&1; then \
 	    echo "views-readback-fail: the cell area passed" >&2; exit 1; fi
@@ -232,6 +245,15 @@ grade-check-fail:
 	grep -q '^GRADES FAIL: tests/cases/grade_bad.json differs from design.json at files$$' $(CHECKS_DIR)/grade_bad.log
 	grep -q '^GRADES FAIL: .*mode func sets CORE_PERIOD_PS 1000, design file 0.9 ns' $(CHECKS_DIR)/grade_bad.log
 	@echo "grade-check-fail: the bad input failed as expected"
+
+# A grade's log cut off before its verdict fails the summary.
+grade-summary-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if $(PYTHON) scripts/grade_summary.py tests/cases/grade_summary_cut.log > $(CHECKS_DIR)/grade_summary_bad.log 2>&1; then \
+	    echo "grade-summary-fail: the bad input passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/grade_summary_bad.log
+	grep -q '^MAKE SIGNOFF FAIL: 1 of 1 grades failed' $(CHECKS_DIR)/grade_summary_bad.log
+	@echo "grade-summary-fail: the bad input failed as expected"
 
 # ============================================================================
 # Drop maps

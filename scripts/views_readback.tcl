@@ -6,7 +6,7 @@ source flow/settings.tcl
 
 set views_dir [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "views"}]
 set mode      [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : ""}]
-set netlist   build/views/$design_name.v
+set netlist   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]/$design_name.v
 set tech_dir  build/tech
 
 proc fail {text} {

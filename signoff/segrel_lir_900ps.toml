@@ -25,3 +25,22 @@ vars = { CORE_PERIOD_PS = "900" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "900" }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The grade's Liberty views at SS, TT and FF and its constraints by mode are
+# committed under views/900ps/ (make GRADE=900ps views-copy). The LEF
+# abstract is committed there too, and equals the main grade's.
+[[rebuilt]]
+committed = "views/900ps/*.lef"
+built     = "build/900ps/views/*.lef"
+
+[[rebuilt]]
+committed = "views/900ps/*.lib"
+built     = "build/900ps/views/*.lib"
+
+[[rebuilt]]
+committed = "views/900ps/segrel_lir_*.sdc"
+built     = "build/900ps/views/segrel_lir_*.sdc"
