@@ -62,7 +62,7 @@ step signoff_function_900ps signoff_step build/signoff/ci_function_900ps "$grade
     --only lock,design,bench
 
 # Speed grades agree with the main configuration, and a bad one fails
-step grade_checks make grade-check grade-check-fail
+step grade_checks make grade-check grade-check-fail grade-summary-fail
 
 # Unit benches of the leaf modules and the ring node
 step unit_benches tests/unit/run.sh
@@ -83,6 +83,11 @@ step equivalence make equiv-place
 
 # Constraints and taps of the placed block
 step signoff_early signoff_step build/signoff/ci_early "$config" -j 8 --early build/flow/7_place.def
+
+# The 900 ps grade through detailed placement, and its early sign-off
+step flow_900ps make GRADE=900ps place
+step signoff_early_900ps signoff_step build/signoff/ci_early_900ps "$grade_config" -j 8 \
+    --early build/900ps/flow/7_place.def
 
 # Floorplan and scan targets, and the bad inputs that must fail them
 step scan_checks make scan-checks
