@@ -139,8 +139,12 @@ set rail_pitch          0.54
 # The four M8 pairs are centred on the core, 8.3 um from the south and the
 # north edges. At an offset of 2.0 the north 15.4 um had none, and the rows
 # under the north pins showed the block's worst drop (runs/010).
+# Signals cross the full-height attribute macro stacks on M6 alone, so the
+# M6 pairs are narrow. At 0.288 um they took 14% of M6, and nets across a
+# stack were routed round it. A 10.8 um pitch freed more but raised the
+# drop at the attribute macros by half (runs/014).
 set m5_strap            {width 0.12  spacing 0.072  pitch 5.4   offset 0.300}
-set m6_strap            {width 0.288 spacing 0.096  pitch 5.4   offset 0.513}
+set m6_strap            {width 0.160 spacing 0.096  pitch 5.4   offset 0.513}
 set m7_strap            {width 0.544 spacing 0.256  pitch 10.8  offset 1.0}
 set m8_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 9.1}
 set m9_strap            {width 1.6   spacing 1.0    pitch 21.6  offset 2.0}

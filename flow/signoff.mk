@@ -9,7 +9,7 @@
 PYTHON          ?= python3
 OPENROAD_RUN    ?= openroad -exit -no_splash -threads 4
 SIGNOFF_CONFIG  := signoff/$(GRADE_NAME).toml
-SIGNOFF_JOBS    := 4
+SIGNOFF_JOBS    := 8
 SIGNOFF_REPORT  := $(BUILD)/signoff/$(GRADE_NAME)/report.json
 
 CHECKS_DIR      := $(GRADE_DIR)/signoff_checks
@@ -29,7 +29,7 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 .PHONY: signoff signoff-grade signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
-        stage-slack exception-endpoints views-readback views-readback-fail drop-maps \
+        stage-slack route-detours exception-endpoints views-readback views-readback-fail drop-maps \
         grade-check grade-check-fail grade-summary-fail
 
 # ============================================================================
@@ -186,6 +186,11 @@ stage-slack:
 	@mkdir -p $(CHECKS_DIR)
 	SLACK_STAGE=$(SLACK_STAGE) STAGE_PATHS=10 STAGE_SPEF=$(BUILD)/signoff/$(GRADE_NAME)/parasitics/SS.spef \
 	    $(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(CHECKS_DIR)/stage_slack_$(SLACK_STAGE).log
+
+# Each signal net's load on global routes against the placement estimate,
+# on the tree database, and the nets that cross a macro
+route-detours:
+	$(PNR_RUN) scripts/route_detours.tcl 2>&1 | tee $(LOGS)/route_detours.log
 
 exception-endpoints:
 	@mkdir -p $(CHECKS_DIR)
