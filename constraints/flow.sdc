@@ -36,17 +36,12 @@ set_output_delay {*}$core_outside -max $scan_core_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Shift enable reaches the ring chain's scan pins, and the ring chain's last
-# flop reaches scan_out[8], across the two clocks. Where the core period
-# divides the ring period, the nearest edges lie one core period apart. At
-# 900 ps a ring edge falls 100 ps after a core edge, which shift does not
-# have, so these paths are bounded to one core period. The bound is set only
-# where the periods do not divide, because it changes the repair, and the
-# main grade's layout stays as signed off.
-set ring_period [get_property [get_clocks ring_clk] period]
-if {fmod($ring_period, $core_period) != 0.0} {
-    set_max_delay $core_period -from [get_ports scan_en] -to [get_clocks ring_clk]
-    set_max_delay $core_period -from [get_clocks ring_clk] -to [get_ports {scan_out[8]}]
-}
+# flop reaches scan_out[8], across the two clocks. Shift gives these paths
+# one core period, which is the nearest edge pair only where the core period
+# divides the ring period (at 900 ps a ring edge falls 100 ps after a core
+# edge). They are bounded to one core period at every grade.
+set_max_delay $core_period -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $core_period -from [get_clocks ring_clk] -to [get_ports {scan_out[8]}]
 
 # Shift enable reaches the chain outputs only through their output gates.
 # In shift that path has 2000 ps between the two 4000 ps port budgets, which
