@@ -240,8 +240,10 @@ clock_root_buffer               BUFx16f_ASAP7_75t_L          Root buffer
 clock_buffers                   BUFx4, BUFx8, BUFx12f (L)    Tree buffers
 clock_max_skew, clock_max_slew  20 ps, 50 ps                 Tree builder bounds
 clock_cluster_diameter          15 um                        Leaf clusters
-m5_strap to m9_strap            M8 offset 9.1 um             Power grid, M8 pairs
-                                                             centred (runs/010)
+m5_strap to m9_strap            M8 offset 9.1 um,            Power grid, M8 pairs
+                                M6 0.160 um wide             centred (runs/010), M6
+                                                             left to signals
+                                                             (runs/014)
 drop_activity                   0.086                        Estimate's transitions
                                                              a cycle
 macro_power_mw                  2.5, 1.5 mW                  Added to each macro in
@@ -286,9 +288,9 @@ signoff/segrel_lir.toml            Modes, macros, crossings   The block's sign-o
 signoff/segrel_lir_*.toml          Grades' modes, files       Each grade's sign-off
 designs/                           Grade design files         Each grade's period
 Makefile, lines 28 and 29          1000ps, 900ps              Speed grades
-Makefile, line 50 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
-Makefile, lines 70 and 75          constraints/func.sdc       Stage inputs
-flow/signoff.mk, lines 91, 92      core_clk, ring_clk         Bad-input case
+Makefile, line 51 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
+Makefile, lines 71 and 76          constraints/func.sdc       Stage inputs
+flow/signoff.mk, lines 102, 103    core_clk, ring_clk         Bad-input case
 flow/scan.mk, lines 42, 67, 68     scan_en, u_attr2           Bad-input cases
 tools/, equivalence job            segrel_lir, clocks,        Top, clocks, held and
                                    scan_en, scan_out          dropped ports
@@ -311,7 +313,9 @@ set. Every grade builds from the same RTL, constraints and scripts. The main
 grade builds in build/flow/ and build/views/, any other in
 build/GRADE/flow/ and build/GRADE/views/, and all share the technology
 set-up in build/tech/. The period is part of the synthesis hash, so a
-grade's stages are redone when its period changes.
+grade's stages are redone when its period changes. ``make signoff`` signs
+off every grade in turn, the main grade first, and ends with one verdict
+over both (scripts/grade_summary.py).
 
 ========================  ==========================  ===========================
 Item                      1000 ps (main)              900 ps
@@ -320,7 +324,8 @@ Sign-off configuration    signoff/segrel_lir.toml     signoff/segrel_lir_900ps.t
 Locked limits             segrel_lir.limits.toml      segrel_lir_900ps.limits.toml
 Design file               design.json                 designs/segrel_lir_900ps.json
 Build folder              build/flow/                 build/900ps/flow/
-Status                    Signed off (runs/011)       Trial through CTS (runs/012)
+Committed views           views/                      views/900ps/
+Status                    Signed off (runs/015)       Signed off (runs/015)
 ========================  ==========================  ===========================
 
 Both configurations include signoff/segrel_lir_common.toml, which holds the
@@ -331,11 +336,14 @@ limits.
 
 The layout constraints time the shift paths between the two clocks
 (shift enable into the ring chain, the ring chain into scan_out[8]) with
-the functional clocks. Where the core period divides the 10 ns ring period,
-the nearest edges lie one core period apart. Where it does not, as at
-900 ps, a ring edge falls 100 ps after a core edge, so constraints/flow.sdc
-bounds those paths to one core period. The bound is left out at 1000 ps,
-where it would change the repair and with it the signed-off layout.
+the functional clocks, and constraints/flow.sdc bounds them to one core
+period at every grade, which is what shift gives them. Without the bound
+the timer takes the nearest pair of edges. At 1000 ps a ring edge falls on
+a core edge, so that pair lies a whole ring period apart, and at 900 ps a
+ring edge falls 100 ps after a core edge. Run 012 set the bound at 900 ps
+only, so that the signed-off 1000 ps layout would not move. Run 014 rebuilt
+both grades with the M6 straps of section 4, and the bound now holds at
+both.
 
 
 7 Drop estimate

@@ -236,8 +236,16 @@ Chain    Clock     Port bit      Flops   Pattern at out
 7.1 Views
 ---------
 
-The views and what each rests on are listed below. The committed files
-under views/ are held equal to the built ones by the sign-off.
+The block comes in two speed grades, 1000 ps and 900 ps, which differ only
+in the core clock period of their layouts and constraints. The main grade's
+views lie in views/ and build/views/, the 900 ps grade's in views/900ps/ and
+build/900ps/views/, under the same file names. Both grades have the same
+outline, pin edges, pin layers and supply straps, but the 900 ps grade's
+pins stand at other places along their edges, so a chip takes every view of
+one grade and routes to that grade's abstract. The views and what each
+rests on are listed below for the main grade, and the 900 ps grade's are
+the same at its period. The committed files are held equal to the built
+ones by each grade's sign-off.
 
 ===============================  ==============  ===========================================
 File                             Corner or mode  Rests on

@@ -32,7 +32,8 @@ vars = { CORE_PERIOD_PS = "900" }
 
 # The grade's Liberty views at SS, TT and FF and its constraints by mode are
 # committed under views/900ps/ (make GRADE=900ps views-copy). The LEF
-# abstract is committed there too, and equals the main grade's.
+# abstract is committed there too, since its pins stand elsewhere along the
+# same edges.
 [[rebuilt]]
 committed = "views/900ps/*.lef"
 built     = "build/900ps/views/*.lef"
