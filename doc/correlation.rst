@@ -153,3 +153,46 @@ the signed-off slack fell by 9 ps.
 The target holds. The signed-off worst path ends at a bank's address pins,
 and the macros have only a typical timing view, derated by 10%, so the
 signed-off figure and the difference are estimates.
+
+
+3 Speed grades
+==============
+
+The 900 ps grade and the main grade are built from one flow with one set
+of stage margins. Both figures were measured on the final layout of each
+grade by its own ``make signoff``, in the release run of 1.2 (run 015), and
+on the first full run of the 900 ps grade (run 013), with the M6 pairs of
+the earlier grid.
+
+=============================================  ==========  ==========  ==========
+Figure                                         Run 013     Run 015     Run 015
+                                               900 ps      1000 ps     900 ps
+=============================================  ==========  ==========  ==========
+Post-CTS worst setup slack with margin (SS)    29.8        19.6        33.1
+Signed-off worst setup slack (func, SS)        23.7        36.9        32.2
+Difference                                     +6.1        -17.3       +0.9
+Largest R difference on M2 to M7               not run     +0.1%       +0.1%
+Largest C difference on M2 to M7               not run     -7.9% (M2)  -5.7% (M5)
+=============================================  ==========  ==========  ==========
+
+Both grades keep within both targets with the margins of section 2.2, so
+neither grade has margins of its own. The 1000 ps grade's difference moved
+from -6.8 ps (run 010) to -17.3 ps. With the shift paths across the
+clocks bounded at both grades and the new M6 pairs (runs/014), placement
+and repair took other choices. The tree stage now reads 19.6 ps against
+56.3 ps, and the sign-off lost less (63.1 to 36.9 ps). The
+capacitance of M2 fell to -7.9% with the narrower M6 pairs, the closest of
+any layer to the 10% target, and is the first value to refit if a block's
+routing moves it further.
+
+On its first full run (run 013) the 900 ps grade's setup estimate fell by
+about 70 ps from the tree to the global routes, against 23 ps at 1000 ps.
+Per-layer R and C were not the cause. Nets that straddle one of the
+full-height attribute macro stacks can cross it on M6 alone, M6 was full
+over the west stack, and the router took such nets round it, which no
+placement estimate sees (runs/014, ``make route-detours``). The M6 power
+pairs are now 0.160 um wide, which cut the nets loaded over 5 fF beyond the
+estimate from 336 to 215 at 900 ps and from 257 to 225 at 1000 ps. A block
+whose macros form a wall across the core should count the nets that cross
+it against the tracks left over it before it fixes its grid.
+

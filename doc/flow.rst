@@ -204,7 +204,15 @@ rc-correlation      Length, nets, and R and C fitted, set and their difference
 slack-correlation   Post-CTS worst setup slack with margin (8_cts_slack.rpt),
                     the signed-off worst setup slack (report.json of a sign-off
                     run), and SLACK CORRELATION PASS, or FAIL on a gap over 25 ps
+route-detours       Each signal net's load on global routes against the
+                    placement estimate on the tree database, the nets that
+                    gain over 5 fF and how many of them cross a macro
 ==================  ==========================================================
+
+The estimate before routing draws each net straight, so it cannot see a net
+that the router takes round a macro. Where macros stand across the core, as
+the attribute stacks do here, route-detours shows whether the grid leaves
+enough tracks over them (runs/014).
 
 The CTS margin is set last, from the gap that slack-correlation reports.
 

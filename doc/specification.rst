@@ -311,7 +311,10 @@ The grid has M1 and M2 rails, M5 straps that also meet each macro's M4
 stripes, M6 and M7 straps, and M8 and M9 straps with the block's supply pins
 on M9. The four M8 pairs are centred on the core, 8.3 um from its north and
 south edges, because with the first pair at the south edge the rows under
-the north pins had the block's worst drop (runs/010). The IR budget is 2% of the supply on each rail, with 2.5 mW for each
+the north pins had the block's worst drop (runs/010). The M6 pairs are
+0.160 um wide, because signals cross the full-height attribute macro stacks
+on M6 alone, and wider pairs left too few tracks over the west stack
+(runs/014). The IR budget is 2% of the supply on each rail, with 2.5 mW for each
 bank macro and 1.5 mW for each attribute macro. A chip that places this
 block under its own grid shares the 2% between the levels, since their drops
 add.
@@ -380,5 +383,6 @@ The README gives those of the last signed-off run.
 ============
 
 The RTL was frozen at commit adb6ce5. The outline of section 6.1 follows
-from it. From then on an RTL change needs a reason from a report, a review
+from it. The 900 ps grade was closed on the same RTL (runs/013 to 015),
+since its routed reports called for no RTL change. From then on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
