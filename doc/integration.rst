@@ -25,7 +25,10 @@ the header parser to the north and the forwarding block to the south. Pins on
 the north and south edges are on M5, and pins on the east and west edges are
 on M4. Each pin is 0.024 um wide and reaches 0.084 um into the block from its
 edge. The pins of each edge are listed below, with the span that they occupy
-in the block's coordinates.
+in the block's coordinates in the main grade. The 900 ps grade has the same
+pins on the same edges and layers at other places, within x 152.36 to
+194.51 um (north), x 152.36 to 191.53 um (south) and y 4.14 to 85.84 um
+(west), and the same span on the east edge.
 
 =======  =====  ======================  ===========================================
 Edge     Layer  Span (um)               Pins
@@ -59,18 +62,21 @@ boundary to the chip's own cells and wires has not been checked.
 core_clk enters near the centre of the north edge and ring_clk on the west
 edge. The tree of each is built inside the block, ring_clk's separately
 because it is asynchronous to core_clk. The mean arrival of each clock at
-the block's registers, counted from its pin, is listed below. Each figure is the mean of
-the early and late arrivals under the 5% derate, on the routed layout of
-commit 0db6719 (run 010) with its parasitics. The SS and FF figures are those of
-``make clock-tree``. TT was measured in the same way with the TT Liberty,
-since that report covers only SS and FF.
+the block's registers, counted from its pin, is listed below for each
+grade. Each figure is the mean of the early and late arrivals under the 5%
+derate, on the routed layouts of release 1.2 (run 015) with their
+parasitics. The SS and FF figures are those of ``make clock-tree``, and TT
+is the sign-off's mean arrival at that corner, since that report covers
+only SS and FF. At SS and FF the two agree within 2.5 ps.
 
-=========  ======  ======  ======  =====================================
-Clock      SS      TT      FF      Sinks
-=========  ======  ======  ======  =====================================
-core_clk   211.8   154.9   123.6   5,071 registers and the 10 macros
-ring_clk   133.3   103.3   86.1    154 registers
-=========  ======  ======  ======  =====================================
+=========  =======  ======  ======  ======  =====================================
+Clock      Grade    SS      TT      FF      Sinks
+=========  =======  ======  ======  ======  =====================================
+core_clk   1000 ps  226.7   165.1   132.2   5,071 registers and the 10 macros
+ring_clk   1000 ps  142.5   111.1   91.1    154 registers
+core_clk   900 ps   212.2   153.4   123.6   5,071 registers and the 10 macros
+ring_clk   900 ps   164.7   128.2   103.8   154 registers
+=========  =======  ======  ======  ======  =====================================
 
 The figures are in ps. A chip-level tree that balances the block against
 the parser and the forwarding block must bring core_clk to the block's pin
@@ -159,16 +165,17 @@ The specification allows a static drop of 2% of the supply on each rail. The
 sign-off analyses the drop at the typical corner, whose supply is 0.7 V, so
 the budget is 14 mV on each rail. The drop of the chip's grid up to the
 block's M9 straps and the drop inside the block add, so the two levels share
-the budget as listed below. The block's figure is its sign-off figure, with
-ideal supplies on its 16 straps of each net.
+the budget as listed below. The block's figure is its sign-off figure of
+release 1.2 (run 015) on the worse rail, with ideal supplies on its 16
+straps of each net.
 
-=======================================  ========  ===========
-Share                                    mV        % of 0.7 V
-=======================================  ========  ===========
-Budget, each rail                        14.0      2.0
-Block, run 010 (VSS, the worse rail)     6.2       0.88
-Chip grid up to the block's M9 straps    7.8       1.12
-=======================================  ========  ===========
+=======================================  ==================  ==================
+Share                                    1000 ps grade       900 ps grade
+=======================================  ==================  ==================
+Budget, each rail                        14.0 mV (2.0%)      14.0 mV (2.0%)
+Block (VDD, the worse rail)              6.2 mV (0.89%)      6.6 mV (0.95%)
+Chip grid up to the block's M9 straps    7.8 mV (1.11%)      7.4 mV (1.05%)
+=======================================  ==================  ==================
 
 5.3 Macro power
 ---------------
@@ -179,14 +186,14 @@ specification's 2.5 mW for each bank macro and 1.5 mW for each attribute
 macro, 21.0 mW for the ten, to the power that the macros' Liberty gives each
 instance. The static IR drop analysis runs at that same power.
 
-=============================================  =========
-Workload power at TT, run 010                  mW
-=============================================  =========
-Whole block                                    56.7
-Macros                                         50.7
-Of which the macros' Liberty, by difference    29.7
-Of which the specification's figures           21.0
-=============================================  =========
+=============================================  =========  =========
+Workload power at TT, run 015 (mW)             1000 ps    900 ps
+=============================================  =========  =========
+Whole block                                    56.9       60.4
+Macros                                         50.7       53.8
+Of which the macros' Liberty, by difference    29.7       32.8
+Of which the specification's figures           21.0       21.0
+=============================================  =========  =========
 
 
 6 Test
@@ -306,8 +313,9 @@ not judge them. The sign-off times these registers itself, and a chip that
 times shift mode with the kit's Liberty in OpenSTA must work around the same
 fault of the model.
 
-The lines below are from the read-back of the views of run 010 (commit
-0db6719), in its ``make signoff``.
+The lines below are from the read-back of the main grade's views in run 015
+(commit 68d40b4), in its ``make signoff``. The 900 ps grade's read the same
+from views/900ps/.
 
 .. code-block:: text
 

@@ -6,14 +6,133 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.1 corrects the hand-off and the template of release 1.0, and is
-described first. Release 1.0 follows as it was issued.
+Release 1.2 adds a second speed grade at 900 ps and is described first.
+Release 1.1, which corrected the hand-off and the template of release 1.0,
+and release 1.0 follow as they were issued.
 
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-1.1 Changes from 1.0
+1.1 Changes from 1.1
+--------------------
+
+Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
+unchanged in function and targets) and 900 ps, which runs core_clk at
+1.11 GHz at SS with every other target the same. The RTL is unchanged,
+frozen at commit adb6ce5. The testbench ties every core-clock time to the
+core period and is locked as of commit 82340f5.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+900 ps grade                 Its own configuration and locked limits
+                             (signoff/segrel_lir_900ps.toml), design file
+                             and build folder. ``make GRADE=900ps`` builds
+                             it from the same sources (flow, section 6).
+Both grades in one           ``make signoff`` builds and signs off each grade
+make signoff                 in turn and gives one verdict over both.
+Views per grade              The 900 ps grade's LEF, Liberty at SS, TT and FF
+                             and SDC by mode lie in views/900ps/, held equal
+                             to the built ones by its own sign-off.
+M6 power pairs 0.160 um      Signals cross the full-height attribute macro
+wide (flow/settings.tcl)     stacks on M6 alone, and the 0.288 um pairs left
+                             too few tracks over the west stack, so the
+                             router took crossing nets round it. Nets loaded
+                             over 5 fF beyond the estimate fell from 336 to
+                             215 at 900 ps and from 257 to 225 at 1000 ps
+                             (runs/014).
+Shift bound at both grades   Shift enable into the ring chain and the ring
+(constraints/flow.sdc)       chain into scan_out[8] are bounded to one core
+                             period at every grade, no longer at 900 ps only.
+CI                           CI also places the 900 ps grade and runs its
+                             early sign-off, 13 steps in about 10 minutes.
+===========================  ==================================================
+
+1.2 Closure of the 900 ps grade
+-------------------------------
+
+The grade's closure went in four runs, listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+012    Trial through the clock tree with the release RTL and settings:
+       every stage met 900 ps after the tree (HASH +30.5 ps), but the
+       global routes read -40.4 ps before repair.
+013    First full run, release RTL and settings: the whole sign-off passed
+       but for the record (setup +23.7 ps at SS, hold +9.1 ps at FF). The
+       estimate after the tree lost about 70 ps to the global routes,
+       from nets routed round the attribute macro stacks.
+014    Cause of the loss, the M6 pairs and the shift bound for both grades.
+       Two trials were dropped: the main grade's pins on the 900 ps grade
+       (skew 38.1 ps against the 30 ps limit) and the overflow table held
+       between the stacks (global routing overflowed).
+015    Release run from a clean clone: both grades signed off.
+=====  ==================================================================
+
+No limit of the grade missed after run 013, so no RTL change and no
+retiming was needed, and no item is listed in signoff/pending. The
+1000 ps grade was rebuilt and run through the whole sign-off with the new
+grid and shift bound before the release run. Every check passed but the
+record, which still held release 1.1's figures until run 015 renewed them.
+
+1.3 Sign-off
+------------
+
+The release run (run 015, runs/015_release.rst) started from a clean clone
+of commit 68d40b4 with no build folder. ``make signoff
+SIGNOFF_FLAGS=--record`` built both grades from the committed files, ran
+each grade's whole sign-off, its project checks and the read-back of its
+views, and renewed runs/signoff.csv. ``signoff run ... --release`` then ran
+each configuration again under the release bars. Their verdict lines are
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS segrel_lir_900ps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   MAKE SIGNOFF PASS: 2 grades
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The main figures are listed below. The README gives the targets table.
+
+=====================================  ============  ============
+Figure                                 1000 ps       900 ps
+=====================================  ============  ============
+Setup, func, SS                        +36.9 ps      +32.2 ps
+Setup, shift, SS                       +96.8 ps      +171.5 ps
+Hold, FF                               +11.0 ps      +10.0 ps
+Clock skew with macros, SS             23.8 ps       27.4 ps
+Static IR drop                         0.89%         0.95%
+Power, workload, TT                    56.9 mW       60.4 mW
+Post-CTS slack against sign-off        -17.3 ps      +0.9 ps
+=====================================  ============  ============
+
+The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
+loss came with the shift bound at both grades, which moved its placement
+(runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
+
+1.4 Open items
+--------------
+
+Nothing is open at the sign-off, so there is no ``signoff/pending``. The
+items below are listed open in the README.
+
+* The two grades' pins stand at other places along the same edges, so a
+  chip routes to the abstract of the grade it takes.
+* About 220 nets of each grade still detour round the attribute macro
+  stacks on the global routes, and the routing stage's repair sizes their
+  drivers.
+* The open items of release 1.1 (section 2.3) stand, but for the hold
+  slack, which is now +11.0 ps and +10.0 ps.
+
+
+2 Release 1.1
+=============
+
+2.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -52,7 +171,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -72,9 +191,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 2.3) stays unchecked.
+release 1.0 left unchecked (section 3.3) stays unchecked.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -92,7 +211,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -101,7 +220,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -124,7 +243,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -144,7 +263,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-2.3 Not checked
+3.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -166,7 +285,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

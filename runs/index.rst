@@ -31,6 +31,14 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 011    8144f94   Release, PASS        +63.1       0      +5.8      0         0      4,483.1      011_release.rst
 012    4b56f22   CTS, 900 ps trial    +30.5 (CTS  0      +10.0     0 (GRT)   --     4,407.6      012_grade_900ps_trial.rst
                                       est.)                (CTS)
+013    1fe687e   Sign-off 900 ps,     +23.7       0      +9.1      0         0      4,546.9      013_grade_900ps_first_run.rst
+                 FAIL (record)
+014    68d40b4   Grid and pin         +23.4 (900  0      +10.4     0         --     4,527.4      014_macro_stack_detours.rst
+                 trials, both grades  ps, est.)
+015    68d40b4   Release, PASS,       +36.9       0      +11.0     0         0      4,520.5      015_release.rst
+                 1000 ps
+015    68d40b4   Release, PASS,       +32.2       0      +10.0     0         0      4,527.4      015_release.rst
+                 900 ps
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -49,4 +57,10 @@ sign-off's, centred the M8 straps and signed off the new layout. Run 011 is
 the release run of 1.1, from a clean clone with no build folder, which
 renewed runs/signoff.csv and found run 010's figures. Run 012 took the
 900 ps grade through the clock tree with the release RTL and settings, as a
-trial that sizes its closure. It is not signed off.
+trial that sizes its closure. Run 013 took the grade through the whole
+sign-off, which failed only its record. Run 014 found why the grade's
+estimate lost 70 ps to the global routes, narrowed the M6 power pairs and
+bounded the shift paths at both grades, and dropped two trials. Its slacks
+are the flow's finish-stage estimates of the layouts that run 015 signed
+off. Run 015 is the release run of 1.2, from a clean clone with no build
+folder, which signed off both grades and renewed runs/signoff.csv.
