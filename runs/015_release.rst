@@ -118,6 +118,28 @@ words, reads +96.8 ps at 1000 ps and +71.5 ps at 900 ps in func, against
         1.0199   data required time
         0.0322   slack (MET)
 
+The worst setup slack into each pipeline stage at SS, with the sign-off's
+parasitics (``make stage-slack`` and ``make GRADE=900ps stage-slack`` in the
+release clone after the release runs), is listed below in ps. HASH sets the
+worst slack at both grades, and no stage misses, so the grade needed no
+retiming.
+
+=======  ========  ========
+Stage    1000 ps   900 ps
+=======  ========  ========
+IN       +367.1    +276.1
+KEY      +445.4    +221.6
+HASH     +36.8     +32.1
+READ     +116.6    +47.6
+CHECK    +102.5    +50.5
+GATHER   +409.7    +349.4
+MERGE    +40.3     +49.7
+FETCH    +308.5    +169.8
+ATTR     +262.1    +193.6
+ECC      +111.8    +81.8
+OUT      +337.0    +249.3
+=======  ========  ========
+
 .. image:: ../doc/figures/routed_900ps.png
    :width: 720
    :alt: Routed layout of the 900 ps grade, run 015
@@ -127,8 +149,9 @@ CI
 
 CI (``make ci``, 13 steps) on a clean clone of commit 68d40b4 passed in
 9 minutes 34 seconds, while this run's ``make signoff`` ran on the same
-machine. The 900 ps grade's placement and its early sign-off took 28 and
-79 seconds of it.
+machine. On a clean clone of commit f8a2f12, which adds this record and the
+documents, it passed alone in 9 minutes 3 seconds. The 900 ps grade's
+placement and its early sign-off took 29 and 78 seconds of it.
 
 Not checked
 ===========
@@ -136,5 +159,5 @@ Not checked
 Antennas are not judged (no kit rules), the macros stay black boxes with
 typical-only views, and the proof of the final netlist against the RTL
 leaves 161 (1000 ps) and 110 (900 ps) of 16,948 compare points to 20,000
-random cycles. The stage slacks of the grade were not read again with
-``make stage-slack`` on this layout.
+random cycles. KEY's loss at 900 ps (221.6 against 445.4 ps, its worst
+path now into probe 5's key copy) was not looked into.

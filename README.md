@@ -162,7 +162,7 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's lock, design and bench, the grades' agreement, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean checkout it ran its 13 steps in 9.6 minutes, beside a sign-off run on the same machine (run 015). |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's lock, design and bench, the grades' agreement, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit f8a2f12 it ran its 13 steps in 9.1 minutes (run 015). |
 | `make GRADE=900ps cts` | Any target below for the 900 ps grade, in `build/900ps/` |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC |
