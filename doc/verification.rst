@@ -233,7 +233,7 @@ int, wait directly inside a single loop                Kept      Kept
 scripts/lost_store.sh --bench builds segrel_lir_tb and the design with the
 optimizer's trace and lists every removed store to a variable that is
 neither automatic nor a compiler temporary. For the present testbench it
-lists none. The 1432 assignments removed from that build all store automatic
+lists none. The 1434 assignments removed from that build all store automatic
 variables (initial values, loop indices, function results) or temporaries,
 so the other whole-queue stores of the testbench are kept as written. With
 tests/cases/lost_store_bench.patch, which restores the two whole-queue stores
@@ -319,6 +319,60 @@ The testbench with the earlier windows passed the commands and random runs
 on both DEFAULT_SUBIF faults and the reset_core and reset_both runs on
 core_reset_early.patch. It failed on core_reset_late.patch, since it already
 allowed no result after the third edge.
+
+1.5 Directed rules and the seed sweep
+-------------------------------------
+
+The directed steps of a run place their rules after the random
+configuration, which may already have filled the row of a directed frame.
+A directed rule is therefore written through a step that clears the row
+first when both of its ways are taken, and the write keeps the model in
+step. The ecc run also empties way 0 of its row when that way is taken,
+because its checks require the rule in way 0. The directed rules that a run
+checks later lie in rows of their own, so a clear removes only rules that no
+later step expects. Each clear is reported in a NOTE line with its bank and
+row. Before this correction, a directed rule that met a full row was
+dropped, and the run failed where the test states a result.
+
+scripts/bench_seeds.sh builds the testbench once for each speed grade, from
+design.json and designs/segrel_lir_900ps.json, and runs seeds 1 to 20 of
+every run named in the plusargs of design.json at the core period of the
+grade, four runs at a time. It writes the run, period, seed and result of
+each run to build/bench_seeds/summary.txt and exits 1 when a run fails. A
+build failure, a run without a verdict line or a run longer than the time
+limit of design.json (40 s) makes it exit 2.
+
+The seed sweep of 2026-12-26, scripts/bench_seeds.sh, gave the results below
+for the testbench before and after the correction. Each sweep took less
+than two minutes.
+
+=================  ======  ======  ============================================
+Testbench          Runs    Failed  Failed runs
+=================  ======  ======  ============================================
+Before             440     2       overflow seed 8 at 1.0 ns, lookup seed 7 at
+                                   0.9 ns
+After              440     0       None
+=================  ======  ======  ============================================
+
+After the correction, three runs cleared a row. Overflow with seed 8 at
+1.0 ns cleared row 138 of bank 1 for rule R, and lookup with seed 7 at
+0.9 ns cleared row 122 of bank 1 for the rule of the double-tag profile.
+Rehash with seed 20 at 1.0 ns cleared row 0 of bank 2 for the second rule of
+a lone profile, which had been dropped before without a failing check. The
+other 437 runs printed the same lines as before, so the runs of design.json
+and the counts of section 1.2 are unchanged.
+
+The sweep was seen to fail on a bad input. The patch
+tests/cases/bench_seeds_collision.patch adds rule R of the overflow run
+again without the clear, and the command below reported overflow with seed 8
+at 1.0 ns as failed and exited 1.
+
+.. code-block:: text
+
+   scripts/bench_seeds.sh --patch tests/cases/bench_seeds_collision.patch
+
+A simulator that does not start, a patch file that is missing and a patch
+that ends the rehash run without a verdict line each gave exit 2.
 
 
 2 Runs
@@ -480,11 +534,8 @@ The items below are not checked by the testbench.
 - Outputs are sampled at the falling edge of core_clk before the edge that
   they belong to. When core_rst_n falls in the half cycle before the first
   edge, a clear of the outputs within that half cycle is not seen.
-- Only the seeds of design.json are known to pass. Some directed steps
-  place a rule in a row that the random configuration may already fill, and
-  the run then fails where the model and the test disagree. Of the 440 runs
-  of every run name with seeds 1 to 20 at both periods, overflow with seed 8
-  at 1.0 ns and lookup with seed 7 at 0.9 ns failed this way.
+- Seeds above 20 are not run. Seeds 1 to 20 of every run pass at both
+  periods (section 1.5).
 - The interface document counts edges as they reach the registers. The
   testbench counts them at the clock pins, which is the same in the runs
   without delays that it is used for, the RTL runs and the sign-off's
