@@ -7,6 +7,7 @@ THREADS       := 8
 # Synthesis: gatesyn, by the team's script
 SYNTH         := gatesyn
 SYNTH_RUN     := $(SYNTH) tools/synth.tcl
+ECO_SYNTH_RUN := $(SYNTH) tools/eco_synth.tcl
 
 # Layout: laypnr, OpenROAD's commands and Tcl
 PNR           := laypnr
