@@ -199,31 +199,101 @@ if {abs($start - $core_utilization) > $utilization_band} {
 # Pins
 # ============================================================================
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+# One pin plan serves every grade and every ECO, so that the abutting blocks
+# and the chip route to the same abstract whichever they take. Each edge
+# lists its ports in order, a bus from bit 0: west to east on the north and
+# south edges, south to north on the west and east edges. The slots stand
+# at a fixed pitch, centred on the middle of the core edge, and "-" keeps a
+# slot free, so that each ring and scan bit on the east edge faces its
+# twin on the west. The clock enters at the centre of the north edge,
+# above the root of the tree.
+set pin_plan {
+    north  M5  0.576  {desc_valid desc_handle desc_port desc_outer_vid core_rst_n core_clk
+                       desc_inner_vid desc_tag_present desc_ethertype}
+    south  M5  0.576  {res_valid res_handle res_hit res_subif res_error res_attr}
+    west   M4  1.056  {scan_in scan_en test_mode ring_rst_n ring_clk ring_in_valid ring_in_data}
+    east   M4  1.056  {scan_out - - - - ring_out_valid ring_out_data}
+}
+set pin_depth 0.084
+set pin_width 0.024
+
+# Ports of one plan entry, a scalar or a bus in bit order
+proc plan_ports {entry} {
+    if {$entry eq "-"} { return {-} }
+    set bits {}
+    set pattern [format {^%s\[([0-9]+)\]$} $entry]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $entry} {
+            lappend bits [list -1 $name]
+        } elseif {[regexp $pattern $name -> bit]} {
+            lappend bits [list $bit $name]
+        }
     }
-    return $names
+    if {![llength $bits]} { stop "pin plan: $entry matches no port" }
+    return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
 }
 
-set north [port_names {core_clk core_rst_n desc_*}]
-set south [port_names {res_*}]
-set west  [port_names {ring_clk ring_rst_n ring_in_* scan_in* scan_en test_mode}]
-set east  [port_names {ring_out_* scan_out*}]
-set sided [concat $north $south $west $east]
-foreach port [get_ports *] {
-    if {[get_full_name $port] ni $sided} { stop "port [get_full_name $port] has no edge" }
+# Track nearest to a coordinate, and the track step, in database units
+proc nearest_track {layer direction coordinate} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $coordinate) < abs($best - $coordinate)} { set best $track }
+    }
+    return [list $best [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
 }
 
-set channel_lx [expr {$centre_lx + 2.0}]
-set channel_ux [expr {$centre_ux - 2.0}]
-set_io_pin_constraint -pin_names $north -region top:$channel_lx-$channel_ux
-set_io_pin_constraint -pin_names $south -region bottom:$channel_lx-$channel_ux
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set placed {}
+foreach {edge layer pitch entries} $pin_plan {
+    set slots {}
+    foreach entry $entries { lappend slots {*}[plan_ports $entry] }
+    set along [expr {$edge in {north south} ? "x" : "y"}]
+    set middle [expr {$along eq "x" ? ([$core xMin] + [$core xMax]) / 2 : ([$core yMin] + [$core yMax]) / 2}]
+    lassign [nearest_track $layer $along $middle] centre step
+    set pitch_dbu [expr {round($pitch * $dbu)}]
+    if {$pitch_dbu % $step || (([llength $slots] - 1) * $pitch_dbu / 2) % $step} {
+        stop "pin plan: the $edge pitch $pitch um leaves slots off the $layer tracks"
+    }
+    set first [expr {$centre - ([llength $slots] - 1) * $pitch_dbu / 2}]
+    foreach port $slots {
+        set at [expr {double($first) / $dbu}]
+        set first [expr {$first + $pitch_dbu}]
+        if {$port eq "-"} continue
+        switch $edge {
+            north { set location [list $at [expr {[microns [$die yMax]] - $pin_depth / 2}]] }
+            south { set location [list $at [expr {[microns [$die yMin]] + $pin_depth / 2}]] }
+            west  { set location [list [expr {[microns [$die xMin]] + $pin_depth / 2}] $at] }
+            east  { set location [list [expr {[microns [$die xMax]] - $pin_depth / 2}] $at] }
+        }
+        set size [expr {$along eq "x" ? [list $pin_width $pin_depth] : [list $pin_depth $pin_width]}]
+        if {[dict exists $placed $port]} { stop "pin plan: $port has two slots" }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+        dict set placed $port $edge
+    }
+    puts [format "Pins: %-5s %3d slots on %s at %.3f um, %.3f to %.3f um" $edge [llength $slots] $layer \
+        $pitch [expr {double($centre - ([llength $slots] - 1) * $pitch_dbu / 2) / $dbu}] \
+        [expr {double($first - $pitch_dbu) / $dbu}]]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} { stop "pin plan: port [$bterm getName] has no slot" }
+}
+
+# The descriptor and result pins stand in the centre channel between the
+# attribute macro stacks, which the result and key logic faces.
+foreach bterm [$block getBTerms] {
+    if {![dict exists $placed [$bterm getName]] || [dict get $placed [$bterm getName]] ni {north south}} continue
+    set box [$bterm getBBox]
+    if {[microns [$box xMin]] < $centre_lx || [microns [$box xMax]] > $centre_ux} {
+        stop "pin plan: [$bterm getName] lies outside the centre channel"
+    }
+}
 
 # ============================================================================
 # Report and save

@@ -5,6 +5,14 @@
 source flow/stage.tcl
 open_stage $build_dir/6_stitch.odb
 read_constraints constraints/flow.sdc
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The clusters go in once the logic has its global places and its chains,
+# ahead of repair and legalization, which leave them alone.
+insert_spare_cells
 estimate_parasitics -placement
 
 # ============================================================================

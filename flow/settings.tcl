@@ -175,6 +175,30 @@ set place_seed          1
 set probe_pattern       {^g_probe\[([0-9]+)\]\.u_probe\.}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# A cluster of the mix stands in each column and row of spare sites, placed
+# after global placement. The kit has no two-input multiplexer, and its XOR2
+# and XNOR2 cells are barred, so AO22 with an inverter serves as a
+# multiplexer and NOR2 with AOI21 as an XOR. Every standard-cell row lies
+# within spare_reach um (Manhattan) of a cluster.
+set spare_tie_cell      TIELOx1_ASAP7_75t_R
+set spare_mix {
+    nand2   NAND2x1_ASAP7_75t_R    2
+    nor2    NOR2x1_ASAP7_75t_R     2
+    inv     INVx1_ASAP7_75t_R      2
+    aoi21   AOI21x1_ASAP7_75t_R    1
+    oai21   OAI21x1_ASAP7_75t_R    1
+    ao22    AO22x1_ASAP7_75t_R     1
+    buf     BUFx2_ASAP7_75t_R      1
+    dff     DFFHQNx1_ASAP7_75t_R   1
+}
+set spare_rows          5
+set spare_column_width  30
+set spare_reach         25
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

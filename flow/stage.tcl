@@ -4,6 +4,7 @@
 
 source build/tech/setup.tcl
 source flow/settings.tcl
+source flow/spare_cells.tcl
 
 # A trial runs the stages in a build folder of its own (FLOW_DIR).
 set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
@@ -67,13 +68,37 @@ proc read_constraints {sdc} {
     check_endpoints
 }
 
+# Spare flops have their clock tied low, so they alone may stand unclocked:
+# by name, each once, and all of them. Any other unclocked or unconstrained
+# endpoint stops the flow.
 proc check_endpoints {} {
     tee -variable ignored -quiet {report_worst_slack -max}
     tee -variable found -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
-    if {[regexp {There (is|are) [0-9]+ (unconstrained|unclocked)} $found]} {
-        puts $found
-        stop "constraints leave endpoints untimed"
+    set spares [spare_flops]
+    set listed {}
+    set others {}
+    set declared 0
+    foreach line [split $found \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {There (?:is|are) ([0-9]+) (?:unconstrained|unclocked)} $line -> count]} {
+            incr declared $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[regexp {^(.*)/CLK$} $pin -> inst] && $inst in $spares && $inst ni $listed} {
+                lappend listed $inst
+            } else {
+                lappend others $pin
+            }
+        } else {
+            lappend others "unparsed: [string trim $line]"
+        }
     }
+    if {[llength $others] || $declared != [llength $listed] + [llength $others] ||
+        [llength $listed] != [llength $spares]} {
+        puts $found
+        stop [format "constraints leave endpoints untimed: %d listed, %d of %d spare flops, others %s" \
+            $declared [llength $listed] [llength $spares] [lrange $others 0 4]]
+    }
+    if {[llength $spares]} { puts "Endpoints: [llength $spares] spare flops unclocked, as placed" }
 }
 
 # ============================================================================

@@ -175,7 +175,11 @@ def read_def(path):
     pins = {}
     for words in statements(sections["PINS"]):
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
-        pins[unescape(words[1])] = {"use": use, "place": placement(words)}
+        shape = None
+        if "LAYER" in words:
+            index = words.index("LAYER")
+            shape = tuple(words[index + 1:index + 10])
+        pins[unescape(words[1])] = {"use": use, "place": placement(words), "shape": shape}
     design["pins"] = pins
 
     connections = {}
@@ -495,6 +499,12 @@ def read_settings(paths):
         match = re.search(r"^\s*(?:export\s+)?MACRO_PLACE_HALO\s*[:?]?=\s*([\d.]+)\s+([\d.]+)", content, re.M)
         if match:
             halo = (float(match.group(1)), float(match.group(2)))
+    for path in paths:
+        with open(path) as text:
+            match = re.search(r"^\s*set\s+spare_mix\s+\{([^}]*)\}", text.read(), re.M)
+        if match:
+            words = match.group(1).split()
+            variables["spare_mix"] = [(words[i], words[i + 1], int(words[i + 2])) for i in range(0, len(words) - 2, 3)]
     if "macro_halo" in variables and halo is None:
         value = float(variables["macro_halo"])
         halo = (value, float(variables.get("macro_halo_y", value)))
@@ -541,6 +551,118 @@ def check_settings(design, settings):
             f"core_utilization {variables['core_utilization']}")
 
 
+def check_pin_plan(design, other):
+    # Every pin in the same place, on the same layer and with the same shape
+    # as in the other grade's layout
+    faults = []
+    names = set(design["pins"]) | set(other["pins"])
+    for name in sorted(names):
+        here = design["pins"].get(name)
+        there = other["pins"].get(name)
+        if here is None or there is None:
+            faults.append(f"{name} is only in {os.path.basename((design if there is None else other)['path'])}")
+        elif (here["place"], here["shape"]) != (there["place"], there["shape"]):
+            x, y, _ = here["place"] or (0, 0, "")
+            x2, y2, _ = there["place"] or (0, 0, "")
+            faults.append(f"{name} at ({x / design['dbu']:.3f}, {y / design['dbu']:.3f}) here and "
+                          f"({x2 / other['dbu']:.3f}, {y2 / other['dbu']:.3f}) in {other['path']}")
+    if faults:
+        raise CheckError(f"{len(faults)} pins differ: " + "; ".join(faults[:8]))
+    return f"{len(names)} pins equal in place, layer and shape to {other['path']}"
+
+
+SPARE = re.compile(r"^spare_c(\d+)_(\w+?)(?:_(\d+))?$")
+
+
+def check_spares(design, masters, core, settings, chains_path):
+    variables = settings[1]
+    mix = variables.get("spare_mix")
+    if not mix:
+        raise CheckError("the settings give no spare_mix")
+    reach = float(variables.get("spare_reach", "nan"))
+    if reach != reach:
+        raise CheckError("the settings give no spare_reach")
+    dbu = design["dbu"]
+    clusters = {}
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((name, match.group(2), component))
+    if not clusters:
+        raise CheckError("the layout has no spare cells")
+
+    faults = []
+    in_use = 0
+    pins_by_owner = {}
+    for (owner, pin), net in design["connections"].items():
+        pins_by_owner.setdefault(owner, {})[pin] = net
+    centres = []
+    for index, cells in sorted(clusters.items()):
+        kinds = {}
+        for _, kind_name, component in cells:
+            kinds.setdefault(kind_name, []).append(component["master"])
+        wanted = {kind_name: [master] * count for kind_name, master, count in mix}
+        wanted["tie"] = [variables.get("spare_tie_cell", "")]
+        if kinds != wanted:
+            faults.append(f"cluster {index} holds {sorted((k, len(v)) for k, v in kinds.items())}, "
+                          f"not the mix")
+        tie_net = f"spare_c{index:02d}_tie_lo"
+        boxes = []
+        for name, kind_name, component in cells:
+            if component["place"] is None:
+                faults.append(f"{name} is not placed")
+                continue
+            boxes.append(cell_box(component, masters, dbu))
+            if kind_name == "tie":
+                continue
+            master = masters[component["master"]]
+            connected = pins_by_owner.get(name, {})
+            outputs = [pin for pin, direction in master["pins"].items()
+                       if direction == "OUTPUT" and pin in connected]
+            if outputs:
+                in_use += 1
+                continue
+            for pin, direction in master["pins"].items():
+                if direction == "INPUT" and connected.get(pin) != tie_net:
+                    faults.append(f"unused spare {name} has {pin} on {connected.get(pin)}, not {tie_net}")
+        if boxes:
+            centres.append((sum(b[0] + b[2] for b in boxes) / 2 / len(boxes),
+                            sum(b[1] + b[3] for b in boxes) / 2 / len(boxes)))
+
+    # Spare flops stay off the chains
+    if os.path.exists(chains_path):
+        listed = {flop for chain in read_scan_report(chains_path) for flop in chain["flops"]}
+        for name in sorted(listed):
+            if SPARE.match(name):
+                faults.append(f"spare {name} is in a scan chain")
+
+    # Reach: each row point outside the macros' keep-outs, every um along
+    # the row, against the nearest cluster centre
+    halo_x, halo_y = settings[2] or (0.0, 0.0)
+    keep_outs = []
+    for component in macros_of(design, masters).values():
+        box = cell_box(component, masters, dbu)
+        keep_outs.append((box[0] - halo_x * dbu, box[1] - halo_y * dbu, box[2] + halo_x * dbu, box[3] + halo_y * dbu))
+    farthest = (0.0, None)
+    step = dbu
+    for x0, y0, _, count, _, step_x, _ in design["rows"]:
+        y = y0
+        for x in range(x0, x0 + count * step_x, step):
+            if any(k[0] <= x <= k[2] and k[1] <= y <= k[3] for k in keep_outs):
+                continue
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres) / dbu
+            if distance > farthest[0]:
+                farthest = (distance, (x / dbu, y / dbu))
+    if farthest[0] > reach:
+        faults.append(f"row point ({farthest[1][0]:.1f}, {farthest[1][1]:.1f}) lies {farthest[0]:.1f} um "
+                      f"from the nearest cluster, over the {reach:.0f} um reach")
+    if faults:
+        raise CheckError("; ".join(faults[:10]))
+    count = sum(len(cells) for cells in clusters.values())
+    return (f"{len(clusters)} clusters of the mix, {count} cells with ties, {in_use} in use, "
+            f"none in a chain, farthest row point {farthest[0]:.1f} um from a cluster (reach {reach:.0f} um)")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -555,6 +677,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF file (default: the kit's LEFs)")
     parser.add_argument("--settings", action="append",
                         help="flow settings to read (default: flow/*.tcl, flow/*.mk, build/tech/setup.tcl)")
+    parser.add_argument("--pins-of", help="the other grade's DEF, whose pins must equal these")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
@@ -581,6 +704,7 @@ def main():
         start = read_def(args.start_def) if args.start_def else design
         settings = read_settings(settings_files)
         core = core_area(design, masters)
+        other = read_def(args.pins_of) if args.pins_of else None
     except (CheckError, OSError, ValueError, KeyError, IndexError) as fault:
         print(f"FAIL  inputs: {fault}")
         print("0 passed, 1 failed")
@@ -591,7 +715,10 @@ def main():
     run("macros", check_macros, design, masters, core, grid, settings[2],
         float(settings[1].get("arrangement_min_height", ARRANGEMENT_HEIGHT)))
     run("pin sides", check_pins, design)
+    if other is not None:
+        run("pin plan", check_pin_plan, design, other)
     run("scan chains", check_chains, design, masters, scan_report)
+    run("spare cells", check_spares, design, masters, core, settings, scan_report)
     run("settings", check_settings, design, settings)
 
     for name, passed, detail in results:

@@ -148,12 +148,24 @@ def core_area_um2(design, sites):
     return (x_max - x_min) * (y_max - y_min) / dbu / dbu
 
 
+# Spare cells and their ties (flow/spare_cells.tcl)
+SPARE = re.compile(r"^spare_c[0-9]+_")
+
+
+def is_spare(name):
+    return bool(SPARE.match(name))
+
+
 def areas_by_kind(design, masters):
-    areas = {"cell": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0}
-    counts = {"cell": 0, "tap": 0, "macro": 0, "fill": 0}
-    for master_name in design["components"].values():
+    # Spares count among the cells and are also given on their own.
+    areas = {"cell": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0, "spare": 0.0}
+    counts = {"cell": 0, "tap": 0, "macro": 0, "fill": 0, "spare": 0}
+    for name, master_name in design["components"].items():
         master = masters[master_name]
         width, height = master["size"]
         areas[kind(master)] += width * height
         counts[kind(master)] += 1
+        if is_spare(name):
+            areas["spare"] += width * height
+            counts["spare"] += 1
     return areas, counts

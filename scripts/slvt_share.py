@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from layout_cells import LayoutError, flow_lefs, kind, read_def, read_lef
+from layout_cells import LayoutError, flow_lefs, is_spare, kind, read_def, read_lef
 
 # SLVT cap (the specification's targets)
 LIMIT_PCT = 25.0
@@ -25,13 +25,17 @@ def main():
         print(f"SLVT FAIL: cannot count: {fault}")
         return 1
 
-    cells = [name for name in design["components"].values() if kind(masters[name]) == "cell"]
+    # Spare cells are left out, so that they do not dilute the share.
+    cells = [master for name, master in design["components"].items()
+             if kind(masters[master]) == "cell" and not is_spare(name)]
+    spares = sum(1 for name in design["components"] if is_spare(name))
     slvt = sum(1 for name in cells if name.endswith("_SL"))
     if not cells:
         print(f"SLVT FAIL: {args.def_file} has no standard cells")
         return 1
     share = 100.0 * slvt / len(cells)
-    print(f"{args.def_file}: {slvt} SLVT of {len(cells)} standard cells, {share:.2f}%")
+    print(f"{args.def_file}: {slvt} SLVT of {len(cells)} standard cells, {share:.2f}%, "
+          f"{spares} spare cells and ties left out")
     if share > LIMIT_PCT:
         print(f"SLVT FAIL: {share:.2f}% over the {LIMIT_PCT:.0f}% cap")
         return 1

@@ -22,7 +22,8 @@ def utilization(path, masters, sites):
     print(f"{path}: {percent:.2f}% = (cells {areas['cell']:.1f} + taps {areas['tap']:.1f} "
           f"+ macros {areas['macro']:.1f}) / core {core:.1f} um2; "
           f"{counts['cell']} cells, {counts['tap']} taps, {counts['macro']} macros, "
-          f"{counts['fill']} fill and decap left out")
+          f"{counts['fill']} fill and decap left out; spares and ties {counts['spare']}, "
+          f"{areas['spare']:.1f} um2, {100.0 * areas['spare'] / core:.2f} points")
     return percent
 
 
