@@ -34,11 +34,34 @@ endif
 CORE_PERIOD_PS:= $(GRADE:%ps=%)
 GRADE_DIR     := $(if $(filter $(MAIN_GRADE),$(GRADE)),$(BUILD),$(BUILD)/$(GRADE))
 GRADE_NAME    := $(DESIGN)$(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))
-FLOW_DIR      := $(GRADE_DIR)/flow
-VIEWS_DIR     := $(GRADE_DIR)/views
+OTHER_GRADE   := $(firstword $(filter-out $(GRADE),$(GRADES)))
+OTHER_GRADE_DIR := $(if $(filter $(MAIN_GRADE),$(OTHER_GRADE)),$(BUILD),$(BUILD)/$(OTHER_GRADE))
+BASE_FLOW_DIR := $(GRADE_DIR)/flow
 COMMITTED_VIEWS := views$(if $(filter $(MAIN_GRADE),$(GRADE)),,/$(GRADE))
-STAMPS        := $(FLOW_DIR)/stamps
-LOGS          := $(FLOW_DIR)/logs
+STAMPS        := $(BASE_FLOW_DIR)/stamps
+LOGS          := $(BASE_FLOW_DIR)/logs
+
+# ============================================================================
+# Metal-only ECOs
+# ============================================================================
+
+# ECO=eco1 builds a grade's ECO on that grade's base layout: its layout, views
+# and checks in build/.../eco1 and its own sign-off configuration. The base
+# stages are always those of the frozen design.
+ECOS          := eco1
+ECO           ?=
+ifneq ($(ECO),)
+ifneq ($(words $(filter $(ECOS),$(ECO))),1)
+$(error ECO must be empty or one of $(ECOS), not '$(ECO)')
+endif
+FLOW_DIR      := $(GRADE_DIR)/$(ECO)/flow
+VIEWS_DIR     := $(GRADE_DIR)/$(ECO)/views
+GRADE_NAME    := $(GRADE_NAME)_$(ECO)
+COMMITTED_VIEWS := $(COMMITTED_VIEWS)/$(ECO)
+else
+FLOW_DIR      := $(BASE_FLOW_DIR)
+VIEWS_DIR     := $(GRADE_DIR)/views
+endif
 export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR COMMITTED_VIEWS
 PYTHON_EXE    ?= python3
 
@@ -67,7 +90,7 @@ export ECO_SPEF_DIR ECO_ROUND
 content_hash = $(shell { echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum | cut -c1-16)
 
 RTL_FILES     := $(shell cat rtl/files.f 2>/dev/null)
-STAGE_COMMON  := flow/stage.tcl flow/settings.tcl tools/tools.mk Makefile
+STAGE_COMMON  := flow/stage.tcl flow/settings.tcl flow/spare_cells.tcl tools/tools.mk Makefile
 CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc
 
 TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl flow/settings.tcl \
@@ -86,8 +109,8 @@ GRT_HASH      := $(call content_hash,flow/9_route_global.tcl $(CLOSING_COMMON),$
 ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),$(GRT_HASH))
 ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
 FINISH_HASH   := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl $(CLOSING_COMMON),$(ECO_HASH))
-GDS_HASH      := $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(FINISH_HASH))
-VIEWS_HASH    := $(call content_hash,flow/views.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc),$(GDS_HASH))
+GDS_HASH      = $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(LAST_HASH))
+VIEWS_HASH    = $(call content_hash,flow/views.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc),$(GDS_HASH))
 
 TECH_STAMP      := $(TECH_DIR)/stamps/tech.$(TECH_HASH)
 SYNTH_STAMP     := $(STAMPS)/1_synth.$(SYNTH_HASH)
@@ -102,13 +125,15 @@ GRT_STAMP       := $(STAMPS)/9_grt.$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/10_route.$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/11_eco.$(ECO_HASH)
 FINISH_STAMP    := $(STAMPS)/12_finish.$(FINISH_HASH)
-GDS_STAMP       := $(STAMPS)/gds.$(GDS_HASH)
-VIEWS_STAMP     := $(STAMPS)/views.$(VIEWS_HASH)
+GDS_STAMP       = $(PRODUCT_STAMPS)/gds.$(GDS_HASH)
+VIEWS_STAMP     = $(PRODUCT_STAMPS)/views.$(VIEWS_HASH)
+
+include flow/eco.mk
 
 # Runs one layout stage, keeps its log, and leaves a stamp only on success
 define layout_stage
 	@mkdir -p $(LOGS) $(STAMPS)
-	$(PNR_RUN) $(1) 2>&1 | tee $(LOGS)/$(2).log
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) $(1) 2>&1 | tee $(LOGS)/$(2).log
 	@rm -f $(STAMPS)/$(2).* && touch $@
 endef
 
@@ -132,7 +157,7 @@ cts:       $(CTS_STAMP)
 grt:       $(GRT_STAMP)
 route:     $(ROUTE_STAMP)
 eco:       $(ECO_STAMP)
-finish:    $(FINISH_STAMP)
+finish:    $(LAST_STAMP)
 layout:    $(GDS_STAMP)
 views:     $(VIEWS_STAMP)
 
@@ -148,7 +173,7 @@ $(TECH_STAMP):
 $(SYNTH_STAMP): $(TECH_STAMP)
 	@mkdir -p $(LOGS) $(STAMPS)
 	@test -s rtl/files.f || { echo "synth: rtl/files.f is missing or empty" >&2; exit 1; }
-	$(SYNTH_RUN) rtl/files.f $(FLOW_DIR) $(TECH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/1_synth.log
+	$(SYNTH_RUN) rtl/files.f $(BASE_FLOW_DIR) $(TECH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/1_synth.log
 	@rm -f $(STAMPS)/1_synth.* && touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
@@ -187,16 +212,16 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 # The drop estimate runs in a session of its own with the TT corner alone.
 $(FINISH_STAMP): $(ECO_STAMP)
 	@mkdir -p $(LOGS) $(STAMPS)
-	$(PNR_RUN) flow/12_finish.tcl 2>&1 | tee $(LOGS)/12_finish.log
-	$(PNR_RUN) flow/12_finish_drop.tcl 2>&1 | tee $(LOGS)/12_finish_drop.log
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) flow/12_finish.tcl 2>&1 | tee $(LOGS)/12_finish.log
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) flow/12_finish_drop.tcl 2>&1 | tee $(LOGS)/12_finish_drop.log
 	@rm -f $(STAMPS)/12_finish.* && touch $@
 
-$(GDS_STAMP): $(FINISH_STAMP)
-	@mkdir -p $(LOGS) $(STAMPS)
+$(GDS_STAMP): $(LAST_STAMP)
+	@mkdir -p $(PRODUCT_LOGS) $(PRODUCT_STAMPS)
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) \
 	    --lef-list $(TECH_DIR)/lef.list --cells $(GDS_CELLS) --allow-empty '$(GDS_BLACK_BOX)' \
-	    --top $(DESIGN) --out $(FLOW_DIR)/final.gds 2>&1 | tee $(LOGS)/gds.log
-	@rm -f $(STAMPS)/gds.* && touch $@
+	    --top $(DESIGN) --out $(FLOW_DIR)/final.gds 2>&1 | tee $(PRODUCT_LOGS)/gds.log
+	@rm -f $(PRODUCT_STAMPS)/gds.* && touch $@
 
 # ============================================================================
 # Hand-off views
@@ -204,18 +229,18 @@ $(GDS_STAMP): $(FINISH_STAMP)
 
 # Each Liberty view in a session with its corner alone
 $(VIEWS_STAMP): $(GDS_STAMP)
-	@mkdir -p $(LOGS) $(STAMPS) $(VIEWS_DIR)
+	@mkdir -p $(PRODUCT_LOGS) $(PRODUCT_STAMPS) $(VIEWS_DIR)
 	for corner in ss tt ff; do \
-	    VIEW=timing VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	    VIEW=timing VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_$$corner.log || exit 1; \
 	done
-	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_abstract.log
 	for mode in $(VIEW_MODES); do \
-	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
+	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_$$mode.log || exit 1; \
 	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	@rm -f $(STAMPS)/views.* && touch $@
+	@rm -f $(PRODUCT_STAMPS)/views.* && touch $@
 
 # The views that are committed under views/, those of a grade other than the
 # main one under views/GRADE/, which sign-off holds equal to the built ones.

@@ -7,11 +7,23 @@
 VERILATE        ?= verilator
 PYTHON          ?= python3
 
+# The base is checked on its stitched and placed netlist, an ECO on its
+# final one, against the base's chains.
+SCAN_REPORT     := $(BASE_FLOW_DIR)/scan_chains.txt
+START_DEF       := $(BASE_FLOW_DIR)/4_scan.def
+ifeq ($(ECO),)
 SCAN_WORK       := $(GRADE_DIR)/scan
 SCAN_NETLIST    := $(FLOW_DIR)/6_stitch.v
-SCAN_REPORT     := $(FLOW_DIR)/scan_chains.txt
+SCAN_STAMP_USED := $(STITCH_STAMP)
 FLOORPLAN_DEF   := $(FLOW_DIR)/7_place.def
-START_DEF       := $(FLOW_DIR)/4_scan.def
+FLOORPLAN_STAMP_USED := $(PLACE_STAMP)
+else
+SCAN_WORK       := $(GRADE_DIR)/$(ECO)/scan
+SCAN_NETLIST    := $(FLOW_DIR)/final.v
+SCAN_STAMP_USED := $(LAST_STAMP)
+FLOORPLAN_DEF   := $(FLOW_DIR)/final.def
+FLOORPLAN_STAMP_USED := $(LAST_STAMP)
+endif
 SCAN_SHIFT      := VERILATE="$(VERILATE)" SCAN_THREADS=4 scripts/scan_shift.sh
 FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py
 
@@ -23,12 +35,12 @@ scan-checks: scan-shift scan-shift-fail floorplan-check floorplan-check-fail
 # Shift simulation
 # ============================================================================
 
-scan-shift: $(STITCH_STAMP)
+scan-shift: $(SCAN_STAMP_USED)
 	$(SCAN_SHIFT) --work $(SCAN_WORK)/shift $(SCAN_NETLIST) $(SCAN_REPORT)
 
 # The simulation must fail when chain 3 is expected one flop longer, and when
 # chain 5 is cut at its hundredth flop (SI tied to scan_en, high in shift).
-scan-shift-fail: $(STITCH_STAMP)
+scan-shift-fail: $(SCAN_STAMP_USED)
 	@mkdir -p $(SCAN_WORK)
 	if $(SCAN_SHIFT) --offset 3:1 --work $(SCAN_WORK)/shift $(SCAN_NETLIST) $(SCAN_REPORT) \
 	    > $(SCAN_WORK)/shift_long.log 2>&1; then \
@@ -52,12 +64,19 @@ scan-shift-fail: $(STITCH_STAMP)
 # Floorplan and scan targets
 # ============================================================================
 
-floorplan-check: $(PLACE_STAMP)
-	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT)
+# The pins are held equal to the other grade's, whose layout is placed first.
+OTHER_PLACE_DEF := $(OTHER_GRADE_DIR)/flow/7_place.def
 
-# The planted faults are a turned macro, a cell in its halo and a result
-# pin on the north edge, and nothing else may fail.
-floorplan-check-fail:
+floorplan-check: $(FLOORPLAN_STAMP_USED)
+	$(MAKE) --no-print-directory GRADE=$(OTHER_GRADE) ECO= place
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
+	    --pins-of $(OTHER_PLACE_DEF)
+
+# The planted faults are a turned macro, a cell in its halo, a result pin on
+# the north edge and a layout without spare cells, and nothing else may
+# fail. Then res_hit is moved one slot east in a copy of the other grade's
+# layout.
+floorplan-check-fail: $(FLOORPLAN_STAMP_USED)
 	@mkdir -p $(SCAN_WORK)
 	if $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def \
 	    --scan-report tests/cases/floorplan_bad_chains.txt \
@@ -67,5 +86,16 @@ floorplan-check-fail:
 	grep -q '^FAIL  macros: u_attr2 has orientation W' $(SCAN_WORK)/floorplan_bad.log
 	grep -q 'scan_gate_2 in the halo of u_attr2' $(SCAN_WORK)/floorplan_bad.log
 	grep -q '^FAIL  pin sides: .*res_valid is on the north edge' $(SCAN_WORK)/floorplan_bad.log
-	grep -q '^4 passed, 2 failed' $(SCAN_WORK)/floorplan_bad.log
-	@echo "floorplan-check-fail: the bad layout failed as expected"
+	grep -q '^FAIL  spare cells: the layout has no spare cells' $(SCAN_WORK)/floorplan_bad.log
+	grep -q '^4 passed, 3 failed' $(SCAN_WORK)/floorplan_bad.log
+	$(MAKE) --no-print-directory GRADE=$(OTHER_GRADE) ECO= place
+	awk '$$1 == "-" {pin = ($$2 == "res_hit")} pin && match($$0, /FIXED \( [0-9]+/) { \
+	    x = substr($$0, RSTART + 8, RLENGTH - 8); sub(/FIXED \( [0-9]+/, "FIXED ( " (x + 576)); moved = 1; pin = 0 } \
+	    {print} END {exit !moved}' $(OTHER_PLACE_DEF) > $(SCAN_WORK)/pins_moved.def
+	if $(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
+	    --pins-of $(SCAN_WORK)/pins_moved.def > $(SCAN_WORK)/pins_moved.log; then \
+	    echo "floorplan-check-fail: a moved pin passed" >&2; exit 1; fi
+	grep '^FAIL' $(SCAN_WORK)/pins_moved.log
+	grep -q '^FAIL  pin plan: 1 pins differ: res_hit at ' $(SCAN_WORK)/pins_moved.log
+	grep -q '^7 passed, 1 failed' $(SCAN_WORK)/pins_moved.log
+	@echo "floorplan-check-fail: the bad layouts failed as expected"

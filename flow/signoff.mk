@@ -12,14 +12,14 @@ SIGNOFF_CONFIG  := signoff/$(GRADE_NAME).toml
 SIGNOFF_JOBS    := 8
 SIGNOFF_REPORT  := $(BUILD)/signoff/$(GRADE_NAME)/report.json
 
-CHECKS_DIR      := $(GRADE_DIR)/signoff_checks
+CHECKS_DIR      := $(GRADE_DIR)$(if $(ECO),/$(ECO))/signoff_checks
 FINAL_DB        := $(FLOW_DIR)/final.odb
 FINAL_DEF       := $(FLOW_DIR)/final.def
 FINAL_SPEF      := $(FLOW_DIR)/final.spef
 RC_SPEF         := $(CHECKS_DIR)/rc/final.spef
 
 CLOCK_TREE      = CLOCK_TREE_DB=$(FINAL_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) $(PNR_RUN) scripts/clock_tree_report.tcl
-RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh
+RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), --rtl $(ECO_SOURCES)/$(ECO)/rtl)
 UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
 RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
@@ -30,24 +30,27 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
         stage-slack route-detours exception-endpoints views-readback views-readback-fail drop-maps \
-        grade-check grade-check-fail grade-summary-fail
+        grade-check grade-check-fail grade-summary-fail endpoint-check-fail \
+        abstract-check abstract-check-fail
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
 
-# Each grade in turn, main grade first. Its layout is rebuilt first, and
-# every step after it runs even when one fails, so that the summary lists
-# every miss.
+# Each grade in turn, main grade first, its base and then each ECO on that
+# base. A configuration's layout is rebuilt first, and every step after it
+# runs even when one fails, so that the summary lists every miss.
 SIGNOFF_LOGS    := $(BUILD)/signoff_checks/grades
+SIGNOFF_RUNS    := $(foreach grade,$(GRADES),$(grade) $(ECOS:%=$(grade)_%))
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@for grade in $(GRADES); do \
-	    echo "== grade $$grade"; \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$grade.log; \
+	@for run in $(SIGNOFF_RUNS); do \
+	    grade=$${run%%_*}; eco=$${run#$$grade}; eco=$${eco#_}; \
+	    echo "== grade $$grade$${eco:+, $$eco}"; \
+	    $(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$run.log; \
 	done
-	@$(PYTHON) scripts/grade_summary.py $(GRADES:%=$(SIGNOFF_LOGS)/%.log)
+	@$(PYTHON) scripts/grade_summary.py $(SIGNOFF_RUNS:%=$(SIGNOFF_LOGS)/%.log)
 
 signoff-grade:
 	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps \
@@ -119,7 +122,7 @@ slvt-share-fail:
 	@echo "slvt-share-fail: the bad input failed as expected"
 
 utilization:
-	$(UTILIZATION) $(FLOW_DIR)/4_scan.def --final-def $(FINAL_DEF)
+	$(UTILIZATION) $(BASE_FLOW_DIR)/4_scan.def --final-def $(FINAL_DEF)
 
 utilization-fail:
 	@mkdir -p $(CHECKS_DIR)
@@ -157,7 +160,9 @@ rc-correlation-fail: rc-extract
 # Slack correlation
 # ============================================================================
 
-SLACK_CTS_REPORTS := --cts-slack $(FLOW_DIR)/reports/8_cts_slack.rpt --cts-clock $(FLOW_DIR)/reports/8_cts_clock.rpt
+# The tree stage is the base's, for an ECO too.
+SLACK_CTS_REPORTS := --cts-slack $(BASE_FLOW_DIR)/reports/8_cts_slack.rpt \
+                     --cts-clock $(BASE_FLOW_DIR)/reports/8_cts_clock.rpt
 
 slack-correlation:
 	$(SLACK_CORRELATION) $(SLACK_CTS_REPORTS) --signoff $(SIGNOFF_REPORT)
@@ -200,6 +205,21 @@ exception-endpoints:
 	done
 
 # ============================================================================
+# Endpoint check
+# ============================================================================
+
+# The endpoint check sets aside the spare flops alone, so a merge flop with
+# its clock pin open on the placed layout must stop it.
+endpoint-check-fail: $(PLACE_STAMP)
+	@mkdir -p $(CHECKS_DIR)
+	if FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) tests/cases/endpoint_unclocked.tcl \
+	    > $(CHECKS_DIR)/endpoint_bad.log 2>&1; then \
+	    echo "endpoint-check-fail: the bad input passed" >&2; exit 1; fi
+	grep -E '^(Case|STOP|Endpoints)' $(CHECKS_DIR)/endpoint_bad.log
+	grep -q '^STOP: constraints leave endpoints untimed: .*others .*u_merge.merge_hit' $(CHECKS_DIR)/endpoint_bad.log
+	@echo "endpoint-check-fail: the bad input failed as expected"
+
+# ============================================================================
 # Hand-off views read back
 # ============================================================================
 
@@ -227,6 +247,29 @@ views-readback-fail:
 	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_area.log | tail -n 1
 	grep -q '^VIEWS READBACK FAIL: .*_tt.lib gives $(DESIGN) area 15492.4' $(CHECKS_DIR)/views_readback_area.log
 	@echo "views-readback-fail: the bad inputs failed as expected"
+
+# ============================================================================
+# One abstract for every grade and ECO
+# ============================================================================
+
+# The committed abstracts of both grades' bases and ECOs, compared by
+# outline, pins and obstructions, since each header names its build folder
+ABSTRACT_LEFS   := $(foreach grade,$(GRADES),$(foreach eco,base $(ECOS),views$(if $(filter $(MAIN_GRADE),$(grade)),,/$(grade))$(if $(filter base,$(eco)),,/$(eco))/$(DESIGN).lef))
+ABSTRACT_COMPARE := $(PYTHON) scripts/abstract_compare.py --macro $(DESIGN)
+
+abstract-check:
+	$(ABSTRACT_COMPARE) $(ABSTRACT_LEFS)
+
+# res_hit moved one slot east in a copy of the last abstract
+abstract-check-fail:
+	@mkdir -p $(CHECKS_DIR)
+	awk '$$1 == "PIN" {pin = ($$2 == "res_hit")} pin && $$1 == "RECT" {$$2 += 0.576; $$4 += 0.576; moved = 1} \
+	    {print} END {exit !moved}' $(lastword $(ABSTRACT_LEFS)) > $(CHECKS_DIR)/abstract_moved.lef
+	if $(ABSTRACT_COMPARE) $(ABSTRACT_LEFS) $(CHECKS_DIR)/abstract_moved.lef > $(CHECKS_DIR)/abstract_bad.log; then \
+	    echo "abstract-check-fail: a moved pin passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/abstract_bad.log
+	grep -q '^FAIL  .*abstract_moved.lef: 1 differences .*pin res_hit' $(CHECKS_DIR)/abstract_bad.log
+	@echo "abstract-check-fail: the bad input failed as expected"
 
 # ============================================================================
 # Speed grades
@@ -257,7 +300,7 @@ grade-summary-fail:
 	if $(PYTHON) scripts/grade_summary.py tests/cases/grade_summary_cut.log > $(CHECKS_DIR)/grade_summary_bad.log 2>&1; then \
 	    echo "grade-summary-fail: the bad input passed" >&2; exit 1; fi
 	cat $(CHECKS_DIR)/grade_summary_bad.log
-	grep -q '^MAKE SIGNOFF FAIL: 1 of 1 grades failed' $(CHECKS_DIR)/grade_summary_bad.log
+	grep -q '^MAKE SIGNOFF FAIL: 1 of 1 configurations failed' $(CHECKS_DIR)/grade_summary_bad.log
 	@echo "grade-summary-fail: the bad input failed as expected"
 
 # ============================================================================

@@ -61,8 +61,17 @@ step signoff_function signoff_step build/signoff/ci_function "$config" -j 8 \
 step signoff_function_900ps signoff_step build/signoff/ci_function_900ps "$grade_config" -j 8 \
     --only lock,design,bench
 
-# Speed grades agree with the main configuration, and a bad one fails
-step grade_checks make grade-check grade-check-fail grade-summary-fail
+# ECO 1's bench on its patched RTL, model and testbench
+step eco_sources make eco1-sources
+step signoff_function_eco1 signoff_step build/signoff/ci_function_eco1 signoff/segrel_lir_eco1.toml -j 8 \
+    --only lock,design,bench
+
+# Seeds 1 to 20 of every run at both periods
+step bench_seeds scripts/bench_seeds.sh
+
+# Speed grades agree with the main configuration, one abstract serves every
+# grade and ECO, and bad inputs fail
+step grade_checks make grade-check grade-check-fail grade-summary-fail abstract-check abstract-check-fail
 
 # Unit benches of the leaf modules and the ring node
 step unit_benches tests/unit/run.sh
@@ -77,6 +86,9 @@ step exact_faults scripts/exact_faults.sh
 
 # Flow through detailed placement, with the chains stitched
 step flow make place
+
+# The endpoint check stops on an unclocked flop that is no spare
+step endpoint_check make endpoint-check-fail
 
 # Equivalence of the placed netlist, the last of this flow, with the RTL
 step equivalence make equiv-place

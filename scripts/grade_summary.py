@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# grade_summary.py    Verdict of a whole sign-off over every grade
+# grade_summary.py    Verdict of a whole sign-off over every configuration
 # ----------------------------------------------------------------------------
 
 import re
@@ -24,22 +24,22 @@ def grade_verdict(path):
 
 def main(paths):
     if not paths:
-        print("MAKE SIGNOFF FAIL: no grade log given")
+        print("MAKE SIGNOFF FAIL: no configuration log given")
         return 1
     verdicts = []
     print()
-    print("Grades")
+    print("Configurations")
     for path in paths:
         verdict, line = grade_verdict(path)
         verdicts.append(verdict)
-        print(f"{verdict:<6} {Path(path).stem:<10} {line}")
+        print(f"{verdict:<6} {Path(path).stem:<14} {line}")
     if "FAIL" in verdicts:
-        print(f"MAKE SIGNOFF FAIL: {verdicts.count('FAIL')} of {len(paths)} grades failed")
+        print(f"MAKE SIGNOFF FAIL: {verdicts.count('FAIL')} of {len(paths)} configurations failed")
         return 1
     if "OPEN" in verdicts:
-        print(f"MAKE SIGNOFF OPEN: {verdicts.count('OPEN')} of {len(paths)} grades open")
+        print(f"MAKE SIGNOFF OPEN: {verdicts.count('OPEN')} of {len(paths)} configurations open")
         return 0
-    print(f"MAKE SIGNOFF PASS: {len(paths)} grades")
+    print(f"MAKE SIGNOFF PASS: {len(paths)} configurations")
     return 0
 
 

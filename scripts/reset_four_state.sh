@@ -34,7 +34,7 @@ gate_models=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ao_models=$platform/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 bench=tests/reset/reset_four_state_tb.sv
 
-for file in rtl/files.f "$bench" models/fakeram_256x128.sv models/fakeram_256x64.sv "$gate_models" "$ao_models"; do
+for file in "$rtl_dir/files.f" "$bench" models/fakeram_256x128.sv models/fakeram_256x64.sv "$gate_models" "$ao_models"; do
     [[ -s $file ]] || fail "missing $file"
 done
 rm -rf "$work"
@@ -61,7 +61,7 @@ while read -r source; do
     file=$rtl_dir/$(basename "$source")
     [[ -s $file ]] || fail "missing $file"
     echo "$file" >> "$list"
-done < rtl/files.f
+done < "$rtl_dir/files.f"
 printf '%s\n' models/fakeram_256x128.sv models/fakeram_256x64.sv "-v $gate_models" "-v $ao_models" "$bench" >> "$list"
 
 # ============================================================================

@@ -95,6 +95,36 @@ if {$mode ne ""} {
     }
     set findings [string trim $findings]
 
+    # Spare flops have their clock tied low. They alone may stand unclocked,
+    # by name, each once and all of them.
+    set spares [lsort [lmap cell [get_cells -quiet spare_c*_dff_*] { get_full_name $cell }]]
+    set kept {}
+    set listed {}
+    set declared -1
+    set section ""
+    foreach line [split $findings \n] {
+        if {[regexp {There (?:is|are) ([0-9]+) unclocked} $line -> declared]} {
+            set section unclocked
+            continue
+        }
+        if {[regexp {^\S} $line]} { set section other }
+        if {$section eq "unclocked"} {
+            if {[regexp {^\s+(\S+)/CLK$} $line -> inst] && $inst in $spares && $inst ni $listed} {
+                lappend listed $inst
+                continue
+            }
+            if {[string trim $line] eq ""} continue
+        }
+        lappend kept $line
+    }
+    if {[llength $spares] && ($declared != [llength $listed] || [llength $listed] != [llength $spares])} {
+        lappend kept "unclocked pins: $declared listed, [llength $listed] of [llength $spares] spare flops"
+    } elseif {![llength $spares] && $declared >= 0} {
+        lappend kept "There are $declared unclocked register/latch pins."
+    }
+    set findings [string trim [join $kept \n]]
+    if {[llength $spares]} { puts "Views readback: [llength $spares] spare flops unclocked in $sdc, as placed" }
+
     # A clock gate held open by its test enable passes no rising edge in
     # OpenSTA with the kit's ICG model, whose falling arc carries a when
     # condition, so the registers behind it read as unconstrained. In a mode

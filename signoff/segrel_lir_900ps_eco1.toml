@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# segrel_lir_900ps_eco1.toml    Sign-off of ECO 1 on the 900 ps grade
+# ----------------------------------------------------------------------------
+
+include  = ["signoff/segrel_lir_900ps.limits.toml", "signoff/segrel_lir_common.toml"]
+design   = "designs/segrel_lir_900ps_eco1.json"
+patience = 3
+
+# The netlist of the patched RTL, and the ECO'd layout of the grade's base
+[files]
+synth = "build/900ps/eco1/flow/1_synth.v"
+def   = "build/900ps/eco1/flow/final.def"
+gds   = "build/900ps/eco1/flow/final.gds"
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+# Against the grade's signed-off base (its final DEF, since the sign-off
+# cannot read the router's database): no cell added, moved or resized, and
+# every base layer, pin and the clock tree as they were. Only spare cells
+# take the new logic, so the netlist and logic are not kept.
+[frozen]
+start = "build/900ps/flow/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The ECO plan wires 20 spares and routes 39 nets: 20 new nets, the 13 nets
+# that the new logic taps, and the tie nets of the 6 clusters it draws on
+# (build/.../eco1/flow/eco_patch_nets.txt).
+[[goal]]
+figure = "nets_rerouted"
+max    = 39
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "900" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "900" }
+
+# ============================================================================
+# Planted fault
+# ============================================================================
+
+# The ECO's bench must fail on the base rule: the patched merge stage is put
+# back to the frozen one in the ECO's copy of the RTL.
+[[fault]]
+name  = "base_merge_rule"
+build = "cp rtl/lir_merge.sv build/eco_sources/eco1/rtl/lir_merge.sv"
+fails = "bench"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The chip takes the ECO'd block. Its LEF abstract, Liberty views at SS, TT
+# and FF and constraints by mode are committed under views/900ps/eco1/.
+[[rebuilt]]
+committed = "views/900ps/eco1/*.lef"
+built     = "build/900ps/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/900ps/eco1/*.lib"
+built     = "build/900ps/eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/900ps/eco1/segrel_lir_*.sdc"
+built     = "build/900ps/eco1/views/segrel_lir_*.sdc"
