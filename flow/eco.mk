@@ -66,8 +66,8 @@ ECO_SOURCE    := $(shell sed -n 's/^set eco_source *//p' $(ECO_PLAN))
 PRODUCT_STAMPS := $(FLOW_DIR)/stamps
 PRODUCT_LOGS   := $(FLOW_DIR)/logs
 
-ECO_SYNTH_HASH  := $(call content_hash,tools/synth.tcl constraints/func.sdc flow/settings.tcl,$($(ECO)_RTL_HASH) $(TECH_HASH) $(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 ECO_LOGIC_HASH  := $(call content_hash,tools/eco_synth.tcl flow/settings.tcl $(ECO_PLAN),$($(ECO)_RTL_HASH) $(TECH_HASH) $(TOOL_VERSIONS))
+ECO_SYNTH_HASH  := $(call content_hash,scripts/netlist_splice.py $(ECO_PLAN),$(SYNTH_HASH) $(ECO_LOGIC_HASH))
 ECO_LAYOUT_HASH := $(call content_hash,flow/eco_spares.tcl flow/eco_route.tcl flow/eco_load.tcl scripts/def_splice.py $(ECO_PLAN) $(STAGE_COMMON),$(FINISH_HASH) $(ECO_LOGIC_HASH))
 LAST_HASH       := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl $(CLOSING_COMMON),$(ECO_LAYOUT_HASH) $(ECO_SYNTH_HASH))
 
@@ -81,12 +81,15 @@ eco-synth:  $(ECO_SYNTH_STAMP)
 eco-logic:  $(ECO_LOGIC_STAMP)
 eco-layout: $(ECO_LAYOUT_STAMP)
 
-# The patched RTL synthesized as the base was, for the equivalence proof.
-# The sources are order-only: a change of the bench's patches alone leaves
-# the RTL's products as they are.
-$(ECO_SYNTH_STAMP): $(TECH_STAMP) | $($(ECO)_SRC_STAMP)
+# The sign-off's netlist of the patched RTL: the base's synthesized netlist
+# with the new module's own synthesis spliced in at the plan's registers. A
+# fresh flat synthesis of the patched RTL redraws the bank address logic,
+# and its proof against the ECO'd layout left bank address pins undecided
+# (runs/017).
+$(ECO_SYNTH_STAMP): $(SYNTH_STAMP) $(ECO_LOGIC_STAMP)
 	@mkdir -p $(PRODUCT_LOGS) $(PRODUCT_STAMPS)
-	$(SYNTH_RUN) $(ECO_SRC)/files.f $(FLOW_DIR) $(TECH_DIR) $(THREADS) 2>&1 | tee $(PRODUCT_LOGS)/1_synth.log
+	$(PYTHON_EXE) scripts/netlist_splice.py $(BASE_FLOW_DIR)/1_synth.v $(FLOW_DIR)/eco_logic.v $(ECO_PLAN) \
+	    $(FLOW_DIR)/1_synth.v 2>&1 | tee $(PRODUCT_LOGS)/1_synth.log
 	@rm -f $(PRODUCT_STAMPS)/1_synth.* && touch $@
 
 # The new logic alone, mapped onto the spare mix

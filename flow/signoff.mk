@@ -31,7 +31,7 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
         stage-slack route-detours exception-endpoints views-readback views-readback-fail drop-maps \
         grade-check grade-check-fail grade-summary-fail endpoint-check-fail \
-        abstract-check abstract-check-fail
+        abstract-check abstract-check-fail eco-wiring eco-wiring-fail
 
 # ============================================================================
 # Whole sign-off
@@ -57,7 +57,8 @@ signoff-grade:
 	    layout=views signoff=signoff-run reset_four_state=reset-four-state \
 	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
 	    rc_correlation=rc-correlation slack_correlation=slack-correlation \
-	    scan_shift=scan-shift floorplan_check=floorplan-check views_readback=views-readback
+	    scan_shift=scan-shift floorplan_check=floorplan-check views_readback=views-readback \
+	    $(if $(ECO),eco_wiring=eco-wiring)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
@@ -203,6 +204,32 @@ exception-endpoints:
 	    EXCEPTION_MODE=$$mode $(PNR_RUN) scripts/exception_endpoints.tcl 2>&1 \
 	        | tee $(CHECKS_DIR)/exceptions_$$mode.log || exit 1; \
 	done
+
+# ============================================================================
+# Wiring kept by an ECO
+# ============================================================================
+
+# Every net but the ECO's keeps its base wiring, and so do the supplies.
+ECO_WIRING      := $(PYTHON) scripts/eco_wiring.py $(BASE_FLOW_DIR)/final.def
+
+eco-wiring: $(LAST_STAMP)
+	@test -n "$(ECO)" || { echo "eco-wiring: give ECO" >&2; exit 1; }
+	$(ECO_WIRING) $(FINAL_DEF) $(FLOW_DIR)/eco_patch_nets.txt | tee $(CHECKS_DIR)/eco_wiring.log
+
+# The first routed net's first point moved one track in a copy
+eco-wiring-fail: $(LAST_STAMP)
+	@test -n "$(ECO)" || { echo "eco-wiring-fail: give ECO" >&2; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^NETS / {inside = 1} inside && !moved && match($$0, /ROUTED M[0-9]+ \( [0-9]+/) { \
+	    x = substr($$0, RSTART, RLENGTH); split(x, word, " "); \
+	    sub(/ROUTED M[0-9]+ \( [0-9]+/, word[1] " " word[2] " ( " (word[4] + 48)); moved = 1 } \
+	    {print} END {exit !moved}' $(FINAL_DEF) > $(CHECKS_DIR)/eco_wiring_bad.def
+	if $(ECO_WIRING) $(CHECKS_DIR)/eco_wiring_bad.def $(FLOW_DIR)/eco_patch_nets.txt \
+	    > $(CHECKS_DIR)/eco_wiring_bad.log; then \
+	    echo "eco-wiring-fail: a moved wire passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/eco_wiring_bad.log
+	grep -q '^ECO WIRING FAIL: 1 other nets changed' $(CHECKS_DIR)/eco_wiring_bad.log
+	@echo "eco-wiring-fail: the bad input failed as expected"
 
 # ============================================================================
 # Endpoint check

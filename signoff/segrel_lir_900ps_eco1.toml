@@ -6,7 +6,9 @@ include  = ["signoff/segrel_lir_900ps.limits.toml", "signoff/segrel_lir_common.t
 design   = "designs/segrel_lir_900ps_eco1.json"
 patience = 3
 
-# The netlist of the patched RTL, and the ECO'd layout of the grade's base
+# The patched RTL's netlist, the base's synthesized netlist with the new
+# logic's own synthesis spliced in at its registers (flow/eco.mk), and the
+# ECO'd layout of the grade's base
 [files]
 synth = "build/900ps/eco1/flow/1_synth.v"
 def   = "build/900ps/eco1/flow/final.def"
