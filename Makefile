@@ -142,7 +142,7 @@ endef
 # ============================================================================
 
 .PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank picture clean
-.PHONY: cts grt route eco finish layout views views-copy pictures picture-routed trial-regions
+.PHONY: cts grt route eco finish layout views views-copy pictures picture-routed picture-spares trial-regions
 all: place
 
 tech:      $(TECH_STAMP)
@@ -300,9 +300,17 @@ pictures: $(FINISH_STAMP)
 	        $(PICTURE_RUN) flow/picture.tcl || exit 1; \
 	done
 
-picture-routed: $(FINISH_STAMP)
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/routed.png \
+# The final layout of each grade and ECO into the documents, and the spare
+# cells over it, those in use marked
+FIGURE_SUFFIX := $(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))$(if $(ECO),_$(ECO))
+
+picture-routed: $(LAST_STAMP)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/routed$(FIGURE_SUFFIX).png \
 	    $(PICTURE_RUN) flow/picture.tcl
+
+picture-spares: $(LAST_STAMP)
+	$(PYTHON_EXE) scripts/spare_map.py $(FLOW_DIR)/final.def doc/figures/spares$(FIGURE_SUFFIX).png \
+	    $(if $(ECO),--used $(FLOW_DIR)/reports/eco_spares.rpt)
 
 # ============================================================================
 # Scan checks
