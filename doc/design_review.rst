@@ -158,3 +158,111 @@ DR-26  The edge at which a core reset clears   Minor     Rule stated at the outp
        edges                                             the fourth, the fifth when the pin    ``test=reset_both``, two
                                                          falls close before the first edge     planted faults
 =====  ======================================  ========  ====================================  ================================
+
+
+5 Release 1.3
+=============
+
+5.1 Plan
+--------
+
+The findings below were raised against the plan of release 1.3, its pin
+plan, spare cells and ECO 1, before the work began. Each ends in a run, a
+test or a check.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-27  A spare flop with its clock tied is an  Serious   The endpoint check sets aside the     Base flow of both grades
+       unclocked endpoint, so every stage                spare flops alone, by name, with      (runs/016), ``make
+       from detailed placement on stops on               their count equal to the number       endpoint-check-fail`` in CI
+       it                                                placed, and still stops on any
+                                                         other
+DR-28  An incremental route rips up            Serious   The ECO's nets are routed in a        ``[frozen]`` and goals of both
+       neighbouring nets and clock trunks,               scratch design in which every other   ECO configurations, the other
+       which a metal-only ECO cannot mend                net is held as special wiring, and    nets' wiring compared in
+                                                         only their wires are spliced back     runs/017, clock-tree check on
+                                                                                               both ECO'd layouts
+DR-29  Gating the winner in front of the       Medium    Each candidate's hit is cleared at    Slack of both ECO
+       MERGE registers puts a spare gate on              the GATHER register inputs, and the   configurations, slack
+       paths with +40 to +50 ps                          RTL patch puts it in that cycle       correlation on the ECO'd
+                                                                                               layouts (runs/017)
+DR-30  A base test expects a hit beside an     Medium    The ECO's bench patch changes each    The ECO's bench, which fails on
+       uncorrectable way, which ECO 1 makes a            base expectation that ECO 1           the base rule (planted fault
+       miss                                              changes, and runs/017 lists them      base_merge_rule)
+DR-31  A locked testbench fails the lock       Medium    The testbench left the lock before    Lock check in CI on the
+       check on any correction                           its correction                        corrected testbench
+DR-32  Each view's header names its build      Minor     The abstracts are compared by         ``make abstract-check`` and
+       folder, so abstracts compared as text             outline, pins and obstructions        its bad input in CI
+       differ between grades
+=====  ======================================  ========  ====================================  ================================
+
+5.2 ECO 1
+---------
+
+ECO 1 changes the merge rule, so it was reviewed once before the patch was
+written, from the specification and the change alone, by a reviewer with
+no part in the patch. The review worked the cases below through the
+changed rule with concrete values, cycle by cycle. The cases in the plan
+came first (DR-33 to DR-40). Each row gives the case, what the review found,
+and the fix or the bench case of ``test=eco_miss`` that covers it
+(verification document, section 1.6).
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Case                                    Severity  Finding and fix                       Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-33  An uncorrectable way beside a hitting   None      A miss on DEFAULT_SUBIF with          eco_miss case 1; ecc run's
+       way of the same profile                           res_error 2'b01 and one count;        changed expectation
+                                                         both ways bad and ways swapped alike
+DR-34  Beside a winning overflow entry of      None      A miss at ranks 2, 9 and 5. A finer   eco_miss case 2
+       lower rank                                        rule that keeps a provably better
+                                                         winner needs about 42 compares, too
+                                                         many for spare cells
+DR-35  Beside a winning bank of another        None      A miss, whatever the ranks            eco_miss case 3
+       profile
+DR-36  A bad way in a profile that does not    Medium    Holds only if the flag is qualified   eco_miss case 4; planted fault
+       apply                                             by the profile applying in CHECK.     with an unqualified flag
+                                                         It is (candidate_uncorrectable in
+                                                         lir_bank_probe)
+DR-37  A single-bit error                      None      Corrected and no miss. The text says  eco_miss case 5
+                                                         "uncorrectable", not "double-bit"
+DR-38  A DEFAULT_SUBIF write in the merge      None      The value of the merge cycle, since   eco_miss case 6 (ten phases);
+       cycle                                             the default is still selected in      planted fault that takes it at
+                                                         MERGE                                 GATHER
+DR-39  An entry write to the row in the same   None      Commands use idle slots only, so the  eco_miss case 7
+       cycle                                             write falls between two lookups,
+                                                         which take the old and the new row
+DR-40  The core reset edge                     Minor     Results at edges 1 to 3 as before.    eco_miss case 8; interface
+                                                         After release DEFAULT_SUBIF reads     document, section 2.7
+                                                         zero, so software writes it before
+                                                         enabling profiles
+DR-41  Idle slots with a bad row               None      No result and no count                eco_miss case 9
+DR-42  A GATHER register that holds a value    Medium    Only the seven hit registers depend   eco_miss case 10,
+       derived from the ungated hits                     on the hits; rank and subinterface    eco/eco1_plan.tcl
+                                                         are selected in MERGE. The plan
+                                                         lists the registers
+DR-43  Back-to-back lookups                    Minor     A one-cycle skew of the flag would    eco_miss case 11; planted fault
+                                                         gate the next lookup                  with the flag a cycle late
+DR-44  The DEFAULT_SUBIF record itself bad     Minor     As any record read: corrected, or     eco_miss case 12
+                                                         returned as stored with res_error
+                                                         bit 1
+DR-45  res_error bit 0 and res_hit             Minor     Bit 0 now always comes with a miss;   Assertion in every run, eco_miss
+                                                         an attribute error alone does not     case 13
+                                                         force one
+DR-46  BANK_UNCORRECTABLE                      None      Counts a lookup once, however many    eco_miss case 14
+                                                         ways were bad
+DR-47  One bad way blocks its row              Medium    Every applying lookup of that row     eco_miss case 15; interface
+                                                         misses until the row is rewritten,    document, section 2.7
+                                                         also keys served elsewhere. Stated
+DR-48  Read, edit and write back of a row      Medium    Raw clear seals the damage and the    eco_miss case 16; interface
+       with a bad way                                    way can hit silently. Section 5.3     document, section 5.3; listed
+                                                         now tells software to rewrite it      in the verification limits
+DR-49  The documents after the change          Medium    Interface sections 1.1, 2.4, 2.7,     Documents of release 1.3
+                                                         2.8 and 5.3, specification sections
+                                                         2 and 9 rewritten
+DR-50  Scan, test mode and the flow            Minor     No flop is added, so the chains are   Scan shift and equiv on both
+                                                         unchanged. The project has no ATPG    ECO'd layouts, sign-off slack at
+                                                         patterns to regenerate                SS and FF (runs/017)
+DR-51  PROFILES below 6                        Minor     The RTL patch covers PROFILES; the    eco_miss case 19 (the highest
+                                                         metal ECO exists for 6 only           profile)
+=====  ======================================  ========  ====================================  ================================

@@ -384,7 +384,128 @@ VSS worst              7.87 mV     6.17 mV
 =====================  ==========  ==========
 
 
-8 Known limits
+8 Pin plan, spare cells and metal-only ECOs
+===========================================
+
+8.1 Pin plan
+------------
+
+The floorplan script places every port from the plan in its "Pins"
+section (the specification gives this block's plan, section 6.5). Each
+entry names an edge, a layer, a pitch and the ports in order. A bus stands
+from bit 0, west to east on the north and south edges and south to north
+on the west and east edges, and "-" keeps a slot free. The script finds the
+ports by query, sets each edge's slots at the pitch in one span centred on
+the middle of the core edge, and places each pin with place_pin on a track
+of its layer. It stops if a pitch leaves slots off the tracks, if a port
+has no slot or two, or if a north or south pin falls outside the centre
+channel. A new block writes its own plan, and the blocks that abut it take
+their order from it.
+
+Every grade and ECO builds from the same plan and floorplan, so their pins
+agree. The floorplan check compares the pins of the layout with those of
+the other grade's placed layout (``--pins-of``) in place, layer and shape,
+and ``make floorplan-check-fail`` shows it failing when res_hit is moved by
+one slot. ``make abstract-check`` compares the committed abstracts of both
+grades' bases and ECOs by outline, pins and obstructions
+(scripts/abstract_compare.py), since each abstract's header names its build
+folder, and ``make abstract-check-fail`` moves one pin in a copy.
+
+8.2 Spare cells
+---------------
+
+The detailed placement stage puts spare clusters in before its repair
+(flow/spare_cells.tcl). The settings give the tie cell (spare_tie_cell),
+the mix of one cluster (spare_mix, by kind, master and count), the rows of
+clusters (spare_rows), the width of core that each column serves
+(spare_column_width) and the reach that the floorplan check holds
+(spare_reach). Every input of a cluster is tied to its tie-low cell, every
+output stays open, and the cells and the tie nets are marked dont_touch, so
+that repair, the clock tree builder and buffering leave them. The tree
+builder accepts dont_touch flops here, and their clocks are tied, so they
+stay off the tree and, being plain DFFHQNx1 cells placed after the scan
+swap, off the chains.
+
+A spare flop has no clock, so the endpoint check of every stage
+(flow/stage.tcl) would stop on it. The check sets aside the unclocked clock
+pins of the spare flops alone, by name, and requires their count to equal
+the spare flops in the design, and it still stops on any other unclocked or
+unconstrained endpoint. ``make endpoint-check-fail`` opens the clock pin of
+a merge flop on the placed layout and shows it stopping. The views'
+read-back sets the spare flops aside in the same way. The floorplan check
+holds the clusters to the mix, their inputs to the cluster's tie net unless
+the spare is in use, the spare flops off the chains and every row point
+within spare_reach of a cluster. The SLVT share leaves spares out, and the
+utilization report gives their area.
+
+8.3 Metal-only ECO
+------------------
+
+A functional change after the base layers are made is a metal-only ECO on
+a grade's signed-off base database. ``make ECO=eco1`` (with GRADE as for
+the base) builds it in build/eco1/ or build/GRADE/eco1/, and every target
+of the base (finish, layout, views, signoff-grade and the checks) then
+works on the ECO'd layout. The base stages stay those of the frozen design,
+so ``make`` still rebuilds the base. The steps are listed below.
+
+=====================  ===========================  ===================================
+Step                   Script                       Result
+=====================  ===========================  ===================================
+Patched sources        flow/eco.mk                  rtl/ and tb/ with eco/ECO_*.patch
+                                                    applied, in build/eco_sources/ECO/
+New logic              tools/eco_synth.tcl          The plan's module mapped onto the
+                                                    spare mix alone (eco_logic.v)
+Netlist                scripts/netlist_splice.py    1_synth.v, the base's synthesized
+                                                    netlist with the new logic at the
+                                                    plan's registers (files.synth)
+Spares                 eco_spares.tcl               Gates on spares, nets rewired,
+                                                    eco_patched.def and the net list
+Route                  eco_route.tcl                The changed nets routed, every
+                                                    other net held (eco_routed.def)
+Splice                 scripts/def_splice.py        eco.def, the changed nets' wires in
+                                                    the patched DEF
+Load                   eco_load.tcl                 11_eco.odb from eco.def
+Finish, GDS, views     12_finish.tcl and the rest   As for the base
+=====================  ===========================  ===================================
+
+The sign-off proves the ECO'd layout equal to its files.synth register by
+register, and holds the layout to the patched RTL in its rtl check. A fresh
+flat synthesis of the patched RTL draws the whole netlist anew, and its
+proof against the ECO'd layout, whose gates are the base's, left nine bank
+address pins undecided (runs/017). files.synth is therefore the base's
+synthesized netlist with the new module's own synthesis spliced in at the
+plan's registers, which is the patched RTL synthesized module by module.
+
+The ECO's plan (eco/eco1_plan.tcl) names the module of the patched RTL that
+holds the new logic, and ties each of its ports to a base register by RTL
+name: an input takes the net now at that register's D pin, and an output
+drives that D pin in its place. The register and its cycle are therefore
+the RTL patch's, as the equivalence proof needs. The spares step reads the
+mapped netlist, gives each gate the mean place of its loads (a register,
+or the gates behind it), and takes the nearest free spare of its master by
+query. It reconnects the spare's pins from the tie net, makes the new
+nets, and takes the wires off every net whose pins change: the new nets,
+the nets that the logic taps, and the tie nets of the clusters it draws
+on. No cell is added, removed, moved or resized, and fill and taps stay.
+
+The router moves neighbouring wires and clock trunks on an incremental
+route even when they are fixed or dont_touch. The route step therefore
+works on a scratch design read from the patched DEF, in which every other
+net is made special and its wires become special wires, so the router
+routes the changed nets alone and keeps clear of the rest. Only the changed
+nets' statements are spliced back into the patched DEF, so every other net
+keeps its wiring to the coordinate. The sign-off configuration of the ECO
+freezes ports, pins, pin order, outline, base layers and the clock tree
+against the base's final database, and its goals hold cells added, moved
+and resized to 0 and the rerouted nets to the plan's count.
+
+A metal-only change cannot size, buffer or swap a threshold. Its logic must
+go where timing has room, and a long new net takes a spare buffer in the
+mapped logic. The sign-off's bench of the ECO runs the patched testbench,
+and a planted fault puts the base RTL back and must fail it.
+
+
+9 Known limits
 ==============
 
 The template was measured on this block alone, with the limits below.

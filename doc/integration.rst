@@ -21,27 +21,54 @@ document.
 --------------------
 
 The block is a strip 4:1 long, 360.504 um by 89.910 um, to be placed between
-the header parser to the north and the forwarding block to the south. Pins on
-the north and south edges are on M5, and pins on the east and west edges are
-on M4. Each pin is 0.024 um wide and reaches 0.084 um into the block from its
-edge. The pins of each edge are listed below, with the span that they occupy
-in the block's coordinates in the main grade. The 900 ps grade has the same
-pins on the same edges and layers at other places, within x 152.36 to
-194.51 um (north), x 152.36 to 191.53 um (south) and y 4.14 to 85.84 um
-(west), and the same span on the east edge.
+the header parser to the north and the forwarding block to the south. Both
+speed grades and ECO 1 of each have the same outline and pins, so a chip can
+change grades or take the ECO without new routing at the top, and the
+abutting blocks take their pin order from the table below. Pins on the
+north and south edges are on M5, and pins on the east and west edges are on
+M4. Each pin is 0.024 um wide and reaches 0.084 um into the block from its
+edge, and its centre lies on a track of its layer. The pins of a bus stand
+at the edge's pitch from bit 0, west to east on the north and south edges
+and south to north on the west and east edges, in the block's coordinates.
+The specification (section 6.5) derives the order and the spans.
 
-=======  =====  ======================  ===========================================
-Edge     Layer  Span (um)               Pins
-=======  =====  ======================  ===========================================
-North    M5     x 152.36 to 205.64      core_clk, core_rst_n and every desc_* pin
-                                        (61)
-South    M5     x 152.36 to 205.93      Every res_* pin (80)
-West     M4     y 4.04 to 85.84         ring_clk, ring_rst_n, ring_in_valid,
-                                        ring_in_data, scan_en, test_mode,
-                                        scan_in (72)
-East     M4     y 4.04 to 85.84         ring_out_valid, ring_out_data,
-                                        scan_out (68)
-=======  =====  ======================  ===========================================
+The table gives the centre of each bus's first and last pin, at 0.576 um
+pitch on the north and south edges and 1.056 um on the west and east edges.
+
+======  =====================  ====  ==============================  ==============================
+Edge    Bus                    Pins  First pin (um)                  Last pin (um)
+======  =====================  ====  ==============================  ==============================
+North   desc_valid             1     x 162.972                       x 162.972
+North   desc_handle            10    desc_handle[0], x 163.548       desc_handle[9], x 168.732
+North   desc_port              6     desc_port[0], x 169.308         desc_port[5], x 172.188
+North   desc_outer_vid         12    desc_outer_vid[0], x 172.764    desc_outer_vid[11], x 179.100
+North   core_rst_n             1     x 179.676                       x 179.676
+North   core_clk               1     x 180.252                       x 180.252
+North   desc_inner_vid         12    desc_inner_vid[0], x 180.828    desc_inner_vid[11], x 187.164
+North   desc_tag_present       2     desc_tag_present[0],            desc_tag_present[1],
+                                     x 187.740                       x 188.316
+North   desc_ethertype         16    desc_ethertype[0], x 188.892    desc_ethertype[15], x 197.532
+South   res_valid              1     x 157.500                       x 157.500
+South   res_handle             10    res_handle[0], x 158.076        res_handle[9], x 163.260
+South   res_hit                1     x 163.836                       x 163.836
+South   res_subif              10    res_subif[0], x 164.412         res_subif[9], x 169.596
+South   res_error              2     res_error[0], x 170.172         res_error[1], x 170.748
+South   res_attr               56    res_attr[0], x 171.324          res_attr[55], x 203.004
+West    scan_in                9     scan_in[0], y 7.452             scan_in[8], y 15.900
+West    scan_en                1     y 16.956                        y 16.956
+West    test_mode              1     y 18.012                        y 18.012
+West    ring_rst_n             1     y 19.068                        y 19.068
+West    ring_clk               1     y 20.124                        y 20.124
+West    ring_in_valid          1     y 21.180                        y 21.180
+West    ring_in_data           58    ring_in_data[0], y 22.236       ring_in_data[57], y 82.428
+East    scan_out               9     scan_out[0], y 7.452            scan_out[8], y 15.900
+East    ring_out_valid         1     y 21.180                        y 21.180
+East    ring_out_data          58    ring_out_data[0], y 22.236      ring_out_data[57], y 82.428
+======  =====================  ====  ==============================  ==============================
+
+Each ring and scan output on the east edge stands at the height of its input
+on the west edge, so a block that follows on the ring or a scan chain to the
+east joins by abutment. The east slots at y 16.956 to 20.124 um are free.
 
 1.2 Routing over the block
 --------------------------
@@ -244,39 +271,53 @@ Chain    Clock     Port bit      Flops   Pattern at out
 ---------
 
 The block comes in two speed grades, 1000 ps and 900 ps, which differ only
-in the core clock period of their layouts and constraints. The main grade's
-views lie in views/ and build/views/, the 900 ps grade's in views/900ps/ and
-build/900ps/views/, under the same file names. Both grades have the same
-outline, pin edges, pin layers and supply straps, but the 900 ps grade's
-pins stand at other places along their edges, so a chip takes every view of
-one grade and routes to that grade's abstract. The views and what each
-rests on are listed below for the main grade, and the 900 ps grade's are
-the same at its period. The committed files are held equal to the built
-ones by each grade's sign-off.
+in the core clock period of their layouts and constraints, and each grade in
+its base layout and with ECO 1, a metal-only change of the merge rule on
+that base (interface document, section 2.7). The chip takes the ECO'd block.
+The views of each configuration lie under the folders below, with the same
+file names, and each configuration's sign-off holds its committed views
+equal to the built ones.
 
-===============================  ==============  ===========================================
-File                             Corner or mode  Rests on
-===============================  ==============  ===========================================
-views/segrel_lir.lef             All             Abstract of the final database, pins and
-                                                 supply straps, M1 to M9 obstructed
-views/segrel_lir_ss.lib          SS, 0.63 V,     Timing model of func mode, written from the
-                                 100 C           routed block with its SPEF and the kit's
-                                                 Liberty of that corner
-views/segrel_lir_tt.lib          TT, 0.7 V,      Same, at TT
-                                 25 C
-views/segrel_lir_ff.lib          FF, 0.77 V,     Same, at FF
-                                 0 C
-views/segrel_lir_func.sdc        func            constraints/func.sdc, written out on the
-                                                 final netlist
-views/segrel_lir_shift.sdc       shift           constraints/shift.sdc, the same
-build/views/segrel_lir.gds       All             Final layout with the kit's cell layouts.
-                                                 The macros are black boxes, since the kit
-                                                 has no layout for them
-build/views/segrel_lir.v         All             Final netlist with the scan chains, without
-                                                 taps, fill and decaps
-build/views/segrel_lir.spef      One RC corner   Extraction of the final layout with the
-                                                 kit's RC rules
-===============================  ==============  ===========================================
+===============  ===============================  ===========================  ==========================
+Grade            Configuration                    Committed views              Built views
+===============  ===============================  ===========================  ==========================
+1000 ps, ECO 1   signoff/segrel_lir_eco1.toml     views/eco1/                  build/eco1/views/
+900 ps, ECO 1    signoff/segrel_lir_900ps_eco1    views/900ps/eco1/            build/900ps/eco1/views/
+                 .toml
+1000 ps, base    signoff/segrel_lir.toml          views/                       build/views/
+900 ps, base     signoff/segrel_lir_900ps.toml    views/900ps/                 build/900ps/views/
+===============  ===============================  ===========================  ==========================
+
+All four abstracts have the same outline, pins, obstructions and supply
+straps, which ``make abstract-check`` compares by shape. A chip therefore
+routes to one abstract and takes the Liberty and SDC views of the grade and
+configuration that it places. The views and what each rests on are listed
+below for the main grade's ECO, and the others are the same for their own
+layout and period.
+
+================================  ==============  ===========================================
+File                              Corner or mode  Rests on
+================================  ==============  ===========================================
+views/eco1/segrel_lir.lef         All             Abstract of the final database, pins and
+                                                  supply straps, M1 to M9 obstructed
+views/eco1/segrel_lir_ss.lib      SS, 0.63 V,     Timing model of func mode, written from the
+                                  100 C           routed block with its SPEF and the kit's
+                                                  Liberty of that corner
+views/eco1/segrel_lir_tt.lib      TT, 0.7 V,      Same, at TT
+                                  25 C
+views/eco1/segrel_lir_ff.lib      FF, 0.77 V,     Same, at FF
+                                  0 C
+views/eco1/segrel_lir_func.sdc    func            constraints/func.sdc, written out on the
+                                                  final netlist
+views/eco1/segrel_lir_shift.sdc   shift           constraints/shift.sdc, the same
+build/eco1/views/segrel_lir.gds   All             Final layout with the kit's cell layouts.
+                                                  The macros are black boxes, since the kit
+                                                  has no layout for them
+build/eco1/views/segrel_lir.v     All             Final netlist with the scan chains, without
+                                                  taps, fill and decaps
+build/eco1/views/segrel_lir.spef  One RC corner   Extraction of the final layout with the
+                                                  kit's RC rules
+================================  ==============  ===========================================
 
 The macros have only a typical timing view, so every arc of the Liberty
 views that passes a macro, and every figure derived from one, is an

@@ -44,8 +44,8 @@ res_handle          out  10     Packet handle of the descriptor
 res_hit             out  1      A rule matched
 res_subif           out  10     Subinterface index, the default index on a miss
 res_attr            out  56     Attribute record of that subinterface
-res_error           out  2      Bit 0 uncorrectable bank entry, bit 1
-                                uncorrectable attribute record
+res_error           out  2      Bit 0 uncorrectable bank entry (the lookup is
+                                a miss), bit 1 uncorrectable attribute record
 ==================  ===  =====  ==================================================
 
 Every ``res_*`` data field is zero in a cycle where res_valid is low.
@@ -158,8 +158,9 @@ Bits   Field     Meaning
 A way hits when its profile applies, its entry decodes without an
 uncorrectable error, its corrected valid bit is set and its corrected key
 equals the masked key. When both ways hit, way 0 is taken. A single-bit
-error is corrected before the compare. A double-bit error makes that way a
-miss.
+error is corrected before the compare. An uncorrectable way of an applying
+profile makes the whole lookup a miss (section 2.7). A way of a profile
+that does not apply is not judged.
 
 2.5 Overflow table
 ------------------
@@ -220,9 +221,28 @@ entry of the same rank and home profile, and a rule moved between its bank
 and the overflow table with its profile as home keeps its place against
 every other rule.
 
+A lookup in which any way of an applying profile is uncorrectable has no
+winner: every candidate is dropped, also those of other profiles and of the
+overflow table, because the lost rule may have outranked them. The lookup
+sets res_error bit 0 and counts in BANK_UNCORRECTABLE once, however many ways
+were uncorrectable. A corrected single-bit error, and an uncorrectable way
+of a profile that does not apply, drop nothing.
+
 On a hit, res_hit is high and res_subif is the winner's subinterface. On a
 miss, res_hit is low and res_subif is the DEFAULT_SUBIF register as read in
-the merge cycle.
+the merge cycle (cycle 6 after the descriptor is taken, section 4), for a
+lookup with an uncorrectable way too. res_error bit 0 set
+therefore always comes with res_hit low. A bad way stays in its row until
+the row is written again, so every lookup of a key that hashes to that row
+of an applying profile misses until software rewrites it from its own copy
+(a raw read returns the damaged way as stored, section 5.3). After a core
+reset, DEFAULT_SUBIF reads zero, so software writes it before it enables
+the profiles.
+
+The rule above is that of release 1.3, made as ECO 1 on the base layouts.
+In the base, an uncorrectable way made only that way a miss, the other
+candidates still competed, and a lookup could hit with res_error bit 0
+set.
 
 2.8 Attribute fetch and result
 ------------------------------
@@ -233,8 +253,11 @@ and bit 63, which is written as zero and ignored. The record of res_subif
 is read on every lookup, hit or miss. res_attr is the corrected attribute
 field. An uncorrectable record is returned as stored.
 
-res_error bit 0 is set when a way of an applying profile was uncorrectable.
-res_error bit 1 is set when the attribute record was uncorrectable.
+res_error bit 0 is set when a way of an applying profile was uncorrectable,
+and the lookup is then a miss (section 2.7). res_error bit 1 is set when the
+attribute record was uncorrectable, which does not change res_hit. On a
+miss forced by bit 0, res_attr is the record of DEFAULT_SUBIF with its own
+bit 1, as for any record read.
 
 2.9 Latency and rate
 --------------------
@@ -428,8 +451,11 @@ A read places the result in CMD_DATA0 to CMD_DATA3 (unused words read as
 zero) and sets CMD_STATUS. With raw clear, each bank way or record is
 returned with its data bits corrected and its check bits as stored, so that
 a read, an edit of one way and a write with raw clear never turn a
-correctable error into a wrong entry. With raw set, the stored bits are
-returned. CMD_STATUS is set by every read of a bank row or record as below,
+correctable error into a wrong entry. An uncorrectable way is returned as
+stored, and a write with raw clear would seal its damage under new check
+bits, so that the way could then hit without an error. Software must
+therefore rewrite such a way from its own copy of the rule, or write it
+back with raw set. With raw set, the stored bits are returned. CMD_STATUS is set by every read of a bank row or record as below,
 and cleared by any other read command.
 
 ====  ======================================================

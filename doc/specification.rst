@@ -76,7 +76,8 @@ KEY      2       VID zeroing, one key copy at each probe             320
 HASH     3       Tag test, mask, four CRC-8, address into the bank   410
 READ     4       Bank read data, syndromes of both ways              510
 CHECK    5       Correction, compare, way select, candidate          450
-GATHER   6       Six probe candidates to the strip centre            220
+GATHER   6       Six probe candidates to the strip centre, each      400
+                 hit cleared by an uncorrectable way (ECO 1)
 MERGE    7       Seven-way {rank, home, source} select               500
 FETCH    8       Winner row into the four attribute macros           280
 ATTR     9       Attribute read data, 4:1 macro select               420
@@ -87,6 +88,13 @@ OUT      11      Result register, then 450 ps to the next block      600
 The overflow table compares in the HASH cycle and selects its lowest
 candidate over the READ and CHECK cycles, so its candidate reaches GATHER
 with the bank candidates.
+
+ECO 1 clears every candidate's hit at the GATHER register inputs when any
+probe flags an uncorrectable way of an applying profile. The OR over six
+flags and the gate in front of each hit take about 180 ps of spare x1
+cells and up to 60 um of wire, in a cycle that had some 600 ps in hand
+(runs/016, stage slack). Gating the winner in front of the MERGE registers
+instead would have put the same cells on paths with 40 to 80 ps in hand.
 
 
 3 Units
@@ -319,6 +327,110 @@ bank macro and 1.5 mW for each attribute macro. A chip that places this
 block under its own grid shares the 2% between the levels, since their drops
 add.
 
+6.5 Pin plan
+------------
+
+Every grade and every ECO of the block has the same pins, so that the
+abutting blocks, which take their pin order from this one, and the chip
+route to one abstract whichever grade or ECO they take. The floorplan script
+places each port from a written plan (flow/2_floorplan.tcl, "Pins"), which
+gives the order along each edge by bus and bit, the layer and the pitch.
+Each edge's pins stand at that pitch in one span centred on the middle of
+the core edge, and every slot lies on a track of its layer. The plan is
+shown below. Buses run from bit 0, west to east on the north and south
+edges and south to north on the west and east edges.
+
+=====  =====  =====================  ==============================================
+Edge   Layer  Pitch, span (um)       Order
+=====  =====  =====================  ==============================================
+North  M5     0.576, x 162.97 to     desc_valid, desc_handle, desc_port,
+              197.53                 desc_outer_vid, core_rst_n, core_clk,
+                                     desc_inner_vid, desc_tag_present,
+                                     desc_ethertype (61)
+South  M5     0.576, x 157.50 to     res_valid, res_handle, res_hit, res_subif,
+              203.00                 res_error, res_attr (80)
+West   M4     1.056, y 7.45 to       scan_in, scan_en, test_mode, ring_rst_n,
+              82.43                  ring_clk, ring_in_valid, ring_in_data (72)
+East   M4     1.056, y 7.45 to       scan_out, four free slots, ring_out_valid,
+              82.43                  ring_out_data (68)
+=====  =====  =====================  ==============================================
+
+The order and the spans follow from the data flow of section 6.3 and the
+arrangement of section 6.2:
+
+- The descriptor enters the key and hash logic in the centre channel, and
+  the result leaves from the result stage beside the attribute macros, which
+  face that channel. The north and south spans are therefore centred on the
+  core and lie within the centre channel, between the attribute stacks at
+  x 150.35 and 210.19 um. The descriptor fields stand in the order of the
+  descriptor bus, and the result fields in the order of the result bus.
+- core_clk stands at the centre of the north edge (x 180.252 um), above the
+  root of the tree, which runs east and west along the strip. The
+  descriptor bus is split around it, the fields up to desc_outer_vid to the
+  west and the rest to the east, with core_rst_n beside the clock.
+- The 0.576 um pitch (12 M5 tracks) holds the 80 result pins within 45.5 um
+  of the 59.8 um channel and leaves the abutting blocks 11 tracks between
+  pins for their own routing.
+- The register ring and the scan chains pass from block to block along a
+  row. The east edge therefore repeats the west edge's slots, so that
+  ring_out_data[k], ring_out_valid and scan_out[k] stand at the heights of
+  ring_in_data[k], ring_in_valid and scan_in[k], and the next block in the
+  row joins by abutment. Four slots of the east edge stay free opposite the
+  west edge's scan_en, test_mode, ring_rst_n and ring_clk.
+- The west and east spans fill the core height at 1.056 um (22 M4 tracks),
+  clear of the corners.
+
+6.6 Spare cells
+---------------
+
+Spare cells are laid out across the block, so that a later fix can be made
+in metal alone on the same base layers. They are placed after global
+placement, in clusters of one mix. Each cluster has its own tie-low cell,
+which holds every input of the cluster, and the outputs stay open. The
+cells are kept out of repair and legalization moves them only onto legal
+sites. Their clocks are tied, so spare flops are neither in a scan chain nor
+on the clock tree. Their names (spare_cNN_KIND_K, the tie spare_cNN_tie and
+its net spare_cNN_tie_lo) let every check set them apart.
+
+The mix is chosen for the small control fixes that a pipeline block takes:
+gating or forcing a signal (an AND or OR is a NAND2 or NOR2 with an
+inverter), selecting between two signals, comparing two bits, restoring a
+polarity or a drive, and adding a cycle. The kit has no two-input
+multiplexer, and its XOR2 and XNOR2 cells are barred because their timing
+arcs differ between corners, so AO22 with an inverter serves as a
+multiplexer and NOR2 with AOI21 as an XOR. NAND2, NOR2 and inverters come
+twice, since a gating fix mostly covers several bits. The cells are RVT
+and of drive x1 or x2.
+
+=====================  =====  ==================================================
+Cell                   Count  Use
+=====================  =====  ==================================================
+NAND2x1                2      AND with an inverter, NAND, OR of inverted inputs
+NOR2x1                 2      OR with an inverter, NOR, XOR with AOI21
+INVx1                  2      Polarity, and the second half of AND and OR
+AOI21x1                1      AND-OR, XOR with NOR2
+OAI21x1                1      OR-AND, XNOR with NAND2
+AO22x1                 1      Two-input multiplexer with an inverter
+BUFx2                  1      Drive of a longer new net
+DFFHQNx1               1      A new pipeline or state bit
+TIELOx1                1      Tie of the cluster's inputs
+=====================  =====  ==================================================
+
+A cluster stands in each column and row of a grid over the free stretches
+of the core. Each stretch between macros (with their keep-outs) along the
+core's middle row gets one column for every 30 um of its width, spread
+evenly, and each column five clusters spread over the core height. The
+middle row passes through the 0.96 um gap between the stacked attribute
+macros, so W2, the centre channel and E2 form one stretch of 137.8 um with
+five columns at x 125.1, 152.7, 180.3, 207.8 and 235.4 um, three of them
+in the centre channel. That gives nine columns
+and 45 clusters of 11 spares and a tie, 495 spares in all, about 1.8% of
+the standard cells: one column in each edge strip and in W1, W2, E2 and E1,
+and three in the centre channel, which holds the merge and result stages. No point of a standard-cell row
+lies more than 25 um (Manhattan) from the centre of a cluster, which the
+floorplan check measures on each layout. A 25 um wire on M2 to M4 adds
+about 5 fF, a few picoseconds at SS.
+
 
 7 Timing margins and wire models
 ================================
@@ -386,3 +498,13 @@ The RTL was frozen at commit adb6ce5. The outline of section 6.1 follows
 from it. The 900 ps grade was closed on the same RTL (runs/013 to 015),
 since its routed reports called for no RTL change. From then on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
+
+Release 1.3 keeps the frozen RTL for its base layouts, with the pin plan
+and spare cells of sections 6.5 and 6.6. Its one functional change, ECO 1
+(interface document, section 2.7), was reviewed before it was written
+(design review, section 5.2) and is made as a patch to a copy of the RTL
+(eco/eco1_rtl.patch, the module lir_error_miss in front of the GATHER
+registers) and as a metal-only change of each grade's base layout on spare
+cells (runs/017). The reason is the specification's change of the rule: a
+lost rule may have outranked the winner, so a lookup with an uncorrectable
+way must not forward on a lower-ranked rule.

@@ -375,6 +375,74 @@ A simulator that does not start, a patch file that is missing and a patch
 that ends the rehash run without a verdict line each gave exit 2.
 
 
+1.6 ECO 1
+---------
+
+ECO 1 changes the merge rule, so that a lookup with an uncorrectable way of
+an applying profile is a miss (interface document, section 2.7). Its
+reference model and testbench are the base ones with eco/eco1_model.patch
+and eco/eco1_bench.patch applied, in the copy under build/eco_sources/eco1/
+that ``make eco1-sources`` writes with the RTL patch. The model drops the
+winner of such a lookup and takes DEFAULT_SUBIF. The bench adds to every
+run the assertion that no result carries res_error bit 0 with res_hit high,
+and the run eco_miss. That run works the cases of the change's review
+(design review, section 5.2) each as a directed lookup stated in full,
+checked against the model and judged at the ports exactly 11 cycles later,
+and prints a count for each case. A run in which a case was not exercised
+fails. The cases are listed below.
+
+=====  ====================================================================
+Case   Lookups
+=====  ====================================================================
+1      An uncorrectable way beside a hitting way of the same profile, both
+       ways bad, and the ways swapped
+2      The same beside a winning overflow entry of rank 2, 9, and 5 with
+       home 1
+3      The same beside a winning bank of another profile, the bad way in
+       profile 1, 2 and 4 in turn
+4      A bad way in a profile that does not apply (no outer tag, disabled),
+       and a profile disabled between two lookups of its damaged row
+5      Single errors, alone and beside a bad way
+6      A DEFAULT_SUBIF write at ten ring phases under forced misses, old
+       value at C8 and new from C9
+7      A row write in the idle slot between two lookups of the row, in both
+       directions
+8      Four core resets under forced misses, and lookups after release
+9      A read of the damaged row in an idle slot
+10     Six banks and an overflow entry hitting together
+11     Forced misses back to back with hits, and a random-error phase
+12     The DEFAULT_SUBIF record with two errors, then one
+13     A hit whose own record is uncorrectable (res_error 2'b10)
+14     BANK_UNCORRECTABLE counts lookups, not ways
+15     An invalid way that is uncorrectable
+16     A raw-clear read, edit and write-back of a row with a bad way
+19     The bad way in the highest profile
+=====  ====================================================================
+
+ECO 1 changes two expectations of the base bench, both in the ecc run. The
+double error in way 1 beside a hitting way 0 now expects a miss on
+DEFAULT_SUBIF with res_error 2'b01, where the base expected the hit. The
+single-error position sweep first clears the rows that earlier steps left
+with an uncorrectable way under another profile, since such a row now
+turns that profile's lookups into misses and hides the corrections that the
+sweep judges (ecc seed 15 at 1.0 ns and seed 20 at 0.9 ns without it).
+
+The ECO's configurations run every base run with its seed and eco_miss
+with seed 13. On the ECO RTL, every run with seeds 1 to 20 at both periods
+passed (480 runs), and eco_miss with seeds 21 to 200 as well. On the base
+RTL the patched bench failed 86 of the 480 runs: eco_miss and ecc in all
+40, and random with the seeds whose configuration draws an uncorrectable
+way. The ECO's configurations plant that fault themselves
+(base_merge_rule, the frozen merge stage put back in the copy). Five
+faults planted in copies of the ECO RTL also failed eco_miss at both
+periods: the overflow hit left ungated, profile 5 left out of the flag,
+DEFAULT_SUBIF taken at GATHER, the flag one cycle late, and the flag not
+qualified by the profile applying. Four of them pass the ecc and commands
+runs, so eco_miss alone catches them. These runs were made in a build folder
+of their own with the scripts' build commands, not with
+scripts/bench_seeds.sh, which reads the frozen bench.
+
+
 2 Runs
 ======
 
@@ -536,6 +604,13 @@ The items below are not checked by the testbench.
   edge, a clear of the outputs within that half cycle is not seen.
 - Seeds above 20 are not run. Seeds 1 to 20 of every run pass at both
   periods (section 1.5).
+- Three errors in one bank way can decode as a corrected valid entry with no
+  error flag, and then hit silently. A raw-clear read, edit and write-back
+  of a row with an uncorrectable way seals the damage under new check bits,
+  and the way can then hit silently (eco_miss case 16, as the interface
+  document's section 5.3 specifies). ECO 1 covers neither.
+- After a core reset, forced misses take subinterface 0 until DEFAULT_SUBIF
+  is written, as specified.
 - The interface document counts edges as they reach the registers. The
   testbench counts them at the clock pins, which is the same in the runs
   without delays that it is used for, the RTL runs and the sign-off's
