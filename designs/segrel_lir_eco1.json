@@ -68,7 +68,6 @@
       "+test=reset_both +seed=9",
       "+test=rehash +seed=10",
       "+test=lookup +seed=11",
-      "+test=random +seed=12",
       "+test=eco_miss +seed=13"
     ]
   },

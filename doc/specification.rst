@@ -91,10 +91,11 @@ with the bank candidates.
 
 ECO 1 clears every candidate's hit at the GATHER register inputs when any
 probe flags an uncorrectable way of an applying profile. The OR over six
-flags and the gate in front of each hit take about 180 ps of spare x1
-cells and up to 60 um of wire, in a cycle that had some 600 ps in hand
-(runs/016, stage slack). Gating the winner in front of the MERGE registers
-instead would have put the same cells on paths with 40 to 80 ps in hand.
+flags and the gate in front of each hit take five spare x1 gates and their
+wires, about 520 ps at SS, in a cycle that had over 500 ps in hand
+(runs/016 and 017, stage slack). Gating the winner in front of the MERGE
+registers instead would have put the same gates on paths with 50 to 80 ps
+in hand.
 
 
 3 Units

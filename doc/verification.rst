@@ -427,8 +427,10 @@ with an uncorrectable way under another profile, since such a row now
 turns that profile's lookups into misses and hides the corrections that the
 sweep judges (ecc seed 15 at 1.0 ns and seed 20 at 0.9 ns without it).
 
-The ECO's configurations run every base run with its seed and eco_miss
-with seed 13. On the ECO RTL, every run with seeds 1 to 20 at both periods
+The ECO's configurations run every base run name with its seed and
+eco_miss with seed 13. The sign-off takes twelve runs at most, so the
+second random run (seed 12) gives way to eco_miss there; the seed sweep
+runs random with seeds 1 to 20. On the ECO RTL, every run with seeds 1 to 20 at both periods
 passed (480 runs), and eco_miss with seeds 21 to 200 as well. On the base
 RTL the patched bench failed 86 of the 480 runs: eco_miss and ecc in all
 40, and random with the seeds whose configuration draws an uncorrectable
