@@ -68,6 +68,11 @@ extract_routed $build_dir/final.spef
 
 report_clock_arrivals 12_finish
 report_corner_slack 12_finish
+
+# A metal-only ECO cannot repair a limit, so the finish stage stops on one.
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Finish: $limits slew and load limit violations"
+if {$limits > 0} { stop "$limits pins break a slew or load limit on the final layout" }
 report_cells 12_finish
 report_design_area
 report_power -corner ss > $report_dir/12_finish_power.rpt

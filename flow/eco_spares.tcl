@@ -219,6 +219,88 @@ foreach name $order {
 }
 
 # ============================================================================
+# Repeaters
+# ============================================================================
+
+# A spare x1 gate cannot drive a net that spans clusters within the slew
+# limit. A new net whose pins span more than spare_buffer_span um (half the
+# perimeter of their box) therefore gets a spare buffer at the mean place of
+# its loads, which then drives them.
+set buffer_master [lindex $spare_mix [expr {[lsearch -exact $spare_mix buf] + 1}]]
+set repeated 0
+foreach name $patch {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![regexp {^spare_c} [[$driver getInst] getName]] || [llength $loads] < 2} continue
+    set xs {}
+    set ys {}
+    foreach iterm [concat $driver $loads] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span <= $spare_buffer_span} continue
+
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set best ""
+    foreach inst [expr {[dict exists $free $buffer_master] ? [dict get $free $buffer_master] : {}}] {
+        lassign [centre $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { stop "no free spare $buffer_master to drive $name" }
+    dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $best]
+
+    set driven [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $driven
+        $load setDoNotTouch $kept
+    }
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tie [$iterm getNet]
+            patch_net $tie
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch 1
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $driven
+        }
+    }
+    $best setDoNotTouch 1
+    patch_net $driven
+    dict set spare_of ${name}_buffer $best
+    lappend order ${name}_buffer
+    incr repeated
+    puts [format "ECO: %s spans %.1f um, %s drives its %d loads from %.1f um off their mean place" \
+        $name $span [$best getName] [llength $loads] [expr {double($best_distance) / $dbu}]]
+}
+puts "ECO: $repeated spare buffers added as repeaters"
+
+# ============================================================================
 # Save
 # ============================================================================
 

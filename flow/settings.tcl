@@ -198,6 +198,10 @@ set spare_rows          5
 set spare_column_width  30
 set spare_reach         25
 
+# A new net of an ECO that spans more than this, in um, gets a spare buffer
+# as a repeater.
+set spare_buffer_span   40
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -38,12 +38,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The ECO plan wires 20 spares and routes 39 nets: 20 new nets, the 13 nets
-# that the new logic taps, and the tie nets of the 6 clusters it draws on
-# (build/.../eco1/flow/eco_patch_nets.txt).
+# The ECO plan wires 20 spare gates and a spare buffer as a repeater, and
+# routes 40 nets: 21 new nets, the 13 nets that the new logic taps, and the
+# tie nets of the 6 clusters it draws on (eco1/flow/eco_patch_nets.txt).
 [[goal]]
 figure = "nets_rerouted"
-max    = 39
+max    = 40
 
 # ============================================================================
 # Modes
