@@ -483,10 +483,15 @@ drives that D pin in its place. The register and its cycle are therefore
 the RTL patch's, as the equivalence proof needs. The spares step reads the
 mapped netlist, gives each gate the mean place of its loads (a register,
 or the gates behind it), and takes the nearest free spare of its master by
-query. It reconnects the spare's pins from the tie net, makes the new
-nets, and takes the wires off every net whose pins change: the new nets,
-the nets that the logic taps, and the tie nets of the clusters it draws
-on. No cell is added, removed, moved or resized, and fill and taps stay.
+query. It reconnects the spare's pins from the tie net and makes the new
+nets. A spare x1 gate cannot drive a net that spans clusters within the
+slew limit, so a new net whose pins span more than spare_buffer_span
+(settings, 40 um of half perimeter) gets a free spare buffer at the mean
+place of its loads as a repeater. The step then takes the wires off every
+net whose pins change: the new nets, the nets that the logic taps, and the
+tie nets of the clusters it draws on, and writes their list. No cell is
+added, removed, moved or resized, and fill and taps stay. The finish stage
+stops on any slew or load violation, which an ECO cannot repair.
 
 The router moves neighbouring wires and clock trunks on an incremental
 route even when they are fixed or dont_touch. The route step therefore
