@@ -196,3 +196,37 @@ estimate from 336 to 215 at 900 ps and from 257 to 225 at 1000 ps. A block
 whose macros form a wall across the core should count the nets that cross
 it against the tracks left over it before it fixes its grid.
 
+
+
+4 Release 1.3
+=============
+
+Release 1.3 rebuilt both grades with the pin plan and the spare cells and
+made ECO 1 on each as a metal-only change. The RC fit was measured on each
+base and on each ECO'd layout. The post-CTS estimate comes from the base's
+tree stage, since an ECO has none of its own, and is compared with the
+signed-off slack of the base and of the ECO'd layout. The figures below are
+from runs 016 and 017, and the release run (run 018) measured the same.
+
+=============================================  =========  =========  =========  =========
+Figure                                         1000 ps    1000 ps    900 ps     900 ps
+                                               base       ECO 1      base       ECO 1
+=============================================  =========  =========  =========  =========
+Post-CTS worst setup slack with margin (SS)    36.4       36.4       29.5       29.5
+Signed-off worst setup slack (func, SS)        57.8       57.8       41.8       41.8
+Difference                                     -21.4      -21.4      -12.3      -12.3
+Largest R difference on M2 to M7               +0.1%      +0.1%      +0.1%      +0.1%
+Largest C difference on M2 to M7               -5.0%      -5.1%      -6.4%      -6.6%
+                                               (M3)       (M3)       (M3)       (M3)
+=============================================  =========  =========  =========  =========
+
+Both targets hold at both grades, with the margins and wire values of
+sections 1 and 2 unchanged. The ECO moved the slack by less than 0.1 ps and
+the largest C difference by 0.2 points, since it routed 40 of about 29,200
+nets. The 1000 ps grade's difference grew from -17.3 ps (release 1.2) to
+-21.4 ps, 3.6 ps inside the target. The tree stage reads 36.4 against
+19.6 ps, and the sign-off gained more, 57.8 against 36.9 ps, because the
+repair on the global routes kept more SLVT cells on the layout with spares
+(runs/016). A later layout that loses that gain moves the difference back
+towards zero. A block whose difference passes -25 ps lowers the tree
+stage's margin (cts_setup_margin, now 5 ps).

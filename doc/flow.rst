@@ -48,7 +48,8 @@ The floorplan draws the fixed core, places the macros, taps and pins, and
 stops if the starting utilization leaves its band. The scan swap turns each
 DFFHQNx* outside the synchronizers into the SDFHx* of the same drive and
 flavour, and the stitch chains the flops by location after global placement.
-Detailed placement repairs setup, the clock tree and global routing stages
+Detailed placement puts in the spare clusters (section 8.2) and repairs
+setup, the clock tree and global routing stages
 repair setup and hold, and each caps the SLVT share after its repair. From
 the clock tree on, a stage stops if a macro clock pin lies more than
 clock_max_skew from the registers' mean arrival. The ECO stage reads
@@ -293,13 +294,21 @@ Place                              Names                      Reason
 =================================  =========================  ======================
 constraints/\*.sdc                 Ports, clocks, instances   The block's by nature
 signoff/segrel_lir.toml            Modes, macros, crossings   The block's sign-off
-signoff/segrel_lir_*.toml          Grades' modes, files       Each grade's sign-off
-designs/                           Grade design files         Each grade's period
+signoff/segrel_lir_*.toml          Grades' and ECOs' modes,   Each configuration's
+                                   files                      sign-off
+designs/                           Grade and ECO design       Each grade's period,
+                                   files                      each ECO's sources
+eco/                               Registers, module, files   The ECO's own plan and
+                                                              patches
 Makefile, lines 28 and 29          1000ps, 900ps              Speed grades
-Makefile, line 51 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
-Makefile, lines 71 and 76          constraints/func.sdc       Stage inputs
-flow/signoff.mk, lines 102, 103    core_clk, ring_clk         Bad-input case
-flow/scan.mk, lines 42, 67, 68     scan_en, u_attr2           Bad-input cases
+Makefile, line 51                  eco1                       The ECOs
+Makefile, line 74 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
+Makefile, lines 94 and 99          constraints/func.sdc       Stage inputs
+flow/signoff.mk, lines 106, 107    core_clk, ring_clk         Bad-input case
+flow/signoff.mk, lines 246, 290    u_merge.merge_hit,         Bad-input cases
+to 298                             res_hit
+flow/scan.mk, lines 42, 54, 86,    scan_en, u_attr2,          Bad-input cases
+87, 92, 99                         res_hit
 tools/, equivalence job            segrel_lir, clocks,        Top, clocks, held and
                                    scan_en, scan_out          dropped ports
 scripts/                           Clocks, ports, pin sides   Own checks
@@ -322,8 +331,8 @@ grade builds in build/flow/ and build/views/, any other in
 build/GRADE/flow/ and build/GRADE/views/, and all share the technology
 set-up in build/tech/. The period is part of the synthesis hash, so a
 grade's stages are redone when its period changes. ``make signoff`` signs
-off every grade in turn, the main grade first, and ends with one verdict
-over both (scripts/grade_summary.py).
+off every grade in turn, the main grade first, its base and then each ECO
+on it, and ends with one verdict over all (scripts/grade_summary.py).
 
 ========================  ==========================  ===========================
 Item                      1000 ps (main)              900 ps
@@ -333,7 +342,12 @@ Locked limits             segrel_lir.limits.toml      segrel_lir_900ps.limits.to
 Design file               design.json                 designs/segrel_lir_900ps.json
 Build folder              build/flow/                 build/900ps/flow/
 Committed views           views/                      views/900ps/
-Status                    Signed off (runs/015)       Signed off (runs/015)
+ECO 1 configuration       signoff/segrel_lir_eco1     signoff/segrel_lir_900ps
+                          .toml                       _eco1.toml
+ECO 1 build and views     build/eco1/, views/eco1/    build/900ps/eco1/,
+                                                      views/900ps/eco1/
+Status                    Base and ECO 1 signed off   Base and ECO 1 signed off
+                          (runs/018)                  (runs/018)
 ========================  ==========================  ===========================
 
 Both configurations include signoff/segrel_lir_common.toml, which holds the

@@ -86,24 +86,24 @@ boundary to the chip's own cells and wires has not been checked.
 2 Clocks and timing budgets
 ===========================
 
-core_clk enters near the centre of the north edge and ring_clk on the west
-edge. The tree of each is built inside the block, ring_clk's separately
-because it is asynchronous to core_clk. The mean arrival of each clock at
-the block's registers, counted from its pin, is listed below for each
-grade. Each figure is the mean of the early and late arrivals under the 5%
-derate, on the routed layouts of release 1.2 (run 015) with their
-parasitics. The SS and FF figures are those of ``make clock-tree``, and TT
-is the sign-off's mean arrival at that corner, since that report covers
-only SS and FF. At SS and FF the two agree within 2.5 ps.
+core_clk enters at the centre of the north edge (x 180.252 um) and ring_clk
+on the west edge (y 20.124 um). The tree of each is built inside the block,
+ring_clk's separately because it is asynchronous to core_clk. The mean
+arrival of each clock at the block's registers, counted from its pin, is
+listed below for each grade's released (ECO'd) layout, from ``make
+clock-tree`` on the routed layouts of release 1.3 (runs/017 and 018) with
+their parasitics, as the mean of the early and late arrivals under the 5%
+derate. TT lies between SS and FF, and the Liberty views give it for each
+path. The bases read the same within 0.1 ps.
 
-=========  =======  ======  ======  ======  =====================================
-Clock      Grade    SS      TT      FF      Sinks
-=========  =======  ======  ======  ======  =====================================
-core_clk   1000 ps  226.7   165.1   132.2   5,071 registers and the 10 macros
-ring_clk   1000 ps  142.5   111.1   91.1    154 registers
-core_clk   900 ps   212.2   153.4   123.6   5,071 registers and the 10 macros
-ring_clk   900 ps   164.7   128.2   103.8   154 registers
-=========  =======  ======  ======  ======  =====================================
+=========  =======  ======  ======  =====================================
+Clock      Grade    SS      FF      Sinks
+=========  =======  ======  ======  =====================================
+core_clk   1000 ps  218.3   127.6   5,071 registers and the 10 macros
+ring_clk   1000 ps  139.3   86.7    154 registers
+core_clk   900 ps   203.4   118.6   5,071 registers and the 10 macros
+ring_clk   900 ps   141.7   88.6    154 registers
+=========  =======  ======  ======  =====================================
 
 The figures are in ps. A chip-level tree that balances the block against
 the parser and the forwarding block must bring core_clk to the block's pin
@@ -193,15 +193,15 @@ sign-off analyses the drop at the typical corner, whose supply is 0.7 V, so
 the budget is 14 mV on each rail. The drop of the chip's grid up to the
 block's M9 straps and the drop inside the block add, so the two levels share
 the budget as listed below. The block's figure is its sign-off figure of
-release 1.2 (run 015) on the worse rail, with ideal supplies on its 16
-straps of each net.
+release 1.3 (the ECO'd layouts, runs/017 and 018) on the worse rail, with
+ideal supplies on its 16 straps of each net.
 
 =======================================  ==================  ==================
 Share                                    1000 ps grade       900 ps grade
 =======================================  ==================  ==================
 Budget, each rail                        14.0 mV (2.0%)      14.0 mV (2.0%)
-Block (VDD, the worse rail)              6.2 mV (0.89%)      6.6 mV (0.95%)
-Chip grid up to the block's M9 straps    7.8 mV (1.11%)      7.4 mV (1.05%)
+Block (VDD, the worse rail)              6.2 mV (0.89%)      6.7 mV (0.95%)
+Chip grid up to the block's M9 straps    7.8 mV (1.11%)      7.3 mV (1.05%)
 =======================================  ==================  ==================
 
 5.3 Macro power
@@ -214,11 +214,11 @@ macro, 21.0 mW for the ten, to the power that the macros' Liberty gives each
 instance. The static IR drop analysis runs at that same power.
 
 =============================================  =========  =========
-Workload power at TT, run 015 (mW)             1000 ps    900 ps
+Workload power at TT, run 018 (mW)             1000 ps    900 ps
 =============================================  =========  =========
-Whole block                                    56.9       60.4
-Macros                                         50.7       53.8
-Of which the macros' Liberty, by difference    29.7       32.8
+Whole block                                    57.0       60.2
+Macros                                         50.8       53.8
+Of which the macros' Liberty, by difference    29.8       32.8
 Of which the specification's figures           21.0       21.0
 =============================================  =========  =========
 
@@ -354,22 +354,23 @@ not judge them. The sign-off times these registers itself, and a chip that
 times shift mode with the kit's Liberty in OpenSTA must work around the same
 fault of the model.
 
-The lines below are from the read-back of the main grade's views in run 015
-(commit 68d40b4), in its ``make signoff``. The 900 ps grade's read the same
-from views/900ps/.
+The 45 spare flops have their clocks tied, so the read-back sets them
+aside by name and count, as the flow's endpoint check does, and still
+fails on any other unclocked register. The lines below are from the
+read-back of the main grade's ECO'd views (run 017). The other three
+configurations' read the same from their own folders.
 
 .. code-block:: text
 
-   VIEWS READBACK PASS: views/segrel_lir.lef, block segrel_lir with its size and every port of the netlist
-   VIEWS READBACK PASS: views/segrel_lir_ss.lib, cell segrel_lir with every port of the netlist
-                        and the footprint as area
-   VIEWS READBACK PASS: views/segrel_lir_tt.lib, cell segrel_lir with every port of the netlist
-                        and the footprint as area
-   VIEWS READBACK PASS: views/segrel_lir_ff.lib, cell segrel_lir with every port of the netlist
-                        and the footprint as area
-   VIEWS READBACK PASS: views/segrel_lir_func.sdc, clocks core_clk and ring_clk, check_setup finds
-                        no unconstrained endpoint, unclocked register or port without delay
-   Views readback: 55 clock gates held open by the test enable in views/segrel_lir_shift.sdc,
-                   9245 endpoints untimed in OpenSTA, not judged
-   VIEWS READBACK PASS: views/segrel_lir_shift.sdc, clocks core_clk and ring_clk, check_setup finds
-                        no unclocked register or port without delay, endpoints not judged
+   VIEWS READBACK PASS: views/eco1/segrel_lir.lef, block segrel_lir with its size and every port
+                        of the netlist
+   VIEWS READBACK PASS: views/eco1/segrel_lir_ss.lib, cell segrel_lir with every port of the
+                        netlist and the footprint as area
+   Views readback: 45 spare flops unclocked in views/eco1/segrel_lir_func.sdc, as placed
+   VIEWS READBACK PASS: views/eco1/segrel_lir_func.sdc, clocks core_clk and ring_clk, check_setup
+                        finds no unconstrained endpoint, unclocked register or port without delay
+   Views readback: 45 spare flops unclocked in views/eco1/segrel_lir_shift.sdc, as placed
+   Views readback: 55 clock gates held open by the test enable in views/eco1/segrel_lir_shift.sdc,
+                   9244 endpoints untimed in OpenSTA, not judged
+   VIEWS READBACK PASS: views/eco1/segrel_lir_shift.sdc, clocks core_clk and ring_clk, check_setup
+                        finds no unclocked register or port without delay, endpoints not judged
