@@ -6,15 +6,149 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.2 adds a second speed grade at 900 ps and is described first.
-Release 1.1, which corrected the hand-off and the template of release 1.0,
-and release 1.0 follow as they were issued.
+Release 1.3 gives both speed grades one pin plan and spare cells, and
+makes ECO 1, a change of the merge rule, as a metal-only change of each
+grade's layout. It is described first. Release 1.2, which added the 900 ps
+grade, release 1.1, which corrected the hand-off and the template of
+release 1.0, and release 1.0 follow as they were issued.
 
 
-1 Release 1.2
+1 Release 1.3
 =============
 
-1.1 Changes from 1.1
+1.1 Changes from 1.2
+--------------------
+
+Release 1.3 holds each grade in two configurations: the base, rebuilt from
+the frozen RTL (commit adb6ce5) with the pin plan and the spares, and the
+ECO'd block, which is the base with ECO 1 made on spare cells alone. The
+chip takes the ECO'd block.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+One pin plan                 The floorplan places every port from a written
+(flow/2_floorplan.tcl)       plan, so both grades and both ECOs have one
+                             abstract, and the abutting blocks take their pin
+                             order from it (specification, section 6.5;
+                             integration notes, section 1.1).
+Spare cells                  45 clusters of 11 spares and a tie cell, within
+(flow/spare_cells.tcl)       25 um of every row, so that a fix can be made in
+                             metal alone (specification, section 6.6).
+Endpoint check               Each stage sets aside the spare flops, by name
+(flow/stage.tcl)             and count, and stops on any other unclocked or
+                             unconstrained endpoint.
+Testbench                    Directed rules hold under any random
+                             configuration. Seeds 1 to 20 of every run pass at
+                             both periods (440 runs, verification document,
+                             section 1.5).
+ECO 1                        A lookup with an uncorrectable way of an applying
+                             profile is a miss on DEFAULT_SUBIF, where before
+                             only that way missed (interface document, section
+                             2.7). Reviewed before it was written (design
+                             review, section 5.2), made as patches in eco/ and
+                             as a metal-only change of each grade's base on 21
+                             spares (runs/017, flow document, section 8.3).
+Four sign-off                ``make signoff`` builds and signs off both bases
+configurations               and both ECOs, each with its project checks, and
+                             gives one verdict. Each ECO's configuration
+                             freezes ports, pins, pin order, outline, base
+                             layers and the clock tree against its base.
+Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
+                             block, beside the bases' views, all four with one
+                             abstract (``make abstract-check``).
+===========================  ==================================================
+
+1.2 Base 1.3 and ECO 1
+----------------------
+
+The runs of the release are listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+016    Both bases rebuilt with the pin plan and spares and signed off.
+       The 900 ps grade kept the skew limit with the shared pins (23.8 ps),
+       so no attempt on the overflow table or the tree was needed. The
+       pin plan alone left both grades within 4 ps of release 1.2, and the
+       spares moved the placement, on which the repair kept more SLVT cells
+       and gained setup.
+017    ECO 1 at both grades: 20 gates and a repeater on spares, 40 nets
+       routed with every other net held, 0 cells added, moved or resized,
+       and every other net's wiring equal to the base's. Four attempts are
+       recorded, among them the repeater that cured a slew violation at
+       900 ps and the netlist that equiv could prove.
+018    Release run from a clean clone: all four configurations signed off.
+=====  ==================================================================
+
+Both grades gained setup margin against release 1.2 and lost hold margin,
+as listed in section 1.3. ECO 1 moved no figure of its base by more than
+0.6 ps but the worst path into GATHER.
+
+1.3 Sign-off
+------------
+
+The release run (run 018, runs/018_release_1_3.rst) started from a clean
+clone of commit 1ddb3f2 with no build folder. ``make signoff
+SIGNOFF_FLAGS=--record`` built both bases and each ECO on its base, ran
+each configuration's whole sign-off, its project checks and the read-back
+of its views, and renewed runs/signoff.csv, in 61 minutes. ``signoff run
+... --release`` then ran each configuration again under the release bars.
+Their verdict lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS segrel_lir_eco1: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS segrel_lir_900ps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS segrel_lir_900ps_eco1: 31 passed; not applicable: antenna, levels, record
+   MAKE SIGNOFF PASS: 4 configurations
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+
+The main figures of the released (ECO'd) layouts are listed below, with
+release 1.2's. The README gives the targets table.
+
+=====================================  ===================  ===================
+Figure                                 1000 ps, 1.2 to 1.3  900 ps, 1.2 to 1.3
+=====================================  ===================  ===================
+Setup, func, SS                        +36.9 to +57.8 ps    +32.2 to +41.8 ps
+Setup, shift, SS                       +96.8 to +159.6 ps   +171.5 to +195.6 ps
+Hold, FF                               +11.0 to +7.8 ps     +10.0 to +4.7 ps
+Clock skew with macros, SS             23.8 to 25.0 ps      27.4 to 23.8 ps
+Static IR drop                         0.89 to 0.89%        0.95 to 0.95%
+Power, workload, TT                    56.9 to 57.0 mW      60.4 to 60.2 mW
+SLVT share                             4.13 to 9.88%        5.98 to 14.90%
+Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
+=====================================  ===================  ===================
+
+1.4 Open items
+--------------
+
+Nothing is open at the sign-off, so there is no ``signoff/pending``. The
+items below are listed open in the README.
+
+* The 900 ps grade's hold at FF is +4.7 ps on top of the constraints' 8 ps
+  uncertainty, the smallest of any release, since the routing stage's hold
+  repair closes to its margin on estimated wires.
+* The base layouts' gain in setup comes from the repair's path on the
+  placement that the spares perturb, not from the spares, and a later
+  change of the placement can take it back (runs/016).
+* ECO 1 drops results that were provably right, since a finer rule needs
+  too many compares for spare cells (design review, DR-34). Three errors in
+  one way, and a raw-clear read, edit and write-back of a bad way, can still
+  give a silent wrong hit, as specified.
+* About 220 nets of each grade still detour round the attribute macro
+  stacks on the global routes.
+* The open items of release 1.1 (section 3.3) stand.
+
+
+2 Release 1.2
+=============
+
+2.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -49,7 +183,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-1.2 Closure of the 900 ps grade
+2.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -77,7 +211,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -114,7 +248,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -125,14 +259,14 @@ items below are listed open in the README.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers.
-* The open items of release 1.1 (section 2.3) stand, but for the hold
+* The open items of release 1.1 (section 3.3) stand, but for the hold
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Changes from 1.0
+3.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -171,7 +305,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -191,9 +325,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 3.3) stays unchecked.
+release 1.0 left unchecked (section 4.3) stays unchecked.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -211,7 +345,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -220,7 +354,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -243,7 +377,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -263,7 +397,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-3.3 Not checked
+4.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -285,7 +419,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

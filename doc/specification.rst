@@ -482,9 +482,10 @@ Count, at RTL freeze                   Value
 =====================================  ==========
 Flip-flops                             5,225
 Synthesized cells                      21,343
-Placed cells, without taps and fill    about 27,400
+Placed cells, without taps and fill    about 28,000, 540 spare cells
+                                       and ties among them (1.3)
 Taps                                   5,075
-Placed instances, without fill         about 32,500
+Placed instances, without fill         about 33,000
 Fill and decap cells                   about 60,000
 =====================================  ==========
 

@@ -145,6 +145,25 @@ x 161.0 um, and the tree builder put its root at x 166.4 um and drove the
 leaf buffers from it directly. No attempt on the overflow table's placement
 or on the tree was needed, so none is recorded.
 
+Testbench seeds
+===============
+
+The testbench left the lock before this release, and its directed steps
+now place each rule through a task that clears a full row first and tells
+the model. scripts/bench_seeds.sh ran seeds 1 to 20 of every run name at
+both periods on the frozen RTL (verification document, section 1.5):
+
+.. code-block:: text
+
+   before the correction   BENCH SEEDS FAIL: 2 of 440 runs failed: overflow at 1.0 ns seed 8,
+                           lookup at 0.9 ns seed 7
+   after the correction    BENCH SEEDS PASS: 440 runs
+
+437 of the 440 run logs were the same line for line, and the three that
+cleared a row were the two that had failed and rehash at 1.0 ns seed 20,
+whose rule had been dropped without a check failing. No seed found a fault
+of the design. CI runs the sweep on every landing.
+
 Pictures
 ========
 

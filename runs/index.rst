@@ -39,6 +39,21 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                  1000 ps
 015    68d40b4   Release, PASS,       +32.2       0      +10.0     0         0      4,527.4      015_release.rst
                  900 ps
+016    2acd8a1   Sign-off, FAIL       +57.8       0      +7.8      0         0      4,577.9      016_base_1_3.rst
+                 (record), 1000 ps
+                 base
+016    2acd8a1   Sign-off, PASS,      +41.8       0      +4.8      0         0      4,588.6      016_base_1_3.rst
+                 900 ps base
+017    cb7a310   Sign-off, FAIL       +57.8       0      +7.8      0         0      4,577.9      017_eco1.rst
+                 (record), 1000 ps
+                 ECO 1
+017    cb7a310   Sign-off, FAIL       +41.8       0      +4.7      0         0      4,588.6      017_eco1.rst
+                 (record), 900 ps
+                 ECO 1
+018    1ddb3f2   Release, PASS, both  +57.8       0      +7.8      0         0      4,577.9      018_release_1_3.rst
+                 1000 ps
+018    1ddb3f2   Release, PASS, both  +41.8       0      +4.7      0         0      4,588.6      018_release_1_3.rst
+                 900 ps
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -63,4 +78,11 @@ estimate lost 70 ps to the global routes, narrowed the M6 power pairs and
 bounded the shift paths at both grades, and dropped two trials. Its slacks
 are the flow's finish-stage estimates of the layouts that run 015 signed
 off. Run 015 is the release run of 1.2, from a clean clone with no build
-folder, which signed off both grades and renewed runs/signoff.csv.
+folder, which signed off both grades and renewed runs/signoff.csv. Run 016
+rebuilt both grades with one pin plan and spare cells and signed them off,
+and its trials separated what the pins and the spares each changed. Run 017
+made ECO 1 as a metal-only change at both grades, whose record check
+failed only for want of rows. Run 018 is the release run of 1.3, from a
+clean clone with no build folder, which signed off both bases and both
+ECOs and renewed runs/signoff.csv. Its rows give the worse of each grade's
+base and ECO.

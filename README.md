@@ -1,72 +1,87 @@
 # Segrel-LIR
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 of `segrel_lir` holds two speed grades of the block: the main
-grade with core_clk at 1.0 GHz (1000 ps) and a faster grade at 1.11 GHz
-(900 ps), both at SS. Both grades come from the same RTL, constraints and
-flow and are signed off against their own locked limits. The power grid's
-M6 pairs are narrower, so that signals cross the attribute macro stacks
-without detours, and the shift paths between the clocks are bounded to one
-core period at both grades. The RTL is unchanged. The release note is
+Release 1.3 of `segrel_lir` holds the block in two speed grades, core_clk at
+1.0 GHz (1000 ps) and at 1.11 GHz (900 ps), both at SS, with one pin plan
+for both grades and spare cells across the block. The released block of
+each grade carries ECO 1, made as a metal-only change on spare cells of
+that grade's signed-off base: a lookup in which a bank way of an applying
+profile is uncorrectable is now a miss on DEFAULT_SUBIF, where before only
+that way missed and a lower-ranked rule could win. The bases are built
+from the RTL frozen at commit adb6ce5, and the ECO's RTL, reference model
+and testbench changes are patches in [eco/](eco/). The release note is
 [doc/release.rst](doc/release.rst).
 
-The release comprises the signed-off block in both grades, its flow and
-technology set-up as the template for the other pipeline blocks
-([doc/flow.rst](doc/flow.rst)), the hand-off views of each grade under
-[views/](views/) and [views/900ps/](views/900ps/) with the integration
-notes ([doc/integration.rst](doc/integration.rst)), and the correlation
-record ([doc/correlation.rst](doc/correlation.rst)).
+The release comprises the signed-off ECO'd block and its base in both
+grades, the flow and technology set-up as the template for the other
+pipeline blocks, with the pin plan, the spare cells and the metal-only ECO
+procedure ([doc/flow.rst](doc/flow.rst)), the hand-off views under
+[views/eco1/](views/eco1/) and [views/900ps/eco1/](views/900ps/eco1/) (the
+bases' under [views/](views/) and [views/900ps/](views/900ps/), all four
+with one abstract) with the integration notes
+([doc/integration.rst](doc/integration.rst)), and the correlation record
+([doc/correlation.rst](doc/correlation.rst)).
 
-**Both grades of release 1.2 are signed off.** The release run (run 015 in
-[runs/](runs/index.rst)) started from a clean clone of commit 68d40b4 with
-no build folder. `make signoff SIGNOFF_FLAGS=--record` built and signed off
-both grades, ran every project check on each layout and renewed
-`runs/signoff.csv`, and gave **MAKE SIGNOFF PASS: 2 grades** in 30 minutes.
-`signoff run signoff/segrel_lir.toml --release` and `signoff run
-signoff/segrel_lir_900ps.toml --release` then gave **SIGNOFF PASS** (30
-checks each, the record among them). Nothing is open, so there is no
-`signoff/pending`.
+**Both grades of release 1.3, each as its base and with ECO 1, are signed
+off.** The release run (run 018 in [runs/](runs/index.rst)) started from a
+clean clone of commit 1ddb3f2 with no build folder. `make signoff
+SIGNOFF_FLAGS=--record` built and signed off all four configurations, each
+ECO on the base that it had just built, ran every project check on each
+layout and renewed `runs/signoff.csv`, and gave **MAKE SIGNOFF PASS: 4
+configurations** in 61 minutes. `signoff run ... --release` then gave
+**SIGNOFF PASS** for `signoff/segrel_lir.toml` and
+`signoff/segrel_lir_900ps.toml` (30 checks each) and for
+`signoff/segrel_lir_eco1.toml` and `signoff/segrel_lir_900ps_eco1.toml`
+(32 checks each, the frozen check, its goals and the planted fault among
+them). Nothing is open, so there is no `signoff/pending`.
 
 ## Targets and results
 
 The targets are the specification's, and the 900 ps grade has the same
-targets at its own period. The measured figures of both columns come from
-the release run on commit 68d40b4 (run 015). Figures on paths through the
-SRAM macros, and the power and IR figures, rest on the macros'
-typical-only views and are estimates.
+targets at its own period. The measured figures are those of each grade's
+released layout, the ECO'd block, in the release run (run 018) on commit
+1ddb3f2. Figures on paths through the SRAM macros, and the power and
+IR figures, rest on the macros' typical-only views and are estimates.
 
-| Target | Specification | 1000 ps grade (run 015) | 900 ps grade (run 015) | Judged by |
+| Target | Specification | 1000 ps grade, ECO 1 (run 018) | 900 ps grade, ECO 1 (run 018) | Judged by |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, 1.11 GHz | setup +36.9 ps (func), +96.8 ps (shift) | setup +32.2 ps (func), +171.5 ps (shift) | `signoff` slack |
-| Hold at FF, 8 ps | met | +11.0 ps | +10.0 ps | `signoff` slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, 1.11 GHz | setup +57.8 ps (func), +159.6 ps (shift) | setup +41.8 ps (func), +195.6 ps (shift) | `signoff` slack |
+| Hold at FF, 8 ps | met | +7.8 ps | +4.7 ps | `signoff` slack |
 | Lookup rate | 1,000 M/s, 1,111 M/s | 1,000 M/s (workload run) | 1,111 M/s (workload run) | `signoff` goals |
 | Descriptor-to-result latency | at most 12 cycles | 11 cycles | 11 cycles | `signoff` goals |
 | Outline | 4:1, long edges N and S, die at most 32,413 um2 | core 343.22 x 85.59 um, die 360.50 x 89.91 um (32,413 um2) | the same | `signoff` goals, `scripts/check_floorplan.py` |
-| Pin sides | as the specification | met | met, other places along the same edges | `scripts/check_floorplan.py` |
-| Port budgets (400 / 450 ps, ring 4 ns) | met | met, port skew 5.1 ps | met, port skew 6.9 ps | `signoff` sdc, clocks |
-| Starting utilization | 52% | 52.0% (final 54.1%) | 52.1% (final 54.2%) | `scripts/utilization.py`, floorplan stop |
+| Pins | as the specification, one plan | met, the same 283 pins as both bases and the other grade | met, the same | `scripts/check_floorplan.py`, `make abstract-check` |
+| Port budgets (400 / 450 ps, ring 4 ns) | met | met, port skew 7.1 ps | met, port skew 8.4 ps | `signoff` sdc, clocks |
+| Starting utilization | 52% | 52.0% (final 54.3%, spares 0.19 points) | 52.1% (final 54.4%) | `scripts/utilization.py`, floorplan stop |
 | Signal layers | M1 to M7 | M2 to M7, none above | M2 to M7, none above | `signoff` routing |
-| SLVT share | at most 25% | 4.1% | 6.0% | `scripts/slvt_share.py` |
-| Static IR drop | at most 2% per rail | 0.89% (6.2 mV, VDD), 0.83% VSS | 0.95% (6.6 mV, VDD), 0.89% VSS | `signoff` ir |
-| Clock skew, macros included | 30 ps at SS | 23.8 ps at SS, 19.3 ps at FF | 27.4 ps at SS, 21.2 ps at FF | `scripts/clock_tree_report.tcl` |
-| Pre-route R and C against OpenRCX, M2 to M7 | within 10% | R within 0.1%, C within 7.9% | R within 0.1%, C within 5.7% | `scripts/rc_correlation.py` |
-| Post-CTS slack with margin against sign-off | within 25 ps | -17.3 ps (19.6 against 36.9) | +0.9 ps (33.1 against 32.2) | `scripts/slack_correlation.py` |
-| Scan | full scan, 8 + 1 chains | 8 core chains of 632 to 633, ring chain of 144 | the same | `scripts/scan_shift.sh`, floorplan check |
-| Size | about 50,000 placed instances | 27,526 cells, 5,075 taps, 59,054 fill and decap | 26,904 cells, 5,075 taps, 59,665 fill and decap | specification, section 8 |
+| SLVT share | at most 25% | 9.9% | 14.9% | `scripts/slvt_share.py` |
+| Static IR drop | at most 2% per rail | 0.89% (6.2 mV, VDD) | 0.95% (6.7 mV, VDD) | `signoff` ir |
+| Clock skew, macros included | 30 ps at SS | 25.0 ps at SS, 21.3 ps at FF | 23.8 ps at SS, 21.9 ps at FF | `scripts/clock_tree_report.tcl` |
+| Pre-route R and C against OpenRCX, M2 to M7 | within 10% | R within 0.1%, C within 5.1% (M3) | R within 0.1%, C within 6.6% (M3) | `scripts/rc_correlation.py` |
+| Post-CTS slack with margin against sign-off | within 25 ps | -21.4 ps (36.4 against 57.8, base's tree stage) | -12.3 ps (29.5 against 41.8) | `scripts/slack_correlation.py` |
+| Scan | full scan, 8 + 1 chains | 8 core chains of 632 to 633, ring chain of 144, shifted on the final netlist | the same | `scripts/scan_shift.sh`, floorplan check |
+| Spare cells | 1 to 2% of the cells, every region in reach | 495 spares and 45 ties in 45 clusters (1.8%), every row within 25 um (23.1 um), 21 in use | the same, 21 in use | floorplan check |
+| Metal-only ECO | only spares, no cell added, moved or resized, other wires kept | 0 added, 0 moved, 0 resized, 40 nets rerouted (plan 40), 29,167 other nets unchanged | 0, 0, 0, 40 nets (plan 40), 29,126 other nets unchanged | `signoff` frozen and goals, `make eco-wiring` |
+| Size | about 50,000 placed instances | 27,962 cells with the spares, 5,075 taps, 58,480 fill and decap | 28,083 cells, 5,075 taps, 58,904 fill and decap | specification, section 8 |
 | DRC, LVS, equivalence, crossings | clean | clean (DRC: 0 beyond the rules that stock blocks break) | clean | `signoff` |
 | Antennas | clean | not judged: the kit has no antenna rules | not judged | `signoff` antenna (N/A) |
-| Power, workload, TT | reported | 56.9 mW at 1.0 GHz, of which 50.7 mW the macros | 60.4 mW at 1.11 GHz, of which 53.8 mW the macros | `signoff` power |
-| Hand-off views | LEF, Liberty SS/TT/FF with the footprint as area, SDC by mode | under views/, equal to the built ones | under views/900ps/, equal to the built ones | `signoff` rebuilt, `make views-readback` |
+| Power, workload, TT | reported | 57.0 mW at 1.0 GHz, of which 50.8 mW the macros | 60.2 mW at 1.11 GHz, of which 53.8 mW the macros | `signoff` power |
+| Hand-off views | LEF, Liberty SS/TT/FF with the footprint as area, SDC by mode | under views/eco1/, equal to the built ones | under views/900ps/eco1/, equal to the built ones | `signoff` rebuilt, `make views-readback` |
 
-The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps), and
-gained hold margin (+5.8 ps). The loss came with the shift bound at both
-grades, which moved its placement (runs/014). The macros' power in the
-workload figure is their typical-only Liberty at the workload's activity
-plus the specification's 2.5 mW for each bank macro and 1.5 mW for each
-attribute macro (21.0 mW), which `signoff` adds to each macro instance. The
-static IR drop analysis runs at the same total. The finish stage's own drop
-estimate reads 1.3 to 1.8 times the sign-off's worst drop (runs/010).
+ECO 1 changed 21 spare cells and 40 nets of each grade and nothing else:
+no cell was added, moved or resized, every other net kept its wiring, and
+the worst path into GATHER went from +618.0 to +266.6 ps (1000 ps) and from
++513.8 to +234.7 ps (900 ps). Every other figure of the table equals the
+base's within 0.6 ps, 0.2 ps of skew and 0.1 mW. Against release 1.2, both
+grades gained setup margin and lost hold margin at FF, and their SLVT share
+rose. The pin plan alone left both grades within 4 ps of release 1.2, and
+the gain came with the spares, which moved the placement on which the
+repair on the global routes kept more SLVT cells (runs/016). The macros'
+power in the workload figure is their typical-only Liberty at the
+workload's activity plus the specification's 2.5 mW for each bank macro
+and 1.5 mW for each attribute macro (21.0 mW), which `signoff` adds to each
+macro instance.
 
 ## The block
 
@@ -80,74 +95,81 @@ arrive over the chip's register ring and use idle descriptor slots. It is one
 flat ASAP7 block, `segrel_lir`, with ten SRAM macros, closed at 1.0 GHz and
 in a faster grade at 1.11 GHz, both at SS.
 
-<img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, 1000 ps grade, run 015" width="720">
+<img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, 1000 ps grade, base 1.3" width="720">
 
-The 900 ps grade's layout, from the same run:
+The spare cells of the 1000 ps grade's ECO'd layout, in green over the
+cells (grey) and macros (blue), with the 21 that ECO 1 uses in red:
 
-<img src="doc/figures/routed_900ps.png" alt="Routed layout of segrel_lir, 900 ps grade, run 015" width="720">
+<img src="doc/figures/spares_eco1.png" alt="Spare cells of the 1000 ps grade with ECO 1" width="720">
+
+The 900 ps grade's layout and its spares with ECO 1:
+
+<img src="doc/figures/routed_900ps.png" alt="Routed layout of segrel_lir, 900 ps grade, base 1.3" width="720">
+
+<img src="doc/figures/spares_900ps_eco1.png" alt="Spare cells of the 900 ps grade with ECO 1" width="720">
 
 ## Status
 
-Closed: the specification and review table (DR-1 to DR-26), the RTL with its
+Closed: the specification and review table (DR-1 to DR-51), the RTL with its
 reference model and testbench, constraints by mode, the flow from synthesis
 to GDS with scan, clock trees, routing, an ECO stage, the drop estimate and
 the hand-off views, the sign-off in both modes, both correlation figures,
-the fixed outline and the three goals, the clock skew margin (runs/007), the
-probe-region trial (runs/006, rejected), the record of the signed-off run
-with its paths and exceptions (runs/008), and the comparison of the flow's
-drop analysis with the sign-off's, with the M8 straps centred (runs/010).
-For the 900 ps grade, closed: the grade setting of the flow and its own
-sign-off configuration, the testbench at both core periods with the planted
-faults of the exact rules failing at each (the testbench is now locked),
-the trial through the clock tree (runs/012), the first full run (runs/013),
-the cause of its loss from the tree to the global routes and the grid fix
-for both grades (runs/014), and its sign-off with every project check and
-its own hand-off views (runs/015). The RTL is frozen at commit adb6ce5
-(specification, section 9), and the 900 ps grade needed no RTL change. No
-miss is open, so there is no `signoff/pending`.
+the fixed outline and the three goals, and both speed grades (runs 000 to
+015). For release 1.3, closed: one pin plan for both grades, checked
+between the grades and across the four abstracts; 45 spare clusters with
+their endpoint check, names and costs; the testbench's directed rules under
+any random configuration, with seeds 1 to 20 of every run passing at both
+periods; both bases rebuilt and signed off (runs/016); ECO 1 reviewed,
+patched and made metal-only at both grades, with its own configurations,
+frozen figures, planted fault, wiring check and views (runs/017); and the
+release run of all four configurations (runs/018). The RTL of the bases is
+frozen at commit adb6ce5. No miss is open, so there is no
+`signoff/pending`.
 
 Open or left alone:
 
+- The 900 ps grade's hold slack at FF is +4.7 ps on top of the
+  constraints' 8 ps hold uncertainty (1000 ps: +7.8 ps), the smallest of
+  any release. The routing stage's hold repair closes to 10 ps on
+  estimated wires, and the ECO stage repairs only missed ends.
+- The bases' gain in setup (+57.8 and +41.8 ps against +36.9 and +32.2 ps)
+  and their SLVT share (9.9% and 14.9%) come from the repair's path on a
+  placement that the spares perturbed, not from the spares themselves
+  (runs/016), and a later placement change can take the gain back. The
+  1000 ps grade's post-CTS difference is -21.4 ps against the 25 ps
+  target.
+- ECO 1 drops results that were provably right (a finer rule needs about
+  42 compares, too many for spare cells), and three errors in one way, or a
+  raw-clear read, edit and write-back of a bad way, can still give a silent
+  wrong hit, as the interface document specifies.
+- files.synth of each ECO is the base's synthesized netlist with the new
+  module's own synthesis spliced in, because a fresh synthesis of the
+  patched RTL left nine bank address pins undecided in the equivalence
+  proof (runs/017).
 - The macros have no GDS in the kit, so they stand as black boxes in the GDS
   and at DRC and LVS.
 - The macros have only a typical timing and power view, so every figure
   through a macro is an estimate.
 - Antennas are not judged, since the kit has no antenna rules.
-- The sign-off's proof of the RTL against the final netlist settles 161
-  (1000 ps) and 110 (900 ps) of 16,948 compare points, among them probe 5's
-  bank address pins, by 20,000 random cycles, and compares the outputs with
-  scan_en and test_mode low.
+- The sign-off's proof of the RTL against the final netlist settles some
+  hundred of 16,948 compare points, among them bank address pins, by 20,000
+  random cycles, and compares the outputs with scan_en and test_mode low.
 - The size falls short of the about 50,000 placed instances that the
   requirements plan, with PROFILES at its top value of 6. The specification
   gives the measured size (section 8). No logic was added to reach a size.
 - Read in OpenSTA with the kit's Liberty, the shift constraints leave the
-  9,245 endpoints behind the 55 clock gates untimed, because the kit's clock
-  gate model passes no edge with its test enable held high. `make
+  endpoints behind the 55 clock gates untimed, because the kit's clock gate
+  model passes no edge with its test enable held high. `make
   views-readback` counts them and does not judge them. `signoff` times them.
 - The finish stage's drop estimate takes its transition rate (0.086 a cycle)
   from this block's sign-off, and gives gated clock branches full activity.
-  It reads 1.3 to 1.8 times the sign-off, about 1.2 of which is the
-  difference between the flow's solver and the sign-off's (runs/010).
 - The testbench counts the edges of the exact DEFAULT_SUBIF and core reset
   rules at the clock pins, which equals the interface document's count at
-  the registers only in simulation without delays. Either outcome is
-  accepted within 50 ps before the edge (doc/verification.rst, section 4).
-- The 1000 ps grade's setup slack at SS fell from +63.1 ps (release 1.1) to
-  +36.9 ps with the shift bound at both grades (runs/014). Hold at FF rose
-  from +5.8 ps to +11.0 ps.
-- The two grades' pins stand at other places along the same edges, so their
-  abstracts differ and a chip routes to the abstract of the grade it takes.
-  Placing the 900 ps grade's pins where the main grade has them broke the
-  30 ps skew limit (38.1 ps), because overflow-table clock branches crossed
-  the west attribute stack (runs/014).
+  the registers only in simulation without delays (doc/verification.rst,
+  section 4).
 - About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers (runs/014).
-- Only the seeds that design.json lists are known to pass the testbench.
-  Of 440 runs with seeds 1 to 20 at both periods, overflow with seed 8 at
-  1.0 ns and lookup with seed 7 at 0.9 ns failed, where a directed step puts
-  a rule in a row that the random configuration already filled
-  (doc/verification.rst, section 4).
 - Verilator 5.046, which builds the bench, drops a store across a waiting
   loop (tests/cases/lost_store.sv). `scripts/lost_store.sh --bench` in CI
   lists none in the present testbench.
@@ -162,17 +184,23 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's lock, design and bench, the grades' agreement, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit f8a2f12 it ran its 13 steps in 9.1 minutes (run 015). |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's and ECO 1's lock, design and bench, the seed sweep, the grades' agreement and the four abstracts by shape with bad inputs, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement and the endpoint check's bad input, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit 1ddb3f2 it ran its 17 steps in about 13 minutes, beside the release run (run 018). |
 | `make GRADE=900ps cts` | Any target below for the 900 ps grade, in `build/900ps/` |
+| `make ECO=eco1 layout` | Any target below for ECO 1 on the grade's base, in `build/eco1/` (`build/900ps/eco1/` with GRADE=900ps) |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC |
-| `make views-copy` | Copies the LEF, Liberty and SDC views to views/ (views/900ps/ for the 900 ps grade), where sign-off holds them to the layout |
+| `make views-copy` | Copies the LEF, Liberty and SDC views to views/ (views/900ps/, views/eco1/ or views/900ps/eco1/), where sign-off holds them to the layout |
 | `make views-readback` | Reads each committed view back in OpenROAD (`views-readback-fail` for its bad inputs) |
+| `make abstract-check` | The four committed abstracts compared by outline, pins and obstructions (`abstract-check-fail` for its bad input) |
+| `make ECO=eco1 eco-wiring` | Every net but the ECO's, and the supplies, keep their base wiring (`eco-wiring-fail` for its bad input) |
+| `make signoff` | For each grade in turn, its base and then ECO 1: the layout and views, the whole `signoff run` of its configuration, the project's own checks and the read-back of the views, with a summary, then one verdict over all four (`make signoff-grade` for the configuration that GRADE and ECO name) |
+| `make picture-spares`, `make picture-routed` | The spare cells over the layout, those in use marked, and the routed layout, into doc/figures/ |
+| `make endpoint-check-fail` | The endpoint check stopping on a merge flop with its clock pin open |
+| `scripts/bench_seeds.sh` | Seeds 1 to 20 of every testbench run at both core periods (`--patch tests/cases/bench_seeds_collision.patch` for its bad input) |
 | `make drop-maps` | Maps of the finish stage's drop estimate and of the last sign-off's drop |
-| `make signoff` | For each grade in turn: the layout and views, the whole `signoff run` of its configuration, the project's own checks and the read-back of the views, with a summary, then one verdict over both grades (`make signoff-grade` for the grade that GRADE names) |
 | `make route-detours` | Each signal net's load on global routes against the placement estimate, on the tree database, with the nets that cross a macro |
 | `make stage-slack`, `make exception-endpoints` | Worst setup slack into each pipeline stage and the ten worst paths (`SLACK_STAGE=place` or `cts` at those stages, with their margins), and the endpoints under each timing exception |
-| `make grade-check` | Each grade's design file, modes and locked limits agree with the main configuration (`grade-check-fail` for its bad input, `grade-summary-fail` for the verdict over the grades) |
+| `make grade-check` | Each grade's design file, modes and locked limits agree with the main configuration (`grade-check-fail` for its bad input, `grade-summary-fail` for the verdict over the configurations) |
 | `scripts/exact_faults.sh` | The four planted faults of the exact testbench rules, each at 0.9 ns and 1.0 ns, and the present design passing |
 | `make trial-regions` | Repeats the probe-region trial of run 006 in build/trial_regions/ |
 | `tests/unit/run.sh` | Unit benches of the leaf modules, the ring node and the counters, with planted faults |
@@ -188,5 +216,6 @@ cache. Every stage is redone when the content of its inputs changes.
 | [doc/correlation.rst](doc/correlation.rst) | Pre-route RC and setup margin against the routed block |
 | [doc/integration.rst](doc/integration.rst) | Pins, budgets, resets, ring, power, test and views for the chip |
 | [doc/flow.rst](doc/flow.rst) | The flow and technology set-up as the template for the next blocks |
-| [doc/release.rst](doc/release.rst) | Release notes of 1.0, 1.1 and 1.2 |
+| [doc/release.rst](doc/release.rst) | Release notes of 1.0 to 1.3 |
+| [eco/](eco/) | ECO 1's patches of the RTL, reference model and testbench, and its plan on the layout |
 | [runs/](runs/) | Table of runs and a record of each run that decided something |
