@@ -263,6 +263,10 @@ Chain    Clock     Port bit      Flops   Pattern at out
 8        ring_clk  8             144     Unchanged
 =======  ========  ============  ======  =================
 
+The chains are the same in the bases and with ECO 1, which added no flop.
+The 45 spare flops (spare_cNN_dff_0) lie on no chain and have their clocks
+and data tied low, so an ATPG tool sees them as constant cells.
+
 
 7 Hand-off views
 ================

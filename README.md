@@ -184,7 +184,7 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's and ECO 1's lock, design and bench, the seed sweep, the grades' agreement and the four abstracts by shape with bad inputs, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement and the endpoint check's bad input, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit 1ddb3f2 it ran its 17 steps in about 13 minutes, beside the release run (run 018). |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's and ECO 1's lock, design and bench, the seed sweep, the grades' agreement and the four abstracts by shape with bad inputs, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement and the endpoint check's bad input, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit 1ddb3f2 it ran its 17 steps in about 13 minutes beside the release run (run 018), and on commit 3efee96 in 10 minutes alone. |
 | `make GRADE=900ps cts` | Any target below for the 900 ps grade, in `build/900ps/` |
 | `make ECO=eco1 layout` | Any target below for ECO 1 on the grade's base, in `build/eco1/` (`build/900ps/eco1/` with GRADE=900ps) |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
