@@ -5,7 +5,13 @@
 package lir_pkg;
 
   // Sizing
+  // The profile count, 4 to 6, is set by a configuration's design file
+  // through LIR_PROFILES. Without it the count is the released six.
+`ifdef LIR_PROFILES
+  localparam int PROFILES       = `LIR_PROFILES;
+`else
   localparam int PROFILES       = 6;
+`endif
   localparam int OVERFLOW_SIZE  = 16;
   localparam int ATTR_MACROS    = 4;
 
