@@ -49,14 +49,21 @@ set_tie_cells -high [lindex [list_file $tech_dir/tie.txt] 0] -low [lindex [list_
 # Design
 # ============================================================================
 
-set sources [list_file $file_list]
-foreach source $sources {
+# A derivative's list opens with +define+NAME[=VALUE] lines.
+set sources {}
+set defines {}
+foreach source [list_file $file_list] {
+    if {[regexp {^\+define\+(.+)$} $source -> define]} {
+        lappend defines -define $define
+        continue
+    }
     if {![file readable $source]} {
         puts stderr "synth: $file_list names $source, which cannot be read"
         exit 1
     }
+    lappend sources $source
 }
-read_rtl -top $design_name {*}$sources
+read_rtl -top $design_name {*}$defines {*}$sources
 
 # Registers pair by name and polarity with the RTL, so that the register
 # check and the equivalence proof can follow them.
