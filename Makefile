@@ -62,7 +62,35 @@ else
 FLOW_DIR      := $(BASE_FLOW_DIR)
 VIEWS_DIR     := $(GRADE_DIR)/views
 endif
-export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR COMMITTED_VIEWS
+# ============================================================================
+# Derivatives
+# ============================================================================
+
+# DERIVATIVE=p4 builds the four-profile derivative at the main grade, in
+# build/p4, from its design file's sources and defines, with the settings
+# that differ from the base's in flow/settings_p4.tcl.
+DERIVATIVES   := p4
+DERIVATIVE    ?=
+DESIGN_FILE   := $(if $(filter $(MAIN_GRADE),$(GRADE)),design.json,designs/$(GRADE_NAME).json)
+ifneq ($(DERIVATIVE),)
+ifneq ($(words $(filter $(DERIVATIVES),$(DERIVATIVE))),1)
+$(error DERIVATIVE must be empty or one of $(DERIVATIVES), not '$(DERIVATIVE)')
+endif
+ifneq ($(GRADE)$(ECO),$(MAIN_GRADE))
+$(error the derivative $(DERIVATIVE) builds only at GRADE=$(MAIN_GRADE) without an ECO)
+endif
+GRADE_DIR     := $(BUILD)/$(DERIVATIVE)
+GRADE_NAME    := $(DESIGN)_$(DERIVATIVE)
+DESIGN_FILE   := designs/$(GRADE_NAME).json
+BASE_FLOW_DIR := $(GRADE_DIR)/flow
+FLOW_DIR      := $(BASE_FLOW_DIR)
+VIEWS_DIR     := $(GRADE_DIR)/views
+COMMITTED_VIEWS := views/$(DERIVATIVE)
+STAMPS        := $(BASE_FLOW_DIR)/stamps
+LOGS          := $(BASE_FLOW_DIR)/logs
+DERIVATIVE_SETTINGS := flow/settings_$(DERIVATIVE).tcl
+endif
+export CORE_PERIOD_PS FLOW_DIR VIEWS_DIR COMMITTED_VIEWS DERIVATIVE
 PYTHON_EXE    ?= python3
 
 # The kit's layer map and cell layouts, read where they lie. The macros have
@@ -90,13 +118,24 @@ export ECO_SPEF_DIR ECO_ROUND
 content_hash = $(shell { echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum | cut -c1-16)
 
 RTL_FILES     := $(shell cat rtl/files.f 2>/dev/null)
-STAGE_COMMON  := flow/stage.tcl flow/settings.tcl flow/spare_cells.tcl tools/tools.mk Makefile
+STAGE_COMMON  := flow/stage.tcl flow/settings.tcl $(DERIVATIVE_SETTINGS) flow/spare_cells.tcl tools/tools.mk Makefile
+
+# A derivative's synthesis reads the sources and defines of its design file,
+# which name the ECO's patched copy of the RTL.
+ifneq ($(DERIVATIVE),)
+SOURCE_LIST   := $(BASE_FLOW_DIR)/sources.f
+RTL_FILES     := $(shell $(PYTHON_EXE) scripts/design_sources.py $(DESIGN_FILE) --files || echo $(DESIGN_FILE):unreadable)
+SOURCE_DEPS    = $(eco1_SRC_STAMP)
+else
+SOURCE_LIST   := rtl/files.f
+SOURCE_DEPS   :=
+endif
 CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc
 
 TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl flow/settings.tcl \
                  $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl,$(FLOW_HOME))
-SYNTH_HASH    := $(call content_hash,tools/synth.tcl rtl/files.f $(RTL_FILES) \
-                 constraints/func.sdc flow/settings.tcl,$(TECH_HASH) $(TOOL_VERSIONS) $(CORE_PERIOD_PS))
+SYNTH_HASH    := $(call content_hash,tools/synth.tcl rtl/files.f $(RTL_FILES) $(DESIGN_FILE) \
+                 constraints/func.sdc flow/settings.tcl $(DERIVATIVE_SETTINGS),$(TECH_HASH) $(TOOL_VERSIONS) $(CORE_PERIOD_PS))
 FLOORPLAN_HASH:= $(call content_hash,flow/2_floorplan.tcl $(STAGE_COMMON) $(CONSTRAINTS),$(SYNTH_HASH))
 PDN_HASH      := $(call content_hash,flow/3_pdn.tcl flow/grid.tcl $(STAGE_COMMON),$(FLOORPLAN_HASH))
 SCAN_HASH     := $(call content_hash,flow/4_scan_swap.tcl flow/scan_procs.tcl $(STAGE_COMMON),$(PDN_HASH))
@@ -141,7 +180,7 @@ endef
 # Targets
 # ============================================================================
 
-.PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank picture clean
+.PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank trial-edges picture clean
 .PHONY: cts grt route eco finish layout views views-copy pictures picture-routed picture-spares trial-regions
 all: place
 
@@ -167,13 +206,14 @@ ci-flow:   $(STITCH_STAMP)
 # Every grade shares the technology set-up, so its stamp lies beside it.
 $(TECH_STAMP):
 	@mkdir -p $(LOGS) $(TECH_DIR)/stamps
-	tclsh flow/tech/make_tech.tcl $(TECH_DIR) 2>&1 | tee $(LOGS)/tech.log
+	DERIVATIVE= tclsh flow/tech/make_tech.tcl $(TECH_DIR) 2>&1 | tee $(LOGS)/tech.log
 	@rm -f $(TECH_DIR)/stamps/tech.* && touch $@
 
-$(SYNTH_STAMP): $(TECH_STAMP)
+$(SYNTH_STAMP): $(TECH_STAMP) $(SOURCE_DEPS)
 	@mkdir -p $(LOGS) $(STAMPS)
-	@test -s rtl/files.f || { echo "synth: rtl/files.f is missing or empty" >&2; exit 1; }
-	$(SYNTH_RUN) rtl/files.f $(BASE_FLOW_DIR) $(TECH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/1_synth.log
+	$(if $(DERIVATIVE),$(PYTHON_EXE) scripts/design_sources.py $(DESIGN_FILE) --list > $(SOURCE_LIST))
+	@test -s $(SOURCE_LIST) || { echo "synth: $(SOURCE_LIST) is missing or empty" >&2; exit 1; }
+	$(SYNTH_RUN) $(SOURCE_LIST) $(BASE_FLOW_DIR) $(TECH_DIR) $(THREADS) 2>&1 | tee $(LOGS)/1_synth.log
 	@rm -f $(STAMPS)/1_synth.* && touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
@@ -285,6 +325,19 @@ trial-regions: $(SCAN_STAMP)
 	PICTURE_DEF=$(TRIAL_DIR)/7_place.def PICTURE_PNG=$(CURDIR)/$(TRIAL_DIR)/placed.png \
 	    $(PICTURE_RUN) flow/picture.tcl
 	FLOW_DIR=$(TRIAL_DIR) $(PNR_RUN) flow/9_route_global.tcl 2>&1 | tee $(TRIAL_DIR)/logs/9_route_global.log
+
+# Trial of a derivative's macro row on either long edge, each with its own
+# pin plan, through global routing in build/p4/trial_EDGE
+EDGE_TRIALS   := south north
+trial-edges: $(SYNTH_STAMP)
+	for edge in $(EDGE_TRIALS); do \
+	    dir=$(GRADE_DIR)/trial_$$edge; mkdir -p $$dir/logs; cp $(FLOW_DIR)/1_synth.v $$dir/; \
+	    for stage in 2_floorplan 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_place_detail 8_cts 9_route_global; do \
+	        FLOW_DIR=$$dir MACRO_ROW_EDGE=$$edge $(PNR_RUN) flow/$$stage.tcl > $$dir/logs/$$stage.log 2>&1 || \
+	            { tail -n 20 $$dir/logs/$$stage.log; exit 1; }; \
+	    done; \
+	    PICTURE_DEF=$$dir/7_place.def PICTURE_PNG=$(CURDIR)/$$dir/placed.png $(PICTURE_RUN) flow/picture.tcl; \
+	done
 
 # Placed layout picture
 picture: $(PLACE_STAMP)

@@ -14,7 +14,7 @@ read_constraints constraints/flow.sdc
 
 global_connect
 if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }
-check_macros {R0 MY R90 MYR90}
+check_macros $macro_orientations
 check_supply
 
 set block [ord::get_db_block]

@@ -156,7 +156,87 @@ proc place_arrangement_b {banks attributes} {
     return [list $centre_lx $centre_ux]
 }
 
+# Macro row of a derivative: every macro upright in one row flush with the
+# core edge macro_row_edge, in pairs whose pin edges face a pin-access gap
+# without rows. Non-pin edges stand back to back at the keep-out, and the
+# centre spacing keeps the pins of that edge clear of the macros. Each pair
+# is found by the patterns in macro_row_pairs, left macro first, matched
+# against the instance names without their escapes. Returns the
+# centre spacing and the band of rows beside the macro row, in um.
+proc place_macro_row {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set lx [microns [$core xMin]]
+    set ly [microns [$core yMin]]
+    set uy [microns [$core yMax]]
+    set width [microns [$core dx]]
+
+    set pairs {}
+    set found 0
+    foreach entry $::macro_row_pairs {
+        if {$entry eq "centre"} { lappend pairs centre; continue }
+        set pair {}
+        foreach pattern $entry {
+            set matches {}
+            foreach inst [macro_insts] {
+                if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} { lappend matches $inst }
+            }
+            if {[llength $matches] != 1} {
+                stop "macro row: '$pattern' matches [llength $matches] macros, not one"
+            }
+            lappend pair [lindex $matches 0]
+        }
+        lappend pairs $pair
+        incr found 2
+    }
+    if {$found != [llength [macro_insts]]} {
+        stop "macro row: the pairs hold $found of [llength [macro_insts]] macros"
+    }
+
+    set macro_width [microns [[[lindex $pairs 0 0] getMaster] getWidth]]
+    set macro_height [microns [[[lindex $pairs 0 0] getMaster] getHeight]]
+    set pair_count [expr {[llength $pairs] - 1}]
+    set gap [expr {($width - 2 * $pair_count * $macro_width - ($pair_count - 2) * $::bank_gap
+                    - $::centre_spacing) / $pair_count}]
+    puts [format "Macro row: %d pairs on the %s edge, gaps %.3f um, centre spacing %.3f um"         $pair_count $::macro_row_edge $gap $::centre_spacing]
+
+    # R0 has its pins on the west edge and MY on the east edge. The north
+    # row is mirrored in y, so that the address pins face the band there too.
+    if {$::macro_row_edge eq "south"} {
+        set y $ly
+        set orientations {MY R0}
+        set band [list [expr {$ly + $macro_height + $::macro_halo_y}] $uy]
+    } else {
+        set y [expr {floor(($uy - $macro_height) / 0.048) * 0.048}]
+        set orientations {R180 MX}
+        set band [list $ly [expr {$y - $::macro_halo_y}]]
+    }
+    set x $lx
+    set previous ""
+    foreach pair $pairs {
+        if {$pair eq "centre"} {
+            set centre_lx $x
+            set x [expr {$x + $::centre_spacing}]
+            set centre_ux $x
+            set previous centre
+            continue
+        }
+        if {$previous eq "pair"} { set x [expr {$x + $::bank_gap}] }
+        foreach inst $pair orientation $orientations at [list $x [expr {$x + $macro_width + $gap}]] {
+            place_at $inst [expr {floor($at / 0.048 + 1e-6) * 0.048}] $y $orientation
+        }
+        set x [expr {$x + 2 * $macro_width + $gap}]
+        set previous pair
+    }
+    if {abs($x - ($lx + $width)) > 0.1} { stop [format "macro row ends at %.3f, not at the core edge" $x] }
+    return [list $centre_lx $centre_ux {*}$band]
+}
+
 proc place_macros {} {
+    if {[info exists ::macro_row_edge]} {
+        set ::arrangement "row $::macro_row_edge"
+        set ::allowed_orientations {R0 MY R180 MX}
+        return [place_macro_row]
+    }
     set banks [instances_of $::bank_master]
     set attributes [instances_of $::attribute_master]
     if {[llength $banks] != 6 || [llength $attributes] != 4} {
@@ -184,7 +264,10 @@ proc insert_taps {} {
 # ============================================================================
 
 make_outline $core_width $core_height
-lassign [place_macros] centre_lx centre_ux
+set core [[ord::get_db_block] getCoreArea]
+set band [list [microns [$core yMin]] [microns [$core yMax]]]
+lassign [place_macros] centre_lx centre_ux band_ly band_uy
+if {[info exists band_ly] && $band_ly ne ""} { set band [list $band_ly $band_uy] }
 check_macros $allowed_orientations
 insert_taps
 
@@ -207,12 +290,14 @@ if {abs($start - $core_utilization) > $utilization_band} {
 # slot free, so that each ring and scan bit on the east edge faces its
 # twin on the west. The clock enters at the centre of the north edge,
 # above the root of the tree.
+# The side pins are centred on the band of rows beside a macro row, and the
+# pitch of each edge is a setting.
 set pin_plan {
-    north  M5  0.576  {desc_valid desc_handle desc_port desc_outer_vid core_rst_n core_clk
-                       desc_inner_vid desc_tag_present desc_ethertype}
-    south  M5  0.576  {res_valid res_handle res_hit res_subif res_error res_attr}
-    west   M4  1.056  {scan_in scan_en test_mode ring_rst_n ring_clk ring_in_valid ring_in_data}
-    east   M4  1.056  {scan_out - - - - ring_out_valid ring_out_data}
+    north  M5  {desc_valid desc_handle desc_port desc_outer_vid core_rst_n core_clk
+                desc_inner_vid desc_tag_present desc_ethertype}
+    south  M5  {res_valid res_handle res_hit res_subif res_error res_attr}
+    west   M4  {scan_in scan_en test_mode ring_rst_n ring_clk ring_in_valid ring_in_data}
+    east   M4  {scan_out - - - - ring_out_valid ring_out_data}
 }
 set pin_depth 0.084
 set pin_width 0.024
@@ -250,17 +335,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set placed {}
-foreach {edge layer pitch entries} $pin_plan {
+foreach {edge layer entries} $pin_plan {
+    set pitch [dict get $pin_pitch $edge]
     set slots {}
     foreach entry $entries { lappend slots {*}[plan_ports $entry] }
     set along [expr {$edge in {north south} ? "x" : "y"}]
-    set middle [expr {$along eq "x" ? ([$core xMin] + [$core xMax]) / 2 : ([$core yMin] + [$core yMax]) / 2}]
-    lassign [nearest_track $layer $along $middle] centre step
+    set middle [expr {$along eq "x" ? ([$core xMin] + [$core xMax]) / 2 :
+                      (round([lindex $band 0] * $dbu) + round([lindex $band 1] * $dbu)) / 2}]
     set pitch_dbu [expr {round($pitch * $dbu)}]
-    if {$pitch_dbu % $step || (([llength $slots] - 1) * $pitch_dbu / 2) % $step} {
+    lassign [nearest_track $layer $along [expr {$middle - ([llength $slots] - 1) * $pitch_dbu / 2}]] first step
+    if {$pitch_dbu % $step} {
         stop "pin plan: the $edge pitch $pitch um leaves slots off the $layer tracks"
     }
-    set first [expr {$centre - ([llength $slots] - 1) * $pitch_dbu / 2}]
+    set centre [expr {$first + ([llength $slots] - 1) * $pitch_dbu / 2}]
     foreach port $slots {
         set at [expr {double($first) / $dbu}]
         set first [expr {$first + $pitch_dbu}]
@@ -286,12 +373,40 @@ foreach bterm [$block getBTerms] {
 }
 
 # The descriptor and result pins stand in the centre channel between the
-# attribute macro stacks, which the result and key logic faces.
+# attribute macro stacks, which the result and key logic faces. Beside a
+# macro row only the pins of its edge are held there.
+set channel_edges [expr {[info exists macro_row_edge] ? $macro_row_edge : {north south}}]
 foreach bterm [$block getBTerms] {
-    if {![dict exists $placed [$bterm getName]] || [dict get $placed [$bterm getName]] ni {north south}} continue
+    if {![dict exists $placed [$bterm getName]] || [dict get $placed [$bterm getName]] ni $channel_edges} continue
     set box [$bterm getBBox]
     if {[microns [$box xMin]] < $centre_lx || [microns [$box xMax]] > $centre_ux} {
         stop "pin plan: [$bterm getName] lies outside the centre channel"
+    }
+}
+
+# No pin faces a macro keep-out nearer than pin_clearance um to the core
+# edge, so that every pin's layer can leave the edge into rows.
+foreach bterm [$block getBTerms] {
+    if {![dict exists $placed [$bterm getName]]} continue
+    set edge [dict get $placed [$bterm getName]]
+    set box [$bterm getBBox]
+    foreach inst [macro_insts] {
+        set macro [$inst getBBox]
+        set halo_x [expr {round($macro_halo * $dbu)}]
+        set halo_y [expr {round($macro_halo_y * $dbu)}]
+        if {$edge in {north south}} {
+            if {[$box xMax] <= [$macro xMin] - $halo_x || [$box xMin] >= [$macro xMax] + $halo_x} continue
+            set depth [expr {$edge eq "south" ? [$macro yMin] - $halo_y - [$core yMin] :
+                                                [$core yMax] - [$macro yMax] - $halo_y}]
+        } else {
+            if {[$box yMax] <= [$macro yMin] - $halo_y || [$box yMin] >= [$macro yMax] + $halo_y} continue
+            set depth [expr {$edge eq "west" ? [$macro xMin] - $halo_x - [$core xMin] :
+                                               [$core xMax] - [$macro xMax] - $halo_x}]
+        }
+        if {[microns $depth] < $pin_clearance} {
+            stop [format "pin plan: %s faces %s at %.2f um from the core edge" \
+                [$bterm getName] [$inst getName] [microns $depth]]
+        }
     }
 }
 

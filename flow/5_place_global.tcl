@@ -5,7 +5,7 @@
 source flow/stage.tcl
 open_stage $build_dir/4_scan.odb
 read_constraints constraints/flow.sdc
-check_macros {R0 MY R90 MYR90}
+check_macros $macro_orientations
 
 # ============================================================================
 # Starting utilization

@@ -48,7 +48,7 @@ cap_slvt $slvt_cap
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }
-check_macros {R0 MY R90 MYR90}
+check_macros $macro_orientations
 check_supply
 
 # ============================================================================

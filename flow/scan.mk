@@ -65,12 +65,21 @@ scan-shift-fail: $(SCAN_STAMP_USED)
 # ============================================================================
 
 # The pins are held equal to the other grade's, whose layout is placed first.
+# A derivative has a pin plan of its own, held equal to its committed
+# abstract.
 OTHER_PLACE_DEF := $(OTHER_GRADE_DIR)/flow/7_place.def
+ABSTRACT_LEF    := $(COMMITTED_VIEWS)/$(DESIGN).lef
 
+ifeq ($(DERIVATIVE),)
 floorplan-check: $(FLOORPLAN_STAMP_USED)
 	$(MAKE) --no-print-directory GRADE=$(OTHER_GRADE) ECO= place
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
 	    --pins-of $(OTHER_PLACE_DEF)
+else
+floorplan-check: $(FLOORPLAN_STAMP_USED)
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
+	    --pins-lef $(ABSTRACT_LEF)
+endif
 
 # The planted faults are a turned macro, a cell in its halo, a result pin on
 # the north edge and a layout without spare cells, and nothing else may
@@ -87,7 +96,8 @@ floorplan-check-fail: $(FLOORPLAN_STAMP_USED)
 	grep -q 'scan_gate_2 in the halo of u_attr2' $(SCAN_WORK)/floorplan_bad.log
 	grep -q '^FAIL  pin sides: .*res_valid is on the north edge' $(SCAN_WORK)/floorplan_bad.log
 	grep -q '^FAIL  spare cells: the layout has no spare cells' $(SCAN_WORK)/floorplan_bad.log
-	grep -q '^4 passed, 3 failed' $(SCAN_WORK)/floorplan_bad.log
+	grep -q '^5 passed, 3 failed' $(SCAN_WORK)/floorplan_bad.log
+ifeq ($(DERIVATIVE),)
 	$(MAKE) --no-print-directory GRADE=$(OTHER_GRADE) ECO= place
 	awk '$$1 == "-" {pin = ($$2 == "res_hit")} pin && match($$0, /FIXED \( [0-9]+/) { \
 	    x = substr($$0, RSTART + 8, RLENGTH - 8); sub(/FIXED \( [0-9]+/, "FIXED ( " (x + 576)); moved = 1; pin = 0 } \
@@ -97,5 +107,15 @@ floorplan-check-fail: $(FLOORPLAN_STAMP_USED)
 	    echo "floorplan-check-fail: a moved pin passed" >&2; exit 1; fi
 	grep '^FAIL' $(SCAN_WORK)/pins_moved.log
 	grep -q '^FAIL  pin plan: 1 pins differ: res_hit at ' $(SCAN_WORK)/pins_moved.log
-	grep -q '^7 passed, 1 failed' $(SCAN_WORK)/pins_moved.log
+	grep -q '^8 passed, 1 failed' $(SCAN_WORK)/pins_moved.log
+else
+	awk '$$1 == "PIN" {pin = ($$2 == "res_hit")} pin && $$1 == "RECT" {$$2 += 0.576; $$4 += 0.576; moved = 1} \
+	    {print} END {exit !moved}' $(ABSTRACT_LEF) > $(SCAN_WORK)/abstract_moved.lef
+	if $(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
+	    --pins-lef $(SCAN_WORK)/abstract_moved.lef > $(SCAN_WORK)/pins_moved.log; then \
+	    echo "floorplan-check-fail: a moved pin passed" >&2; exit 1; fi
+	grep '^FAIL' $(SCAN_WORK)/pins_moved.log
+	grep -q '^FAIL  pin plan: 1 pins differ: res_hit at ' $(SCAN_WORK)/pins_moved.log
+	grep -q '^8 passed, 1 failed' $(SCAN_WORK)/pins_moved.log
+endif
 	@echo "floorplan-check-fail: the bad layouts failed as expected"

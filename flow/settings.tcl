@@ -116,6 +116,9 @@ set channel_widths      {W1 40 W2 30 centre 74 E2 30 E1 40}
 # the router reaches it only over the lower macro's obstruction.
 set attribute_gap       0.96
 
+# Orientations that the stages after the floorplan accept
+set macro_orientations  {R0 MY R90 MYR90}
+
 # Keep-out around each macro. Above the banks it is two rows, so that the
 # rows over the banks span the whole core and the core keeps its width.
 set macro_halo          2.0
@@ -129,6 +132,8 @@ set slvt_cap            0.25
 
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+set pin_pitch           {north 0.576  south 0.576  west 1.056  east 1.056}
+set pin_clearance       14.0
 
 # ============================================================================
 # Power grid
@@ -239,3 +244,13 @@ set route_seed          1
 # macro draws the specification's power (section 6.4) on top of its Liberty.
 set drop_activity       0.086
 set macro_power_mw      {fakeram_256x128 2.5  fakeram_256x64 1.5}
+
+# ============================================================================
+# Derivatives
+# ============================================================================
+
+# A derivative's settings that differ from these stand in one file of its
+# own, read last.
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+    source flow/settings_$::env(DERIVATIVE).tcl
+}

@@ -19,7 +19,7 @@ FINAL_SPEF      := $(FLOW_DIR)/final.spef
 RC_SPEF         := $(CHECKS_DIR)/rc/final.spef
 
 CLOCK_TREE      = CLOCK_TREE_DB=$(FINAL_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) $(PNR_RUN) scripts/clock_tree_report.tcl
-RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), --rtl $(ECO_SOURCES)/$(ECO)/rtl)
+RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), --rtl $(ECO_SOURCES)/$(ECO)/rtl)$(if $(DERIVATIVE), --design $(DESIGN_FILE))
 UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
 RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
@@ -38,17 +38,22 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 # ============================================================================
 
 # Each grade in turn, main grade first, its base and then each ECO on that
-# base. A configuration's layout is rebuilt first, and every step after it
-# runs even when one fails, so that the summary lists every miss.
+# base, and then each derivative. A configuration's layout is rebuilt first,
+# and every step after it runs even when one fails, so that the summary
+# lists every miss.
 SIGNOFF_LOGS    := $(BUILD)/signoff_checks/grades
-SIGNOFF_RUNS    := $(foreach grade,$(GRADES),$(grade) $(ECOS:%=$(grade)_%))
+SIGNOFF_RUNS    := $(foreach grade,$(GRADES),$(grade) $(ECOS:%=$(grade)_%)) $(DERIVATIVES)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for run in $(SIGNOFF_RUNS); do \
-	    grade=$${run%%_*}; eco=$${run#$$grade}; eco=$${eco#_}; \
-	    echo "== grade $$grade$${eco:+, $$eco}"; \
-	    $(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$run.log; \
+	    if [[ " $(DERIVATIVES) " == *" $$run "* ]]; then \
+	        echo "== derivative $$run"; vars="DERIVATIVE=$$run"; \
+	    else \
+	        grade=$${run%%_*}; eco=$${run#$$grade}; eco=$${eco#_}; \
+	        echo "== grade $$grade$${eco:+, $$eco}"; vars="GRADE=$$grade ECO=$$eco"; \
+	    fi; \
+	    $(MAKE) --no-print-directory $$vars signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$run.log; \
 	done
 	@$(PYTHON) scripts/grade_summary.py $(SIGNOFF_RUNS:%=$(SIGNOFF_LOGS)/%.log)
 

@@ -39,12 +39,41 @@ proc spare_channels {} {
     return $channels
 }
 
+# Band of rows beside a macro row, which holds every row, in database units
+proc spare_band {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set halo [expr {round($::macro_halo_y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set low [$core yMin]
+    set high [$core yMax]
+    foreach inst [macro_insts] {
+        set box [$inst getBBox]
+        if {$::macro_row_edge eq "south"} {
+            set low [expr {max($low, [$box yMax] + $halo)}]
+        } else {
+            set high [expr {min($high, [$box yMin] - $halo)}]
+        }
+    }
+    return [list $low $high]
+}
+
 # Cluster centres: each channel gets one column for every spare_column_width
 # of its width, and each column spare_rows clusters spread over the height.
+# Beside a macro row the columns span the core and the clusters the band.
 proc spare_sites {} {
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set sites {}
+    if {[info exists ::macro_row_edge]} {
+        lassign [spare_band] low high
+        set columns [expr {int(ceil(double([$core dx]) / $dbu / $::spare_column_width))}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+            for {set row 0} {$row < $::spare_rows} {incr row} {
+                lappend sites [list $x [expr {$low + round(($row + 0.5) * ($high - $low) / $::spare_rows)}]]
+            }
+        }
+        return $sites
+    }
     foreach channel [spare_channels] {
         lassign $channel low high
         set columns [expr {max(1, int(ceil(double($high - $low) / $dbu / $::spare_column_width)))}]

@@ -23,6 +23,11 @@ UTILIZATION_TOLERANCE = 0.02
 # give none.
 UPRIGHT = {"N", "FN"}
 TURNED = {"W", "FE"}
+
+# A derivative's macro row (specification, 10.2 Floorplan) stands upright on
+# its edge, mirrored in y on the north edge so that the address pins face the
+# band.
+ROW_ORIENTATIONS = {"south": {"N", "FN"}, "north": {"S", "FS"}}
 BANK_MASTER = "fakeram_256x128"
 ARRANGEMENT_HEIGHT = 86.0
 
@@ -228,7 +233,8 @@ def check_outline(design, core):
 
 
 def core_area(design, masters):
-    # Rows give the core; the site height closes the top row.
+    # Rows and macros give the core, since a macro row flush with the core
+    # edge has no rows beside it; the site height closes the top row.
     site_height = None
     for name, master in masters.items():
         if master["class"] == "CORE" and master["size"]:
@@ -239,6 +245,11 @@ def core_area(design, masters):
     y_min = min(r[1] for r in rows)
     x_max = max(r[0] + r[3] * r[5] for r in rows)
     y_max = max(r[1] for r in rows) + round(site_height * dbu)
+    for component in macros_of(design, masters).values():
+        if component["place"] is not None:
+            box = cell_box(component, masters, dbu)
+            x_min, y_min = min(x_min, box[0]), min(y_min, box[1])
+            x_max, y_max = max(x_max, box[2]), max(y_max, box[3])
     return x_min, y_min, x_max, y_max
 
 
@@ -266,7 +277,7 @@ def macros_of(design, masters):
             if masters[c["master"]]["class"].startswith("BLOCK")}
 
 
-def check_macros(design, masters, core, grid, halo_default, arrangement_height):
+def check_macros(design, masters, core, grid, halo_default, arrangement_height, row_edge=None):
     dbu = design["dbu"]
     macros = macros_of(design, masters)
     if not macros:
@@ -274,6 +285,10 @@ def check_macros(design, masters, core, grid, halo_default, arrangement_height):
     faults = []
     core_height = (core[3] - core[1]) / dbu
     arrangement = "A" if core_height >= arrangement_height else "B"
+    if row_edge is not None:
+        if row_edge not in ROW_ORIENTATIONS:
+            raise CheckError(f"the settings put the macro row on the '{row_edge}' edge")
+        arrangement = f"row {row_edge}"
     grid_dbu = round((grid or 0) * dbu)
     halos = {}
     for name, macro in sorted(macros.items()):
@@ -281,7 +296,9 @@ def check_macros(design, masters, core, grid, halo_default, arrangement_height):
             faults.append(f"{name} is not placed")
             continue
         x, y, orient = macro["place"]
-        if arrangement == "B" and macro["master"] == BANK_MASTER:
+        if row_edge is not None:
+            allowed = ROW_ORIENTATIONS[row_edge]
+        elif arrangement == "B" and macro["master"] == BANK_MASTER:
             allowed = TURNED
         else:
             allowed = UPRIGHT
@@ -291,6 +308,8 @@ def check_macros(design, masters, core, grid, halo_default, arrangement_height):
         box = cell_box(macro, masters, dbu)
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             faults.append(f"{name} at ({x / dbu:.3f}, {y / dbu:.3f}) lies outside the core")
+        if row_edge is not None and box[1 if row_edge == "south" else 3] != core[1 if row_edge == "south" else 3]:
+            faults.append(f"{name} at ({x / dbu:.3f}, {y / dbu:.3f}) is not flush with the {row_edge} core edge")
         if grid_dbu <= 0:
             faults.append("the technology LEF gives no MANUFACTURINGGRID")
         elif x % grid_dbu or y % grid_dbu:
@@ -355,6 +374,97 @@ def check_pins(design):
     if faults:
         raise CheckError(f"{len(faults)} pins: " + "; ".join(faults[:12]))
     return ", ".join(f"{side} {count}" for side, count in counted.items())
+
+
+# Ring and scan twins, which meet by abutment when the east edge of one
+# block touches the west edge of the next
+SIDE_TWINS = [("scan_out", "scan_in"), ("ring_out_valid", "ring_in_valid"), ("ring_out_data", "ring_in_data")]
+
+
+def check_side_slots(design):
+    faults = []
+    pairs = 0
+    for east, west in SIDE_TWINS:
+        for name, pin in sorted(design["pins"].items()):
+            match = re.fullmatch(re.escape(east) + r"(\[\d+\])?", name)
+            if not match:
+                continue
+            twin = design["pins"].get(west + (match.group(1) or ""))
+            if twin is None:
+                faults.append(f"{name} has no twin {west}{match.group(1) or ''}")
+            elif pin["place"] is None or twin["place"] is None:
+                faults.append(f"{name} or its twin is not placed")
+            elif pin["place"][1] != twin["place"][1] or pin["shape"] != twin["shape"]:
+                faults.append(f"{name} at y {pin['place'][1] / design['dbu']:.3f} faces its twin at "
+                              f"{twin['place'][1] / design['dbu']:.3f}")
+            else:
+                pairs += 1
+    if not pairs and not faults:
+        raise CheckError("no ring or scan pins found")
+    if faults:
+        raise CheckError(f"{len(faults)} east pins off their west slots: " + "; ".join(faults[:8]))
+    return f"{pairs} east ring and scan pins face their west twins"
+
+
+def read_lef_pins(path, macro, dbu):
+    # Pin rectangles of the block's abstract, in the DEF's database units,
+    # with the abstract's origin at the die's
+    pins = {}
+    inside = False
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:2] == ["END", macro]:
+                break
+            elif inside and words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif inside and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif inside and pin and words[0] == "RECT":
+                pins[pin].append((layer, tuple(round(float(v) * dbu) for v in words[1:5])))
+            elif inside and pin and words[:2] == ["END", pin]:
+                pin = None
+    if not pins:
+        raise CheckError(f"{path} has no pins of MACRO {macro}")
+    return pins
+
+
+def check_pin_abstract(design, path, macro):
+    # Every signal pin as the committed abstract gives it
+    dbu = design["dbu"]
+    abstract = read_lef_pins(path, macro, dbu)
+    faults = []
+    count = 0
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        shapes = abstract.get(name)
+        if shapes is None or pin["place"] is None or pin["shape"] is None:
+            faults.append(f"{name} is missing here or in the abstract")
+            continue
+        layer = pin["shape"][0]
+        x, y, _ = pin["place"]
+        try:
+            x0, y0, x1, y1 = (int(pin["shape"][i]) for i in (2, 3, 6, 7))
+        except (ValueError, IndexError):
+            raise CheckError(f"unparsed shape of {name}: {pin['shape']}")
+        box = (x + x0, y + y0, x + x1, y + y1)
+        if (layer, box) not in shapes:
+            faults.append(f"{name} at ({box[0] / dbu:.3f}, {box[1] / dbu:.3f}) on {layer}, "
+                          f"abstract {[(l, tuple(v / dbu for v in b)) for l, b in shapes][:1]}")
+    extra = sorted(set(abstract) - set(design["pins"]) - {"VDD", "VSS"})
+    if extra:
+        faults.append(f"the abstract has pins the layout lacks: {extra[:5]}")
+    if faults:
+        raise CheckError(f"{len(faults)} pins differ: " + "; ".join(faults[:8]))
+    return f"{count} pins equal in place, layer and shape to {path}"
 
 
 def read_scan_report(path):
@@ -678,12 +788,20 @@ def main():
     parser.add_argument("--settings", action="append",
                         help="flow settings to read (default: flow/*.tcl, flow/*.mk, build/tech/setup.tcl)")
     parser.add_argument("--pins-of", help="the other grade's DEF, whose pins must equal these")
+    parser.add_argument("--pins-lef", help="the committed abstract, whose pins must equal these")
+    parser.add_argument("--macro", default="segrel_lir", help="the block's name in --pins-lef")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    # A derivative's own settings are read last, and no other derivative's.
+    derivative = os.environ.get("DERIVATIVE", "")
     settings_files = args.settings or sorted(
-        glob.glob(os.path.join(root, "flow", "*.tcl")) + glob.glob(os.path.join(root, "flow", "*.mk"))
+        path for path in glob.glob(os.path.join(root, "flow", "*.tcl"))
+        if not os.path.basename(path).startswith("settings_")) + sorted(
+        glob.glob(os.path.join(root, "flow", "*.mk"))
         + glob.glob(os.path.join(root, "build", "tech", "setup.tcl")))
+    if derivative and not args.settings:
+        settings_files.append(os.path.join(root, "flow", f"settings_{derivative}.tcl"))
     scan_report = args.scan_report or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
 
     results = []
@@ -713,10 +831,14 @@ def main():
     run("outline", check_outline, design, core)
     run("utilization", check_utilization, start, masters, core_area(start, masters))
     run("macros", check_macros, design, masters, core, grid, settings[2],
-        float(settings[1].get("arrangement_min_height", ARRANGEMENT_HEIGHT)))
+        float(settings[1].get("arrangement_min_height", ARRANGEMENT_HEIGHT)),
+        settings[1].get("macro_row_edge"))
     run("pin sides", check_pins, design)
+    run("side slots", check_side_slots, design)
     if other is not None:
         run("pin plan", check_pin_plan, design, other)
+    if args.pins_lef:
+        run("pin plan", check_pin_abstract, design, args.pins_lef, args.macro)
     run("scan chains", check_chains, design, masters, scan_report)
     run("spare cells", check_spares, design, masters, core, settings, scan_report)
     run("settings", check_settings, design, settings)

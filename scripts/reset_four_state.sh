@@ -5,16 +5,18 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 [--rtl DIR] [--patch FILE] [--work DIR]" >&2
+    echo "usage: $0 [--rtl DIR | --design FILE] [--patch FILE] [--work DIR]" >&2
     exit 2
 }
 
 rtl_dir=rtl
+design_file=
 patch_file=
 work=build/reset/four_state
 while [[ $# -gt 0 ]]; do
     case $1 in
         --rtl)   rtl_dir=$2; shift 2 ;;
+        --design) design_file=$2; shift 2 ;;
         --patch) patch_file=$2; shift 2 ;;
         --work)  work=$2; shift 2 ;;
         *)       usage ;;
@@ -34,7 +36,8 @@ gate_models=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ao_models=$platform/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 bench=tests/reset/reset_four_state_tb.sv
 
-for file in "$rtl_dir/files.f" "$bench" models/fakeram_256x128.sv models/fakeram_256x64.sv "$gate_models" "$ao_models"; do
+[[ -z $design_file || -z $patch_file ]] || fail "--patch applies to an RTL folder, not to --design"
+for file in ${design_file:-$rtl_dir/files.f} "$bench" models/fakeram_256x128.sv models/fakeram_256x64.sv "$gate_models" "$ao_models"; do
     [[ -s $file ]] || fail "missing $file"
 done
 rm -rf "$work"
@@ -54,14 +57,22 @@ if [[ -n $patch_file ]]; then
     rtl_dir=$work/copy/rtl
 fi
 
+# A derivative's design file gives its sources and defines.
 list=$work/files.f
 : > "$list"
-while read -r source; do
-    [[ -z $source || $source == \#* ]] && continue
-    file=$rtl_dir/$(basename "$source")
-    [[ -s $file ]] || fail "missing $file"
-    echo "$file" >> "$list"
-done < "$rtl_dir/files.f"
+if [[ -n $design_file ]]; then
+    python3 scripts/design_sources.py "$design_file" --list > "$list" || fail "cannot read $design_file"
+    while read -r file; do
+        [[ $file == +define+* || -s $file ]] || fail "missing $file"
+    done < "$list"
+else
+    while read -r source; do
+        [[ -z $source || $source == \#* ]] && continue
+        file=$rtl_dir/$(basename "$source")
+        [[ -s $file ]] || fail "missing $file"
+        echo "$file" >> "$list"
+    done < "$rtl_dir/files.f"
+fi
 printf '%s\n' models/fakeram_256x128.sv models/fakeram_256x64.sv "-v $gate_models" "-v $ao_models" "$bench" >> "$list"
 
 # ============================================================================
@@ -69,7 +80,7 @@ printf '%s\n' models/fakeram_256x128.sv models/fakeram_256x64.sv "-v $gate_model
 # ============================================================================
 
 log=$work/run.log
-echo "reset_four_state: RTL from $rtl_dir${patch_file:+ with $patch_file}"
+echo "reset_four_state: RTL from ${design_file:-$rtl_dir}${patch_file:+ with $patch_file}"
 status=0
 $SIM_RUN -f "$list" > "$log" 2>&1 || status=$?
 

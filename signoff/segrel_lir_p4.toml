@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# segrel_lir_p4.toml    Sign-off of the four-profile derivative
+# ----------------------------------------------------------------------------
+
+include  = ["signoff/segrel_lir_p4.limits.toml", "signoff/segrel_lir_common.toml"]
+design   = "designs/segrel_lir_p4.json"
+patience = 3
+
+[files]
+synth = "build/p4/flow/1_synth.v"
+def   = "build/p4/flow/final.def"
+gds   = "build/p4/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The derivative's LEF abstract, Liberty views at SS, TT and FF and
+# constraints by mode are committed under views/p4/.
+[[rebuilt]]
+committed = "views/p4/*.lef"
+built     = "build/p4/views/*.lef"
+
+[[rebuilt]]
+committed = "views/p4/*.lib"
+built     = "build/p4/views/*.lib"
+
+[[rebuilt]]
+committed = "views/p4/segrel_lir_*.sdc"
+built     = "build/p4/views/segrel_lir_*.sdc"
