@@ -355,7 +355,7 @@ pictures: $(FINISH_STAMP)
 
 # The final layout of each grade and ECO into the documents, and the spare
 # cells over it, those in use marked
-FIGURE_SUFFIX := $(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))$(if $(ECO),_$(ECO))
+FIGURE_SUFFIX := $(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE))
 
 picture-routed: $(LAST_STAMP)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/routed$(FIGURE_SUFFIX).png \

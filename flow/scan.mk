@@ -83,8 +83,9 @@ endif
 
 # The planted faults are a turned macro, a cell in its halo, a result pin on
 # the north edge and a layout without spare cells, and nothing else may
-# fail. Then res_hit is moved one slot east in a copy of the other grade's
-# layout.
+# fail. Then ring_out_data[0] leaves its west twin's slot in a copy of this
+# layout, and res_hit is moved one slot east in a copy of the other grade's
+# layout, or of a derivative's committed abstract.
 floorplan-check-fail: $(FLOORPLAN_STAMP_USED)
 	@mkdir -p $(SCAN_WORK)
 	if $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def \
@@ -97,6 +98,16 @@ floorplan-check-fail: $(FLOORPLAN_STAMP_USED)
 	grep -q '^FAIL  pin sides: .*res_valid is on the north edge' $(SCAN_WORK)/floorplan_bad.log
 	grep -q '^FAIL  spare cells: the layout has no spare cells' $(SCAN_WORK)/floorplan_bad.log
 	grep -q '^5 passed, 3 failed' $(SCAN_WORK)/floorplan_bad.log
+	awk '$$1 == "-" {pin = ($$2 == "ring_out_data[0]")} pin && match($$0, /FIXED \( [0-9]+ [0-9]+/) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    sub(/FIXED \( [0-9]+ [0-9]+/, "FIXED ( " word[3] " " (word[4] + 384)); moved = 1; pin = 0 } \
+	    {print} END {exit !moved}' $(FLOORPLAN_DEF) > $(SCAN_WORK)/side_moved.def
+	if $(FLOORPLAN_CHECK) $(SCAN_WORK)/side_moved.def --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
+	    > $(SCAN_WORK)/side_moved.log; then \
+	    echo "floorplan-check-fail: an east pin off its west twin passed" >&2; exit 1; fi
+	grep '^FAIL' $(SCAN_WORK)/side_moved.log
+	grep -q '^FAIL  side slots: 1 east pins off their west slots: ring_out_data\[0\] at y ' $(SCAN_WORK)/side_moved.log
+	grep -q '^7 passed, 1 failed' $(SCAN_WORK)/side_moved.log
 ifeq ($(DERIVATIVE),)
 	$(MAKE) --no-print-directory GRADE=$(OTHER_GRADE) ECO= place
 	awk '$$1 == "-" {pin = ($$2 == "res_hit")} pin && match($$0, /FIXED \( [0-9]+/) { \

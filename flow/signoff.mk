@@ -31,7 +31,7 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
         stage-slack route-detours exception-endpoints views-readback views-readback-fail drop-maps \
         grade-check grade-check-fail grade-summary-fail endpoint-check-fail \
-        abstract-check abstract-check-fail eco-wiring eco-wiring-fail
+        abstract-check abstract-check-fail eco-wiring eco-wiring-fail release-compare release-compare-fail
 
 # ============================================================================
 # Whole sign-off
@@ -355,3 +355,36 @@ drop-maps: $(FINISH_STAMP)
 	    --panel VDD $(SIGNOFF_IR_DIR)/VDD.voltage.csv $(DROP_SUPPLY) \
 	    --panel VSS $(SIGNOFF_IR_DIR)/VSS.voltage.csv 0
 
+
+# ============================================================================
+# Released configurations unchanged
+# ============================================================================
+
+# The released configurations rebuilt here against a build of the release
+# commit in RELEASE_BUILD (a clone's build folder): netlists and final DEFs
+# equal by content.
+RELEASE_BUILD   ?=
+COMPARE_BUILDS  := scripts/compare_builds.sh
+
+release-compare:
+	@test -n "$(RELEASE_BUILD)" || { echo "release-compare: give RELEASE_BUILD" >&2; exit 1; }
+	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO= finish
+	$(MAKE) --no-print-directory GRADE=900ps ECO= finish
+	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO=eco1 finish
+	$(MAKE) --no-print-directory GRADE=900ps ECO=eco1 finish
+	$(COMPARE_BUILDS) $(RELEASE_BUILD) $(BUILD) | tee $(BUILD)/release_compare.txt
+
+# A copy of this build with one line added to the 900 ps ECO's final DEF
+release-compare-fail:
+	rm -rf $(BUILD)/compare_bad
+	for dir in flow 900ps/flow eco1/flow 900ps/eco1/flow; do \
+	    mkdir -p $(BUILD)/compare_bad/$$dir; \
+	    cp $(BUILD)/$$dir/1_synth.v $(BUILD)/$$dir/final.def $(BUILD)/$$dir/final.v $(BUILD)/compare_bad/$$dir/ || exit 1; \
+	done
+	echo "# changed" >> $(BUILD)/compare_bad/900ps/eco1/flow/final.def
+	if $(COMPARE_BUILDS) $(BUILD) $(BUILD)/compare_bad > $(BUILD)/compare_bad.log; then \
+	    echo "release-compare-fail: a changed DEF passed" >&2; exit 1; fi
+	cat $(BUILD)/compare_bad.log
+	grep -q '^900ps/eco1/flow    final.def .* DIFFERENT$$' $(BUILD)/compare_bad.log
+	grep -q '^COMPARE FAIL: 1 of 12 files differ' $(BUILD)/compare_bad.log
+	@echo "release-compare-fail: the bad input failed as expected"

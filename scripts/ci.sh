@@ -66,6 +66,10 @@ step eco_sources make eco1-sources
 step signoff_function_eco1 signoff_step build/signoff/ci_function_eco1 signoff/segrel_lir_eco1.toml -j 8 \
     --only lock,design,bench
 
+# The four-profile derivative's bench at its own profile count
+step signoff_function_p4 signoff_step build/signoff/ci_function_p4 signoff/segrel_lir_p4.toml -j 8 \
+    --only lock,design,bench
+
 # Seeds 1 to 20 of every run at both periods
 step bench_seeds scripts/bench_seeds.sh
 
@@ -100,6 +104,12 @@ step signoff_early signoff_step build/signoff/ci_early "$config" -j 8 --early bu
 step flow_900ps make GRADE=900ps place
 step signoff_early_900ps signoff_step build/signoff/ci_early_900ps "$grade_config" -j 8 \
     --early build/900ps/flow/7_place.def
+
+# The derivative through detailed placement, and its early sign-off
+step flow_p4 make DERIVATIVE=p4 place
+step signoff_early_p4 signoff_step build/signoff/ci_early_p4 signoff/segrel_lir_p4.toml -j 8 \
+    --early build/p4/flow/7_place.def
+step floorplan_p4 make DERIVATIVE=p4 floorplan-check floorplan-check-fail
 
 # Floorplan and scan targets, and the bad inputs that must fail them
 step scan_checks make scan-checks

@@ -138,11 +138,17 @@ close $channel
 # Verdict
 # ============================================================================
 
+# Every macro of the layout must be among the sinks.
+set placed_macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::macro_masters} { incr placed_macros }
+}
 lassign $limited skew macros latest
-if {$macros != 10} { fail "$limited_clock reaches $macros macro clock pins, not 10" }
+if {$placed_macros == 0} { fail "the layout has no macros of $::macro_masters" }
+if {$macros != $placed_macros} { fail "$limited_clock reaches $macros macro clock pins, not $placed_macros" }
 if {$skew > $skew_limit} {
     fail [format "%s skew %.1f ps at %s over the %.0f ps limit (latest sink %s)" \
         $limited_clock $skew $limited_corner $skew_limit $latest]
 }
-puts [format "CLOCK TREE PASS: %s skew %.1f ps at %s, limit %.0f ps, 10 macros included" \
-    $limited_clock $skew $limited_corner $skew_limit]
+puts [format "CLOCK TREE PASS: %s skew %.1f ps at %s, limit %.0f ps, %d macros included" \
+    $limited_clock $skew $limited_corner $skew_limit $macros]

@@ -88,8 +88,9 @@ ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+B
 
 
 def read_def(path, masters):
-    """Units, core box from the rows, and each component's master"""
-    design = {"path": path, "dbu": None, "rows": [], "components": {}}
+    """Units, core box from the rows, each component's master and each
+    macro's box"""
+    design = {"path": path, "dbu": None, "rows": [], "components": {}, "macro_boxes": {}}
     declared = None
     inside = False
     statement = ""
@@ -121,6 +122,9 @@ def read_def(path, masters):
             if parts[2] not in masters:
                 raise LayoutError(f"{path}:{number}: master {parts[2]} is in no LEF")
             design["components"][parts[1]] = parts[2]
+            master = masters[parts[2]]
+            if master["class"].startswith("BLOCK"):
+                design["macro_boxes"][parts[1]] = macro_box(parts, master, design["dbu"], path, number)
     if design["dbu"] is None:
         raise LayoutError(f"{path}: no UNITS DISTANCE MICRONS")
     if not design["rows"]:
@@ -132,11 +136,26 @@ def read_def(path, masters):
     return design
 
 
+def macro_box(parts, master, dbu, path, number):
+    for index, word in enumerate(parts):
+        if word in ("PLACED", "FIXED", "COVER") and parts[index + 1] == "(":
+            x, y, orientation = int(parts[index + 2]), int(parts[index + 3]), parts[index + 5]
+            width, height = (round(v * dbu) for v in master["size"])
+            if orientation in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            return x, y, x + width, y + height
+    raise LayoutError(f"{path}:{number}: macro {parts[1]} is not placed")
+
+
 def core_area_um2(design, sites):
-    # Rows span the core, each one site tall.
+    # Rows span the core, each one site tall, and a macro row flush with the
+    # core edge has no rows beside it, so macros count too.
     dbu = design["dbu"]
     x_min = y_min = float("inf")
     x_max = y_max = float("-inf")
+    for box in design["macro_boxes"].values():
+        x_min, y_min = min(x_min, box[0]), min(y_min, box[1])
+        x_max, y_max = max(x_max, box[2]), max(y_max, box[3])
     for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
         if site not in sites:
             raise LayoutError(f"row site {site} is in no LEF")
