@@ -28,7 +28,8 @@ puts [format "Placement: starting utilization %.1f%% (cells %.1f, taps %.1f, mac
 
 # The probe-region trial of run 006 (make trial-regions) holds each bank
 # probe's logic in its bank's channel. The signed-off flow does not use it.
-set probe_regions [expr {[info exists ::env(PROBE_REGIONS)] && $::env(PROBE_REGIONS)}]
+set probe_regions [expr {([info exists ::env(PROBE_REGIONS)] && $::env(PROBE_REGIONS)) ||
+                          ([info exists ::probe_regions_in_flow] && $::probe_regions_in_flow)}]
 if {$probe_regions} {
     source flow/probe_regions.tcl
 }

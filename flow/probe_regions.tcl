@@ -6,11 +6,33 @@
 # so that the bank's read and write buses stay inside the channel and only
 # the key copy and the candidate cross the strip. The channel runs from the
 # pin edge to the next macro, less the halo, over the core's height.
+#
+# Beside a macro row the probe's region is a column of the band, centred on
+# the gap that its bank's two ways face and probe_region_width um wide.
 proc probe_channel {bank} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set box [$bank getBBox]
     set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    if {[info exists ::macro_row_edge]} {
+        set dbu [$block getDbUnitsPerMicron]
+        set pin_x [expr {[$bank getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+        set facing [expr {[$bank getOrient] in {MY R180} ? 1 : -1}]
+        set gap_x $pin_x
+        foreach other [macro_insts] {
+            set other_box [$other getBBox]
+            if {$facing > 0 && [$other_box xMin] >= $pin_x && ($gap_x == $pin_x || [$other_box xMin] < $gap_x)} {
+                set gap_x [$other_box xMin]
+            } elseif {$facing < 0 && [$other_box xMax] <= $pin_x && ($gap_x == $pin_x || [$other_box xMax] > $gap_x)} {
+                set gap_x [$other_box xMax]
+            }
+        }
+        set centre [expr {($pin_x + $gap_x) / 2}]
+        set half [expr {round($::probe_region_width * $dbu / 2)}]
+        lassign [spare_band] low high
+        return [list [expr {max([$core xMin], $centre - $half)}] $low \
+                     [expr {min([$core xMax], $centre + $half)}] $high]
+    }
     if {[$bank getOrient] eq "MY"} {
         set lx [$box xMax]
         set ux [$core xMax]

@@ -62,3 +62,13 @@ set m8_strap            {width 1.6   spacing 1.0    pitch 18.0  offset 8.16}
 
 # Two rows of clusters over the band, 29.8 um apart in columns
 set spare_rows          2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Each probe's logic is held to a column of the band over its bank's gap
+# during global placement (flow/probe_regions.tcl), so that the bank's
+# buses run straight up the gap.
+set probe_regions_in_flow 1
+set probe_region_width  40.0
