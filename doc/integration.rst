@@ -378,3 +378,114 @@ configurations' read the same from their own folders.
                    9244 endpoints untimed in OpenSTA, not judged
    VIEWS READBACK PASS: views/eco1/segrel_lir_shift.sdc, clocks core_clk and ring_clk, check_setup
                         finds no unclocked register or port without delay, endpoints not judged
+
+
+8 Four-profile derivative
+=========================
+
+8.1 Slot and abutment
+---------------------
+
+The derivative ``segrel_lir_p4`` (specification, section 10) has the
+block's ports, protocol, latency, clocks and port budgets, so the parser,
+the forwarding block and the ring need no logical change. Its outline is
+316.44 um by 79.11 um, against 360.504 um by 89.910 um, and its pins stand
+at other positions. A four-profile pipeline therefore needs its own slot in
+the chip floorplan, and its neighbours are placed against the derivative's
+abstract, views/p4/segrel_lir.lef. Placed in a base's slot it would leave
+gaps to its neighbours, and its pins would not meet theirs.
+
+The east edge repeats the west edge's slots, as in the base, so ring and
+scan pins meet by abutment between two derivatives in a row. They never
+meet a base's, whose slots stand at 1.056 um from y 7.452 um (section 1.1),
+so between a derivative and a base the chip must route the ring and the
+scan chains. The routing rules of section 1.2 apply unchanged, with the
+same core margins inside the outline.
+
+8.2 Pins
+--------
+
+The pins keep the base's order by bus and bit and its sides, re-centred on
+the derivative's edges (specification, section 10.2). They have the layers,
+shapes and bit order of section 1.1. The table gives the centre of each
+bus's first and last pin in the block's coordinates, at 0.576 um pitch on
+the north edge, 0.144 um on the south edge and 0.384 um on the west and
+east edges.
+
+======  =====================  ====  ==============================  ==============================
+Edge    Bus                    Pins  First pin (um)                  Last pin (um)
+======  =====================  ====  ==============================  ==============================
+North   desc_valid             1     x 140.940                       x 140.940
+North   desc_handle            10    desc_handle[0], x 141.516       desc_handle[9], x 146.700
+North   desc_port              6     desc_port[0], x 147.276         desc_port[5], x 150.156
+North   desc_outer_vid         12    desc_outer_vid[0], x 150.732    desc_outer_vid[11], x 157.068
+North   core_rst_n             1     x 157.644                       x 157.644
+North   core_clk               1     x 158.220                       x 158.220
+North   desc_inner_vid         12    desc_inner_vid[0], x 158.796    desc_inner_vid[11], x 165.132
+North   desc_tag_present       2     desc_tag_present[0],            desc_tag_present[1],
+                                     x 165.708                       x 166.284
+North   desc_ethertype         16    desc_ethertype[0], x 166.860    desc_ethertype[15], x 175.500
+South   res_valid              1     x 152.508                       x 152.508
+South   res_handle             10    res_handle[0], x 152.652        res_handle[9], x 153.948
+South   res_hit                1     x 154.092                       x 154.092
+South   res_subif              10    res_subif[0], x 154.236         res_subif[9], x 155.532
+South   res_error              2     res_error[0], x 155.676         res_error[1], x 155.820
+South   res_attr               56    res_attr[0], x 155.964          res_attr[55], x 163.884
+West    scan_in                9     scan_in[0], y 47.196            scan_in[8], y 50.268
+West    scan_en                1     y 50.652                        y 50.652
+West    test_mode              1     y 51.036                        y 51.036
+West    ring_rst_n             1     y 51.420                        y 51.420
+West    ring_clk               1     y 51.804                        y 51.804
+West    ring_in_valid          1     y 52.188                        y 52.188
+West    ring_in_data           58    ring_in_data[0], y 52.572       ring_in_data[57], y 74.460
+East    scan_out               9     scan_out[0], y 47.196           scan_out[8], y 50.268
+East    ring_out_valid         1     y 52.188                        y 52.188
+East    ring_out_data          58    ring_out_data[0], y 52.572      ring_out_data[57], y 74.460
+======  =====================  ====  ==============================  ==============================
+
+The east slots at y 50.652 to 51.804 um are free. core_clk enters at the
+centre of the north edge and ring_clk on the west edge, as in the base.
+
+8.3 Power and test
+------------------
+
+The derivative has the base's supply pair on M9, as 14 straps of each net,
+1.6 um wide at a 21.6 um pitch, that run from y 2.151 um to 76.959 um. The
+VDD straps start at x 12.44 um and the VSS straps at x 9.84 um. The
+sign-off adds the specification's 1.5 mW for each of the twelve
+fakeram_256x64, 18 mW in all. The block's share of the IR budget is set
+from its sign-off figure, which awaits the derivative's first sign-off.
+Until then the flow's estimate at TT, 7.97 mV (1.14%) on VDD, is the only
+figure (specification, section 10.2).
+
+The scan interface and the test pins are those of section 6. The
+derivative's chains are eight core_clk chains of 536 or 537 flops and the
+ring_clk chain of 144 flops. The scan report of its layout
+(build/p4/flow/scan_chains.txt) gives each chain's order.
+Its 20 spare flops lie on no chain and have their clocks and data tied
+low.
+
+The mean clock arrivals of section 2 have not been measured on the
+derivative's routed layout. Its Liberty views carry them in their timing
+arcs.
+
+8.4 Views
+---------
+
+The derivative's views have the file names of section 7.1 and lie under
+the folders below.
+
+===============  ===============================  ===========================  ==========================
+Configuration    Sign-off                         Committed views              Built views
+===============  ===============================  ===========================  ==========================
+segrel_lir_p4    signoff/segrel_lir_p4.toml       views/p4/                    build/p4/views/
+===============  ===============================  ===========================  ==========================
+
+views/p4/ holds the abstract (segrel_lir.lef), the Liberty views at SS, TT
+and FF and the SDC views of the func and shift modes. The rebuilt check of
+the derivative's sign-off holds each committed view equal to the built one.
+Each Liberty view gives the block the area of its footprint,
+25,033.568 um2. The derivative's abstract differs from the four base
+abstracts in outline, pins and supply straps, so a chip takes the
+derivative's abstract, Liberty and SDC views together and never mixes them
+with a base's.

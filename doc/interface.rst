@@ -11,7 +11,7 @@ pipeline. It takes at most one descriptor per core cycle, looks its key up in
 PROFILES hashed exact-match banks and a 16-entry ternary overflow table, picks
 the winner by rank and returns the winner's attribute record exactly 11 core
 cycles later. Configuration and table contents are written over the register
-ring. PROFILES is 6 in this release.
+ring. PROFILES is 6 in this release, and 4 in the derivative of section 7.
 
 This document gives every number and rule that verification needs. Figures
 that depend on the layout are in the specification.
@@ -530,3 +530,43 @@ reset alone.
 
 With test_mode high, each internal reset follows its pin directly, so that
 scan can control it. scan_en opens every clock gate.
+
+
+7 Four-profile derivative
+=========================
+
+The derivative ``segrel_lir_p4`` is this block with PROFILES = 4, which its
+design file sets. Every section above applies to it with that value, and
+the table lists what differs from the released block.
+
+=============================  ===========================  ===========================
+Item                           segrel_lir                   segrel_lir_p4
+=============================  ===========================  ===========================
+PROFILES                       6                            4
+Numbers answered bad address   Bank or profile 6 or more    Bank or profile 4 or more
+Memory of each bank            One 256x128 macro            Two 256x64 macros, one
+                                                            for each way
+Macros                         10                           12, all 256x64
+Outline                        360.504 x 89.910 um          316.44 x 79.11 um
+Pin positions                  Integration notes,           Integration notes,
+                               section 1.1                  section 8.2
+Registers                      5,225                        4,455
+=============================  ===========================  ===========================
+
+A table command that names profile or bank 4 or 5 acts in the released
+block. In the derivative it completes with status bad address and acts on
+nothing, by the rule of section 5.1 for a bank or profile number of
+PROFILES or more. The home field of an overflow entry (section 2.5) keeps
+its three bits and its place in the order of section 2.7, so a home of 4
+or 5 orders as written.
+
+Each bank keeps its 256 rows of 128 bits, with way 0 in bits 63:0 and way
+1 in bits 127:64 (section 2.4), and is read and written in the same cycles
+as in the released block. Nothing seen at the ports depends on the two
+macros behind it.
+
+The ports, their names, widths, pin sides and order, the latency of 11
+cycles, the rate, the clocks, modes and resets, the register map and the
+scan interface are unchanged. Only the pin positions move with the
+smaller outline. The specification (section 10) gives the derivative's
+floorplan and size.

@@ -510,3 +510,259 @@ registers) and as a metal-only change of each grade's base layout on spare
 cells (runs/017). The reason is the specification's change of the rule: a
 lost rule may have outranked the winner, so a lookup with an uncorrectable
 way must not forward on a lower-ranked rule.
+
+
+10 Four-profile derivative
+==========================
+
+The derivative ``segrel_lir_p4`` serves pipelines that need only four
+profiles, at lower area and power. It is the block of release 1.3 with ECO
+1's merge rule, built with PROFILES = 4 on its own outline at the 1000 ps
+grade. ``make DERIVATIVE=p4`` builds it in build/p4 with the flow settings
+that differ from the base's in flow/settings_p4.tcl, and
+signoff/segrel_lir_p4.toml signs it off against the locked limits of
+signoff/segrel_lir_p4.limits.toml.
+
+10.1 Function and memories
+--------------------------
+
+The design file designs/segrel_lir_p4.json sets PROFILES to 4 through the
+define LIR_PROFILES, which the package reads. Without the define PROFILES
+stays 6. The design file takes the frozen RTL with ECO 1's patch applied,
+and names rtl/lir_sram_256x128_ways.sv in place of the bank wrapper.
+Everything else is the released block's with ECO 1's rule (interface
+document, section 2.7). Ports and their names, pin sides and order, the
+latency of exactly 11 cycles, the rate of one lookup per cycle, the clocks,
+modes and resets, the register map and the scan interface are unchanged. A
+table command that names profile or bank 4 or 5 behaves as the interface
+document (section 5.1) specifies for a number of PROFILES or more, so it
+completes with status bad address and acts on nothing.
+
+A 256x128 macro is 84.0 um high and cannot stand upright in a 74.79 um
+core, and laid-down banks failed their pin-access trial (section 6.2). Each
+bank is therefore built from two fakeram_256x64 behind the same 256x128
+wrapper, one macro for each way. The same address, chip enable and write
+enable drive both macros, way 0 holds bits 63:0 and way 1 bits 127:64, and
+the read returns way 1 over way 0. The bank keeps its 256 rows of 128 bits
+and its read and write cycles, so neither the lookup nor the table commands
+change.
+
+The derivative has the twelve macros below, all of one master.
+
+===================  =====  ==============  ===========
+Macros               Count  Size (um)       Area (um2)
+===================  =====  ==============  ===========
+Bank ways            8      16.72 x 42.0    5,617.9
+Attribute records    4      16.72 x 42.0    2,809.0
+Total                12                     8,426.9
+===================  =====  ==============  ===========
+
+The IR-drop analysis takes each macro at the specification's 1.5 mW, 18 mW
+in all against the base's 21 mW. As in the base, every timing and power
+figure that involves a macro rests on its typical view and is an estimate.
+
+10.2 Floorplan
+--------------
+
+The outline follows the rule of section 6.1 from the derivative's first
+synthesis (run 019). The floorplan counted 3,163.1 um2 of standard cells
+with the 4,451 flops at scan size, 26.3 um2 of taps and 8,426.9 um2 of
+macros, so the core area is (3,163.1 + 26.3 + 8,426.9) / 0.52 = 22,339 um2.
+At 4:1 the height is 74.73 um, which rounds up to 277 whole rows of 0.27 um
+(74.79 um), and the width is 4 x 74.79 = 299.16 um (5,540 sites of
+0.054 um). The core is 299.160 x 74.790 um = 22,374.2 um2. With the base's
+margins of 8.64 um east and west and 2.16 um north and south the die is
+316.44 x 79.11 um. The starting utilization on that core, counted as in
+section 6.1 at the start of global placement, is 51.9% (11,616.3 of
+22,374.2 um2).
+
+The twelve macros stand upright in one row, flush with the south core
+edge. Each macro has all its pins on one edge, on M4: the read data from
+0.05 to 18.2 um above the macro's lower edge, the write data from 19.1 to
+37.3 um, the address from 38.2 to 40.2 um, and the write enable, chip enable
+and clock at 41.1, 41.4 and 41.7 um. Upright on the south edge, the address
+and controls therefore lie nearest the rows above the macros, and the read
+data lowest, up to 42 um below them. The macros stand in mirrored pairs,
+R0 with its pins on the west edge and MY with its pins on the east edge,
+whose pin edges face one pin-access gap. There is one pair for the two ways
+of each bank and one for each two attribute macros, so the row has six
+gaps. The other edges of neighbouring pairs stand back to back, 2.0 um
+apart (bank_gap), at four joints. The two attribute pairs stand either side
+of a centre spacing of 17.6 um, which holds the south pins. The end macros
+are flush with the west and east core edges.
+
+The row is listed below from west to east, with the x of each macro's
+lower-left corner in the block's coordinates, as the floorplan of run 021
+placed it. Every x is snapped down to the 0.048 um grid.
+
+=================  ===========  ========
+Macro              Orientation  x (um)
+=================  ===========  ========
+Bank 0, way 0      MY           8.640
+Bank 0, way 1      R0           37.488
+Bank 1, way 0      MY           56.208
+Bank 1, way 1      R0           85.104
+Attribute 0        MY           103.824
+Attribute 1        R0           132.672
+Attribute 2        MY           166.992
+Attribute 3        R0           195.888
+Bank 2, way 0      MY           214.608
+Bank 2, way 1      R0           243.456
+Bank 3, way 0      MY           262.176
+Bank 3, way 1      R0           291.072
+=================  ===========  ========
+
+The core width is shared by the twelve macros, the four back-to-back
+joints, the centre spacing and the six gaps of width g, as
+299.16 = 12 x 16.72 + 4 x 2.0 + 17.6 + 6 g, so g = 12.153 um. After the
+snap to the grid the gaps are 12.128 and 12.176 um wide.
+
+The keep-out around each macro is 2.0 um at its sides and 0.54 um above
+it. A gap therefore leaves 12.153 - 4.0 = 8.15 um for rows, and the centre
+spacing 17.6 - 4.0 = 13.6 um. Both are under the 14 um shortest row that
+the tap rule fills, so neither holds rows, and all logic stands in the band
+above the macro row. The band runs from y 44.70 um (the macro tops at
+44.16 um and the 0.54 um keep-out) to the core top at 76.95 um. It is
+32.25 um tall (119 rows) and spans the full core width.
+
+The row has no end strips. Every side pin stands beside the band (see the
+pin plan below), so no logic needs to stand beside the macros. A strip
+would hold a row only from 16 um of width (a 14 um row and the 2 um
+keep-out), and two such strips would narrow every gap to about 6.8 um. A
+narrower strip would hold no row at all.
+
+A gap carries its bank pair's nets up to the band on the vertical layers.
+A 12.15 um gap has about 337 M3 tracks at 0.036 um, 253 M5 tracks at
+0.048 um and 189 M7 tracks at 0.064 um, about 780 before the straps. A bank
+pair has 278 pins (64 read data, 64 write data, 8 address, write enable,
+chip enable and clock on each macro), and since the two ways share the
+address, enables and clock, 268 nets.
+
+The attribute pairs 0/1 and 2/3 face the gaps centred at x 126.6 and
+189.8 um, 63.2 um apart and each 31.6 um from the core centre at
+x 158.2 um. The fetch, ECC and result logic stands above them in the middle
+of the band. A 4:1 select placed between the two gaps takes each pair's
+64-bit read data about 32 um, and a select above either gap takes the
+other pair's data about 63 um. The derivative's plan allowed about 37 um
+and 15 ps for this crossing within the FETCH and ATTR budgets of
+section 2. ATTR kept +362.3 ps at placement in run 020.
+
+Which long edge holds the macro row was decided by run 020, which placed
+and globally routed the row on each edge with its own pin plan. The south
+edge was taken. At the same placed worst slack (+48.2 ps on both edges) it
+gave 4% less wire and less congestion, the clock entered the band directly
+with 19 ps less insertion delay, and the descriptor kept its IN slack
+(388.6 ps against 209.7 ps). The north row kept more slack in READ, CHECK
+and MERGE, which the design does not need.
+
+The pin plan keeps the base's order by bus and bit and its sides
+(section 6.5), re-centred on the derivative's edges. The plan is shown
+below in the block's coordinates, 281 signal pins in all.
+
+=====  =====  =====================  ==============================================
+Edge   Layer  Pitch, span (um)       Order
+=====  =====  =====================  ==============================================
+North  M5     0.576, x 140.94 to     desc_valid, desc_handle, desc_port,
+              175.50                 desc_outer_vid, core_rst_n, core_clk,
+                                     desc_inner_vid, desc_tag_present,
+                                     desc_ethertype (61)
+South  M5     0.144, x 152.51 to     res_valid, res_handle, res_hit, res_subif,
+              163.88                 res_error, res_attr (80)
+West   M4     0.384, y 47.20 to      scan_in, scan_en, test_mode, ring_rst_n,
+              74.46                  ring_clk, ring_in_valid, ring_in_data (72)
+East   M4     0.384, y 47.20 to      scan_out, four free slots, ring_out_valid,
+              74.46                  ring_out_data (68)
+=====  =====  =====================  ==============================================
+
+The pitches and spans follow from the macro row and the band:
+
+- The descriptor enters the band directly from the north edge. It keeps
+  the base's 0.576 um (12 M5 tracks), so the parser keeps 11 tracks between
+  pins for its own routing, and its 34.56 um span is centred on the core
+  centre, with core_clk at x 158.22 um.
+- The result pins must stand in the centre spacing, clear of both
+  keep-outs, which leave 13.6 um between x 151.39 and 164.99 um. At
+  0.192 um (4 tracks) the 80 pins would span 79 x 0.192 = 15.2 um and do
+  not fit. At 0.144 um (3 tracks) they span 11.4 um, with about 1.1 um to
+  spare at each end.
+- The side pins must stand beside the band, because the end macros are
+  flush with the west and east core edges. At the base's 1.056 um the 72
+  slots would need 75 um. At 0.384 um (8 M4 tracks) they span 27.26 um,
+  centred on the band with about 2.5 um to spare at each end.
+- The east edge repeats the west edge's slots, as in the base, so ring and
+  scan pins meet by abutment between two derivatives in a row. Four east
+  slots stay free opposite scan_en, test_mode, ring_rst_n and ring_clk. The
+  slots differ from the base's, so a derivative does not abut a base.
+
+The floorplan stops on a pin that faces a macro keep-out closer than 14 um
+to the core edge (pin_clearance), and on a pin of the macro row's edge
+outside the centre spacing.
+
+Spare cells keep the base's mix and rule (section 6.6) on a grid over the
+band, which holds every row of the derivative. Ten columns stand about
+29.9 um apart across the core, one for each 30 um of its width, and two
+rows of clusters over the band's height. That gives 20 clusters with 220
+spares and 20 ties. The farthest row point lies 23.3 um from a cluster,
+within the 25 um reach, in the floorplan check of run 021.
+
+The power grid keeps the base's layers, widths and pitches (section 6.4).
+The M5 straps cross each macro's M4 stripes as on the base's upright
+macros. The M8 pairs stand at an 18.0 um pitch from 8.16 um, four pairs
+centred on the 74.79 um core, where the base has 21.6 um from 9.1 um on
+85.59 um. The finish stage's drop estimate at TT (activity 0.086, 1.5 mW
+for each macro) reads 7.97 mV (1.14%) on VDD and 7.80 mV (1.11%) on VSS in
+run 021. The sign-off's static IR figure awaits the derivative's first
+sign-off.
+
+10.3 Size
+---------
+
+The derivative's plan estimated about 3,700 flip-flops, 16,000 synthesized
+cells, 3,100 to 3,500 um2 of cells and taps, and about 23,000 placed cells
+with about 4,000 taps. The table compares these with the first synthesis
+(run 019) and with the flow figures of the first full layout (run 021).
+
+=====================================  ================  ===================
+Count                                  Plan              Measured
+=====================================  ================  ===================
+Registers                              about 3,700       4,455 (run 019)
+Synthesized cells                      about 16,000      17,363 (run 019)
+Cells at scan size and taps            3,100 to          3,189.4 um2
+                                       3,500 um2         (run 019)
+Placed cells, without taps and fill    about 23,000      22,391 (run 021)
+Taps                                   about 4,000       903 (run 021)
+Fill and decap cells                   Not estimated     39,015 (run 021)
+Macros                                 12                12
+=====================================  ================  ===================
+
+The registers exceed the estimate by 755, while the area of cells and
+taps lies within the planned range. The taps are far fewer than planned, because only the band's
+119 rows hold cells. The 22,391 placed cells include the 220 spare cells
+and their 20 ties, and take 3,693.8 um2 for a final utilization of 54.3%.
+With taps and macros the layout has 23,306 placed instances without fill.
+
+10.4 RTL freeze
+---------------
+
+The derivative's outline was fixed from the RTL of commit cad1735 by the
+figures below. The flow settings (flow/settings_p4.tcl) hold the core as
+fixed figures, and the floorplan stops if the starting utilization on that
+core leaves 52% by more than 1 point. From then on an RTL change of the
+derivative needs a reason, as in section 9.
+
+=====================================  ========================================
+Figure, at RTL freeze                  Value
+=====================================  ========================================
+Synthesized cells                      17,363
+Registers                              4,455
+Standard cells at scan size            3,163.1 um2
+Taps                                   26.3 um2 at the floorplan, 903 tap
+                                       cells in the final layout (run 021)
+Macros                                 12 x fakeram_256x64, 8,426.9 um2
+Starting utilization                   51.9%
+Core                                   299.160 x 74.790 um
+Die                                    316.44 x 79.11 um = 25,033.6 um2
+=====================================  ========================================
+
+The die area becomes a goal on die_area_um2 of at most 25,034 um2. It is
+held in signoff/segrel_lir_p4.toml until the locked limits carry it.

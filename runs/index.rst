@@ -54,6 +54,12 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                  1000 ps
 018    1ddb3f2   Release, PASS, both  +41.8       0      +4.7      0         0      4,588.6      018_release_1_3.rst
                  900 ps
+019    baf4221   Synthesis,           -172.0      -584   --        --        --     2,667.4      019_p4_synthesis.rst
+                 derivative           (est.)
+020    baf4221   Global route, both   +23.0 (GRT  0      +10.3     0 (GRT)   --     3,693.8      020_p4_edge_trial.rst
+                 edges, south row     est.)              (GRT)
+020    baf4221   Global route, both   +80.7 (GRT  0      +10.4     0 (GRT)   --     3,749.4      020_p4_edge_trial.rst
+                 edges, north row     est.)              (GRT)
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -85,4 +91,7 @@ made ECO 1 as a metal-only change at both grades, whose record check
 failed only for want of rows. Run 018 is the release run of 1.3, from a
 clean clone with no build folder, which signed off both bases and both
 ECOs and renewed runs/signoff.csv. Its rows give the worse of each grade's
-base and ECO.
+base and ECO. Run 019 is the first synthesis of the four-profile
+derivative, which set its outline, and its slacks are synthesis's estimate
+before repair. Run 020 placed and globally routed the derivative with its
+macro row on each long edge, and the south edge was taken.
