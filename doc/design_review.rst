@@ -295,7 +295,7 @@ DR-16  The model fixes PROFILES at 6 and       Medium    Model and testbench tak
        expects a command to bank 4 to                    from the design file's LIR_PROFILES.  sweep at four profiles, mutants
        complete, where the RTL answers bad               The ECO 1 tables are built for any    on the derivative's
        address. The ECO 1 bench patch has                count, and its cases use profiles 0   configuration (see
-       six-entry tables and writes profiles 4            to 3 and the highest                  doc/verification.rst, section on
+       six-entry tables and writes profiles 4            to 3 and the highest                  doc/verification.rst, section 5 on
        and 5, so it does not elaborate at                                                      the derivative)
        four profiles
 DR-17  Only two attribute macros face one      Medium    Attribute pairs either side of the    Specification, section 10.2,

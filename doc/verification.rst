@@ -337,10 +337,18 @@ dropped, and the run failed where the test states a result.
 scripts/bench_seeds.sh builds the testbench once for each speed grade, from
 design.json and designs/segrel_lir_900ps.json, and runs seeds 1 to 20 of
 every run named in the plusargs of design.json at the core period of the
-grade, four runs at a time. It writes the run, period, seed and result of
+grade, four runs at a time. It also builds the four-profile derivative from
+designs/segrel_lir_p4.json, with that file's sources and its defines passed
+to Verilator, and runs seeds 1 to 20 of every run named in that file
+(section 5). It writes the configuration, run, period, seed and result of
 each run to build/bench_seeds/summary.txt and exits 1 when a run fails. A
-build failure, a run without a verdict line or a run longer than the time
-limit of design.json (40 s) makes it exit 2.
+build failure, a run without a verdict line, a run longer than the time
+limit of its design file (40 s), a design file that cannot be read, a
+define that is not a name with an optional value, or a derivative design
+file without defines makes it exit 2. The derivative's testbench is the
+ECO 1 copy, so ``make eco1-sources`` must have written it, and a missing
+file also gives exit 2. With ``--patch``, the patch is applied to the copy
+of each testbench.
 
 The seed sweep of 2026-12-26, scripts/bench_seeds.sh, gave the results below
 for the testbench before and after the correction. Each sweep took less
@@ -399,7 +407,7 @@ Case   Lookups
 2      The same beside a winning overflow entry of rank 2, 9, and 5 with
        home 1
 3      The same beside a winning bank of another profile, the bad way in
-       profile 1, 2 and 4 in turn
+       profile 1 (rank 5), 2 (rank 1) and 3 (rank 3, as the winner) in turn
 4      A bad way in a profile that does not apply (no outer tag, disabled),
        and a profile disabled between two lookups of its damaged row
 5      Single errors, alone and beside a bad way
@@ -409,7 +417,7 @@ Case   Lookups
        directions
 8      Four core resets under forced misses, and lookups after release
 9      A read of the damaged row in an idle slot
-10     Six banks and an overflow entry hitting together
+10     Every bank and an overflow entry hitting together
 11     Forced misses back to back with hits, and a random-error phase
 12     The DEFAULT_SUBIF record with two errors, then one
 13     A hit whose own record is uncorrectable (res_error 2'b10)
@@ -442,7 +450,11 @@ DEFAULT_SUBIF taken at GATHER, the flag one cycle late, and the flag not
 qualified by the profile applying. Four of them pass the ecc and commands
 runs, so eco_miss alone catches them. These runs were made in a build folder
 of their own with the scripts' build commands, not with
-scripts/bench_seeds.sh, which reads the frozen bench.
+scripts/bench_seeds.sh, which then read only the frozen bench.
+
+The figures of this section were taken before the cases of the patch that
+named profiles 4 and 5 moved onto profiles 0 to 3 for the four-profile
+derivative. Section 5.3 lists the moves and the runs made since.
 
 
 2 Runs
@@ -613,9 +625,248 @@ The items below are not checked by the testbench.
   document's section 5.3 specifies). ECO 1 covers neither.
 - After a core reset, forced misses take subinterface 0 until DEFAULT_SUBIF
   is written, as specified.
+- At four profiles the random run draws overflow homes 0 to 3 and 7 only,
+  so homes 4 and 5 are ranked only in the directed steps of the overflow
+  run (section 5.2). Home 6 is used by no run at either count. The
+  random-error phase of eco_miss case 11 can end without a dropped winner
+  (section 5.4).
 - The interface document counts edges as they reach the registers. The
   testbench counts them at the clock pins, which is the same in the runs
   without delays that it is used for, the RTL runs and the sign-off's
   gate-level runs. In a simulation with delays, the insertion delays of the
   two clock trees would shift R and the reset pin against the
   synchronizer's clock, and the testbench would report a miss.
+
+
+5 Four-profile derivative
+=========================
+
+The derivative ``segrel_lir_p4`` is the released block with ECO 1 at four
+profiles. Its design file, designs/segrel_lir_p4.json, names the ECO 1 copy
+of the RTL with the two-macro bank wrapper and sets the define
+``LIR_PROFILES=4``, which the sign-off passes to the RTL build and to the
+testbench build. The reference model takes PROFILES from that define, and
+six when it is not set, and the testbench takes it from the model's
+package. The count has no other copy, and the testbench fails a run when it
+lies outside 4 to 6. The released configurations set no define and run at
+six profiles. The derivative runs the twelve runs of its design file, those
+of ECO 1, at 1.0 ns.
+
+5.1 Banks and profiles beyond the count
+---------------------------------------
+
+A command with a bank or profile number of PROFILES or more completes with
+status bad address and acts on nothing (interface document, sections 5.1
+and 7).
+The testbench keeps the six words of its standard profile table, and a
+configuration that enables profile 4 or 5 writes that word at four profiles
+too, where it must be refused. A rule for a bank beyond the count is sent
+as its row write, which must also be refused, and such a bank has no rows
+to cover. The commands
+run writes rows of banks 4 and 5 raw and with check bits, reads them,
+writes and reads profiles 4 and 5, and then reads the same row of every
+bank and every profile, raw, to show that no short decode of the number
+reached another bank or profile. The random run draws the bank of its
+out-of-range row writes from PROFILES to 7, which at six profiles is the
+former 6 or 7 with the same draws.
+
+Below six profiles, every run prints a line ``REFUSED N commands naming a
+bank or profile from 4 to 5`` with the refusals that the testbench checked,
+and the commands run fails when it has none. The counts of the bench check
+in build/tb_p4/so_bench are listed below. The ecc, ring, reset_both and
+rehash runs name no such bank or profile.
+
+==========  =======  ==========  =======
+Run         Refused  Run         Refused
+==========  =======  ==========  =======
+workload    2        reset_core  2
+random      8        reset_ring  1
+overflow    1        lookup      6
+commands    17       eco_miss    2
+==========  =======  ==========  =======
+
+5.2 Tests whose outcome changes
+-------------------------------
+
+The tests below expect another outcome at four profiles than at six. Every
+result is still judged against the model, and each test states its changed
+expectation, so a lookup whose stated result and the model's differ fails.
+
+=======================  ==============================================  ==========================
+Test                     Change at four profiles                         Reason
+=======================  ==============================================  ==========================
+Standard configuration   The words of profiles 4 and 5 are refused,      Only banks 0 to 3 exist
+(workload, overflow,     and lookups resolve over banks 0 to 3 and the
+commands, reset_core,    overflow table. The workload run configures
+reset_ring, lookup,      four profiles instead of six.
+eco_miss)
+random                   Profiles, rules, reads, error injection and     Draws take PROFILES
+                         the home of a rule moved to the overflow
+                         table use profiles 0 to 3. Random overflow
+                         homes are 0 to 3 or 7. Out-of-range row writes
+                         name banks 4 to 7.
+ecc                      The position sweep covers four probes. The      Profiles 4 and 5 are
+                         random bad rows that no applying profile        absent. Eco_miss case 4
+                         reads lie only under profiles 0 and 1, which    covers a disabled
+                         the frame's tags exclude, with no disabled      profile at four.
+                         profile among them.
+commands, out of range   Rows of banks 4 and 5 and profiles 4 and 5,     Interface document,
+                         written and read, complete with bad address,    section 5.1
+                         and every bank row and profile reads back as
+                         before.
+commands, read-back      Profile commands at index 5 (writes and a       Index 5 is PROFILES or
+                         read) complete with bad address and leave the   more
+                         data registers as they were.
+reset_core               Bank rows read after the reset come from        Profile 4 is absent
+                         profiles 0 to 3, and the writes met by a reset
+                         go to banks 0 to 3.
+rehash                   Every profile alone under every polynomial      Four profiles
+                         covers four profiles.
+lookup, tag tests        Profile 5, the inner-tag profile, is refused,   Profile 5 is absent
+                         and the inner-tag frame resolves on the port
+                         profile (subinterface 42). The case is then
+                         repeated with the inner-tag profile on
+                         profile 3 and gives 43.
+lookup, absent tags      Profile 4 is refused and all four frames miss.  Profile 4 is absent
+                         The case is then repeated on profile 3 with
+                         the six-profile outcomes.
+lookup, equal ranks      The rule in bank 5 is refused, and once bank    Profile 5 is absent
+                         0's rule is removed the frame misses. The case
+                         is then repeated with profiles 0 and 3 at rank
+                         4, and profile 0 wins.
+eco_miss                 Unchanged outcomes, since its cases now use     Section 5.3
+                         profiles 0 to 3 and the highest profile at
+                         every count.
+=======================  ==============================================  ==========================
+
+The overflow entries of home 4 and 5 keep their outcomes. Home is a
+priority compared as a number (interface document, section 7), so such an
+entry still ranks between homes 3 and 7. At four profiles no bank candidate has home 4 or 5, and at six
+none of these steps had one either, since banks 4 and 5 hold no rule for
+their frames. They are entry 14 of the overflow run (home 5, which wins
+over home 7), entry 11 (home 4, read back) and the entry sweep's home 4
+against home 3.
+
+5.3 ECO 1 cases on profiles 0 to 3
+----------------------------------
+
+The ECO 1 bench patch builds its tables for any count. The subinterface of
+profile p's rules comes from a function of p, and the profiles of the
+eco_miss run are fixed for profiles 0 to 3 and set by a loop above them,
+enabled, on the whole key, at rank 7 below every rule of profiles 0 to 3.
+The cases that named profiles 4 and 5 moved as listed below, so that the
+same patch serves the ECO's configurations at six profiles and the
+derivative at four. The model patch changed only in its line numbers.
+
+======  ==========================================  ==========================================
+Case    Before                                      Now
+======  ==========================================  ==========================================
+3       Bad way in profile 4 (rank 3, home 4)       Bad way in profile 3, whose rank is now 3
+                                                    (it was 6), with a frame with both tags so
+                                                    that profile 3 applies
+4       Bad way in profile 5, disabled since the    Bad way in profile 2, disabled by a write
+        start of the run                            for the case and enabled again after it
+10      Profile 5 enabled for the case, six banks   Every bank hitting, profiles above 3
+        hitting                                     enabled from the start
+11      Random errors in profiles 0, 1, 2 and 4,    Random errors in profiles 0 to 3, frames
+        frames with the inner tag only              with both tags
+19      Bad way in profile 5                        Bad way in the highest profile, 5 at six
+                                                    profiles and 3 at four
+======  ==========================================  ==========================================
+
+Case 19 stays on the highest profile because it is the case that catches
+the highest profile left out of the flag. The random-error phase of case 11
+could also lose the rules of its frames. A step that took back its last
+change could pop a rule that the phase had written, and in the ECO's
+configuration at 1.0 ns (seed 13) the moved phase ended with no dropped
+winner. A step now takes back only the changes of earlier steps.
+
+5.4 Results
+-----------
+
+The runs below were made on the final testbench, each with its own output
+folder under build/tb_p4. Each released configuration gave the same lines
+as before the change in every run but eco_miss and commands, apart from the
+simulator's own closing lines. The commands run adds the address walk of
+section 5.5 at its end, and eco_miss carries the moved cases.
+
+The bench checks ran ``signoff run signoff/NAME.toml --only
+lock,design,bench -j 4`` with ``--out`` set to the folder listed.
+
+=======================  ===========================  ========================================
+Run                      Folder under build/tb_p4     Result
+=======================  ===========================  ========================================
+segrel_lir_p4 bench      so_bench                     16 of 16 items passed, 1,000 M
+                                                      lookups/s, latency 11 cycles
+segrel_lir bench         after_segrel_lir             16 of 16 items passed
+segrel_lir_900ps bench   after_segrel_lir_900ps       16 of 16 items passed
+segrel_lir_eco1 bench    after_segrel_lir_eco1        16 of 16 items passed
+segrel_lir_900ps_eco1    after_segrel_lir_900ps_eco1  16 of 16 items passed
+bench
+Seed sweep               bench_seeds                  680 of 680 runs passed (220 at 1.0 ns,
+                                                      220 at 0.9 ns, 240 of the derivative)
+Simulator, every run of  poppy                        60 of 60 runs passed
+the five design files
+=======================  ===========================  ========================================
+
+In the seed sweep the random-error phase of eco_miss case 11 dropped a
+winner in 19 of the 20 seeds of the derivative. With seed 4 it drew no
+uncorrectable way in its 40 steps, so case 11 was counted from its directed
+lookups alone in that run.
+
+The sweep was seen to fail on bad inputs. With
+tests/cases/bench_seeds_collision.patch, applied to both copies of the
+testbench, it reported overflow with seed 8 at 1.0 ns as failed and exited
+1, as in section 1.5. The derivative's runs all passed with that patch,
+since at four profiles no seed filled the row of rule R. In a scratch copy
+of the design files, a define with a space in it, defines given as a
+string, a derivative design file without defines, a missing or truncated
+derivative design file, and a missing ECO 1 copy of the testbench each
+gave exit 2 before any build.
+
+5.5 Planted faults of the bank wrapper
+--------------------------------------
+
+The derivative's bank wrapper joins two 256x64 macros, one for each way.
+Two wiring faults of the split are planted by the patches below, which the
+derivative's sign-off configuration lists as faults that the bench must
+catch. Built in a scratch folder with the patch applied to a copy of the
+wrapper, each failed the runs listed, and the sign-off's fault check
+(``--only faults``) reported both caught.
+
+============================  ==============================  ===========================
+Patch in tests/cases          Fault                           Runs that failed
+============================  ==============================  ===========================
+sram_ways_write_data.patch    Way 0's write data drive both   8 of 12: random, ecc,
+                              macros                          commands, reset_core,
+                                                              reset_ring, rehash, lookup,
+                                                              eco_miss
+sram_ways_read_swap.patch     The two ways' read data are     10 of 12: all but ring and
+                              crossed                         rehash
+============================  ==============================  ===========================
+
+The first mutant run on the derivative (``--only coverage,mutants``) left
+one survivor, an address bit of one way's macro stuck at 0 (bit 5 of way 0
+in bank 0). Rows that differ in that bit share the way, and no run wrote
+and read back two such rows of that bank. The commands run now ends with an
+address walk, which writes
+row 0 and each row with a single address bit set in every bank, raw with
+random contents in each way, and reads them all back raw. The mutant is
+then caught by the commands run.
+
+5.6 Coverage and mutants
+------------------------
+
+The coverage and mutant checks of the derivative's configuration
+(``--only coverage,mutants``, build/tb_p4/so_mut) gave the figures below on
+the final testbench, with no exclusion.
+
+=====================  ==============================  ========
+Item                   Figure                          Bar
+=====================  ==============================  ========
+Lines                  401 of 401 (100 %)              90 %
+Branches               161 of 161 (100 %)              90 %
+Mutants, all           30 of 30 caught, 1 set aside    85 %
+Mutants, control       20 of 20 caught, 1 proved       70 %
+                       equivalent, 1 set aside
+=====================  ==============================  ========

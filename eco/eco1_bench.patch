@@ -28,8 +28,8 @@
      bit        idle;
    } core_slot_t;
  
-@@ -308,6 +322,17 @@
-   bit [56:0] standard_profile [PROFILES];
+@@ -315,6 +329,25 @@
+   int        absent_refused   = 0;
    int        next_subif = 16;
  
 +  // Subinterfaces of the eco_miss run
@@ -39,14 +39,22 @@
 +  localparam bit [9:0] MISS_ENTRY_HIGH  = 10'h290;
 +  localparam bit [9:0] MISS_ENTRY_TIE   = 10'h2C1;
 +  localparam bit [9:0] MISS_BAD_RECORD  = 10'h213;
-+  localparam bit [9:0] MISS_SUBIF [PROFILES] = '{10'h211, 10'h251, 10'h222, 10'h233, 10'h244, 10'h255};
 +
 +  bit [56:0] miss_profile [PROFILES];
++
++  // Subinterface of the rules of profile p in the eco_miss run
++  function automatic bit [9:0] miss_subif(int p);
++    case (p)
++      0:       return 10'h211;
++      1:       return 10'h251;
++      default: return 10'h200 + 10'(17 * p);
++    endcase
++  endfunction
 +
    localparam int STEADY_CYCLES = 20000;
  
    realtime watchdog_ns = 4.0e5;
-@@ -415,7 +440,7 @@
+@@ -422,7 +455,7 @@
      function automatic void fail(string message);
        error_count++;
        $display("ERROR %0.2f ns [%s]: %s", $realtime, test_name, message);
@@ -55,7 +63,7 @@
          end_run();
      endfunction
  
-@@ -434,6 +459,25 @@
+@@ -441,6 +474,25 @@
          fail("no core reset was judged with the pin falling close to the first edge");
      endfunction
  
@@ -78,10 +86,10 @@
 +        fail("no result with res_error bit 0 and a dropped winner was judged");
 +    endfunction
 +
-     function automatic void note(string message);
-       $display("NOTE %0.2f ns [%s]: %s", $realtime, test_name, message);
-     endfunction
-@@ -554,6 +598,7 @@
+     // Bank or profile that the standard table has and the profile count lacks
+     function automatic bit names_absent_profile(bit [31:0] command);
+       if (command[1:0] == TARGET_BANK)
+@@ -580,6 +632,7 @@
            text = {text, " or "};
          if (use_new)
            text = {text, result_text(expected_new.hit, expected_new.subif, expected_new.attr, expected_new.error)};
@@ -89,7 +97,7 @@
          if (pending_active && subif_exact)
            text = {text, subif_text(s.cycle)};
          else if (pending_active)
-@@ -565,6 +610,8 @@
+@@ -591,6 +644,8 @@
  
        if (pending_active && subif_exact && !results_same(expected_old, expected_new))
          judge_subif_edge(s.cycle);
@@ -98,7 +106,7 @@
  
        if (match_new && !match_old)
          pending_switched = 1'b1;
-@@ -618,6 +665,8 @@
+@@ -644,6 +699,8 @@
                         result_text(seen_res_hit, seen_res_subif, seen_res_attr, seen_res_error)));
        if (scan_en === 1'b0 && seen_scan_out !== '0)
          fail($sformatf("scan_out=%03h while scan_en is low", seen_scan_out));
@@ -107,7 +115,7 @@
  
        k     = c - LATENCY;
        state = SLOT_IDLE;
-@@ -712,6 +761,7 @@
+@@ -738,6 +795,7 @@
        core_slots[c & 63].desc    = d;
        core_slots[c & 63].state   = SLOT_UNJUDGED;
        core_slots[c & 63].matched = 1'b0;
@@ -115,7 +123,7 @@
  
        drive_desc_valid = present;
        drive_desc       = d;
-@@ -1108,6 +1158,18 @@
+@@ -1134,6 +1192,18 @@
      // Core reset bookkeeping
      // ------------------------------------------------------------------------
  
@@ -134,7 +142,7 @@
      // Called three edges after the pin fell, once the results in flight are judged
      function automatic void core_reset_seen();
        bit [1:0] target;
-@@ -1116,6 +1178,8 @@
+@@ -1142,6 +1212,8 @@
          resets_judged++;
          if (reset_close)
            resets_close_judged++;
@@ -143,7 +151,7 @@
        end
        reset_due = '0;
        subif_exact = 1'b0;
-@@ -2152,12 +2216,12 @@
+@@ -2201,12 +2273,12 @@
        send_frames('{f, f});
        check_counters();
  
@@ -158,7 +166,7 @@
        read_table(TARGET_BANK, 2, row, 1'b0);
  
        // Double error in the hitting way
-@@ -2222,6 +2286,17 @@
+@@ -2271,6 +2343,17 @@
        check_counters();
      endtask
  
@@ -176,7 +184,7 @@
      // Every single error position in both ways of every probe, then in a
      // record, with lookups running; a few double errors in each
      task automatic ecc_position_sweep();
-@@ -2238,6 +2313,18 @@
+@@ -2287,6 +2370,18 @@
          word = profile_word(MASK_ALL, 2'b00, 2'b00, 4'(p), 2'(p % 4), 1'b1);
          program_profile(p, word, frames);
        end
@@ -195,7 +203,7 @@
        for (int n = 0; n < OVERFLOW_ENTRIES; n++)
          if (model.overflow[n][113])
            write_overflow(n, '0);
-@@ -3502,6 +3589,843 @@
+@@ -3634,6 +3729,848 @@
        check_counters();
      endtask
  
@@ -375,10 +383,12 @@
 +      miss_profile[0] = profile_word(MASK_PORT | MASK_ETHER, 2'b00, 2'b00, 4'd3, 2'(random_below(4)), 1'b1);
 +      miss_profile[1] = profile_word(MASK_PORT | MASK_INNER, 2'b00, 2'b00, 4'd5, 2'(random_below(4)), 1'b1);
 +      miss_profile[2] = profile_word(MASK_PORT, 2'b00, 2'b00, 4'd1, 2'(random_below(4)), 1'b1);
-+      miss_profile[3] = profile_word(MASK_PORT | MASK_OUTER, 2'b10, 2'b10, 4'd6, 2'(random_below(4)), 1'b1);
-+      miss_profile[4] = profile_word(MASK_ALL, 2'b00, 2'b00, 4'd3, 2'(random_below(4)), 1'b1);
-+      miss_profile[5] = profile_word(MASK_PORT | MASK_INNER | MASK_ETHER, 2'b00, 2'b00, 4'd4, 2'(random_below(4)),
-+                                     1'b0);
++      miss_profile[3] = profile_word(MASK_PORT | MASK_OUTER, 2'b10, 2'b10, 4'd3, 2'(random_below(4)), 1'b1);
++
++      // The cases use profiles 0 to 3 and the highest. Profiles above 3 match
++      // the whole key at a rank below those of profiles 0 to 3.
++      for (int p = 4; p < PROFILES; p++)
++        miss_profile[p] = profile_word(MASK_ALL, 2'b00, 2'b00, 4'd7, 2'(random_below(4)), 1'b1);
 +      for (int p = 0; p < PROFILES; p++)
 +        program_profile(p, miss_profile[p], frame_pool);
 +      for (int p = 0; p < PROFILES; p++) begin
@@ -405,7 +415,7 @@
 +      forced_case_name[7]  = "row write in the idle slot between two lookups of the row";
 +      forced_case_name[8]  = "core reset under forced misses";
 +      forced_case_name[9]  = "read of an uncorrectable row in an idle slot";
-+      forced_case_name[10] = "six banks and an overflow entry hitting";
++      forced_case_name[10] = "every bank and an overflow entry hitting";
 +      forced_case_name[11] = "forced misses back to back with hits";
 +      forced_case_name[12] = "DEFAULT_SUBIF record with errors";
 +      forced_case_name[13] = "uncorrectable record of a hit";
@@ -417,9 +427,9 @@
 +      configure(6'b111111, 24, 3, 1'b0);
 +      program_miss_profiles();
 +      subifs = '{10'd0, MISS_DEFAULT, MISS_NEW_DEFAULT, MISS_ENTRY_LOW, MISS_ENTRY_HIGH, MISS_ENTRY_TIE,
-+                 MISS_BAD_RECORD, MISS_SUBIF[1] ^ 10'h003};
++                 MISS_BAD_RECORD, miss_subif(1) ^ 10'h003};
 +      for (int p = 0; p < PROFILES; p++)
-+        subifs.push_back(MISS_SUBIF[p]);
++        subifs.push_back(miss_subif(p));
 +      foreach (subifs[i])
 +        write_record(subifs[i], record_word(miss_attributes(subifs[i])));
 +      reg_write(ADDR_DEFAULT_SUBIF, 32'(MISS_DEFAULT));
@@ -450,13 +460,13 @@
 +      int         row;
 +
 +      miss_frame(f);
-+      rule    = rule_entry(1, f, MISS_SUBIF[1]);
++      rule    = rule_entry(1, f, miss_subif(1));
 +      row     = model.row_of(1, f);
 +      current = model.bank[1][row];
 +      if (current[63:0] == rule)
 +        current[63:0] = '0;
 +      change_row(1, row, current[63:0], rule);
-+      expect_case(0, f, 1'b1, MISS_SUBIF[1], 2'b00, miss_attributes(MISS_SUBIF[1]), "control of case 1");
++      expect_case(0, f, 1'b1, miss_subif(1), 2'b00, miss_attributes(miss_subif(1)), "control of case 1");
 +      clear_counters();
 +      change_row(1, row, bad_entry(), rule);
 +      expect_forced(1, f, "way 0 uncorrectable, way 1 hits");
@@ -492,18 +502,19 @@
 +      write_overflow(9, '0);
 +    endtask
 +
-+    // Case 3: profile 0 hits, and profiles 1 (rank 5), 2 (rank 1) and 4
-+    // (rank 3, home 4) in turn hold the uncorrectable way
++    // Case 3: profile 0 hits, and profiles 1 (rank 5), 2 (rank 1) and 3
++    // (rank 3, home 3) in turn hold the uncorrectable way. The frame has
++    // both tags, so that profile 3 applies.
 +    task automatic miss_other_profile();
 +      lir_desc_t f;
 +      int        way;
 +      int        damaged [3];
 +
-+      miss_frame(f);
-+      set_rule(0, f, MISS_SUBIF[0], way);
-+      expect_case(0, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "control of case 3");
++      miss_frame(f, 2'b11);
++      set_rule(0, f, miss_subif(0), way);
++      expect_case(0, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "control of case 3");
 +      clear_counters();
-+      damaged = '{1, 2, 4};
++      damaged = '{1, 2, 3};
 +      foreach (damaged[i]) begin
 +        set_damage(damaged[i], f);
 +        expect_forced(3, f, $sformatf("profile %0d uncorrectable", damaged[i]));
@@ -511,11 +522,11 @@
 +        restore_rows(1);
 +      end
 +      expect_counters(3, 0, 3, 0, 0);
-+      expect_case(0, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "control after case 3");
++      expect_case(0, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "control after case 3");
 +      restore_rows();
 +    endtask
 +
-+    // Case 4: profile 3 without the outer tag, profile 5 disabled, and
++    // Case 4: profile 3 without the outer tag, profile 2 disabled, and
 +    // profile 1 disabled between two lookups of its damaged row. A probe
 +    // that does not apply keeps the row that it read last, so the same key
 +    // with both tags reads the damaged row of profile 3 just ahead.
@@ -526,12 +537,15 @@
 +      bit [56:0] word;
 +
 +      miss_frame(f);
-+      set_rule(0, f, MISS_SUBIF[0], way);
++      set_rule(0, f, miss_subif(0), way);
 +      clear_counters();
 +      set_damage(3, f);
-+      expect_case(4, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "profile 3 needs the outer tag");
-+      set_damage(5, f);
-+      expect_case(4, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "profile 5 disabled");
++      expect_case(4, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "profile 3 needs the outer tag");
++      word = miss_profile[2];
++      word[56] = 1'b0;
++      write_profile(2, word);
++      set_damage(2, f);
++      expect_case(4, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "profile 2 disabled");
 +      expect_counters(4, 0, 0, 0, 0);
 +      g = f;
 +      g.tag_present = 2'b11;
@@ -543,11 +557,12 @@
 +      word = miss_profile[1];
 +      word[56] = 1'b0;
 +      write_profile(1, word);
-+      expect_case(4, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "profile 1 disabled");
++      expect_case(4, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "profile 1 disabled");
 +      write_profile(1, miss_profile[1]);
 +      expect_forced_miss(4, f, "profile 1 enabled again");
 +      expect_counters(4, 0, 3, 0, 0);
 +      restore_rows();
++      write_profile(2, miss_profile[2]);
 +    endtask
 +
 +    // Case 5: key bit 12 corrected, then beside an uncorrectable way, then
@@ -559,13 +574,13 @@
 +      bit [127:0] current;
 +
 +      miss_frame(f);
-+      set_rule(0, f, MISS_SUBIF[0], way);
++      set_rule(0, f, miss_subif(0), way);
 +      row     = model.row_of(0, f);
 +      current = model.bank[0][row];
 +      current[64*way + 12] ^= 1'b1;
 +      change_row(0, row, current[63:0], current[127:64]);
 +      clear_counters();
-+      expect_case(5, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "key bit 12 corrected");
++      expect_case(5, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "key bit 12 corrected");
 +      expect_counters(5, 1, 0, 0, 0);
 +      clear_counters();
 +      set_damage(1, f);
@@ -577,7 +592,7 @@
 +      current[64*way + 63] ^= 1'b1;
 +      change_row(0, row, current[63:0], current[127:64]);
 +      clear_counters();
-+      expect_case(5, f, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "check bit 6 corrected");
++      expect_case(5, f, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "check bit 6 corrected");
 +      expect_counters(5, 1, 0, 0, 0);
 +      restore_rows();
 +    endtask
@@ -592,7 +607,7 @@
 +      bit [63:0] damaged;
 +
 +      miss_frame(f);
-+      set_rule(0, f, MISS_SUBIF[0], way);
++      set_rule(0, f, miss_subif(0), way);
 +      set_damage(1, f);
 +      record  = model.record[MISS_DEFAULT];
 +      damaged = double_error(record, 63);
@@ -630,7 +645,7 @@
 +      int        way;
 +
 +      miss_frame(f);
-+      set_rule(0, f, MISS_SUBIF[0], way);
++      set_rule(0, f, miss_subif(0), way);
 +      change_row(1, model.row_of(1, f), bad_entry(), bad_entry());
 +      set_damage(2, f);
 +      clear_counters();
@@ -657,34 +672,29 @@
 +
 +    // Cases 10 and 19: a frame with both tags and a rule in every bank and
 +    // in entry 4, so that profile 2 wins, then an uncorrectable way beside
-+    // the rule of profile 1 and of profile 5
++    // the rule of profile 1 and of the highest profile
 +    task automatic miss_all_candidates();
 +      lir_desc_t h;
-+      bit [56:0] word;
 +      int        way;
 +      int        kept;
 +
-+      word = miss_profile[5];
-+      word[56] = 1'b1;
-+      program_profile(5, word, frame_pool);
 +      miss_frame(h, 2'b11);
 +      for (int p = 0; p < PROFILES; p++)
-+        set_rule(p, h, MISS_SUBIF[p], way);
++        set_rule(p, h, miss_subif(p), way);
 +      write_overflow(4, overflow_word(build_key(h), MASK_ALL, 2'b00, 2'b00, 4'd2, 3'd7, MISS_ENTRY_LOW, 1'b1));
-+      expect_case(0, h, 1'b1, MISS_SUBIF[2], 2'b00, miss_attributes(MISS_SUBIF[2]), "control of case 10");
++      expect_case(0, h, 1'b1, miss_subif(2), 2'b00, miss_attributes(miss_subif(2)), "control of case 10");
 +      kept = saved_row.size();
 +      set_damage(1, h);
 +      expect_forced(10, h, "profile 1 uncorrectable beside its rule");
 +      expect_forced_miss(10, h, "profile 1 uncorrectable beside its rule");
 +      restore_rows(kept);
-+      set_damage(5, h);
-+      expect_forced(19, h, "profile 5 uncorrectable beside its rule");
-+      expect_forced_miss(19, h, "profile 5 uncorrectable beside its rule");
++      set_damage(PROFILES - 1, h);
++      expect_forced(19, h, $sformatf("profile %0d uncorrectable beside its rule", PROFILES - 1));
++      expect_forced_miss(19, h, $sformatf("profile %0d uncorrectable beside its rule", PROFILES - 1));
 +      restore_rows(kept);
-+      expect_case(0, h, 1'b1, MISS_SUBIF[2], 2'b00, miss_attributes(MISS_SUBIF[2]), "control after case 10");
++      expect_case(0, h, 1'b1, miss_subif(2), 2'b00, miss_attributes(miss_subif(2)), "control after case 10");
 +      write_overflow(4, '0);
 +      restore_rows();
-+      write_profile(5, miss_profile[5]);
 +    endtask
 +
 +    // Case 15: a way that is not valid but uncorrectable, beside a key that
@@ -722,7 +732,7 @@
 +      int         row;
 +
 +      miss_frame(f);
-+      rule    = rule_entry(1, f, MISS_SUBIF[1]);
++      rule    = rule_entry(1, f, miss_subif(1));
 +      row     = model.row_of(1, f);
 +      current = model.bank[1][row];
 +      change_row(1, row, rule ^ 64'h0001_8000_0000_0000, current[127:64]);
@@ -732,10 +742,10 @@
 +      set_command_data(2, way[31:0]);
 +      set_command_data(3, way[63:32]);
 +      reg_write(ADDR_CMD, command_word(TARGET_BANK, 1'b0, 1'b0, 3'd1, 10'(row)));
-+      expect_case(16, f, 1'b1, MISS_SUBIF[1] ^ 10'h003, 2'b00, miss_attributes(MISS_SUBIF[1] ^ 10'h003),
++      expect_case(16, f, 1'b1, miss_subif(1) ^ 10'h003, 2'b00, miss_attributes(miss_subif(1) ^ 10'h003),
 +                  "written back with generated check bits");
 +      write_row(1, row, rule, way);
-+      expect_case(16, f, 1'b1, MISS_SUBIF[1], 2'b00, miss_attributes(MISS_SUBIF[1]), "rewritten from the rule");
++      expect_case(16, f, 1'b1, miss_subif(1), 2'b00, miss_attributes(miss_subif(1)), "rewritten from the rule");
 +      restore_rows();
 +    endtask
 +
@@ -750,13 +760,13 @@
 +      miss_frame(a);
 +      miss_frame(b);
 +      miss_frame(c);
-+      set_rule(0, a, MISS_SUBIF[0], way);
++      set_rule(0, a, miss_subif(0), way);
 +      set_damage(1, a);
-+      set_rule(0, c, MISS_SUBIF[0], way);
++      set_rule(0, c, miss_subif(0), way);
 +      write_overflow(4, overflow_word(build_key(b), MASK_ALL, 2'b00, 2'b00, 4'd2, 3'd7, MISS_ENTRY_LOW, 1'b1));
 +      expect_forced(11, a, "frame a");
 +      expect_case(0, b, 1'b1, MISS_ENTRY_LOW, 2'b00, miss_attributes(MISS_ENTRY_LOW), "frame b");
-+      expect_case(0, c, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "frame c");
++      expect_case(0, c, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "frame c");
 +      send_case(11, '{a, b, c});
 +      send_case(11, '{b, a, c});
 +      send_case(11, '{c, a, b});
@@ -807,7 +817,7 @@
 +      longint     gap;
 +
 +      miss_frame(a);
-+      set_rule(0, a, MISS_SUBIF[0], way);
++      set_rule(0, a, miss_subif(0), way);
 +      row   = model.row_of(1, a);
 +      clean = model.bank[1][row];
 +      set_damage(1, a);
@@ -821,7 +831,7 @@
 +      for (int i = 0; i < 4; i++)
 +        set_command_data(i, clean[32*i +: 32]);
 +      command_in_slot(command_word(TARGET_BANK, 1'b0, 1'b0, 3'd1, 10'(row)), gap);
-+      if (model.lookup(a).hit != 1'b1 || model.lookup(a).subif != MISS_SUBIF[0] || model.lookup(a).error != 2'b00)
++      if (model.lookup(a).hit != 1'b1 || model.lookup(a).subif != miss_subif(0) || model.lookup(a).error != 2'b00)
 +        fail("case 7: model does not hit after the clean write");
 +      else if (pending_low == gap && pending_high == gap && around_slot(gap, a) && error_count == errors)
 +        forced_cases[7]++;
@@ -853,8 +863,8 @@
 +      bit            judged;
 +
 +      miss_frame(c);
-+      set_rule(0, c, MISS_SUBIF[0], way);
-+      expect_case(0, c, 1'b1, MISS_SUBIF[0], 2'b00, miss_attributes(MISS_SUBIF[0]), "clean hit of case 9");
++      set_rule(0, c, miss_subif(0), way);
++      expect_case(0, c, 1'b1, miss_subif(0), 2'b00, miss_attributes(miss_subif(0)), "clean hit of case 9");
 +      saved_pool = frame_pool;
 +      single = '{c};
 +      set_pool(single);
@@ -901,11 +911,12 @@
 +      int         bit_index;
 +      int         errors;
 +      int         profiles [4];
++      int         kept;
 +
-+      profiles = '{0, 1, 2, 4};
++      profiles = '{0, 1, 2, 3};
 +      for (int i = 0; i < 4; i++) begin
-+        miss_frame(f);
-+        set_rule(profiles[random_below(4)], f, MISS_SUBIF[0], way);
++        miss_frame(f, 2'b11);
++        set_rule(profiles[random_below(4)], f, miss_subif(0), way);
 +        frames.push_back(f);
 +      end
 +      write_overflow(4, overflow_word(build_key(frames[0]), MASK_ALL, 2'b00, 2'b00, 4'd2, 3'd7, MISS_ENTRY_LOW,
@@ -914,6 +925,7 @@
 +      set_pool(frames);
 +      dropped = dropped_results;
 +      errors  = error_count;
++      kept    = saved_row.size();
 +      traffic_percent = 95;
 +      for (int step = 0; step < 40; step++) begin
 +        f       = frames[random_below(frames.size())];
@@ -926,7 +938,8 @@
 +          bit_index = random_below(128);
 +          current[bit_index] ^= 1'b1;
 +        end
-+        if (random_below(4) == 0 && saved_row.size() > 0)
++        // A restore takes back the last change of a step, never a rule
++        if (random_below(4) == 0 && saved_row.size() > kept)
 +          restore_rows(saved_row.size() - 1);
 +        else
 +          change_row(p, row, current[63:0], current[127:64]);
@@ -960,7 +973,7 @@
 +                    core_period - 0.03, 0.50 * core_period, 0.25 * core_period, CLOSE_WINDOW + 0.02, 0.04, 0.02};
 +      for (int i = 0; i < 3; i++) begin
 +        miss_frame(f);
-+        set_rule(0, f, MISS_SUBIF[0], way);
++        set_rule(0, f, miss_subif(0), way);
 +        set_damage(1, f);
 +        expect_forced(6, f, "frame of the sweep");
 +        frames.push_back(f);
@@ -1002,7 +1015,7 @@
 +      distances = '{0.70 * core_period, 0.30 * core_period, core_period - 0.03, CLOSE_WINDOW + 0.02};
 +      for (int i = 0; i < 2; i++) begin
 +        miss_frame(f);
-+        set_rule(0, f, MISS_SUBIF[0], way);
++        set_rule(0, f, miss_subif(0), way);
 +        set_damage(1, f);
 +        frames.push_back(f);
 +      end
@@ -1039,7 +1052,7 @@
    endclass
  
    lir_bench bench = new();
-@@ -3589,6 +4513,10 @@
+@@ -3721,6 +4658,10 @@
      core_low_edges >= 4 |-> !res_valid)
      else bench.fail("assertion: res_valid high during core reset");
  
@@ -1050,7 +1063,7 @@
    scan_quiet: assert property (@(posedge core_clk) disable iff (!core_checking)
      !scan_en |-> scan_out == '0)
      else bench.fail("assertion: scan_out not low while scan_en is low");
-@@ -3647,6 +4575,7 @@
+@@ -3779,6 +4720,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -1058,7 +1071,7 @@
      trace_ring = $test$plusargs("trace_ring");
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      foreach (test_name[i])
-@@ -3709,12 +4638,14 @@
+@@ -3843,6 +4785,7 @@
        "reset_both": bench.test_reset_both();
        "rehash":     bench.test_rehash();
        "lookup":     bench.test_lookup();
@@ -1066,9 +1079,10 @@
        default:      bench.fail($sformatf("unknown run %s", test_name));
      endcase
  
-     bench.drain();
+@@ -3850,6 +4793,7 @@
      bench.wait_ring_idle();
      bench.report_exact_edges();
+     bench.report_absent_profiles();
 +    bench.report_forced_misses();
      if (results_seen == 0)
        bench.fail("no result was checked");

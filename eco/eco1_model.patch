@@ -1,6 +1,6 @@
 --- a/tb/lir_model.sv
 +++ b/tb/lir_model.sv
-@@ -70,6 +70,7 @@
+@@ -76,6 +76,7 @@
      bit        attr_corrected;
      bit        attr_uncorrectable;
      bit        unknown;
@@ -8,7 +8,7 @@
    } lir_result_t;
  
    typedef struct packed {
-@@ -377,6 +378,11 @@
+@@ -383,6 +384,11 @@
          end
        end
  

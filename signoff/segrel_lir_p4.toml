@@ -12,6 +12,17 @@ def   = "build/p4/flow/final.def"
 gds   = "build/p4/flow/final.gds"
 
 # ============================================================================
+# Outline
+# ============================================================================
+
+# Fixed at the derivative's RTL freeze: core 299.160 x 74.790 um at 52%
+# starting utilization and 4:1, die 316.44 x 79.11 um (specification,
+# 10.4). The locked limits take this goal at release 1.4.
+[[goal]]
+figure = "die_area_um2"
+max    = 25034
+
+# ============================================================================
 # Modes
 # ============================================================================
 
@@ -42,3 +53,19 @@ built     = "build/p4/views/*.lib"
 [[rebuilt]]
 committed = "views/p4/segrel_lir_*.sdc"
 built     = "build/p4/views/segrel_lir_*.sdc"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Wiring mistakes of the two-macro bank wrapper, in the copy of rtl/ that the
+# design file names
+[[fault]]
+name  = "ways_write_data"
+patch = "tests/cases/sram_ways_write_data.patch"
+fails = "bench"
+
+[[fault]]
+name  = "ways_read_swap"
+patch = "tests/cases/sram_ways_read_swap.patch"
+fails = "bench"
