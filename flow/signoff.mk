@@ -58,7 +58,7 @@ signoff:
 	@$(PYTHON) scripts/grade_summary.py $(SIGNOFF_RUNS:%=$(SIGNOFF_LOGS)/%.log)
 
 signoff-grade:
-	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps \
+	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps --config $(GRADE_NAME) \
 	    layout=views signoff=signoff-run reset_four_state=reset-four-state \
 	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
 	    rc_correlation=rc-correlation slack_correlation=slack-correlation \

@@ -9,16 +9,18 @@ set -uo pipefail
 # when the command says SIGNOFF OPEN, because its own rows carry its misses.
 
 usage() {
-    echo "usage: $0 [--logs DIR] [--pending FILE] KEY=TARGET ..." >&2
+    echo "usage: $0 [--logs DIR] [--pending FILE] [--config NAME] KEY=TARGET ..." >&2
     exit 2
 }
 
 logs=build/signoff_checks/steps
 pending=signoff/pending
+config=
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --logs)    logs=$2; shift 2 ;;
         --pending) pending=$2; shift 2 ;;
+        --config)  config=$2; shift 2 ;;
         *)         usage ;;
     esac
 done
@@ -30,10 +32,15 @@ make=${STEP_MAKE:-make}
 # Pending rows of the project's own checks
 # ============================================================================
 
+# A key CHECK@NAME holds only for the configuration NAME.
 declare -A reasons
 if [[ -f $pending ]]; then
     while read -r key reason; do
         [[ -z $key || $key == \#* || $key == *:* ]] && continue
+        if [[ $key == *@* ]]; then
+            [[ ${key#*@} == "$config" ]] || continue
+            key=${key%%@*}
+        fi
         reasons[$key]=${reason:-no reason given}
     done < "$pending"
 fi
