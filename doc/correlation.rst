@@ -230,3 +230,107 @@ repair on the global routes kept more SLVT cells on the layout with spares
 (runs/016). A later layout that loses that gain moves the difference back
 towards zero. A block whose difference passes -25 ps lowers the tree
 stage's margin (cts_setup_margin, now 5 ps).
+
+
+5 Four-profile derivative
+=========================
+
+The derivative segrel_lir_p4 (specification, section 10) is built with the
+base's stage margins and per-layer R and C, since flow/settings_p4.tcl
+changes neither. Both figures were measured by the derivative's own checks
+on its first full pass (run 021) and on the closure run with each probe's
+logic over its own gap (run 022), whose layout gave the views in views/p4/.
+
+5.1 Per-layer R and C
+---------------------
+
+The fits of the two layouts are listed below, from the RC correlation
+reports of run 021 (22,072 signal nets) and run 022 (22,579 signal nets),
+with C in fF/um.
+
+=====  ==========  ==========  ==========  ==========  ==========
+Layer  Length um   C fit       Length um   C fit       C setting
+       run 021     run 021     run 022     run 022
+=====  ==========  ==========  ==========  ==========  ==========
+M2     55,930.3    2.0478E-01  50,301.6    2.3482E-01  1.6700E-01
+M3     51,652.8    1.3452E-01  55,596.7    1.4749E-01  1.6000E-01
+M4     99,709.3    2.2787E-01  105,620.3   2.0795E-01  1.8700E-01
+M5     45,075.1    1.3360E-01  57,437.9    1.7661E-01  1.8600E-01
+M6     91,722.4    1.9598E-01  105,090.5   1.9490E-01  1.5800E-01
+M7     6,102.5     1.0122E-01  14,878.0    1.4795E-01  1.8600E-01
+=====  ==========  ==========  ==========  ==========  ==========
+
+The R of the settings lies within 0.1% of the fit on every layer in both
+runs, but the capacitance misses. On run 021's layout the fit on half the
+nets, drawn at random twenty times, moved by under 5% on M2 to M6, so the
+miss lies in the layout and not in the fit. Every horizontal wire of the
+derivative runs in its 32 um band over the full width. Its horizontal
+layers (M2, M4, M6) carry more C per um than the base's, and its vertical
+layers (M3, M5, M7) less. This cause was read from the fits and the layout
+picture, not from an extraction of single nets.
+
+Three attempts were made to close the miss, each run once with one seed.
+The capacitance of the settings against the fit is listed below for run
+021 and for each attempt, as recorded in run 022.
+
+========================================  ======  ======  ======  ======  ======  ======
+C of the settings against the fit         M2      M3      M4      M5      M6      M7
+========================================  ======  ======  ======  ======  ======  ======
+Run 021, base settings                    -18.5%  +18.9%  -17.9%  +39.2%  -19.4%  +83.8%
+1: probe columns (run 022)                -28.9%  +8.5%   -10.1%  +5.3%   -18.9%  +25.7%
+2: more of M2, M4 and M6 kept back        -12.7%  +9.4%   -12.9%  +16.4%  -13.2%  +10.8%
+3: one fit of the base and run 022        +32.0%  -10.4%  +8.2%   -5.3%   +7.4%   -4.6%
+   (against the base)
+3: the same, against run 022              -2.3%   +2.3%   -3.2%   +3.7%   -11.3%  +20.3%
+========================================  ======  ======  ======  ======  ======  ======
+
+The probe columns of run 022 brought M3 and M5 within 10% and left M2, M4,
+M6 and M7 outside. Attempt 2 kept back 0.30 of M2 and M4 and 0.25 of M6 on
+the global routes, against 0.20, 0.20 and 0.10, to spread the band's
+horizontal wires. It eased M2, M6 and M7 but left each over 10%, took M5
+over and M4 further over, and cost 8 ps of setup on the flow's estimate at
+the finish stage (+19.6 against +27.5 ps), so it was dropped. Attempts 2
+and 3 were judged on the RC correlation and the flow's slack alone, without
+a sign-off.
+
+Attempt 3 fitted one set of values to the nets of both the base's layout
+and run 022's. No value lies within 10% of both fits on M2 and M7, so no
+single set meets the target on both. The per-layer values of
+flow/settings.tcl serve every configuration, and any new set would move
+the released layouts, which must stay as built (flow document, section
+7.4). The template's values are therefore kept.
+
+5.2 Open item
+-------------
+
+The RC correlation of the derivative is not met. The item stands in
+signoff/pending under rc_correlation@segrel_lir_p4, with the best figures of run 022
+(M2 -28.9%, M4 -10.1%, M6 -18.9%, M7 +25.7%, and M3, M5 and every R
+within 10%), so the sign-off steps report the derivative's RC correlation
+as open rather than failed.
+
+5.3 Setup slack after the clock tree
+------------------------------------
+
+The post-CTS slack and the signed-off slack of the derivative are listed
+below, in ps, from the slack correlation reports of runs 021 and 022.
+
+=============================================  ==========  ==========
+Figure                                         Run 021     Run 022
+=============================================  ==========  ==========
+Post-CTS worst setup slack with margin (SS)    38.2        37.4
+Signed-off worst setup slack (func, SS)        31.4        35.6
+Difference                                     +6.8        +1.8
+Largest R difference on M2 to M7               -0.1%       -0.1%
+Largest C difference on M2 to M7               +83.8%      -28.9%
+                                               (M7)        (M2)
+=============================================  ==========  ==========
+
+Both runs were measured with the base's stage margins and per-layer values
+unchanged, the tree stage timing at 35.0 ps of uncertainty with its 5 ps
+margin. The difference lies well inside the 25 ps target, so the margins
+needed no refit for the derivative, although its capacitance misses. In
+both runs the signed-off worst path ends at a bank way's address pin
+(g_probe[3].u_probe.u_bank.u_way1/addr_in[3] in run 021,
+g_probe[1].u_probe.u_bank.u_way0/addr_in[4] in run 022), so as in
+section 2.2 the signed-off figure and the difference are estimates.

@@ -48,7 +48,7 @@ The floorplan draws the fixed core, places the macros, taps and pins, and
 stops if the starting utilization leaves its band. The scan swap turns each
 DFFHQNx* outside the synchronizers into the SDFHx* of the same drive and
 flavour, and the stitch chains the flops by location after global placement.
-Detailed placement puts in the spare clusters (section 8.2) and repairs
+Detailed placement puts in the spare clusters (section 9.2) and repairs
 setup, the clock tree and global routing stages
 repair setup and hold, and each caps the SLVT share after its repair. From
 the clock tree on, a stage stops if a macro clock pin lies more than
@@ -57,7 +57,7 @@ sign-off's parasitics where ECO_SPEF_DIR names them, and repairs only where
 setup, hold or a limit fails or ECO_ROUND=1 is given. The finish stage stops
 on any unplaced cell, unrouted net, antenna, router marker or wiring fault,
 and reports slack at SS and FF and power at SS. A second session then
-estimates the static drop at TT (section 7).
+estimates the static drop at TT (section 8).
 
 Each stage leaves the stamp ``build/flow/stamps/<stage>.<hash>`` on success.
 The hash covers the content of the stage's inputs and the hash of the stage
@@ -86,6 +86,10 @@ stage-slack        Worst setup slack into each pipeline stage and the ten
                    that stage with its margin
 grade-check        Each speed grade's configuration against the main one
                    (section 6), and grade-check-fail on a bad grade
+trial-edges        A derivative's macro row on either long edge, through
+                   global routing (section 7.2)
+release-compare    The released configurations against a build of the
+                   release commit (section 7.4), and release-compare-fail
 =================  ===========================================================
 
 
@@ -260,8 +264,9 @@ macro_power_mw                  2.5, 1.5 mW                  Added to each macro
 ==============================  ===========================  =========================
 
 The floorplan script holds the two macro arrangements, for six banks and
-four attribute macros, and the pin sides below. North and south pins lie
-within the centre channel, and a port on no edge stops the stage.
+four attribute macros, the macro row of a derivative (section 7.2) and the
+pin sides below. North and south pins lie within the centre channel, and a
+port on no edge stops the stage.
 
 =====  ==================================================================
 Edge   Ports
@@ -289,31 +294,44 @@ tools/ for the block's design, clock, port, macro, instance and mode names
 found no stage script that takes a name from elsewhere than the settings and
 the floorplan script. The places below name the block for the reason given.
 
-=================================  =========================  ======================
-Place                              Names                      Reason
-=================================  =========================  ======================
-constraints/\*.sdc                 Ports, clocks, instances   The block's by nature
-signoff/segrel_lir.toml            Modes, macros, crossings   The block's sign-off
-signoff/segrel_lir_*.toml          Grades' and ECOs' modes,   Each configuration's
-                                   files                      sign-off
-designs/                           Grade and ECO design       Each grade's period,
-                                   files                      each ECO's sources
-eco/                               Registers, module, files   The ECO's own plan and
-                                                              patches
-Makefile, lines 28 and 29          1000ps, 900ps              Speed grades
-Makefile, line 51                  eco1                       The ECOs
-Makefile, line 74 (GDS_BLACK_BOX)  ``fakeram_.*``             Macros without GDS
-Makefile, lines 94 and 99          constraints/func.sdc       Stage inputs
-flow/signoff.mk, lines 106, 107    core_clk, ring_clk         Bad-input case
-flow/signoff.mk, lines 246, 290    u_merge.merge_hit,         Bad-input cases
-to 298                             res_hit
-flow/scan.mk, lines 42, 54, 86,    scan_en, u_attr2,          Bad-input cases
-87, 92, 99                         res_hit
-tools/, equivalence job            segrel_lir, clocks,        Top, clocks, held and
-                                   scan_en, scan_out          dropped ports
-scripts/                           Clocks, ports, pin sides   Own checks
-tests/cases/                       Instances, ports           Bad inputs
-=================================  =========================  ======================
+==========================  ===============  =========================  ======================
+Place                       Lines            Names                      Reason
+==========================  ===============  =========================  ======================
+constraints/\*.sdc                           Ports, clocks, instances   The block's by nature
+signoff/segrel_lir.toml                      Modes, macros, crossings   The block's sign-off
+signoff/segrel_lir_*.toml                    Modes and files of the     Each configuration's
+                                             grades, ECOs and the       sign-off
+                                             derivative
+designs/                                     Design files of the        Each grade's period,
+                                             grades, ECOs and the       each ECO's and the
+                                             derivative                 derivative's sources
+eco/                                         Registers, module, files   The ECO's own plan and
+                                                                        patches
+Makefile                    28, 29           1000ps, 900ps              Speed grades
+Makefile                    51               eco1                       The ECOs
+Makefile                    72               p4                         The derivatives
+Makefile                    102              ``fakeram_.*``             Macros without GDS
+                            (GDS_BLACK_BOX)
+Makefile                    128              eco1                       The derivative's
+                                                                        patched sources
+Makefile                    133, 138         constraints/func.sdc       Stage inputs
+flow/signoff.mk             95, 111, 112     res_valid, res_attr,       Bad-input cases
+                                             core_clk, ring_clk,
+                                             u_macro
+flow/signoff.mk             251, 295 to 303  u_merge.merge_hit,         Bad-input cases
+                                             res_hit
+flow/signoff.mk             372 to 374,      900ps, eco1                Released
+                            380, 384, 388                               configurations
+flow/scan.mk                42, 54           scan_en                    Bad-input cases
+flow/scan.mk                96 to 98, 101,   u_attr2, res_valid,        Bad-input cases
+                            109, 113, 120,   ring_out_data, res_hit
+                            123, 129
+tools/, equivalence job                      segrel_lir, clocks,        Top, clocks, held and
+                                             scan_en, scan_out          dropped ports
+scripts/                                     Clocks, ports, pin sides,  Own checks, release
+                                             released configurations    comparison
+tests/cases/                                 Instances, ports           Bad inputs
+==========================  ===============  =========================  ======================
 
 Comments in flow/4_scan_swap.tcl and flow/6_scan_stitch.tcl name scan_en
 and scan_out for the reader. The code takes the ports from the settings.
@@ -331,8 +349,9 @@ grade builds in build/flow/ and build/views/, any other in
 build/GRADE/flow/ and build/GRADE/views/, and all share the technology
 set-up in build/tech/. The period is part of the synthesis hash, so a
 grade's stages are redone when its period changes. ``make signoff`` signs
-off every grade in turn, the main grade first, its base and then each ECO
-on it, and ends with one verdict over all (scripts/grade_summary.py).
+off five configurations in turn: the 1000 ps base and its ECO 1, the
+900 ps base and its ECO 1, and then the derivative (section 7). It ends
+with one verdict over all (scripts/grade_summary.py).
 
 ========================  ==========================  ===========================
 Item                      1000 ps (main)              900 ps
@@ -368,7 +387,172 @@ both grades with the M6 straps of section 4, and the bound now holds at
 both.
 
 
-7 Drop estimate
+7 Derivatives
+=============
+
+A derivative is a variant of the block that the same stage scripts build
+from a design file of its own, and make's DERIVATIVE selects it. The one
+derivative is p4, the four-profile segrel_lir_p4 of the specification,
+section 10. It builds only at the main grade and without an ECO, and shares
+the technology set-up in build/tech/. Its files are listed below.
+
+======================  ================================================
+Item                    p4
+======================  ================================================
+Design file             designs/segrel_lir_p4.json
+Settings, read last     flow/settings_p4.tcl
+Sign-off configuration  signoff/segrel_lir_p4.toml
+Locked limits           signoff/segrel_lir_p4.limits.toml
+Build folder            build/p4/flow/, build/p4/views/
+Committed views         views/p4/
+Status                  RC correlation open in signoff/pending (run 022)
+======================  ================================================
+
+7.1 Sources and settings
+------------------------
+
+Synthesis reads the design file in place of rtl/files.f.
+scripts/design_sources.py writes build/p4/flow/sources.f from it, one
+``+define+`` line for each define (LIR_PROFILES=4) followed by the sources in
+order, and the synthesis script passes the defines to the RTL reader. The
+sources are ECO 1's patched copy of the frozen RTL in
+build/eco_sources/eco1/, with rtl/lir_sram_256x128_ways.sv in place of the
+bank wrapper, so synthesis first makes that copy (make eco1-sources). The
+copy is a build product, so each patched file enters the synthesis hash as
+its original under rtl/ and ECO 1's RTL patch.
+
+flow/settings.tcl reads flow/settings_p4.tcl last when DERIVATIVE is p4.
+That file holds only the settings that differ, listed below, and the
+specification derives their values (section 10.2). Because they stay in one
+file, that file is an input of the derivative's stages alone, and an edit
+for the derivative never redoes or moves a released configuration.
+
+========================  ==========================  ==========================
+Setting                   Base                        p4
+========================  ==========================  ==========================
+bank_master               fakeram_256x128             fakeram_256x64
+core_width, core_height   343.224, 85.590 um          299.160, 74.790 um
+macro_row_edge            Not set (arrangement A)     south
+macro_row_pairs           Not set                     Six pairs and the centre
+centre_spacing            Not set                     17.6 um
+macro_orientations        R0 MY R90 MYR90             R0 MY R180 MX
+pin_pitch, N S W E        0.576 0.576 1.056 1.056 um  0.576 0.144 0.384 0.384 um
+m8_strap pitch, offset    21.6, 9.1 um                18.0, 8.16 um
+spare_rows                5                           2
+probe_regions_in_flow     Not set                     1, columns 40 um wide
+========================  ==========================  ==========================
+
+7.2 Macro row and pins
+----------------------
+
+With macro_row_edge set, the floorplan places every macro upright in one
+row flush with that core edge (proc place_macro_row in
+flow/2_floorplan.tcl), in place of arrangement A or B. macro_row_pairs lists
+the row west to east as pairs of patterns, left macro first, which are
+matched against the instance names without their escapes, and the word
+centre stands where the centre spacing lies. The stage stops unless every
+pattern matches exactly one macro and the pairs hold every macro. The two
+macros of a pair face one pin-access gap with their pin edges (MY and R0 on
+the south edge, R180 and MX on the north edge, which keep the address pins
+towards the rows). Neighbouring pairs stand back to back, bank_gap apart.
+For n pairs of macros w wide the gaps share the rest of the core width
+equally:
+
+.. code-block:: text
+
+   gap = (core_width - 2 n w - (n - 2) bank_gap - centre_spacing) / n
+
+On p4 this gives 12.153 um. Each x is snapped down to the 0.048 um grid,
+and the stage stops if the row does not end at the far core edge. The band
+of rows runs from the macros' keep-out (macro_halo_y) to the far core edge.
+On p4 neither a gap nor the centre spacing leaves room inside the keep-outs
+for the 14 um shortest row that gets taps, so every row lies in the band.
+
+pin_pitch sets the pitch of each edge. The north and south slots stay
+centred on the core edge, and the west and east slots are centred on the
+band, since the end macros stand flush with the side edges. The pins of the
+row's edge must lie within the centre spacing. On every configuration the
+stage also stops on a pin that faces a macro keep-out less than
+pin_clearance (14 um) from the core edge, so that each pin's layer can leave
+the edge into the rows.
+
+``make DERIVATIVE=p4 trial-edges`` runs the stages from the floorplan
+through global routing once for each long edge (MACRO_ROW_EDGE south and
+north), from the derivative's synthesized netlist, in build/p4/trial_south/
+and build/p4/trial_north/, and draws each placed layout. The north row takes
+the pitches of its own pin plan, 0.144 um on the north edge and 0.576 um on
+the south. Run 020 chose the south edge with this target.
+
+7.3 Spare cells and probe columns
+---------------------------------
+
+Beside a macro row the spare grid covers the band alone. The columns stand
+one for each spare_column_width of core width across the whole core, and
+each column has spare_rows clusters spread over the band's height. On p4
+that gives 10 columns about 29.9 um apart and two rows, 20 clusters in all,
+and the floorplan check of run 021 found the farthest row point 23.3 um
+from a cluster (spare_reach 25 um).
+
+With probe_regions_in_flow set, global placement sources
+flow/probe_regions.tcl, written for the probe-region trial of run 006.
+Beside a macro row each bank probe's region is a column of the band,
+probe_region_width (40 um) wide and centred on the gap that its bank's two
+ways face. A probe's registers are found by probe_pattern, and its gates by
+the registers and macro pins that they feed. The stage stops if a probe's
+cells fill more than place_density of its column. The regions guide global
+placement only and are removed after it, because repair and clock buffers
+join no group and the legalizer would push them out of a region. Run 022
+took the columns into the flow, and the placed worst setup slack rose from
++48.2 to +69.3 ps.
+
+7.4 Checks and release comparison
+---------------------------------
+
+``make DERIVATIVE=p4 signoff-grade`` runs the sign-off and the own checks on
+the derivative's layout as for a grade. The checks that changed for the
+derivative are listed below.
+
+=================  ==========================================================
+Check              On a derivative
+=================  ==========================================================
+floorplan-check    Reads flow/settings_p4.tcl last, accepts the row's four
+                   orientations, and holds the pins to the committed
+                   abstract views/p4/segrel_lir.lef (--pins-lef), since no
+                   other configuration shares the pin plan
+reset-four-state   Takes the sources and defines of the design file
+                   (--design)
+utilization        Counts the core over rows and macros
+clock-tree         Expects every macro of the layout among the sinks
+=================  ==========================================================
+
+Beside a macro row the rows cover the band alone, so the utilization check
+counts the core over rows and macros on every configuration, where the
+sign-off command counts it over the rows. The released 1000 ps layout
+reads the same 51.99% and 54.33% as before (run 022). The floorplan
+check's side-slot item holds each east ring and scan pin on its west
+twin's y, also on every configuration. On a derivative floorplan-check-fail
+fails the bad layout, an east pin moved off its twin's slot, and res_hit
+moved in a copy of the committed abstract. CI runs the derivative's lock,
+design and bench, its flow through detailed placement with the early
+sign-off, and both floorplan targets.
+
+The derivative keeps the base's stage margins and per-layer R and C. Its
+capacitance misses the 10% target on four layers, which stands open in
+signoff/pending (doc/correlation.rst, section 5).
+
+The derivative changed flow/settings.tcl, the floorplan script and the
+checks that the released configurations share. ``make release-compare
+RELEASE_BUILD=DIR`` shows that those configurations are unchanged. It
+rebuilds the four released configurations through the finish stage, and
+scripts/compare_builds.sh compares the synthesized netlist, the final DEF
+and the final netlist of each with those in DIR, the build folder of a clone
+at the release commit. All 12 files must be equal by content (COMPARE
+PASS), and the comparison is written to build/release_compare.txt.
+release-compare-fail adds one line to the 900 ps ECO's final DEF in a copy
+of this build and must fail with one of 12 files different.
+
+
+8 Drop estimate
 ===============
 
 The finish stage's second session (flow/12_finish_drop.tcl) estimates the
@@ -398,10 +582,10 @@ VSS worst              7.87 mV     6.17 mV
 =====================  ==========  ==========
 
 
-8 Pin plan, spare cells and metal-only ECOs
+9 Pin plan, spare cells and metal-only ECOs
 ===========================================
 
-8.1 Pin plan
+9.1 Pin plan
 ------------
 
 The floorplan script places every port from the plan in its "Pins"
@@ -409,10 +593,12 @@ section (the specification gives this block's plan, section 6.5). Each
 entry names an edge, a layer, a pitch and the ports in order. A bus stands
 from bit 0, west to east on the north and south edges and south to north
 on the west and east edges, and "-" keeps a slot free. The script finds the
-ports by query, sets each edge's slots at the pitch in one span centred on
-the middle of the core edge, and places each pin with place_pin on a track
-of its layer. It stops if a pitch leaves slots off the tracks, if a port
-has no slot or two, or if a north or south pin falls outside the centre
+ports by query, sets each edge's slots at its pitch (pin_pitch) in one span
+centred on the middle of the core edge, or of the band beside a macro row
+on the west and east edges (section 7.2), and places each pin with
+place_pin on a track of its layer. It stops if a pitch leaves slots off
+the tracks, if a port has no slot or two, or if a north or south pin (on a
+derivative, a pin of the macro row's edge) falls outside the centre
 channel. A new block writes its own plan, and the blocks that abut it take
 their order from it.
 
@@ -420,12 +606,13 @@ Every grade and ECO builds from the same plan and floorplan, so their pins
 agree. The floorplan check compares the pins of the layout with those of
 the other grade's placed layout (``--pins-of``) in place, layer and shape,
 and ``make floorplan-check-fail`` shows it failing when res_hit is moved by
-one slot. ``make abstract-check`` compares the committed abstracts of both
-grades' bases and ECOs by outline, pins and obstructions
+one slot. A derivative's pins are held to its committed abstract instead
+(section 7.4). ``make abstract-check`` compares the committed abstracts of
+both grades' bases and ECOs by outline, pins and obstructions
 (scripts/abstract_compare.py), since each abstract's header names its build
 folder, and ``make abstract-check-fail`` moves one pin in a copy.
 
-8.2 Spare cells
+9.2 Spare cells
 ---------------
 
 The detailed placement stage puts spare clusters in before its repair
@@ -452,7 +639,7 @@ the spare is in use, the spare flops off the chains and every row point
 within spare_reach of a cluster. The SLVT share leaves spares out, and the
 utilization report gives their area.
 
-8.3 Metal-only ECO
+9.3 Metal-only ECO
 ------------------
 
 A functional change after the base layers are made is a metal-only ECO on
@@ -524,10 +711,11 @@ mapped logic. The sign-off's bench of the ECO runs the patched testbench,
 and a planted fault puts the base RTL back and must fail it.
 
 
-9 Known limits
-==============
+10 Known limits
+===============
 
-The template was measured on this block alone, with the limits below.
+The template was measured on this block and its four-profile derivative,
+with the limits below.
 
 * The macros have no GDS in the kit, so they stand as black boxes in the GDS
   and at DRC and LVS (run 005).
@@ -543,3 +731,6 @@ The template was measured on this block alone, with the limits below.
   to 15 um (commit 9d32cf1, run 007), and run 008 signed off 22.1 ps at SS
   and 20.0 ps at FF. On run 010, with the M8 straps moved, the tree measured
   23.5 ps at SS and 18.6 ps at FF.
+* The per-layer capacitance of flow/settings.tcl misses the derivative's
+  routed fit by more than 10% on M2, M4, M6 and M7 (run 022). The item
+  stands in signoff/pending (doc/correlation.rst, section 5).

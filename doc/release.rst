@@ -48,7 +48,7 @@ ECO 1                        A lookup with an uncorrectable way of an applying
                              2.7). Reviewed before it was written (design
                              review, section 5.2), made as patches in eco/ and
                              as a metal-only change of each grade's base on 21
-                             spares (runs/017, flow document, section 8.3).
+                             spares (runs/017, flow document, section 9.3).
 Four sign-off                ``make signoff`` builds and signs off both bases
 configurations               and both ECOs, each with its project checks, and
                              gives one verdict. Each ECO's configuration

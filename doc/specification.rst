@@ -655,6 +655,14 @@ with 19 ps less insertion delay, and the descriptor kept its IN slack
 (388.6 ps against 209.7 ps). The north row kept more slack in READ, CHECK
 and MERGE, which the design does not need.
 
+Left to itself, global placement draws the outer probes' logic towards the
+key, merge and table engine in the middle of the band, and their read data
+then runs over the macros (run 021). During global placement each probe's
+logic is therefore held to a column of the band 40 um wide, centred on the
+gap that its bank's two ways face (probe_region_width). The four columns
+take about 300 um2 of cells each, 23% of their area, and the column is
+released before legalization. Run 022 gives the effect.
+
 The pin plan keeps the base's order by bus and bit and its sides
 (section 6.5), re-centred on the derivative's edges. The plan is shown
 below in the block's coordinates, 281 signal pins in all.
@@ -720,7 +728,7 @@ sign-off.
 The derivative's plan estimated about 3,700 flip-flops, 16,000 synthesized
 cells, 3,100 to 3,500 um2 of cells and taps, and about 23,000 placed cells
 with about 4,000 taps. The table compares these with the first synthesis
-(run 019) and with the flow figures of the first full layout (run 021).
+(run 019) and with the signed-off layout (run 022).
 
 =====================================  ================  ===================
 Count                                  Plan              Measured
@@ -729,17 +737,17 @@ Registers                              about 3,700       4,455 (run 019)
 Synthesized cells                      about 16,000      17,363 (run 019)
 Cells at scan size and taps            3,100 to          3,189.4 um2
                                        3,500 um2         (run 019)
-Placed cells, without taps and fill    about 23,000      22,391 (run 021)
-Taps                                   about 4,000       903 (run 021)
-Fill and decap cells                   Not estimated     39,015 (run 021)
+Placed cells, without taps and fill    about 23,000      22,658 (run 022)
+Taps                                   about 4,000       903 (run 022)
+Fill and decap cells                   Not estimated     37,449 (run 022)
 Macros                                 12                12
 =====================================  ================  ===================
 
 The registers exceed the estimate by 755, while the area of cells and
 taps lies within the planned range. The taps are far fewer than planned, because only the band's
-119 rows hold cells. The 22,391 placed cells include the 220 spare cells
-and their 20 ties, and take 3,693.8 um2 for a final utilization of 54.3%.
-With taps and macros the layout has 23,306 placed instances without fill.
+119 rows hold cells. The 22,658 placed cells include the 220 spare cells
+and their 20 ties, and take 3,675.2 um2 for a final utilization of 54.2%.
+With taps and macros the layout has 23,573 placed instances without fill.
 
 10.4 RTL freeze
 ---------------

@@ -10,7 +10,7 @@ ECO 1 makes a lookup with an uncorrectable way of an applying profile a
 miss (interface document, section 2.7). It was reviewed before the patch
 was written (design review, section 5.2), and made on each grade's base 1.3
 layout (run 016) with ``make ECO=eco1`` and ``make GRADE=900ps ECO=eco1``
-(flow document, section 8.3). This run is the development run on the
+(flow document, section 9.3). This run is the development run on the
 working tree of commit cb7a310, and its sign-off runs are
 ``signoff run signoff/segrel_lir_eco1.toml`` and
 ``signoff/segrel_lir_900ps_eco1.toml``.
