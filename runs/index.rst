@@ -60,6 +60,15 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                  edges, south row     est.)              (GRT)
 020    baf4221   Global route, both   +80.7 (GRT  0      +10.4     0 (GRT)   --     3,749.4      020_p4_edge_trial.rst
                  edges, north row     est.)              (GRT)
+021    baf4221   Sign-off, FAIL       +31.4       0      +8.2      0         0      3,693.8      021_p4_first_pass.rst
+                 (record),
+                 derivative
+022    c2c863d   Sign-off, FAIL       +35.6       0      +9.8      0         0      3,675.2      022_p4_closure.rst
+                 (record),
+                 derivative
+023    6aaf1e2   Sign-off, PASS,      +35.6       0      +9.8      0         0      3,675.2      023_p4_record_release_compare.rst
+                 derivative;
+                 release 1.3 equal
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -94,4 +103,8 @@ ECOs and renewed runs/signoff.csv. Its rows give the worse of each grade's
 base and ECO. Run 019 is the first synthesis of the four-profile
 derivative, which set its outline, and its slacks are synthesis's estimate
 before repair. Run 020 placed and globally routed the derivative with its
-macro row on each long edge, and the south edge was taken.
+macro row on each long edge, and the south edge was taken. Run 021 is the
+derivative's first full pass and sign-off, and run 022 its closure, whose
+record check failed only for want of rows. Run 023 signed off run 022's
+layout with its rows recorded and showed the four released configurations
+rebuilt equal to the release commit's.
