@@ -133,6 +133,14 @@ The 900 ps grade's layout and its spares with ECO 1:
 
 <img src="doc/figures/spares_900ps_eco1.png" alt="Spare cells of the 900 ps grade with ECO 1" width="720">
 
+The four-profile derivative's routed layout (run 022), with the twelve
+macros in one row along the south edge and the logic in the band above
+them, and its spare cells:
+
+<img src="doc/figures/routed_p4.png" alt="Routed layout of segrel_lir_p4, run 022" width="720">
+
+<img src="doc/figures/spares_p4.png" alt="Spare cells of segrel_lir_p4" width="720">
+
 ## Status
 
 Closed: the specification and review table (DR-1 to DR-51), the RTL with its
@@ -251,7 +259,7 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's and ECO 1's lock, design and bench, the seed sweep, the grades' agreement and the four abstracts by shape with bad inputs, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement and the endpoint check's bad input, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade through detailed placement with its own `signoff --early`, floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit 1ddb3f2 it ran its 17 steps in about 13 minutes beside the release run (run 018), and on commit 3efee96 in 10 minutes alone. |
+| `make ci` | The landing checks: lock, design, bench, coverage and mutants by `signoff`, the 900 ps grade's, ECO 1's and the four-profile derivative's lock, design and bench, the seed sweep of all three design files, the grades' agreement and the four abstracts by shape with bad inputs, unit benches, the testbench's dropped-store check with its planted fault, the planted faults of the exact rules at both core periods, the flow through detailed placement and the endpoint check's bad input, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the 900 ps grade and the derivative through detailed placement with their own `signoff --early`, the derivative's floorplan check with its bad inputs, and the floorplan and scan checks with their bad inputs. This is the test command that CI runs. On a clean clone of commit efefab1 it ran its 21 steps in 13 minutes alone (13 min 17 s). |
 | `make GRADE=900ps cts` | Any target below for the 900 ps grade, in `build/900ps/` |
 | `make DERIVATIVE=p4 layout` | Any target below for the four-profile derivative, in `build/p4/` |
 | `make DERIVATIVE=p4 trial-edges` | The derivative's macro row on either long edge, each with its own pin plan, through global routing (run 020) |
