@@ -12,17 +12,6 @@ def   = "build/p4/flow/final.def"
 gds   = "build/p4/flow/final.gds"
 
 # ============================================================================
-# Outline
-# ============================================================================
-
-# Fixed at the derivative's RTL freeze: core 299.160 x 74.790 um at 52%
-# starting utilization and 4:1, die 316.44 x 79.11 um (specification,
-# 10.4). The locked limits take this goal at release 1.4.
-[[goal]]
-figure = "die_area_um2"
-max    = 25034
-
-# ============================================================================
 # Modes
 # ============================================================================
 
@@ -57,6 +46,13 @@ built     = "build/p4/views/segrel_lir_*.sdc"
 # ============================================================================
 # Planted faults
 # ============================================================================
+
+# ECO 1's own fault: the frozen merge stage put back in the ECO's copy of the
+# RTL, which the derivative builds from
+[[fault]]
+name  = "base_merge_rule"
+build = "cp rtl/lir_merge.sv build/eco_sources/eco1/rtl/lir_merge.sv"
+fails = "bench"
 
 # Wiring mistakes of the two-macro bank wrapper, in the copy of rtl/ that the
 # design file names
