@@ -15,11 +15,16 @@
 ECO_SOURCES   := $(BUILD)/eco_sources
 ECO_STAMPS    := $(ECO_SOURCES)/stamps
 
+# A patched copy is made from the frozen RTL of rtl/files.f, whichever
+# configuration is built; a derivative's RTL_FILES name the copy itself, so
+# they would give the copy a hash of its own and rebuild it by date.
+BASE_RTL_FILES := $(shell cat rtl/files.f)
+
 define eco_source_vars
 $(1)_PATCHES  := $(sort $(wildcard eco/$(1)_*.patch))
-$(1)_SRC_HASH := $$(call content_hash,$$($(1)_PATCHES) rtl/files.f $$(RTL_FILES) tb/files.f $$(shell cat tb/files.f),$(1))
+$(1)_SRC_HASH := $$(call content_hash,$$($(1)_PATCHES) rtl/files.f $$(BASE_RTL_FILES) tb/files.f $$(shell cat tb/files.f),$(1))
 $(1)_SRC_STAMP := $(ECO_STAMPS)/$(1).$$($(1)_SRC_HASH)
-$(1)_RTL_HASH := $$(call content_hash,eco/$(1)_rtl.patch rtl/files.f $$(RTL_FILES),$(1))
+$(1)_RTL_HASH := $$(call content_hash,eco/$(1)_rtl.patch rtl/files.f $$(BASE_RTL_FILES),$(1))
 endef
 $(foreach eco,$(ECOS),$(eval $(call eco_source_vars,$(eco))))
 
