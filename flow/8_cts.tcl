@@ -16,9 +16,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # sinks of the register tree and balances them with the registers, which the
 # arrival report below holds to the skew limit.
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $cts_setup_margin}] [get_clocks $flow_clocks]
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 
 report_cts -out_file $report_dir/8_cts_tree.rpt
 foreach clock $flow_clocks {

@@ -22,6 +22,7 @@ CLOCK_TREE      = CLOCK_TREE_DB=$(FINAL_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) $(PNR_
 RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), --rtl $(ECO_SOURCES)/$(ECO)/rtl)$(if $(DERIVATIVE), --design $(DESIGN_FILE))
 UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
+RC_SETTINGS     := --settings flow/settings.tcl$(if $(DERIVATIVE), --settings $(DERIVATIVE_SETTINGS))
 RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
 SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
 VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
@@ -148,11 +149,15 @@ rc-extract:
 	    2>&1 | tee $(CHECKS_DIR)/rc/extract.log
 
 rc-correlation: rc-extract
-	$(RC_CORRELATION)
+	$(RC_CORRELATION) $(RC_SETTINGS)
 
-# Fitted values for the layer_rc block of flow/settings.tcl
+# Fitted values for the layer_rc block of the settings. RC_FIT_UPDATE names a
+# settings file whose generated block takes them, RC_FIT_SOURCE the run and
+# commit of the layout (a derivative's own fit: doc/flow.rst, section 7).
+RC_FIT_UPDATE ?=
+RC_FIT_SOURCE ?=
 rc-fit: rc-extract
-	$(RC_CORRELATION) --fit
+	$(RC_CORRELATION) $(RC_SETTINGS) --fit$(if $(RC_FIT_UPDATE), --update $(RC_FIT_UPDATE) --source "$(RC_FIT_SOURCE)")
 
 rc-correlation-fail: rc-extract
 	if $(RC_CORRELATION) --settings tests/cases/rc_correlation_bad_settings.tcl \
