@@ -272,33 +272,32 @@ DR-51  PROFILES below 6                        Minor     The RTL patch covers PR
 =========================
 
 The findings on the plan of the four-profile derivative (the architecture,
-section 11) are given below under the numbers of the derivative's review,
-DR-14 to DR-17, which are not the findings DR-14 to DR-17 of section 3.
-Each ends in a run, a check or a test, and none eased a requirement.
+section 11) are given below, numbered on from section 5. Each ends in a
+run, a check or a test, and none eased a requirement.
 
 =====  ======================================  ========  ====================================  ================================
 Ref    Failing case                            Severity  Fix                                   Covered by
 =====  ======================================  ========  ====================================  ================================
-DR-14  Twelve macros with pins on one edge     Serious   Pin-access gaps without rows, 12.13   runs/020_p4_edge_trial.rst
+DR-52  Twelve macros with pins on one edge     Serious   Pin-access gaps without rows, 12.13   runs/020_p4_edge_trial.rst
        need six gaps. With 2 um keep-outs and            to 12.18 um wide, about 780 vertical  (trial), ``make DERIVATIVE=p4
        the 14 um shortest row a gap holds                tracks against the 268 nets of a      floorplan-check`` items macros
        cells only from 18 um, and six such               bank pair. All logic in the band, no  and spare cells
        gaps need 108 um, more than the core              end strips, spare grid over the band
        leaves beside 200.6 um of macros                  (specification, section 10.2)
-DR-15  The die, about 318 x 79 um against      Serious   Own chip slot, neighbours placed      Integration notes, section 8,
+DR-53  The die, about 318 x 79 um against      Serious   Own chip slot, neighbours placed      Integration notes, section 8,
        360.5 x 89.9 um, leaves gaps in a base            against views/p4/segrel_lir.lef.      floorplan check items side slots
        slot, and its side pins stand 1.8 to              Ports, order, latency and protocol    (east pins on their west twins'
        8.7 um off the base's, so ring and                kept. East slots repeat the west      slots) and pin plan against
        scan pins no longer abut a base                   slots, so ring and scan abut between  views/p4/segrel_lir.lef
                                                          derivatives only
-DR-16  The model fixes PROFILES at 6 and       Medium    Model and testbench take PROFILES     Every bench run and the seed
+DR-54  The model fixes PROFILES at 6 and       Medium    Model and testbench take PROFILES     Every bench run and the seed
        expects a command to bank 4 to                    from the design file's LIR_PROFILES.  sweep at four profiles, mutants
        complete, where the RTL answers bad               The ECO 1 tables are built for any    on the derivative's
        address. The ECO 1 bench patch has                count, and its cases use profiles 0   configuration (see
        six-entry tables and writes profiles 4            to 3 and the highest                  doc/verification.rst, section 5 on
        and 5, so it does not elaborate at                                                      the derivative)
        four profiles
-DR-17  Only two attribute macros face one      Medium    Attribute pairs either side of the    Specification, section 10.2,
+DR-55  Only two attribute macros face one      Medium    Attribute pairs either side of the    Specification, section 10.2,
        gap, so the other pair's 64-bit read              centre spacing, fetch, ECC and        ATTR slack at placement
        data crosses about 37 um to the 4:1               result logic above them in the        (runs/020), the derivative's
        select                                            middle of the band, about 32 um from  sign-off timing (run 021)
