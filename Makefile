@@ -209,7 +209,10 @@ $(TECH_STAMP):
 	DERIVATIVE= tclsh flow/tech/make_tech.tcl $(TECH_DIR) 2>&1 | tee $(LOGS)/tech.log
 	@rm -f $(TECH_DIR)/stamps/tech.* && touch $@
 
-$(SYNTH_STAMP): $(TECH_STAMP) $(SOURCE_DEPS)
+# A derivative's synthesis needs ECO 1's copy of the sources, whose RTL
+# content its hash already holds, so a new copy made for a testbench change
+# alone does not redo it.
+$(SYNTH_STAMP): $(TECH_STAMP) | $(SOURCE_DEPS)
 	@mkdir -p $(LOGS) $(STAMPS)
 	$(if $(DERIVATIVE),$(PYTHON_EXE) scripts/design_sources.py $(DESIGN_FILE) --list > $(SOURCE_LIST))
 	@test -s $(SOURCE_LIST) || { echo "synth: $(SOURCE_LIST) is missing or empty" >&2; exit 1; }
