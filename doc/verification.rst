@@ -78,6 +78,11 @@ Idle outputs                ``res_`` data are zero while res_valid is low,
                             low, and scan_out is zero while scan_en is low.
 Result                      Handle, hit, subinterface, attributes and both
                             error bits equal the model's result.
+Candidate order             The winner that the model's tables give by the
+                            interface document's order (lowest rank, home
+                            and source, then entry number) equals the
+                            model's result, in every lookup without an
+                            uncorrectable way (section 5.2).
 DEFAULT_SUBIF write         R is the ring edge at which the node takes the
                             request and C1 the first core edge after R.
                             Every result sampled at C8 or earlier carries the
@@ -450,7 +455,9 @@ DEFAULT_SUBIF taken at GATHER, the flag one cycle late, and the flag not
 qualified by the profile applying. Four of them pass the ecc and commands
 runs, so eco_miss alone catches them. These runs were made in a build folder
 of their own with the scripts' build commands, not with
-scripts/bench_seeds.sh, which then read only the frozen bench.
+scripts/bench_seeds.sh, which then read only the frozen bench. The five
+faults are now the patches of section 5.7, which scripts/eco1_faults.sh
+builds and runs for a design file.
 
 The figures of this section were taken before the cases of the patch that
 named profiles 4 and 5 moved onto profiles 0 to 3 for the four-profile
@@ -625,11 +632,16 @@ The items below are not checked by the testbench.
   document's section 5.3 specifies). ECO 1 covers neither.
 - After a core reset, forced misses take subinterface 0 until DEFAULT_SUBIF
   is written, as specified.
-- At four profiles the random run draws overflow homes 0 to 3 and 7 only,
-  so homes 4 and 5 are ranked only in the directed steps of the overflow
-  run (section 5.2). Home 6 is used by no run at either count. The
-  random-error phase of eco_miss case 11 can end without a dropped winner
-  (section 5.4).
+- The random run draws every overflow home that a command may write, 0 to
+  5 and 7, at either count. At four profiles its random draws alone decided
+  a lookup on home 4 or 5 in 12 of 20 seeds, and its closing steps do so in
+  every seed (section 5.2). Home 6 is used by no run.
+- The order check of section 5.2 takes the model's helpers for the applying
+  profiles, the rows, the CRC and the SEC-DED decode, so it checks the
+  model's merge alone, and it leaves out lookups with an uncorrectable way,
+  whose rule ECO 1 changes.
+- Three of ECO 1's five planted faults of section 5.7 are caught by the
+  eco_miss run alone.
 - The interface document counts edges as they reach the registers. The
   testbench counts them at the clock pins, which is the same in the runs
   without delays that it is used for, the RTL runs and the sign-off's
@@ -700,11 +712,13 @@ Standard configuration   The words of profiles 4 and 5 are refused,      Only ba
 commands, reset_core,    overflow table. The workload run configures
 reset_ring, lookup,      four profiles instead of six.
 eco_miss)
-random                   Profiles, rules, reads, error injection and     Draws take PROFILES
-                         the home of a rule moved to the overflow
-                         table use profiles 0 to 3. Random overflow
-                         homes are 0 to 3 or 7. Out-of-range row writes
-                         name banks 4 to 7.
+random                   Profiles, rules, reads, error injection and     Draws take PROFILES,
+                         the home of a rule moved to the overflow        overflow homes take the
+                         table use profiles 0 to 3. Random overflow      values of interface
+                         entries draw homes 0 to 5 or 7, as at six       section 2.5
+                         profiles. Out-of-range row writes name banks
+                         4 to 7. In the closing steps bank 3 wins
+                         over an entry of home 4 at equal rank.
 ecc                      The position sweep covers four probes. The      Profiles 4 and 5 are
                          random bad rows that no applying profile        absent. Eco_miss case 4
                          reads lie only under profiles 0 and 1, which    covers a disabled
@@ -740,12 +754,81 @@ eco_miss                 Unchanged outcomes, since its cases now use     Section
 =======================  ==============================================  ==========================
 
 The overflow entries of home 4 and 5 keep their outcomes. Home is a
-priority compared as a number (interface document, section 7), so such an
-entry still ranks between homes 3 and 7. At four profiles no bank candidate has home 4 or 5, and at six
-none of these steps had one either, since banks 4 and 5 hold no rule for
-their frames. They are entry 14 of the overflow run (home 5, which wins
-over home 7), entry 11 (home 4, read back) and the entry sweep's home 4
-against home 3.
+priority compared as a number (interface document, sections 2.7 and 7), so
+such an entry still ranks between homes 3 and 7. The directed steps of the
+overflow run with such entries are entry 14 (home 5, which wins over home
+7), entry 11 (home 4, read back) and the entry sweep's home 4 against home
+3. At four profiles no bank candidate has home 4 or 5, and at six none of
+these steps had one either, since banks 4 and 5 hold no rule for their
+frames.
+
+Random overflow entries draw their home from 0 to 5 and 7 at every count,
+in the random run and in the random table of the overflow run's last
+traffic phase. The draw takes six values below home 7 at both counts, so
+at six profiles it gives the same homes as before.
+
+Every judged lookup is also checked against the order of the interface
+document's section 2.7. The testbench lists the candidates from the
+model's tables, apart from the model's own merge, takes the lowest by
+{rank, home, source} and then entry number, and fails the run when the
+model's result is another. A wrong order in the model therefore shows as
+an error and does not become the expected result. Lookups with an
+uncorrectable way of an applying profile are left to the model, because
+ECO 1 changes their rule. Every run prints a line ``ORDER`` with the
+judged lookups of two candidates or more, counted by the field that
+decided between the two lowest (rank, home, source or entry number), and
+the lookups decided on home with home 4 or 5 on either side.
+
+The random draws alone do not give such a lookup at every seed, so the
+random run ends with the directed steps below on a frame of its pool.
+Every profile is disabled first, so that the overflow table alone
+resolves the frame, and the highest profile is then enabled with a rule of
+rank 4. The random run fails when no judged lookup was decided on home 4
+or 5.
+
+=============================================  =================  =================
+Step, all at rank 4 unless stated              Winner at four     Winner at six
+=============================================  =================  =================
+Entry 2 with home 5, entry 9 with home 4       Entry 9            Entry 9
+Entry 9 moved to home 7                        Entry 2            Entry 2
+Entry 12 with home 3 added                     Entry 12           Entry 12
+Entry 12 removed, entry 9 back at home 4, and  Bank 3             Entry 9
+the bank of the highest profile
+Entry 9 moved to rank 3                        Entry 9            Entry 9
+=============================================  =================  =================
+
+At six profiles the released configurations' random runs gain only these
+steps, a second counter check and the ``ORDER`` line. Random seeds 2 and 12
+and overflow seed 3 at 1.0 ns printed the same lines as before the change
+apart from these, with five more results checked in each random run.
+
+The checks were seen to fail on bad inputs. Built without the closing
+steps (tests/cases/random_no_closing.patch), the derivative's random run
+failed with seeds 1, 4, 5, 7, 12, 15, 18 and 19 of 20, with the line below
+(seed 1).
+
+.. code-block:: text
+
+   ERROR 71576.50 ns [random]: no lookup was decided by an overflow or bank
+     home of 4 or 5
+
+With a copy of the ECO 1 model that orders an overflow entry of home
+PROFILES or more as home 7 (tests/cases/model_home_order.patch), the
+derivative's random run with seed 1 failed at the first closing step.
+Both patches apply to the ECO 1 copy of the testbench, and both failures
+were seen again with the committed patches (seed 1). The stated result, the
+order check and the result at the ports each gave an error, with the
+descriptor fields shortened below.
+
+.. code-block:: text
+
+   ERROR 74709.50 ns [random]: home 4 in entry 9 before home 5 in entry 2:
+     model gives hit=1 subif=960, test expects hit=1 subif=961
+   ERROR 74721.00 ns [random]: model result hit=1 subif=960 for handle=272
+     ... against the order of candidates, which gives subif=961 (rank 4,
+     home 4, entry 9)
+   ERROR 74721.00 ns [random]: result of descriptor taken at cycle 74710
+     (...): seen handle=272 hit=1 subif=961 ..., expected hit=1 subif=960 ...
 
 5.3 ECO 1 cases on profiles 0 to 3
 ----------------------------------
@@ -781,38 +864,79 @@ change could pop a rule that the phase had written, and in the ECO's
 configuration at 1.0 ns (seed 13) the moved phase ended with no dropped
 winner. A step now takes back only the changes of earlier steps.
 
+The phase's draws alone could still end it with no dropped winner, as
+seed 4 of the derivative did in the sweep of build/tb_p4/bench_seeds. The
+phase now holds an uncorrectable way beside the rule of its frame 0 from
+before its first step to its end. Entry 4 matches frame 0, so the frame
+always has a winner, and every lookup of it in the phase is a forced miss
+that drops the winner. No step picks the held row and no restore reaches
+it, and the phase ends with a lookup of frame 0 queued among its traffic,
+so every run of the case judges a dropped winner by construction. A phase
+that judged none now fails the run with the error ``case 11: no result of
+the random-error phase had its winner dropped``. Before, the case was then
+counted from its directed lookups alone. The held way takes draws of its
+own, so the steps of the phase and the cases after it draw other values
+than before, at every count.
+
+The patch tests/cases/eco_miss_no_drop.patch leaves the held way out, which
+gives the phase its earlier draws. It was applied with ``patch -p1`` to a
+copy of the ECO 1 testbench in build/tb_p4b/nodrop_run, built for the
+derivative as scripts/bench_seeds.sh builds it, and run as below. The run
+failed with the lines shown.
+
+.. code-block:: text
+
+   build/tb_p4b/nodrop_run/build/obj/Vsegrel_lir_tb +test=eco_miss +seed=4
+
+   NOTE 67939.50 ns [eco_miss]: case 11 at full load: 0 results with a winner
+     dropped
+   ERROR 67939.50 ns [eco_miss]: case 11: no result of the random-error
+     phase had its winner dropped
+   BENCH FAIL (1 errors in run eco_miss)
+
 5.4 Results
 -----------
 
-The runs below were made on the final testbench, each with its own output
-folder under build/tb_p4. Each released configuration gave the same lines
-as before the change in every run but eco_miss and commands, apart from the
-simulator's own closing lines. The commands run adds the address walk of
-section 5.5 at its end, and eco_miss carries the moved cases.
-
-The bench checks ran ``signoff run signoff/NAME.toml --only
-lock,design,bench -j 4`` with ``--out`` set to the folder listed.
+The runs below were made on the present testbench, with the order check and
+closing steps of section 5.2 and the held way of case 11, each with its own
+output folder under build/tb_p4b. The bench checks ran ``signoff run
+signoff/NAME.toml --only lock,design,bench -j 4`` with ``--out`` set to the
+folder listed, one at a time, and the seed sweep ran scripts/bench_seeds.sh
+with WORK set to its folder.
 
 =======================  ===========================  ========================================
-Run                      Folder under build/tb_p4     Result
+Run                      Folder under build/tb_p4b    Result
 =======================  ===========================  ========================================
-segrel_lir_p4 bench      so_bench                     16 of 16 items passed, 1,000 M
+segrel_lir_p4 bench      so_segrel_lir_p4             Lock 2 of 2, design 14 of 14 and bench
+                                                      16 of 16 items passed, 1,000 M
                                                       lookups/s, latency 11 cycles
-segrel_lir bench         after_segrel_lir             16 of 16 items passed
-segrel_lir_900ps bench   after_segrel_lir_900ps       16 of 16 items passed
-segrel_lir_eco1 bench    after_segrel_lir_eco1        16 of 16 items passed
-segrel_lir_900ps_eco1    after_segrel_lir_900ps_eco1  16 of 16 items passed
-bench
+segrel_lir bench         so_segrel_lir                Lock 2 of 2, design 14 of 14 and bench
+                                                      16 of 16 items passed, 1,000 M
+                                                      lookups/s
+segrel_lir_900ps bench   so_segrel_lir_900ps          Lock 2 of 2, design 14 of 14 and bench
+                                                      16 of 16 items passed, 1,111 M
+                                                      lookups/s
+segrel_lir_eco1 bench    so_segrel_lir_eco1           Lock 1 of 1, design 14 of 14 and bench
+                                                      16 of 16 items passed
+segrel_lir_900ps_eco1    so_segrel_lir_900ps_eco1     Lock 1 of 1, design 14 of 14 and bench
+bench                                                 16 of 16 items passed
 Seed sweep               bench_seeds                  680 of 680 runs passed (220 at 1.0 ns,
                                                       220 at 0.9 ns, 240 of the derivative)
-Simulator, every run of  poppy                        60 of 60 runs passed
-the five design files
+                                                      in 108 s
+Derivative's faults      so_faults                    3 of 3 faults caught (section 5.7)
+(``--only faults``)
 =======================  ===========================  ========================================
 
-In the seed sweep the random-error phase of eco_miss case 11 dropped a
-winner in 19 of the 20 seeds of the derivative. With seed 4 it drew no
-uncorrectable way in its 40 steps, so case 11 was counted from its directed
-lookups alone in that run.
+The simulator's runs of every run of the five design files (build/tb_p4/poppy,
+60 of 60 passed) were made on the testbench before these changes and were
+not repeated.
+
+In the seed sweep the random-error phase of case 11 judged a dropped winner
+in each of the 20 seeds of the derivative, from 2,426 results (seed 13) to
+8,950 (seed 5). The random run's count of lookups decided on home 4 or 5
+came from its closing steps alone (4 lookups) in 8 of the 20 seeds of the
+derivative, and in one seed of each released grade (seed 18 at 1.0 ns and
+seed 3 at 0.9 ns).
 
 The sweep was seen to fail on bad inputs. With
 tests/cases/bench_seeds_collision.patch, applied to both copies of the
@@ -858,8 +982,9 @@ then caught by the commands run.
 ------------------------
 
 The coverage and mutant checks of the derivative's configuration
-(``--only coverage,mutants``, build/tb_p4/so_mut) gave the figures below on
-the final testbench, with no exclusion.
+(``--only coverage,mutants``, build/tb_p4/so_mut) gave the figures below,
+with no exclusion. They were taken on the testbench before the order check
+of section 5.2 and the held way of case 11, and were not repeated.
 
 =====================  ==============================  ========
 Item                   Figure                          Bar
@@ -870,3 +995,69 @@ Mutants, all           30 of 30 caught, 1 set aside    85 %
 Mutants, control       20 of 20 caught, 1 proved       70 %
                        equivalent, 1 set aside
 =====================  ==============================  ========
+
+5.7 Planted faults of ECO 1
+---------------------------
+
+Five faults of the ECO 1 merge rule are planted by the patches below, each
+applying with ``patch -p1`` to the ECO 1 copy of the RTL. They are the ad hoc
+faults of section 1.6. The highest profile is bit PROFILES-1 of the flag, 3
+in the derivative and 5 at six profiles.
+
+scripts/eco1_faults.sh takes a design file that names the ECO 1 copy, the
+derivative's by default. It builds the present copy and one copy for each
+patch under build/eco1_faults/NAME (WORK sets the folder above NAME), with
+the design file's sources and defines as scripts/bench_seeds.sh builds
+them, and runs every run of the design file with its seed and core period,
+four at a time. For each fault it lists the runs that failed with the first
+error, and it exits 1 when a fault passes every run or the present copy
+fails a run. A missing tool, design file, ECO 1 copy or patch, a patch that
+does not apply, a failed build or a run without a verdict gives exit 2.
+
+The script was run for the derivative and for the ECO's configurations at
+both periods (build/tb_p4b/eco1_faults). The same runs failed in all three,
+as listed below, and the present copy passed its 12 runs in each.
+
+=====================================  ==========================================  ===================
+Patch in tests/cases                   Fault                                       Runs that failed
+=====================================  ==========================================  ===================
+eco1_fault_overflow_ungated.patch      Overflow candidate left ungated             eco_miss
+eco1_fault_highest_profile.patch       Highest profile left out of the flag        eco_miss
+eco1_fault_default_at_gather.patch     DEFAULT_SUBIF of a forced miss taken at     eco_miss
+                                       GATHER
+eco1_fault_flag_late.patch             Flag one cycle late                         ecc, eco_miss
+eco1_fault_flag_unqualified.patch      Flag not qualified by the profile applying  reset_both,
+                                                                                   eco_miss
+=====================================  ==========================================  ===================
+
+Three faults are caught by the eco_miss run alone. With the builds of the
+derivative, eco_miss with seeds 1 to 20 failed on every fault at every seed
+(build/tb_p4b/eco1_faults/segrel_lir_p4/seeds). At four profiles the
+highest profile, 3, also takes the bad ways of cases 3 and 11, so case 19
+is not the only case that can catch its fault there. The first errors of
+the derivative's runs are below, with the descriptor fields shortened.
+
+.. code-block:: text
+
+   overflow_ungated   ERROR 26416.00 ns [eco_miss]: ... seen handle=5 hit=1
+                        subif=576 attr=ec010000000240 error=01, expected ...
+   highest_profile    ERROR 29266.00 ns [eco_miss]: ... seen handle=12 hit=1
+                        subif=529 attr=ec010000000211 error=01, expected ...
+   default_at_gather  ERROR 73480.00 ns [eco_miss]: ... seen handle=285 hit=0
+                        subif=1008 attr=ec0100000003f0 error=01
+   flag_late          ERROR 14284.00 ns [ecc]: ... seen handle=9 hit=1
+                        subif=960 attr=0ee699fd314e55 error=01, expected ...
+   flag_unqualified   ERROR 40023.00 ns [reset_both]: ... seen handle=824
+                        hit=0 subif=1000 attr=31a5c58712c1e9 error=00
+
+The derivative's sign-off configuration also lists ECO 1's own fault,
+base_merge_rule, which puts the frozen merge stage back in the ECO 1 copy.
+Its fault check (``--only faults``, build/tb_p4b/so_faults) reported all
+three faults caught, base_merge_rule by the ecc run (seed 4).
+
+The script was seen to fail on bad inputs in a scratch copy of the
+repository (build/tb_p4b/scratch_repo). With
+eco1_fault_highest_profile.patch replaced by a patch that changes only a
+comment, the fault was reported as ``NOT CAUGHT, every run passed`` and the
+script exited 1. A missing patch, and a patch that breaks the build, each
+gave exit 2.

@@ -51,10 +51,10 @@
 +    endcase
 +  endfunction
 +
-   localparam int STEADY_CYCLES = 20000;
+   // Homes 0 to 5 of an overflow entry, whatever the profile count, and 7
+   localparam int OVERFLOW_HOMES = 6;
  
-   realtime watchdog_ns = 4.0e5;
-@@ -422,7 +455,7 @@
+@@ -429,7 +462,7 @@
      function automatic void fail(string message);
        error_count++;
        $display("ERROR %0.2f ns [%s]: %s", $realtime, test_name, message);
@@ -63,7 +63,7 @@
          end_run();
      endfunction
  
-@@ -441,6 +474,25 @@
+@@ -448,6 +481,25 @@
          fail("no core reset was judged with the pin falling close to the first edge");
      endfunction
  
@@ -89,7 +89,7 @@
      // Bank or profile that the standard table has and the profile count lacks
      function automatic bit names_absent_profile(bit [31:0] command);
        if (command[1:0] == TARGET_BANK)
-@@ -580,6 +632,7 @@
+@@ -698,6 +750,7 @@
            text = {text, " or "};
          if (use_new)
            text = {text, result_text(expected_new.hit, expected_new.subif, expected_new.attr, expected_new.error)};
@@ -97,16 +97,16 @@
          if (pending_active && subif_exact)
            text = {text, subif_text(s.cycle)};
          else if (pending_active)
-@@ -591,6 +644,8 @@
+@@ -709,6 +762,8 @@
  
        if (pending_active && subif_exact && !results_same(expected_old, expected_new))
          judge_subif_edge(s.cycle);
 +      if (match_old ? expected_old.winner_dropped : expected_new.winner_dropped)
 +        dropped_results++;
  
-       if (match_new && !match_old)
-         pending_switched = 1'b1;
-@@ -644,6 +699,8 @@
+       if ((match_old ? order_old : order_new) >= 0) begin
+         order_judged[match_old ? order_old : order_new]++;
+@@ -768,6 +823,8 @@
                         result_text(seen_res_hit, seen_res_subif, seen_res_attr, seen_res_error)));
        if (scan_en === 1'b0 && seen_scan_out !== '0)
          fail($sformatf("scan_out=%03h while scan_en is low", seen_scan_out));
@@ -115,7 +115,7 @@
  
        k     = c - LATENCY;
        state = SLOT_IDLE;
-@@ -738,6 +795,7 @@
+@@ -862,6 +919,7 @@
        core_slots[c & 63].desc    = d;
        core_slots[c & 63].state   = SLOT_UNJUDGED;
        core_slots[c & 63].matched = 1'b0;
@@ -123,7 +123,7 @@
  
        drive_desc_valid = present;
        drive_desc       = d;
-@@ -1134,6 +1192,18 @@
+@@ -1258,6 +1316,18 @@
      // Core reset bookkeeping
      // ------------------------------------------------------------------------
  
@@ -142,7 +142,7 @@
      // Called three edges after the pin fell, once the results in flight are judged
      function automatic void core_reset_seen();
        bit [1:0] target;
-@@ -1142,6 +1212,8 @@
+@@ -1266,6 +1336,8 @@
          resets_judged++;
          if (reset_close)
            resets_close_judged++;
@@ -151,7 +151,7 @@
        end
        reset_due = '0;
        subif_exact = 1'b0;
-@@ -2201,12 +2273,12 @@
+@@ -2376,12 +2448,12 @@
        send_frames('{f, f});
        check_counters();
  
@@ -166,7 +166,7 @@
        read_table(TARGET_BANK, 2, row, 1'b0);
  
        // Double error in the hitting way
-@@ -2271,6 +2343,17 @@
+@@ -2446,6 +2518,17 @@
        check_counters();
      endtask
  
@@ -184,7 +184,7 @@
      // Every single error position in both ways of every probe, then in a
      // record, with lookups running; a few double errors in each
      task automatic ecc_position_sweep();
-@@ -2287,6 +2370,18 @@
+@@ -2462,6 +2545,18 @@
          word = profile_word(MASK_ALL, 2'b00, 2'b00, 4'(p), 2'(p % 4), 1'b1);
          program_profile(p, word, frames);
        end
@@ -203,7 +203,7 @@
        for (int n = 0; n < OVERFLOW_ENTRIES; n++)
          if (model.overflow[n][113])
            write_overflow(n, '0);
-@@ -3634,6 +3729,848 @@
+@@ -3809,6 +3904,871 @@
        check_counters();
      endtask
  
@@ -911,12 +911,15 @@
 +      int         bit_index;
 +      int         errors;
 +      int         profiles [4];
++      int         rule_profile [4];
++      int         held;
 +      int         kept;
 +
 +      profiles = '{0, 1, 2, 3};
 +      for (int i = 0; i < 4; i++) begin
 +        miss_frame(f, 2'b11);
-+        set_rule(profiles[random_below(4)], f, miss_subif(0), way);
++        rule_profile[i] = profiles[random_below(4)];
++        set_rule(rule_profile[i], f, miss_subif(0), way);
 +        frames.push_back(f);
 +      end
 +      write_overflow(4, overflow_word(build_key(frames[0]), MASK_ALL, 2'b00, 2'b00, 4'd2, 3'd7, MISS_ENTRY_LOW,
@@ -925,12 +928,24 @@
 +      set_pool(frames);
 +      dropped = dropped_results;
 +      errors  = error_count;
-+      kept    = saved_row.size();
++
++      // Frame 0 always has a winner, entry 4 if not its rule. An
++      // uncorrectable way beside its rule is held for the whole phase, so
++      // every lookup of frame 0 drops its winner whatever the random steps
++      // do. No step picks that row and no restore reaches it.
++      held = -1;
++      set_damage(rule_profile[0], frames[0]);
++      held = 256 * rule_profile[0] + model.row_of(rule_profile[0], frames[0]);
++      expect_forced(11, frames[0], "frame 0 beside the held damage");
++      kept = saved_row.size();
++
 +      traffic_percent = 95;
 +      for (int step = 0; step < 40; step++) begin
-+        f       = frames[random_below(frames.size())];
-+        p       = profiles[random_below(4)];
-+        row     = model.row_of(p, f);
++        do begin
++          f   = frames[random_below(frames.size())];
++          p   = profiles[random_below(4)];
++          row = model.row_of(p, f);
++        end while (256 * p + row == held);
 +        if (!clean_rows.exists(256 * p + row))
 +          clean_rows[256 * p + row] = model.bank[p][row];
 +        current = clean_rows[256 * p + row];
@@ -948,9 +963,17 @@
 +      end
 +      traffic_percent = 90;
 +      wait_core(1000);
++
++      // One lookup of frame 0 among the others, whatever the draws of the pool
++      if (held >= 0) begin
++        expect_forced(11, frames[0], "frame 0 at the end of the phase");
++        directed_queue.push_back(frames[0]);
++      end
 +      drain();
 +      note($sformatf("case 11 at full load: %0d results with a winner dropped", dropped_results - dropped));
-+      if (dropped_results > dropped && error_count == errors)
++      if (dropped_results == dropped)
++        fail("case 11: no result of the random-error phase had its winner dropped");
++      else if (error_count == errors)
 +        forced_cases[11]++;
 +      write_overflow(4, '0);
 +      set_pool(saved_pool);
@@ -1052,7 +1075,7 @@
    endclass
  
    lir_bench bench = new();
-@@ -3721,6 +4658,10 @@
+@@ -3896,6 +4856,10 @@
      core_low_edges >= 4 |-> !res_valid)
      else bench.fail("assertion: res_valid high during core reset");
  
@@ -1063,7 +1086,7 @@
    scan_quiet: assert property (@(posedge core_clk) disable iff (!core_checking)
      !scan_en |-> scan_out == '0)
      else bench.fail("assertion: scan_out not low while scan_en is low");
-@@ -3779,6 +4720,7 @@
+@@ -3954,6 +4918,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -1071,7 +1094,7 @@
      trace_ring = $test$plusargs("trace_ring");
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      foreach (test_name[i])
-@@ -3843,6 +4785,7 @@
+@@ -4018,6 +4983,7 @@
        "reset_both": bench.test_reset_both();
        "rehash":     bench.test_rehash();
        "lookup":     bench.test_lookup();
@@ -1079,11 +1102,11 @@
        default:      bench.fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -3850,6 +4793,7 @@
+@@ -4025,6 +4991,7 @@
      bench.wait_ring_idle();
      bench.report_exact_edges();
      bench.report_absent_profiles();
 +    bench.report_forced_misses();
+     bench.report_order();
      if (results_seen == 0)
        bench.fail("no result was checked");
-     bench.note($sformatf("%0d results checked, %0d ring words forwarded, %0d core cycles", results_seen,
