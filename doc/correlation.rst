@@ -235,102 +235,103 @@ stage's margin (cts_setup_margin, now 5 ps).
 5 Four-profile derivative
 =========================
 
-The derivative segrel_lir_p4 (specification, section 10) is built with the
-base's stage margins and per-layer R and C, since flow/settings_p4.tcl
-changes neither. Both figures were measured by the derivative's own checks
-on its first full pass (run 021) and on the closure run with each probe's
-logic over its own gap (run 022), whose layout gave the views in views/p4/.
+The derivative segrel_lir_p4 (specification, section 10) keeps the base's
+stage margins and has per-layer R and C of its own, fitted to the
+extraction of its own routed layout by the method of section 1.1. The
+values stand in the generated block of flow/settings_p4.tcl, which names
+the layout and commit that they came from. The released configurations
+keep the values of flow/settings.tcl.
 
 5.1 Per-layer R and C
 ---------------------
 
-The fits of the two layouts are listed below, from the RC correlation
-reports of run 021 (22,072 signal nets) and run 022 (22,579 signal nets),
-with C in fF/um.
+The derivative was first built with the base's values. On its first full
+pass (run 021) and on the closure run (run 022) the R of the settings lay
+within 0.1% of the fit on every layer, but the capacitance missed by up to
+84% and 29%. Every horizontal wire of the derivative runs in its 32 um band
+over the full width, so its horizontal layers (M2, M4, M6) carry more C per
+um than the base's, and its vertical layers (M3, M5, M7) less. On run 021's
+layout the fit on half the nets, drawn at random twenty times, moved by
+under 5% on M2 to M6, so the miss lies in the layout and not in the fit.
+This cause was read from the fits and the layout picture, not from an
+extraction of single nets.
 
-=====  ==========  ==========  ==========  ==========  ==========
-Layer  Length um   C fit       Length um   C fit       C setting
-       run 021     run 021     run 022     run 022
-=====  ==========  ==========  ==========  ==========  ==========
-M2     55,930.3    2.0478E-01  50,301.6    2.3482E-01  1.6700E-01
-M3     51,652.8    1.3452E-01  55,596.7    1.4749E-01  1.6000E-01
-M4     99,709.3    2.2787E-01  105,620.3   2.0795E-01  1.8700E-01
-M5     45,075.1    1.3360E-01  57,437.9    1.7661E-01  1.8600E-01
-M6     91,722.4    1.9598E-01  105,090.5   1.9490E-01  1.5800E-01
-M7     6,102.5     1.0122E-01  14,878.0    1.4795E-01  1.8600E-01
-=====  ==========  ==========  ==========  ==========  ==========
-
-The R of the settings lies within 0.1% of the fit on every layer in both
-runs, but the capacitance misses. On run 021's layout the fit on half the
-nets, drawn at random twenty times, moved by under 5% on M2 to M6, so the
-miss lies in the layout and not in the fit. Every horizontal wire of the
-derivative runs in its 32 um band over the full width. Its horizontal
-layers (M2, M4, M6) carry more C per um than the base's, and its vertical
-layers (M3, M5, M7) less. This cause was read from the fits and the layout
-picture, not from an extraction of single nets.
-
-Three attempts were made to close the miss, each run once with one seed.
-The capacitance of the settings against the fit is listed below for run
-021 and for each attempt, as recorded in run 022.
+Three attempts with shared values failed (run 022). The fourth took the
+derivative's own values (run 024). The capacitance of the settings against
+the fit of the layout built with them is listed below for each layout.
 
 ========================================  ======  ======  ======  ======  ======  ======
 C of the settings against the fit         M2      M3      M4      M5      M6      M7
 ========================================  ======  ======  ======  ======  ======  ======
-Run 021, base settings                    -18.5%  +18.9%  -17.9%  +39.2%  -19.4%  +83.8%
-1: probe columns (run 022)                -28.9%  +8.5%   -10.1%  +5.3%   -18.9%  +25.7%
+Run 021, base values                      -18.5%  +18.9%  -17.9%  +39.2%  -19.4%  +83.8%
+1: probe columns (run 022), base values   -28.9%  +8.5%   -10.1%  +5.3%   -18.9%  +25.7%
 2: more of M2, M4 and M6 kept back        -12.7%  +9.4%   -12.9%  +16.4%  -13.2%  +10.8%
 3: one fit of the base and run 022        +32.0%  -10.4%  +8.2%   -5.3%   +7.4%   -4.6%
    (against the base)
 3: the same, against run 022              -2.3%   +2.3%   -3.2%   +3.7%   -11.3%  +20.3%
+4a: own values fitted on run 022          +2.9%   -3.2%   +0.0%   -0.9%   +2.3%   -14.5%
+4b: own values refitted on 4a (run 024)   +1.6%   +0.2%   +1.3%   -1.6%   -1.7%   +6.6%
 ========================================  ======  ======  ======  ======  ======  ======
 
-The probe columns of run 022 brought M3 and M5 within 10% and left M2, M4,
-M6 and M7 outside. Attempt 2 kept back 0.30 of M2 and M4 and 0.25 of M6 on
-the global routes, against 0.20, 0.20 and 0.10, to spread the band's
-horizontal wires. It eased M2, M6 and M7 but left each over 10%, took M5
-over and M4 further over, and cost 8 ps of setup on the flow's estimate at
-the finish stage (+19.6 against +27.5 ps), so it was dropped. Attempts 2
-and 3 were judged on the RC correlation and the flow's slack alone, without
-a sign-off.
+Attempt 2 kept back 0.30 of M2 and M4 and 0.25 of M6 on the global routes,
+against 0.20, 0.20 and 0.10, to spread the band's horizontal wires, and
+cost 8 ps of setup at the finish stage. Attempt 3 fitted one set of values
+to the nets of both the base's layout and run 022's, and no value lay
+within 10% of both fits on M2 and M7. Attempts 2 and 3 were judged on the
+RC correlation and the flow's slack alone, without a sign-off.
 
-Attempt 3 fitted one set of values to the nets of both the base's layout
-and run 022's. No value lies within 10% of both fits on M2 and M7, so no
-single set meets the target on both. The per-layer values of
-flow/settings.tcl serve every configuration, and any new set would move
-the released layouts, which must stay as built (flow document, section
-7.4). The template's values are therefore kept.
+Attempt 4 fitted the derivative's values to run 022's extraction and
+rebuilt the derivative from global placement, the first stage whose
+results they change. The first layout built with them (4a) met the target
+on M2 to M6 and missed on M7, which carries the least wire (14,595 um on
+1,854 nets). The values were fitted once more from that layout, and the
+second layout (4b) lies within 6.6% of the values it was built with on
+every layer of M2 to M7, in C, and within 0.1% in R. The fitted values and
+those of the base are listed below, in fF/um.
 
-5.2 Open item
--------------
+=====  ===========  ===========  ===========  ===========
+Layer  Base         Settings of  Settings of  Fit of 4b
+                    4a (fit of   4b (fit of
+                    run 022)     4a)
+=====  ===========  ===========  ===========  ===========
+M2     1.670E-01    2.348E-01    2.282E-01    2.245E-01
+M3     1.600E-01    1.475E-01    1.524E-01    1.521E-01
+M4     1.870E-01    2.080E-01    2.079E-01    2.052E-01
+M5     1.860E-01    1.766E-01    1.783E-01    1.812E-01
+M6     1.580E-01    1.949E-01    1.906E-01    1.939E-01
+M7     1.860E-01    1.480E-01    1.730E-01    1.623E-01
+=====  ===========  ===========  ===========  ===========
 
-The RC correlation of the derivative is not met. The item stands in
-signoff/pending under rc_correlation@segrel_lir_p4, with the best figures of run 022
-(M2 -28.9%, M4 -10.1%, M6 -18.9%, M7 +25.7%, and M3, M5 and every R
-within 10%), so the sign-off steps report the derivative's RC correlation
-as open rather than failed.
-
-5.3 Setup slack after the clock tree
+5.2 Setup slack after the clock tree
 ------------------------------------
 
 The post-CTS slack and the signed-off slack of the derivative are listed
-below, in ps, from the slack correlation reports of runs 021 and 022.
+below, in ps, from the slack correlation reports.
 
-=============================================  ==========  ==========
-Figure                                         Run 021     Run 022
-=============================================  ==========  ==========
-Post-CTS worst setup slack with margin (SS)    38.2        37.4
-Signed-off worst setup slack (func, SS)        31.4        35.6
-Difference                                     +6.8        +1.8
-Largest R difference on M2 to M7               -0.1%       -0.1%
-Largest C difference on M2 to M7               +83.8%      -28.9%
-                                               (M7)        (M2)
-=============================================  ==========  ==========
+=============================================  ==========  ==========  ==========
+Figure                                         Run 021     Run 022     Run 024
+=============================================  ==========  ==========  ==========
+Per-layer values                               Base        Base        Own (4b)
+Post-CTS worst setup slack with margin (SS)    38.2        37.4        55.3
+Signed-off worst setup slack (func, SS)        31.4        35.6        51.0
+Difference                                     +6.8        +1.8        +4.3
+=============================================  ==========  ==========  ==========
 
-Both runs were measured with the base's stage margins and per-layer values
-unchanged, the tree stage timing at 35.0 ps of uncertainty with its 5 ps
-margin. The difference lies well inside the 25 ps target, so the margins
-needed no refit for the derivative, although its capacitance misses. In
-both runs the signed-off worst path ends at a bank way's address pin
-(g_probe[3].u_probe.u_bank.u_way1/addr_in[3] in run 021,
-g_probe[1].u_probe.u_bank.u_way0/addr_in[4] in run 022), so as in
-section 2.2 the signed-off figure and the difference are estimates.
+Every run was measured with the base's stage margins, the tree stage timing
+at 35.0 ps of uncertainty with its 5 ps margin, so no margin was refit for
+the derivative. In runs 021 and 022 the signed-off worst path ended at a
+bank way's address pin, so as in section 2.2 those figures are estimates.
+In run 024 it runs from an attribute record register to the table
+engine's command status (u_attr_fetch.attr_record[55] to
+u_table_engine.command_status[0]).
+
+5.3 Procedure for the next blocks
+---------------------------------
+
+The derivative shows that the per-layer values are a property of a block's
+wiring. The flow document (section 3) gives the procedure that the next
+blocks follow: start from the base's values and margins, run the RC
+correlation on the first routed pass, fit the block's own values with the
+script where a layer misses 10%, rebuild from the first stage that reads
+them and check again on the new layout, and never refit the margins for
+one block.

@@ -193,16 +193,42 @@ of run 002, an unsigned intermediate layout and run 004 together. Each lies
 within the spread of those fits except M4, at 1.870E-01 against a highest fit
 of 1.859E-01. M1 and the signal and clock wire values keep the kit's figures.
 
-A following block refits on its own routed layout (make layout) with the
-targets below. rc-fit and rc-correlation first extract build/flow/final.def
-with OpenRCX and the kit's rules (scripts/rc_extract.tcl), then fit R and C
-per layer by least squares over every signal net (scripts/rc_correlation.py).
+The per-layer values belong to a block's wiring, not to the technology
+alone. The derivative of section 7, whose horizontal wires all run in one
+32 um band, missed the base's capacitance by up to 29%, and no one set lay
+within 10% of both layouts' fits (doc/correlation.rst, section 5). The
+stage margins, in contrast, are sign-off policy, shared by every block and
+never refit for one. A new block takes its per-layer values as follows.
+
+1. Start from the base's per-layer values and margins.
+2. Run the RC correlation on the block's first routed pass.
+3. Where a layer of M2 to M7 misses 10%, fit the block's own values with
+   ``make rc-fit RC_FIT_UPDATE=FILE RC_FIT_SOURCE="run N (commit C)"``.
+   FILE is the block's own settings file (read after flow/settings.tcl),
+   which holds the generated block between its two marker lines.
+   The script writes the layer_rc block there with the layout and run that
+   it came from.
+4. Rebuild from the first stage that reads the values (global placement),
+   judge the result at placement and global routing, and route it.
+5. Run the RC correlation on the new layout. The fit counts only when the
+   new layout's fit lies within 10% of the values it was built with. If it
+   misses, refit once from the new layout, rebuild and check again.
+6. Check the post-CTS slack correlation with the base's margins. A miss is
+   a finding on the template, never a reason to refit the margins for one
+   block.
+
+signal_wire_rc, the value that the placement estimate uses, and the clock
+wire values stay the kit's, as in the base's fit. The targets below serve
+the procedure. rc-fit and rc-correlation first extract the final DEF with
+OpenRCX and the kit's rules (scripts/rc_extract.tcl), then fit R and C per
+layer by least squares over every signal net (scripts/rc_correlation.py).
 
 ==================  ==========================================================
 Target              Report
 ==================  ==========================================================
-rc-fit              A layer_rc block and a signal_wire_rc line to paste into
-                    flow/settings.tcl, and the fitted via resistance
+rc-fit              A layer_rc block, written into RC_FIT_UPDATE's generated
+                    block when that is given, the length-weighted average
+                    and the fitted via resistance
 rc-correlation      Length, nets, and R and C fitted, set and their difference
                     per layer, then RC CORRELATION PASS, or FAIL naming each
                     layer of M2 to M7 over 10%
@@ -405,7 +431,7 @@ Sign-off configuration  signoff/segrel_lir_p4.toml
 Locked limits           signoff/segrel_lir_p4.limits.toml
 Build folder            build/p4/flow/, build/p4/views/
 Committed views         views/p4/
-Status                  RC correlation open in signoff/pending (run 022)
+Per-layer R and C       Its own fit, in flow/settings_p4.tcl (run 024)
 ======================  ================================================
 
 7.1 Sources and settings
@@ -419,13 +445,19 @@ sources are ECO 1's patched copy of the frozen RTL in
 build/eco_sources/eco1/, with rtl/lir_sram_256x128_ways.sv in place of the
 bank wrapper, so synthesis first makes that copy (make eco1-sources). The
 copy is a build product, so each patched file enters the synthesis hash as
-its original under rtl/ and ECO 1's RTL patch.
+its original under rtl/ and ECO 1's RTL patch. The copy is hashed from the
+frozen sources in every configuration, and synthesis waits for it without
+taking its date, so a copy made again for a testbench change does not redo
+the derivative's stages.
 
 flow/settings.tcl reads flow/settings_p4.tcl last when DERIVATIVE is p4.
 That file holds only the settings that differ, listed below, and the
 specification derives their values (section 10.2). Because they stay in one
 file, that file is an input of the derivative's stages alone, and an edit
-for the derivative never redoes or moves a released configuration.
+of it never redoes or moves a released configuration. A stage script that
+takes a derivative's setting, as the tree stage takes
+clock_buffer_distance, keeps the base's commands where the setting is not
+set, and release-compare (section 7.4) shows the released layouts equal.
 
 ========================  ==========================  ==========================
 Setting                   Base                        p4
@@ -440,6 +472,8 @@ pin_pitch, N S W E        0.576 0.576 1.056 1.056 um  0.576 0.144 0.384 0.384 um
 m8_strap pitch, offset    21.6, 9.1 um                18.0, 8.16 um
 spare_rows                5                           2
 probe_regions_in_flow     Not set                     1, columns 40 um wide
+clock_buffer_distance     Not set                     40 um
+layer_rc                  The base's fit              Its own fit (run 024)
 ========================  ==========================  ==========================
 
 7.2 Macro row and pins
@@ -536,9 +570,13 @@ moved in a copy of the committed abstract. CI runs the derivative's lock,
 design and bench, its flow through detailed placement with the early
 sign-off, and both floorplan targets.
 
-The derivative keeps the base's stage margins and per-layer R and C. Its
-capacitance misses the 10% target on four layers, which stands open in
-signoff/pending (doc/correlation.rst, section 5).
+The derivative keeps the base's stage margins and takes its own per-layer
+R and C by the procedure of section 3 (doc/correlation.rst, section 5).
+With its own values the tree builder drove every leaf buffer of an
+overflow entry's clock gate from the gate, up to 53 um away, and those
+registers came 60 ps late on global routes. clock_buffer_distance, which
+only the derivative sets, limits the distance between tree cells to 40 um,
+so each gate gets buffers of its own (run 024).
 
 The derivative changed flow/settings.tcl, the floorplan script and the
 checks that the released configurations share. ``make release-compare

@@ -772,5 +772,39 @@ Core                                   299.160 x 74.790 um
 Die                                    316.44 x 79.11 um = 25,033.6 um2
 =====================================  ========================================
 
-The die area becomes a goal on die_area_um2 of at most 25,034 um2. It is
-held in signoff/segrel_lir_p4.toml until the locked limits carry it.
+The die area becomes a goal on die_area_um2 of at most 25,034 um2, which
+the locked limits of the derivative hold from release 1.4.
+
+10.5 Against the released block
+-------------------------------
+
+The derivative saves area, but not power. The table compares it with the
+released 1000 ps block, from the sign-off power reports of run 018 (the
+released block with ECO 1) and run 023 (the derivative's layout of run
+022), both on the workload run at TT. The macro figures rest on the kit's
+typical-only macro views and on the specification's fixed figure for each
+macro, so they are estimates.
+
+======================================  ==========  ==========  ==========
+Figure                                  Released    Derivative  Change
+======================================  ==========  ==========  ==========
+Die area, um2                           32,413      25,034      -22.8%
+Macros                                  10          12          +2
+Power at the workload, mW               57.0        57.9        +0.9
+Macros, kit's views, mW                 29.8        34.6        +4.8
+Macros, specification's figure, mW      21.0        18.0        -3.0
+Standard cells and clock tree, mW       6.2         5.2         -0.9
+======================================  ==========  ==========  ==========
+
+The kit's view gives every macro about 2.69 mW of internal power and
+0.13 mW of leakage whether it is read or not, since its internal power is
+booked on the clock pin, which toggles every cycle. Between 0.01 and
+0.33 mW more per macro follows its pins' activity. Four banks of two
+256x64 macros, against six banks of one 256x128, therefore add two clocked
+macros, about 5.6 mW, and the pins' switching falls by about 0.8 mW. The
+specification's own figures fall by 3.0 mW (twelve at 1.5 mW against six
+at 2.5 mW and four at 1.5 mW), and the logic falls by 0.9 mW with 20% fewer
+combinational cells, of which 0.8 mW in those and 0.2 mW in the
+registers. The rise thus comes from the macro count under the kit's macro
+model. With macro views whose power follows reads and writes, the
+comparison could come out otherwise, and it has not been made.

@@ -69,6 +69,9 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 023    6aaf1e2   Sign-off, PASS,      +35.6       0      +9.8      0         0      3,675.2      023_p4_record_release_compare.rst
                  derivative;
                  release 1.3 equal
+024    d7107ca   Sign-off, PASS,      +51.0       0      +9.1      0         0      3,690.3      024_p4_own_rc.rst
+                 derivative, own
+                 R and C
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -107,4 +110,6 @@ macro row on each long edge, and the south edge was taken. Run 021 is the
 derivative's first full pass and sign-off, and run 022 its closure, whose
 record check failed only for want of rows. Run 023 signed off run 022's
 layout with its rows recorded and showed the four released configurations
-rebuilt equal to the release commit's.
+rebuilt equal to the release commit's. Run 024 rebuilt the derivative on
+per-layer R and C fitted to its own routed layout, refitted once, and met
+the RC correlation.
