@@ -292,8 +292,12 @@ Grade            Configuration                    Committed views              B
 900 ps, base     signoff/segrel_lir_900ps.toml    views/900ps/                 build/900ps/views/
 ===============  ===============================  ===========================  ==========================
 
-All four abstracts have the same outline, pins, obstructions and supply
-straps, which ``make abstract-check`` compares by shape. A chip therefore
+The four-profile derivative has views, pins and a pin table of its own,
+which section 8 gives. Its views lie under views/p4/ and never mix with
+those above.
+
+All four abstracts above have the same outline, pins, obstructions and
+supply straps, which ``make abstract-check`` compares by shape. A chip therefore
 routes to one abstract and takes the Liberty and SDC views of the grade and
 configuration that it places. The views and what each rests on are listed
 below for the main grade's ECO, and the others are the same for their own
@@ -405,8 +409,10 @@ same core margins inside the outline.
 8.2 Pins
 --------
 
-The pins keep the base's order by bus and bit and its sides, re-centred on
-the derivative's edges (specification, section 10.2). They have the layers,
+The pin table below belongs to the derivative alone, and the one of
+section 1.1 to the four base and ECO configurations. The pins keep the
+base's order by bus and bit and its sides, re-centred on the derivative's
+edges (specification, section 10.2). They have the layers,
 shapes and bit order of section 1.1. The table gives the centre of each
 bus's first and last pin in the block's coordinates, at 0.576 um pitch on
 the north edge, 0.144 um on the south edge and 0.384 um on the west and
@@ -453,10 +459,10 @@ The derivative has the base's supply pair on M9, as 14 straps of each net,
 1.6 um wide at a 21.6 um pitch, that run from y 2.151 um to 76.959 um. The
 VDD straps start at x 12.44 um and the VSS straps at x 9.84 um. The
 sign-off adds the specification's 1.5 mW for each of the twelve
-fakeram_256x64, 18 mW in all. The block's share of the IR budget is set
-from its sign-off figure, which awaits the derivative's first sign-off.
-Until then the flow's estimate at TT, 7.97 mV (1.14%) on VDD, is the only
-figure (specification, section 10.2).
+fakeram_256x64, 18 mW in all. The block's share of the IR budget is its
+sign-off figure, 7.17 mV (1.02%) on VDD, and its power at the workload is
+57.9 mW at TT, of which 52.6 mW the macros (run 024, specification,
+section 10.5).
 
 The scan interface and the test pins are those of section 6. The
 derivative's chains are eight core_clk chains of 536 or 537 flops and the
@@ -465,9 +471,16 @@ ring_clk chain of 144 flops. The scan report of its layout
 Its 20 spare flops lie on no chain and have their clocks and data tied
 low.
 
-The mean clock arrivals of section 2 have not been measured on the
-derivative's routed layout. Its Liberty views carry them in their timing
-arcs.
+The mean clock arrivals of section 2 on the derivative's routed layout
+(run 024) are listed below in ps, from ``make DERIVATIVE=p4 clock-tree``
+as in section 2. The Liberty views carry them in their timing arcs.
+
+=========  ======  ======  =====================================
+Clock      SS      FF      Sinks
+=========  ======  ======  =====================================
+core_clk   217.8   128.1   4,301 registers and the 12 macros
+ring_clk   224.3   134.4   154 registers
+=========  ======  ======  =====================================
 
 8.4 Views
 ---------
@@ -481,11 +494,53 @@ Configuration    Sign-off                         Committed views              B
 segrel_lir_p4    signoff/segrel_lir_p4.toml       views/p4/                    build/p4/views/
 ===============  ===============================  ===========================  ==========================
 
-views/p4/ holds the abstract (segrel_lir.lef), the Liberty views at SS, TT
-and FF and the SDC views of the func and shift modes. The rebuilt check of
+views/p4/ holds the derivative's abstract (segrel_lir.lef), its Liberty
+views at SS, TT and FF and its SDC views of the func and shift modes, all
+written from the layout of run 024. The GDS, netlist and SPEF are built in
+build/p4/views/. The rebuilt check of
 the derivative's sign-off holds each committed view equal to the built one.
 Each Liberty view gives the block the area of its footprint,
 25,033.568 um2. The derivative's abstract differs from the four base
 abstracts in outline, pins and supply straps, so a chip takes the
 derivative's abstract, Liberty and SDC views together and never mixes them
 with a base's.
+
+
+9 Layouts
+=========
+
+The released 1000 ps layout with ECO 1 is shown below, with the ten macros
+(blue) in the core and the cells (grey) around them.
+
+.. image:: figures/routed.png
+   :width: 720
+   :alt: Routed layout of segrel_lir, 1000 ps grade
+
+The spare cells of the 1000 ps grade's ECO'd layout are shown in green over
+the cells and macros, with the 21 that ECO 1 uses in red.
+
+.. image:: figures/spares_eco1.png
+   :width: 720
+   :alt: Spare cells of the 1000 ps grade with ECO 1
+
+The 900 ps grade's layout and its spares with ECO 1 follow.
+
+.. image:: figures/routed_900ps.png
+   :width: 720
+   :alt: Routed layout of segrel_lir, 900 ps grade
+
+.. image:: figures/spares_900ps_eco1.png
+   :width: 720
+   :alt: Spare cells of the 900 ps grade with ECO 1
+
+The four-profile derivative's routed layout (run 024) has its twelve macros
+in one row along the south edge and the logic in the band above them. Its
+spare cells follow.
+
+.. image:: figures/routed_p4.png
+   :width: 720
+   :alt: Routed layout of segrel_lir_p4, run 024
+
+.. image:: figures/spares_p4.png
+   :width: 720
+   :alt: Spare cells of segrel_lir_p4
