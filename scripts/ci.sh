@@ -88,6 +88,9 @@ step bench_stores_fail bench_stores_fail
 # Planted faults of the exact rules at both core periods
 step exact_faults scripts/exact_faults.sh
 
+# ECO 1's planted faults against the derivative's runs
+step eco1_faults scripts/eco1_faults.sh designs/segrel_lir_p4.json
+
 # Flow through detailed placement, with the chains stitched
 step flow make place
 
