@@ -341,13 +341,13 @@ Makefile                    102              ``fakeram_.*``             Macros w
 Makefile                    128              eco1                       The derivative's
                                                                         patched sources
 Makefile                    133, 138         constraints/func.sdc       Stage inputs
-flow/signoff.mk             95, 111, 112     res_valid, res_attr,       Bad-input cases
+flow/signoff.mk             96, 112, 113     res_valid, res_attr,       Bad-input cases
                                              core_clk, ring_clk,
                                              u_macro
-flow/signoff.mk             251, 295 to 303  u_merge.merge_hit,         Bad-input cases
+flow/signoff.mk             256, 300 to 308  u_merge.merge_hit,         Bad-input cases
                                              res_hit
-flow/signoff.mk             372 to 374,      900ps, eco1                Released
-                            380, 384, 388                               configurations
+flow/signoff.mk             377 to 379,      900ps, eco1                Released
+                            385, 389, 393                               configurations
 flow/scan.mk                42, 54           scan_en                    Bad-input cases
 flow/scan.mk                96 to 98, 101,   u_attr2, res_valid,        Bad-input cases
                             109, 113, 120,   ring_out_data, res_hit
