@@ -769,6 +769,8 @@ with the limits below.
   to 15 um (commit 9d32cf1, run 007), and run 008 signed off 22.1 ps at SS
   and 20.0 ps at FF. On run 010, with the M8 straps moved, the tree measured
   23.5 ps at SS and 18.6 ps at FF.
-* The per-layer capacitance of flow/settings.tcl misses the derivative's
-  routed fit by more than 10% on M2, M4, M6 and M7 (run 022). The item
-  stands in signoff/pending (doc/correlation.rst, section 5).
+* The per-layer capacitance of flow/settings.tcl missed the derivative's
+  routed fit by more than 10% on M2, M4, M6 and M7 (run 022), so the values
+  belong to each block's wiring. A block whose wiring differs from the
+  base's fits its own by the procedure of section 3, as the derivative did
+  (run 024, doc/correlation.rst, section 5).

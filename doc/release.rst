@@ -6,17 +6,190 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.3 gives both speed grades one pin plan and spare cells, and
-makes ECO 1, a change of the merge rule, as a metal-only change of each
-grade's layout. It is described first. Release 1.2, which added the 900 ps
-grade, release 1.1, which corrected the hand-off and the template of
-release 1.0, and release 1.0 follow as they were issued.
+Release 1.4 adds the four-profile derivative segrel_lir_p4 to the four
+configurations of release 1.3, which stay exactly as released. It is
+described first. Release 1.3, which gave both speed grades one pin plan,
+spare cells and ECO 1, release 1.2, which added the 900 ps grade, release
+1.1, which corrected the hand-off and the template of release 1.0, and
+release 1.0 follow as they were issued.
 
 
-1 Release 1.3
+1 Release 1.4
 =============
 
-1.1 Changes from 1.2
+1.1 Changes from 1.3
+--------------------
+
+The derivative takes the released function, with ECO 1's merge rule, at
+four profiles on its own 4:1 outline at 1.0 GHz (specification, section
+10). The changes of the release are listed below.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+Derivative segrel_lir_p4     Four profiles, each bank of two 256x64 macros,
+(designs/segrel_lir_p4.json, twelve macros in one row along the south edge,
+flow/settings_p4.tcl)        die 316.44 x 79.11 um (25,034 um2), in the
+                             locked limits of its own configuration.
+Own per-layer R and C        The template's C missed the derivative's routed
+                             fit by up to 29%, and no one set met both
+                             layouts. The derivative's values are fitted to
+                             its own layout by the base's script, which now
+                             writes them into the settings (runs/024,
+                             correlation record, section 5). The stage
+                             margins stay shared.
+Tree cells 40 um apart at    With its own values the tree builder drove every
+most, derivative only        leaf buffer of an overflow entry's clock gate
+                             from the gate, 60 ps late on global routes.
+Testbench                    eco_miss case 11 drops a winner at every seed by
+                             construction, the random run draws and orders
+                             every overflow home, and ECO 1's five ad hoc
+                             faults are patches that scripts/eco1_faults.sh
+                             and CI run (verification document, section 5).
+Template procedure           The flow document (section 3) gives the next
+                             blocks the steps for their own per-layer values.
+Build stamps                 ECO 1's source copy is hashed alike in every
+                             configuration, and a testbench change no longer
+                             redoes the derivative's synthesis by date.
+README                       Short, with the block, one picture and the
+                             targets table first; the pictures stand in the
+                             integration notes, section 9.
+===========================  ==================================================
+
+The derivative saves 22.8% of die area but uses 0.9 mW more power at the
+workload than the released block, because the kit's macro view books
+about 2.7 mW on each macro's clock pin and the derivative has two macros
+more. The specification (section 10.5) gives the breakdown, which rests on
+the macros' typical-only views.
+
+1.2 Runs
+--------
+
+The runs of the derivative are listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+019    First synthesis, which set the outline.
+020    Trial of the macro row on either long edge; the south edge taken.
+021    First full pass and sign-off on the base's per-layer values.
+022    Closure: probe columns; three attempts on the RC correlation with
+       shared values, none within 10% of both layouts.
+023    Run 022's layout signed off with its rows; release 1.3 rebuilt
+       equal.
+024    Own per-layer values, refitted once; RC correlation and sign-off
+       met, release 1.3 rebuilt equal.
+025    Release run from a clean clone: all five configurations signed off.
+=====  ==================================================================
+
+1.3 Sign-off
+------------
+
+The release run (run 025, runs/025_release_1_4.rst) started from a clean
+clone of commit 4e30941 with an empty build folder and the locked limits
+present. ``make signoff SIGNOFF_FLAGS=--record`` built and signed off both
+grades' bases, each ECO on its base and the derivative last, ran each
+configuration's project checks and the read-back of its views, and renewed
+runs/signoff.csv, in 74 minutes. ``signoff run ... --release`` then ran
+each configuration again under the release bars. Their verdict lines are
+below.
+
+.. code-block:: text
+
+   MAKE SIGNOFF PASS: 5 configurations
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_p4: 31 passed; not applicable: frozen, antenna, levels
+
+The four configurations of release 1.3 rebuilt with the same synthesized
+netlists, final DEFs and final netlists as the build of release commit
+1ddb3f2 (12 of 12 files equal), and their figures equal those of section
+2.3. The derivative's main figures are setup +51.0 ps (func) and +137.0 ps
+(shift) at SS, hold +9.1 ps at FF, clock skew with the macros 24.0 ps at
+SS, static IR drop 1.02%, power 57.9 mW at the workload, SLVT share 7.17%,
+the RC correlation within 6.6% (M7) on its own values and the post-CTS
+slack +4.3 ps from sign-off. The README gives the targets table.
+
+1.4 Open items
+--------------
+
+Nothing is open at the sign-off, so ``signoff/pending`` holds no row. The
+items below are listed open.
+
+* The derivative saves 22.8% of die area but uses 0.9 mW more power at the
+  workload, an estimate on the macros' typical-only views (specification,
+  section 10.5).
+* The sign-off command counts the derivative's core over its rows, the band
+  alone, so its own utilisation figure reads 126%. Nothing judges it, and
+  the project's check counts the core over rows and macros (51.9%).
+* The derivative's probe columns cost about 9% of routed wire and load the
+  global router (550 gcell edges over the adjusted capacity after repair,
+  all with free tracks). Detailed routing finished clean.
+* The derivative's spares are 0.97% of its cells (1.05% with their ties), a
+  grid of 20 clusters set by the 25 um reach over the band.
+* The derivative's tree-cell distance of 40 um was tried at that one value
+  (runs/024).
+* The testbench's order check takes the reference model's helpers and
+  leaves out lookups with an uncorrectable way. Three of ECO 1's five
+  planted faults are caught by the eco_miss run alone, and at four profiles
+  the random draws alone reach home 4 or 5 in 12 of 20 seeds (verification
+  document, section 4).
+
+The items of release 1.3 below stand.
+
+* The 900 ps grade's hold slack at FF is +4.7 ps on top of the
+  constraints' 8 ps hold uncertainty (1000 ps: +7.8 ps), the smallest of
+  any release. The routing stage's hold repair closes to 10 ps on
+  estimated wires, and the ECO stage repairs only missed ends.
+* The bases' gain in setup (+57.8 and +41.8 ps against +36.9 and +32.2 ps)
+  and their SLVT share (9.9% and 14.9%) come from the repair's path on a
+  placement that the spares perturbed, not from the spares themselves
+  (runs/016), and a later placement change can take the gain back. The
+  1000 ps grade's post-CTS difference is -21.4 ps against the 25 ps
+  target.
+* ECO 1 drops results that were provably right (a finer rule needs about
+  42 compares, too many for spare cells), and three errors in one way, or a
+  raw-clear read, edit and write-back of a bad way, can still give a silent
+  wrong hit, as the interface document specifies.
+* files.synth of each ECO is the base's synthesized netlist with the new
+  module's own synthesis spliced in, because a fresh synthesis of the
+  patched RTL left nine bank address pins undecided in the equivalence
+  proof (runs/017).
+* The macros have no GDS in the kit, so they stand as black boxes in the GDS
+  and at DRC and LVS.
+* The macros have only a typical timing and power view, so every figure
+  through a macro is an estimate.
+* Antennas are not judged, since the kit has no antenna rules.
+* The sign-off's proof of the RTL against the final netlist settles some
+  hundred of 16,948 compare points, among them bank address pins, by 20,000
+  random cycles, and compares the outputs with scan_en and test_mode low.
+* The size falls short of the about 50,000 placed instances that the
+  requirements plan, with PROFILES at its top value of 6. The specification
+  gives the measured size (section 8). No logic was added to reach a size.
+* Read in OpenSTA with the kit's Liberty, the shift constraints leave the
+  endpoints behind the 55 clock gates untimed, because the kit's clock gate
+  model passes no edge with its test enable held high. ``make
+  views-readback`` counts them and does not judge them. ``signoff`` times them.
+* The finish stage's drop estimate takes its transition rate (0.086 a cycle)
+  from this block's sign-off, and gives gated clock branches full activity.
+* The testbench counts the edges of the exact DEFAULT_SUBIF and core reset
+  rules at the clock pins, which equals the interface document's count at
+  the registers only in simulation without delays (doc/verification.rst,
+  section 4).
+* About 220 nets of each grade still detour round the attribute macro
+  stacks on the global routes, and the routing stage's repair sizes their
+  drivers (runs/014).
+* Verilator 5.046, which builds the bench, drops a store across a waiting
+  loop (tests/cases/lost_store.sv). ``scripts/lost_store.sh --bench`` in CI
+  lists none in the present testbench.
+
+
+2 Release 1.3
+=============
+
+2.1 Changes from 1.2
 --------------------
 
 Release 1.3 holds each grade in two configurations: the base, rebuilt from
@@ -59,7 +232,7 @@ Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
                              abstract (``make abstract-check``).
 ===========================  ==================================================
 
-1.2 Base 1.3 and ECO 1
+2.2 Base 1.3 and ECO 1
 ----------------------
 
 The runs of the release are listed below.
@@ -82,10 +255,10 @@ Run    Step
 =====  ==================================================================
 
 Both grades gained setup margin against release 1.2 and lost hold margin,
-as listed in section 1.3. ECO 1 moved no figure of its base by more than
+as listed in section 2.3. ECO 1 moved no figure of its base by more than
 0.6 ps but the worst path into GATHER.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 018, runs/018_release_1_3.rst) started from a clean
@@ -124,7 +297,7 @@ SLVT share                             4.13 to 9.88%        5.98 to 14.90%
 Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
 =====================================  ===================  ===================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -142,13 +315,13 @@ items below are listed open in the README.
   give a silent wrong hit, as specified.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes.
-* The open items of release 1.1 (section 3.3) stand.
+* The open items of release 1.1 (section 4.3) stand.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Changes from 1.1
+3.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -183,7 +356,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-2.2 Closure of the 900 ps grade
+3.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -211,7 +384,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -248,7 +421,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -259,14 +432,14 @@ items below are listed open in the README.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers.
-* The open items of release 1.1 (section 3.3) stand, but for the hold
+* The open items of release 1.1 (section 4.3) stand, but for the hold
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Changes from 1.0
+4.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -305,7 +478,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -325,9 +498,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 4.3) stays unchecked.
+release 1.0 left unchecked (section 5.3) stays unchecked.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -345,7 +518,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -354,7 +527,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -377,7 +550,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -397,7 +570,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-4.3 Not checked
+5.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -419,7 +592,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

@@ -719,8 +719,8 @@ macros. The M8 pairs stand at an 18.0 um pitch from 8.16 um, four pairs
 centred on the 74.79 um core, where the base has 21.6 um from 9.1 um on
 85.59 um. The finish stage's drop estimate at TT (activity 0.086, 1.5 mW
 for each macro) reads 7.97 mV (1.14%) on VDD and 7.80 mV (1.11%) on VSS in
-run 021. The sign-off's static IR figure awaits the derivative's first
-sign-off.
+run 021. The sign-off's static IR drop on the released layout is
+7.17 mV (1.02%) on VDD (run 025).
 
 10.3 Size
 ---------
@@ -728,7 +728,7 @@ sign-off.
 The derivative's plan estimated about 3,700 flip-flops, 16,000 synthesized
 cells, 3,100 to 3,500 um2 of cells and taps, and about 23,000 placed cells
 with about 4,000 taps. The table compares these with the first synthesis
-(run 019) and with the signed-off layout (run 022).
+(run 019) and with the signed-off layout (run 024, released in run 025).
 
 =====================================  ================  ===================
 Count                                  Plan              Measured
@@ -737,17 +737,17 @@ Registers                              about 3,700       4,455 (run 019)
 Synthesized cells                      about 16,000      17,363 (run 019)
 Cells at scan size and taps            3,100 to          3,189.4 um2
                                        3,500 um2         (run 019)
-Placed cells, without taps and fill    about 23,000      22,658 (run 022)
-Taps                                   about 4,000       903 (run 022)
-Fill and decap cells                   Not estimated     37,449 (run 022)
+Placed cells, without taps and fill    about 23,000      22,772 (run 024)
+Taps                                   about 4,000       903 (run 024)
+Fill and decap cells                   Not estimated     37,659 (run 024)
 Macros                                 12                12
 =====================================  ================  ===================
 
 The registers exceed the estimate by 755, while the area of cells and
 taps lies within the planned range. The taps are far fewer than planned, because only the band's
-119 rows hold cells. The 22,658 placed cells include the 220 spare cells
-and their 20 ties, and take 3,675.2 um2 for a final utilization of 54.2%.
-With taps and macros the layout has 23,573 placed instances without fill.
+119 rows hold cells. The 22,772 placed cells include the 220 spare cells
+and their 20 ties, and take 3,690.3 um2 for a final utilization of 54.3%.
+With taps and macros the layout has 23,687 placed instances without fill.
 
 10.4 RTL freeze
 ---------------

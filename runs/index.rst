@@ -72,6 +72,15 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 024    d7107ca   Sign-off, PASS,      +51.0       0      +9.1      0         0      3,690.3      024_p4_own_rc.rst
                  derivative, own
                  R and C
+025    4e30941   Release, PASS, five  +57.8       0      +7.8      0         0      4,577.9      025_release_1_4.rst
+                 configurations,
+                 1000 ps
+025    4e30941   Release, PASS, five  +41.8       0      +4.7      0         0      4,588.6      025_release_1_4.rst
+                 configurations,
+                 900 ps
+025    4e30941   Release, PASS, five  +51.0       0      +9.1      0         0      3,690.3      025_release_1_4.rst
+                 configurations,
+                 derivative
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -112,4 +121,7 @@ record check failed only for want of rows. Run 023 signed off run 022's
 layout with its rows recorded and showed the four released configurations
 rebuilt equal to the release commit's. Run 024 rebuilt the derivative on
 per-layer R and C fitted to its own routed layout, refitted once, and met
-the RC correlation.
+the RC correlation. Run 025 is the release run of 1.4, from a clean clone
+with an empty build folder, which signed off all five configurations and
+renewed runs/signoff.csv. Its grade rows give the worse of each grade's base
+and ECO.

@@ -66,16 +66,16 @@ segrel_lir_eco1,wire_length_um,425697
 segrel_lir_p4,bench_cycles,42571
 segrel_lir_p4,bench_latency_cycles,11
 segrel_lir_p4,bench_lookup_rate_mps,1000
-segrel_lir_p4,cell_area_um2,3675.17
+segrel_lir_p4,cell_area_um2,3690.3
 segrel_lir_p4,core_area_um2,9612.01
 segrel_lir_p4,die_area_um2,25033.6
 segrel_lir_p4,excepted_endpoints,1470
 segrel_lir_p4,exceptions,16
-segrel_lir_p4,hold_slack_ns,0.00982
+segrel_lir_p4,hold_slack_ns,0.009061
 segrel_lir_p4,max_delays_ns,11
 segrel_lir_p4,period_ns,1
-segrel_lir_p4,power_mw,57.8543
-segrel_lir_p4,setup_slack_ns,0.035618
+segrel_lir_p4,power_mw,57.9438
+segrel_lir_p4,setup_slack_ns,0.051027
 segrel_lir_p4,synth_cells,17351
 segrel_lir_p4,timed_endpoints,19924
-segrel_lir_p4,wire_length_um,402557
+segrel_lir_p4,wire_length_um,407047
