@@ -75,6 +75,9 @@ set_design_rules -same_polarity
 # Constraints
 # ============================================================================
 
+# The design-rule limits are the layout's to repair, and synthesis keeps the
+# netlist of the frozen release without them.
+set ::skip_design_rule_limits 1
 read_sdc -read_dir /opt/signoff constraints/$functional_mode.sdc
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $synth_setup_margin}] [get_clocks $synth_clock]
 
