@@ -2,6 +2,9 @@
 # flow.sdc    Layout constraints, functional with shift enable free
 # ----------------------------------------------------------------------------
 
+# The reset pins keep their removal check at the synchronizers, so that the
+# layout repairs it as capture mode needs.
+set ::layout_removal 1
 source constraints/func.sdc
 
 # ============================================================================

@@ -83,13 +83,19 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # through it, so the pin has no clock. Its wire is bounded to one period of
 # its own clock.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# The pin is asynchronous, so it has no hold check.
-set_false_path -hold -from [get_ports core_rst_n]
+# The layout's constraints keep the removal check at the synchronizers,
+# which capture mode times.
+if {![info exists ::layout_removal]} {
+    # The pin is asynchronous, so it has no hold check.
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # The same for the ring side, bounded to one ring period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
-# The pin is asynchronous, so it has no hold check.
-set_false_path -hold -from [get_ports ring_rst_n]
+if {![info exists ::layout_removal]} {
+    # The pin is asynchronous, so it has no hold check.
+    set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # ============================================================================
 # Crossings between core_clk and ring_clk
@@ -113,6 +119,12 @@ set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency $core_period -from $ring_crossing -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
+
+# ============================================================================
+# Design-rule limits
+# ============================================================================
+
+source constraints/limits.sdc
 
 # ============================================================================
 # On-chip variation

@@ -91,6 +91,12 @@ set_max_delay -ignore_clock_latency 1000 -from $ring_crossing -to [get_clocks co
 set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
 
 # ============================================================================
+# Design-rule limits
+# ============================================================================
+
+source constraints/limits.sdc
+
+# ============================================================================
 # On-chip variation
 # ============================================================================
 

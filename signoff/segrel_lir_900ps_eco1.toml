@@ -59,6 +59,11 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "900" }
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "900" }
+
 # ============================================================================
 # Planted fault
 # ============================================================================

@@ -15,6 +15,16 @@ name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
 # ============================================================================
+# Design-rule limits
+# ============================================================================
+
+# The constraints of every mode must set the specification's data
+# transition and fanout limits (constraints/limits.sdc).
+[timing]
+max_slew_ns = 0.150
+max_fanout  = 32
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -33,6 +43,30 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "reset pins, asserted asynchronously and released through lir_reset_sync"
+
+# Capture bounds the ring reset pin into core_clk, so the pin counts as
+# asynchronous there. With test mode high the bypass takes it into the table
+# engine's lir_sync for the ring reset state, into the clear of the ring
+# side's own synchronizer, and into the ring node as its reset.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+to     = ["u_table_engine.u_ring_reset_sync.first_stage"]
+modes  = ["capture"]
+reason = "ring reset pin through the test bypass, synchronized in the table engine"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.clear_stage"]
+modes  = ["capture"]
+reason = "ring reset pin at its own synchronizer's asynchronous clear"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+modes  = ["capture"]
+reason = "in capture the tester drives the ring reset on ring_clk, and the ring node takes it through the bypass as a synchronous reset, timed on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"

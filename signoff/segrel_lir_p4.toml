@@ -25,6 +25,11 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
