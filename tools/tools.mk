@@ -21,6 +21,10 @@ SIM_RUN       := $(SIM) sim
 EQUIV         := eqcheck
 EQUIV_RUN     := tools/eqcheck/run.sh
 
+# A renamed netlist against the signed-off one
+EQUIV_RENAME_RUN   := tools/eqcheck/rename.sh
+EQUIV_RENAME_FILES := tools/eqcheck/rename.sh tools/eqcheck/rename_job.yaml.in
+
 # Pictures: OpenROAD itself, since laypnr draws none
 PICTURE_RUN   := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
