@@ -130,7 +130,7 @@ else
 SOURCE_LIST   := rtl/files.f
 SOURCE_DEPS   :=
 endif
-CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc
+CONSTRAINTS   := constraints/func.sdc constraints/flow.sdc constraints/limits.sdc
 
 TECH_HASH     := $(call content_hash,flow/tech/make_tech.tcl flow/tech/slvt_cap.tcl flow/settings.tcl \
                  $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl,$(FLOW_HOME))
@@ -149,7 +149,8 @@ ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),
 ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
 FINISH_HASH   := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl $(CLOSING_COMMON),$(ECO_HASH))
 GDS_HASH      = $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(LAST_HASH))
-VIEWS_HASH    = $(call content_hash,flow/views.tcl flow/settings.tcl $(VIEW_MODES:%=constraints/%.sdc),$(GDS_HASH))
+VIEWS_HASH    = $(call content_hash,flow/views.tcl flow/settings.tcl $(DERIVATIVE_SETTINGS) \
+                $(VIEW_MODES:%=constraints/%.sdc) constraints/limits.sdc $(VIEWS_RENAME_FILES),$(GDS_HASH) $(VIEW_NAME))
 
 TECH_STAMP      := $(TECH_DIR)/stamps/tech.$(TECH_HASH)
 SYNTH_STAMP     := $(STAMPS)/1_synth.$(SYNTH_HASH)
@@ -181,7 +182,7 @@ endef
 # ============================================================================
 
 .PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank trial-edges picture clean
-.PHONY: cts grt route eco finish layout views views-copy pictures picture-routed picture-spares trial-regions
+.PHONY: cts grt route eco finish layout views views-copy views-write views-xor views-equiv pictures picture-routed picture-spares trial-regions
 all: place
 
 tech:      $(TECH_STAMP)
@@ -270,29 +271,81 @@ $(GDS_STAMP): $(LAST_STAMP)
 # Hand-off views
 # ============================================================================
 
-# Each Liberty view in a session with its corner alone
-$(VIEWS_STAMP): $(GDS_STAMP)
-	@mkdir -p $(PRODUCT_LOGS) $(PRODUCT_STAMPS) $(VIEWS_DIR)
-	for corner in ss tt ff; do \
-	    VIEW=timing VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_$$corner.log || exit 1; \
-	done
-	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_abstract.log
+# A derivative is handed off under a name of its own, so that a chip can
+# hold it beside the base. Its GDS, netlist and SPEF are renamed copies of
+# the signed-off files, the GDS proved equal by XOR and the netlist by
+# equivalence.
+VIEW_NAME       := $(DESIGN)$(if $(DERIVATIVE),_$(DERIVATIVE))
+FUNCTIONAL_MODE := $(shell sed -n 's/^set functional_mode *//p' flow/settings.tcl)
+VIEW_CORNERS    := ss tt ff
+TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                   $(VIEW_NAME)$(if $(filter $(FUNCTIONAL_MODE),$(mode)),,_$(mode))_$(corner).lib))
+VIEWS_LOGS      := $(PRODUCT_LOGS)
+VIEWS_RENAME_FILES := $(if $(DERIVATIVE),flow/rename_top.py scripts/gds_xor.py $(EQUIV_RENAME_FILES))
+VIEWS_XOR       := $(PYTHON_EXE) scripts/gds_xor.py --threads $(THREADS)
+VIEWS_EQUIV     := $(EQUIV_RENAME_RUN)
+
+# Each timing model in a session with its corner alone
+define write_views
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	find $(VIEWS_DIR) -maxdepth 1 -type f -delete
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl 2>&1 \
+	        | tee $(VIEWS_LOGS)/views_$${mode}_$$corner.log || exit 1; \
+	done; done
+	VIEW=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_abstract.log
 	for mode in $(VIEW_MODES); do \
-	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PRODUCT_LOGS)/views_$$mode.log || exit 1; \
+	    VIEW=sdc VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$$mode.log || exit 1; \
 	done
+	$(hand_off_layout)
+endef
+
+ifneq ($(DERIVATIVE),)
+define hand_off_layout
+	$(PYTHON_EXE) flow/rename_top.py --old $(DESIGN) --new $(VIEW_NAME) \
+	    --gds $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds \
+	    --netlist $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(VIEW_NAME).v \
+	    --spef $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(VIEW_NAME).spef 2>&1 | tee $(VIEWS_LOGS)/views_rename.log
+	$(VIEWS_XOR) $(FLOW_DIR)/final.gds $(DESIGN) $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEW_NAME) 2>&1 \
+	    | tee $(VIEWS_LOGS)/views_xor.log
+	$(VIEWS_EQUIV) $(FLOW_DIR)/final.v $(DESIGN) $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEW_NAME) \
+	    $(VIEWS_DIR)/proof $(THREADS) 2>&1 | tee $(VIEWS_LOGS)/views_equiv.log
+endef
+else
+define hand_off_layout
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+endef
+endif
+
+$(VIEWS_STAMP): $(GDS_STAMP)
+	$(write_views)
 	@rm -f $(PRODUCT_STAMPS)/views.* && touch $@
+
+# The same from a finished layout in FLOW_DIR, which need not be this
+# build's: no layout stage is redone.
+views-write:
+	$(write_views)
+
+# The proofs of a derivative's renamed GDS and netlist alone
+views-xor:
+	$(VIEWS_XOR) $(FLOW_DIR)/final.gds $(DESIGN) $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEW_NAME)
+
+views-equiv:
+	$(VIEWS_EQUIV) $(FLOW_DIR)/final.v $(DESIGN) $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEW_NAME) \
+	    $(VIEWS_DIR)/proof $(THREADS)
 
 # The views that are committed under views/, those of a grade other than the
 # main one under views/GRADE/, which sign-off holds equal to the built ones.
-# GDS, netlist and SPEF stay build products.
-COMMITTED_VIEW_FILES := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib \
-                   $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+# GDS, netlist and SPEF stay build products. A view that the build no longer
+# writes is taken out.
+COMMITTED_VIEW_FILES := $(VIEW_NAME).lef $(TIMING_MODELS) $(VIEW_MODES:%=$(VIEW_NAME)_%.sdc)
 
 views-copy: $(VIEWS_STAMP)
 	@mkdir -p $(COMMITTED_VIEWS)
+	find $(COMMITTED_VIEWS) -maxdepth 1 -type f \( -name '*.lef' -o -name '*.lib' -o -name '*.sdc' \) \
+	    $(COMMITTED_VIEW_FILES:%=! -name %) -print -delete
 	cp $(COMMITTED_VIEW_FILES:%=$(VIEWS_DIR)/%) $(COMMITTED_VIEWS)/
 
 # Proofs against the RTL: the synthesized netlist, and the last netlist of

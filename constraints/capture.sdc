@@ -94,8 +94,9 @@ set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
 # With test mode high the ring reset's bypass takes ring_rst_n, not the
 # ring side's retiming stage, into the table engine's lir_sync for the ring
 # reset state. The pin is held for many cycles around each change, so its
-# wire gets the same one-period bound.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+# wire gets the same one-period bound on top of the pin's 4000 ps budget,
+# which the bound counts in.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 

@@ -12,10 +12,18 @@ source constraints/func.sdc
 # ============================================================================
 
 # The layout releases shift enable and the chain inputs, so that the shift
-# paths through every scan data pin are timed and get hold repair. Test mode
-# stays low, because it only bypasses the reset synchronizers and the resets
-# are constant in shift.
+# paths through every scan data pin are timed and get hold repair.
 unset_case_analysis [get_ports {scan_en scan_in*}]
+
+# Test mode is static in every mode. The timer computes no transition on a
+# net held by case analysis, so the layout releases test mode for the repair
+# to see its nets, and times nothing from it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
+# With test mode free, each reset pin would also reach the block through its
+# synchronizer's bypass, which functional mode holds closed.
+set_false_path -through [get_pins {u_core_reset.u_bypass/A2 u_ring_reset.u_bypass/A2}]
 
 # ============================================================================
 # core_clk and ring_clk: scan ports

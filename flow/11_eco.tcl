@@ -36,25 +36,66 @@ report_corner_slack 11_eco_before
 # Repair round
 # ============================================================================
 
-# A round runs only where setup, hold or a limit fails on the routed
-# wires, or where it is asked for (ECO_ROUND=1).
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set asked [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND)}]
-puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+# A buffer that drives a net routed round an attribute stack misses the
+# transition limit on the wire's resistance, and repair_design, which
+# prices the net as a straight crossing, would only add a weak buffer at
+# each end. Such a driver is made an x12 buffer (x8 inverter) of its own
+# threshold voltage first.
+proc upsize_round_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[get_full_name $cell] ni $drivers} { lappend drivers [get_full_name $cell] }
+        }
+    }
+    foreach name $drivers {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] && $drive < 12} {
+            set stronger BUFx12f_ASAP7_75t_$vt
+        } elseif {[regexp {^INVx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive vt] && $drive < 8} {
+            set stronger INVx8_ASAP7_75t_$vt
+        } else {
+            continue
+        }
+        replace_cell [get_cells $name] [get_lib_cells */$stronger]
+        puts "ECO: $name $master made $stronger"
+    }
+}
 
-if {$setup < 0 || $hold < 0 || $limits > 0 || $asked} {
+# A round runs only where setup, hold or a limit fails on the routed
+# wires, or where it is asked for (ECO_ROUND=1). The buffers of a round
+# get new wires, and a wire that crosses an attribute stack can be routed
+# round it, so rounds repeat while a limit still fails, up to five.
+set asked [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND)}]
+set fill_patterns [lsort -unique [lmap cell $filler_cells { regsub {_[A-Z]+$} $cell {_*} }]]
+set round 0
+while {1} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+    puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+    if {$setup >= 0 && $hold >= 0 && $limits == 0 && !($asked && $round == 0)} break
+    if {$round == 5} break
+    incr round
+    puts "ECO: repair round $round"
+
     remove_fillers
     global_route -start_incremental
-    repair_design
+    upsize_round_drivers
+    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -skip_last_gasp
     # Only ends that miss the margin are repaired, since padding every end
     # that meets it narrowly took over a thousand buffers for four ends.
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     cap_slvt $slvt_cap
     detailed_placement
-    set fill_patterns [lsort -unique [lmap cell $filler_cells { regsub {_[A-Z]+$} $cell {_*} }]]
     filler_placement $fill_patterns
     global_connect
     global_route -end_incremental
@@ -66,16 +107,16 @@ if {$setup < 0 || $hold < 0 || $limits > 0 || $asked} {
     }
     if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }
     check_supply
-    save_stage 11_eco
 
     # Sign-off's parasitics no longer match the changed nets, so the round
     # is judged on the flow's extraction.
     set spef_dir ""
     read_parasitics
-} else {
-    puts "ECO: nothing to repair"
-    save_stage 11_eco
 }
+if {$round == 0} {
+    puts "ECO: nothing to repair"
+}
+save_stage 11_eco
 
 report_clock_arrivals 11_eco
 report_corner_slack 11_eco

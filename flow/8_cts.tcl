@@ -46,9 +46,13 @@ report_corner_slack 8_cts_tree
 # Repair
 # ============================================================================
 
-repair_design
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers stand on short wires of weak drivers, so the limits are
+# repaired again behind them.
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 cap_slvt $slvt_cap
 
 detailed_placement

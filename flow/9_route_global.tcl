@@ -25,13 +25,28 @@ report_corner_slack 9_grt_routed
 # Repair on global routes
 # ============================================================================
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-cap_slvt $slvt_cap
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_grt_incremental.rpt
+# Legalizing the hold buffers of the first round moves cells enough to shift
+# the worst path by tens of ps, so a second round repairs on the wires as
+# placed where setup or a limit still fails.
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Hold buffers stand on short wires of weak drivers, so the limits are
+    # repaired again behind them.
+    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    cap_slvt $slvt_cap
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/9_grt_incremental.rpt
+
+    estimate_parasitics -global_routing
+    report_corner_slack 9_grt_round$round
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+    if {[sta::worst_slack -max] >= 0 && $limits == 0} break
+}
 
 global_connect
 if {[catch {check_placement -verbose} message]} { stop "placement is not legal: $message" }

@@ -20,6 +20,12 @@ proc report_corner_slack {name} {
         puts "Slack: $line"
         puts $channel $line
     }
+    set line [format "slew %d capacitance %d fanout %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    close $channel
+    puts "Limits: $line"
+    set channel [open $::report_dir/${name}_limits.rpt w]
+    puts $channel $line
     close $channel
     report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} -digits 1 \
         > $::report_dir/${name}_setup.rpt

@@ -108,9 +108,18 @@ $(ECO_LOGIC_STAMP): $(TECH_STAMP) | $($(ECO)_SRC_STAMP)
 # every other wire held, and the routed nets spliced back
 $(ECO_LAYOUT_STAMP): $(FINISH_STAMP) $(ECO_LOGIC_STAMP)
 	@mkdir -p $(PRODUCT_LOGS) $(PRODUCT_STAMPS)
-	ECO_PLAN=$(ECO_PLAN) ECO_LOGIC=$(FLOW_DIR)/eco_logic.v ECO_BASE=$(BASE_FLOW_DIR)/final.odb \
-	    $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(PRODUCT_LOGS)/eco_spares.log
-	$(PNR_RUN) flow/eco_route.tcl 2>&1 | tee $(PRODUCT_LOGS)/eco_route.log
+	rm -f $(FLOW_DIR)/eco_avoid.txt $(PRODUCT_LOGS)/eco_route.log
+	spares=1; for pass in 1 2 3; do \
+	    if [ $$spares = 1 ]; then \
+	        ECO_PLAN=$(ECO_PLAN) ECO_LOGIC=$(FLOW_DIR)/eco_logic.v ECO_BASE=$(BASE_FLOW_DIR)/final.odb \
+	            $(PNR_RUN) flow/eco_spares.tcl > $(PRODUCT_LOGS)/eco_spares.log 2>&1 \
+	            || { tail -n 5 $(PRODUCT_LOGS)/eco_spares.log >&2; exit 1; }; \
+	    fi; \
+	    $(PNR_RUN) flow/eco_route.tcl > $(PRODUCT_LOGS)/eco_route_$$pass.log 2>&1; \
+	    status=$$?; cat $(PRODUCT_LOGS)/eco_route_$$pass.log >> $(PRODUCT_LOGS)/eco_route.log; \
+	    grep '^ECO route:' $(PRODUCT_LOGS)/eco_route_$$pass.log; \
+	    case $$status in 3) spares=0 ;; 4) spares=1 ;; *) break ;; esac; \
+	done; test $$status -eq 0 || { echo "ECO route failed on pass $$pass" >&2; exit 1; }
 	$(PYTHON_EXE) scripts/def_splice.py $(FLOW_DIR)/eco_patched.def $(FLOW_DIR)/eco_routed.def \
 	    $(FLOW_DIR)/eco_patch_nets.txt $(FLOW_DIR)/eco.def 2>&1 | tee $(PRODUCT_LOGS)/eco_splice.log
 	$(PNR_RUN) flow/eco_load.tcl 2>&1 | tee $(PRODUCT_LOGS)/eco_load.log

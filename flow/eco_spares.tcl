@@ -148,6 +148,23 @@ foreach inst [$block getInsts] {
     if {$open} { dict lappend free [[$inst getMaster] getName] $inst }
 }
 
+# Spares whose pins the router could not reach in an earlier pass
+# (eco_avoid.txt, written by eco_route.tcl) are left out.
+set avoid {}
+if {[file readable $build_dir/eco_avoid.txt]} {
+    set channel [open $build_dir/eco_avoid.txt r]
+    set avoid [split [string trim [read $channel]] \n]
+    close $channel
+}
+dict for {master insts} $free {
+    set kept {}
+    foreach inst $insts {
+        if {[$inst getName] ni $avoid} { lappend kept $inst }
+    }
+    dict set free $master $kept
+}
+if {[llength $avoid]} { puts "ECO: spares left out: [join $avoid { }]" }
+
 set spare_of {}
 foreach name $order {
     set master [lindex [lsearch -inline -index 1 $gates $name] 0]
@@ -224,8 +241,11 @@ foreach name $order {
 
 # A spare x1 gate cannot drive a net that spans clusters within the slew
 # limit. A new net whose pins span more than spare_buffer_span um (half the
-# perimeter of their box) therefore gets a spare buffer at the mean place of
-# its loads, which then drives them.
+# perimeter of their box) is therefore taken over by the free spare buffer
+# nearest its driver, which then drives every load. A base net that the new
+# logic taps is treated alike for its spare loads alone, since its driver
+# cannot be resized: the buffer near the driver takes them, and the base
+# loads keep their wire.
 set buffer_master [lindex $spare_mix [expr {[lsearch -exact $spare_mix buf] + 1}]]
 set repeated 0
 foreach name $patch {
@@ -235,7 +255,16 @@ foreach name $patch {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
-    if {$driver eq "" || ![regexp {^spare_c} [[$driver getInst] getName]] || [llength $loads] < 2} continue
+    if {$driver eq "" || ![llength $loads]} continue
+    set tapped [expr {![regexp {^spare_c} [[$driver getInst] getName]]}]
+    if {$tapped} {
+        set spare_loads {}
+        foreach iterm $loads {
+            if {[regexp {^spare_c} [[$iterm getInst] getName]]} { lappend spare_loads $iterm }
+        }
+        set loads $spare_loads
+        if {![llength $loads]} continue
+    }
     set xs {}
     set ys {}
     foreach iterm [concat $driver $loads] {
@@ -247,15 +276,7 @@ foreach name $patch {
                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
     if {$span <= $spare_buffer_span} continue
 
-    set x 0
-    set y 0
-    foreach iterm $loads {
-        lassign [centre [$iterm getInst]] lx ly
-        set x [expr {$x + $lx}]
-        set y [expr {$y + $ly}]
-    }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
+    lassign [centre [$driver getInst]] x y
     set best ""
     foreach inst [expr {[dict exists $free $buffer_master] ? [dict get $free $buffer_master] : {}}] {
         lassign [centre $inst] sx sy
@@ -266,6 +287,20 @@ foreach name $patch {
         }
     }
     if {$best eq ""} { stop "no free spare $buffer_master to drive $name" }
+
+    # A tapped base net gains nothing from a buffer farther from its driver
+    # than the spare loads themselves.
+    set nearest ""
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$tapped && $best_distance >= $nearest} {
+        puts [format "ECO: %s spans %.1f um, but its nearest free buffer is %.1f um off the driver" \
+            $name $span [expr {double($best_distance) / $dbu}]]
+        continue
+    }
     dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $best]
 
     set driven [odb::dbNet_create $block ${name}_buffered]
@@ -295,7 +330,7 @@ foreach name $patch {
     dict set spare_of ${name}_buffer $best
     lappend order ${name}_buffer
     incr repeated
-    puts [format "ECO: %s spans %.1f um, %s drives its %d loads from %.1f um off their mean place" \
+    puts [format "ECO: %s spans %.1f um, %s drives its %d loads from %.1f um off the driver" \
         $name $span [$best getName] [llength $loads] [expr {double($best_distance) / $dbu}]]
 }
 puts "ECO: $repeated spare buffers added as repeaters"

@@ -21,7 +21,7 @@ set attribute_master    fakeram_256x64
 
 # Modes of the hand-off constraints. Synthesis, the timing views and the
 # layout's sign-off reports take the functional mode's constraints.
-set view_modes          {func shift}
+set view_modes          {func shift capture}
 set functional_mode     func
 
 # ============================================================================
@@ -62,9 +62,10 @@ set clock_wire_rc   {5.13971E-02  1.44549E-01}
 
 # Extra setup time in ps that each stage closes to, on top of the
 # constraints' setup uncertainty, which the stages set again with the margin
-# added. Routing closes with none. With the fitted wire RC, the post-CTS
-# estimate has stayed within 16 ps of sign-off, above it and below
-# (doc/correlation.rst), so the CTS margin is small.
+# added. Routing closes with none. The post-CTS slack lay 21.4 ps below to
+# 4.3 ps above sign-off in release 1.4, but only because the repair on
+# global routes mends what the routes add, up to 200 ps on the derivative
+# (doc/correlation.rst, stage slacks), so the CTS margin is small.
 set setup_uncertainty   30
 set synth_setup_margin  50
 set place_setup_margin  30
@@ -175,6 +176,12 @@ set scan_keep_patterns  {u_core_reset u_ring_reset u_*sync}
 set place_density       0.60
 set place_seed          1
 
+# Share in percent of each transition and load limit that the repairs before
+# routing keep in hand for the routed wires. The ECO round on the routed
+# database repairs to the limits themselves.
+set repair_slew_margin  10
+set repair_cap_margin   10
+
 # Bank probe instances, for the probe-region trial of run 006 (make
 # trial-regions), which the signed-off flow does not use
 set probe_pattern       {^g_probe\[([0-9]+)\]\.u_probe\.}
@@ -187,7 +194,11 @@ set probe_pattern       {^g_probe\[([0-9]+)\]\.u_probe\.}
 # after global placement. The kit has no two-input multiplexer, and its XOR2
 # and XNOR2 cells are barred, so AO22 with an inverter serves as a
 # multiplexer and NOR2 with AOI21 as an XOR. Every standard-cell row lies
-# within spare_reach um (Manhattan) of a cluster.
+# within spare_reach um (Manhattan) of a cluster. At SS the x1 gates reach
+# the 150 ps transition limit at about 10 fF, so the cluster's buffers are
+# BUFx4 (about 40 fF), which can drive a new net across several clusters.
+# ECO 1 alone takes seven buffers in the centre columns, so each cluster
+# has two (specification, section 6.6).
 set spare_tie_cell      TIELOx1_ASAP7_75t_R
 set spare_mix {
     nand2   NAND2x1_ASAP7_75t_R    2
@@ -196,16 +207,17 @@ set spare_mix {
     aoi21   AOI21x1_ASAP7_75t_R    1
     oai21   OAI21x1_ASAP7_75t_R    1
     ao22    AO22x1_ASAP7_75t_R     1
-    buf     BUFx2_ASAP7_75t_R      1
+    buf     BUFx4_ASAP7_75t_R      2
     dff     DFFHQNx1_ASAP7_75t_R   1
 }
 set spare_rows          5
 set spare_column_width  30
 set spare_reach         25
 
-# A new net of an ECO that spans more than this, in um, gets a spare buffer
-# as a repeater.
-set spare_buffer_span   40
+# A new net of an ECO that spans more than this, in um, is driven through the
+# free spare buffer nearest its driver. An x1 gate then keeps to 30 um of
+# wire and five loads, about 8.4 fF, within 90% of its 150 ps load.
+set spare_buffer_span   30
 
 # ============================================================================
 # Clock tree
@@ -221,6 +233,13 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_max_skew         20
 set clock_max_slew         50
 set clock_cluster_diameter 15
+
+# A first-level buffer of the 900 ps tree drove six leaf buffers over 150 um
+# of trunk, and the farthest leaf's input reached 60.2 ps at SS against the
+# 60 ps clock-path limit. A limit between tree cells keeps each trunk net
+# short. At 40 um the 900 ps tree put a macro clock pin 20.1 ps ahead of its
+# registers' mean, and 60 um kept it within 1 ps.
+set clock_buffer_distance  60
 
 # Hold slack kept in hand at the fast corner, in ps
 set hold_margin            10
