@@ -68,7 +68,7 @@ scan-shift-fail: $(SCAN_STAMP_USED)
 # A derivative has a pin plan of its own, held equal to its committed
 # abstract.
 OTHER_PLACE_DEF := $(OTHER_GRADE_DIR)/flow/7_place.def
-ABSTRACT_LEF    := $(COMMITTED_VIEWS)/$(DESIGN).lef
+ABSTRACT_LEF    := $(COMMITTED_VIEWS)/$(VIEW_NAME).lef
 
 ifeq ($(DERIVATIVE),)
 floorplan-check: $(FLOORPLAN_STAMP_USED)
@@ -78,7 +78,7 @@ floorplan-check: $(FLOORPLAN_STAMP_USED)
 else
 floorplan-check: $(FLOORPLAN_STAMP_USED)
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
-	    --pins-lef $(ABSTRACT_LEF)
+	    --pins-lef $(ABSTRACT_LEF) --macro $(VIEW_NAME)
 endif
 
 # The planted faults are a turned macro, a cell in its halo, a result pin on
@@ -123,7 +123,7 @@ else
 	awk '$$1 == "PIN" {pin = ($$2 == "res_hit")} pin && $$1 == "RECT" {$$2 += 0.576; $$4 += 0.576; moved = 1} \
 	    {print} END {exit !moved}' $(ABSTRACT_LEF) > $(SCAN_WORK)/abstract_moved.lef
 	if $(FLOORPLAN_CHECK) $(FLOORPLAN_DEF) --start-def $(START_DEF) --scan-report $(SCAN_REPORT) \
-	    --pins-lef $(SCAN_WORK)/abstract_moved.lef > $(SCAN_WORK)/pins_moved.log; then \
+	    --pins-lef $(SCAN_WORK)/abstract_moved.lef --macro $(VIEW_NAME) > $(SCAN_WORK)/pins_moved.log; then \
 	    echo "floorplan-check-fail: a moved pin passed" >&2; exit 1; fi
 	grep '^FAIL' $(SCAN_WORK)/pins_moved.log
 	grep -q '^FAIL  pin plan: 1 pins differ: res_hit at ' $(SCAN_WORK)/pins_moved.log

@@ -18,7 +18,8 @@ FINAL_DEF       := $(FLOW_DIR)/final.def
 FINAL_SPEF      := $(FLOW_DIR)/final.spef
 RC_SPEF         := $(CHECKS_DIR)/rc/final.spef
 
-CLOCK_TREE      = CLOCK_TREE_DB=$(FINAL_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) $(PNR_RUN) scripts/clock_tree_report.tcl
+CLOCK_TREE      = PNR_RUN="$(PNR_RUN)" scripts/clock_tree.sh --db $(FINAL_DB) \
+                  --parasitics $(BUILD)/signoff/$(GRADE_NAME)/parasitics --corners "ss tt ff" --modes "$(VIEW_MODES)"
 RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), --rtl $(ECO_SOURCES)/$(ECO)/rtl)$(if $(DERIVATIVE), --design $(DESIGN_FILE))
 UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
@@ -30,7 +31,8 @@ VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 .PHONY: signoff signoff-grade signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
         rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
-        stage-slack route-detours exception-endpoints views-readback views-readback-fail drop-maps \
+        stage-slack route-detours exception-endpoints views-readback views-readback-fail views-model-fail \
+        views-xor-fail views-equiv-fail drop-maps \
         grade-check grade-check-fail grade-summary-fail endpoint-check-fail \
         abstract-check abstract-check-fail eco-wiring eco-wiring-fail release-compare release-compare-fail
 
@@ -100,18 +102,28 @@ reset-four-state-fail:
 # Clock tree with the macros' clock pins
 # ============================================================================
 
+# Every corner and mode on the sign-off run's parasitics, so it follows
+# signoff-run.
 clock-tree:
-	CLOCK_TREE_REPORT=$(CHECKS_DIR)/clock_tree.rpt $(CLOCK_TREE)
+	$(CLOCK_TREE) --out $(CHECKS_DIR)/clock_tree
 
-# One attribute macro's clock pin is made 60 ps late.
+# The SS functional session twice: with the clock-path limit cut to 30 ps,
+# and with one macro's clock pin made 60 ps late
 clock-tree-fail:
 	@mkdir -p $(CHECKS_DIR)
-	if CLOCK_TREE_REPORT=$(CHECKS_DIR)/clock_tree_bad.rpt CLOCK_TREE_CASE=tests/cases/clock_tree_late_macro.tcl \
-	    $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_bad.log 2>&1; then \
-	    echo "clock-tree-fail: the bad input passed" >&2; exit 1; fi
-	grep -E '^(core_clk|ring_clk|CLOCK TREE)' $(CHECKS_DIR)/clock_tree_bad.log
-	grep -q '^CLOCK TREE FAIL: core_clk skew .* over the 30 ps limit .*u_macro/clk' $(CHECKS_DIR)/clock_tree_bad.log
-	@echo "clock-tree-fail: the bad input failed as expected"
+	if $(CLOCK_TREE) --corners ss --modes func --case tests/cases/clock_tree_tight_limit.sdc \
+	    --out $(CHECKS_DIR)/clock_tree_bad_limit > $(CHECKS_DIR)/clock_tree_bad_limit.log 2>&1; then \
+	    echo "clock-tree-fail: the lowered limit passed" >&2; exit 1; fi
+	grep -E '^(Clock pins|CLOCK TREE)' $(CHECKS_DIR)/clock_tree_bad_limit.log
+	grep -q '^CLOCK TREE FAIL: ss func: [0-9]* of [0-9]* clock-network pins over the 30.0 ps limit' \
+	    $(CHECKS_DIR)/clock_tree_bad_limit.log
+	if $(CLOCK_TREE) --corners ss --modes func --case tests/cases/clock_tree_late_macro_pin.tcl \
+	    --out $(CHECKS_DIR)/clock_tree_bad_macro > $(CHECKS_DIR)/clock_tree_bad_macro.log 2>&1; then \
+	    echo "clock-tree-fail: the late macro passed" >&2; exit 1; fi
+	grep -E '^(core_clk|CLOCK TREE)' $(CHECKS_DIR)/clock_tree_bad_macro.log
+	grep -q '^CLOCK TREE FAIL: ss func: core_clk skew .* over the 30 ps limit (latest sink .*/clk)$$' \
+	    $(CHECKS_DIR)/clock_tree_bad_macro.log
+	@echo "clock-tree-fail: the bad inputs failed as expected"
 
 # ============================================================================
 # SLVT share and utilization
@@ -203,6 +215,42 @@ stage-slack:
 	SLACK_STAGE=$(SLACK_STAGE) STAGE_PATHS=10 STAGE_SPEF=$(BUILD)/signoff/$(GRADE_NAME)/parasitics/SS.spef \
 	    $(PNR_RUN) scripts/stage_slack.tcl 2>&1 | tee $(CHECKS_DIR)/stage_slack_$(SLACK_STAGE).log
 
+# Worst setup slack at SS and hold slack at FF of every configuration at each
+# stage, synthesis to sign-off, from the reports of STAGE_TABLE_BUILD.
+# STAGE_TABLE_UPDATE names a document whose generated block takes the
+# tables, and STAGE_TABLE_SOURCE the run that made the build.
+STAGE_TABLE       := $(PYTHON) scripts/stage_table.py
+STAGE_TABLE_BUILD ?= $(BUILD)
+STAGE_TABLE_DIR   := $(BUILD)/signoff_checks
+STAGE_TABLE_BAD   := $(STAGE_TABLE_DIR)/stage_table_bad
+STAGE_TABLE_UPDATE ?=
+STAGE_TABLE_SOURCE ?=
+STAGE_TABLE_FLAGS  = $(if $(STAGE_TABLE_UPDATE),--update $(STAGE_TABLE_UPDATE)) \
+                     $(if $(STAGE_TABLE_SOURCE),--source "$(STAGE_TABLE_SOURCE)")
+
+.PHONY: stage-table stage-table-fail
+stage-table:
+	@mkdir -p $(STAGE_TABLE_DIR)
+	$(STAGE_TABLE) --build $(STAGE_TABLE_BUILD) --out $(STAGE_TABLE_DIR)/stage_table.rst \
+	    --csv $(STAGE_TABLE_DIR)/stage_table.csv $(STAGE_TABLE_FLAGS)
+
+# The build's stage reports, logs and sign-off reports copied, with the
+# derivative's report after repair on global routes cut off in its ff line
+stage-table-fail:
+	rm -rf $(STAGE_TABLE_BAD)
+	mkdir -p $(STAGE_TABLE_BAD)
+	cd $(STAGE_TABLE_BUILD) && find . -path ./signoff_checks -prune -o \( -path '*flow/reports/*' \
+	    \( -name '*_slack.rpt' -o -name '*_setup.rpt' -o -name 1_synth_estimate.rpt \) \
+	    -o -path '*flow/logs/*.log' -o -path './signoff/*/report.json' \) -print \
+	    | xargs cp --parents -t $(abspath $(STAGE_TABLE_BAD))
+	cp tests/cases/stage_table_slack.rpt $(STAGE_TABLE_BAD)/p4/flow/reports/9_grt_slack.rpt
+	if $(STAGE_TABLE) --build $(STAGE_TABLE_BAD) > $(STAGE_TABLE_DIR)/stage_table_bad.log 2>&1; then \
+	    echo "stage-table-fail: the bad input passed" >&2; exit 1; fi
+	cat $(STAGE_TABLE_DIR)/stage_table_bad.log
+	grep -q '^STAGE TABLE FAIL: .*/p4/flow/reports/9_grt_slack.rpt:2: unparsed line$$' \
+	    $(STAGE_TABLE_DIR)/stage_table_bad.log
+	@echo "stage-table-fail: the bad input failed as expected"
+
 # Each signal net's load on global routes against the placement estimate,
 # on the tree database, and the nets that cross a macro
 route-detours:
@@ -214,6 +262,59 @@ exception-endpoints:
 	    EXCEPTION_MODE=$$mode $(PNR_RUN) scripts/exception_endpoints.tcl 2>&1 \
 	        | tee $(CHECKS_DIR)/exceptions_$$mode.log || exit 1; \
 	done
+
+# Timed endpoints of each mode, setup and recovery at SS, hold and removal at
+# FF, on the sign-off run's parasitics, so they follow signoff-run. The
+# comparison lists the checks that capture alone times.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(GRADE_NAME)/parasitics
+MODE_ENDPOINTS_DIR := $(CHECKS_DIR)/mode_endpoints
+MODE_ENDPOINTS_BAD := $(CHECKS_DIR)/mode_endpoints_bad
+MODE_ENDPOINT_RUN   = ENDPOINT_DB=$(FINAL_DB) $(PNR_RUN) scripts/mode_endpoints.tcl
+MODE_ENDPOINTS_COMPARE := $(PYTHON) scripts/mode_endpoints.py --modes $(VIEW_MODES) --only capture
+
+.PHONY: mode-endpoints mode-endpoints-fail drv-report
+mode-endpoints:
+	@mkdir -p $(MODE_ENDPOINTS_DIR)
+	for mode in $(VIEW_MODES); do for corner in ss ff; do \
+	    list=$(MODE_ENDPOINTS_DIR)/$${mode}_$$corner; \
+	    ENDPOINT_MODE=$$mode ENDPOINT_CORNER=$$corner ENDPOINT_SPEF=$(SIGNOFF_PARASITICS)/$${corner^^}.spef \
+	        ENDPOINT_LIST=$$list.txt $(MODE_ENDPOINT_RUN) > $$list.log 2>&1 || { tail -n 5 $$list.log >&2; exit 1; }; \
+	    grep '^MODE ENDPOINTS' $$list.log; \
+	done; done
+	$(MODE_ENDPOINTS_COMPARE) $(MODE_ENDPOINTS_DIR) | tee $(CHECKS_DIR)/mode_endpoints.txt
+
+# Constraints whose clocks reach no register, and copies of the lists with
+# one slack unreadable and with capture's FF list emptied
+mode-endpoints-fail: mode-endpoints
+	rm -rf $(MODE_ENDPOINTS_BAD) && mkdir -p $(MODE_ENDPOINTS_BAD)
+	if ENDPOINT_MODE=capture ENDPOINT_CORNER=ss ENDPOINT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	    ENDPOINT_SDC=tests/cases/mode_endpoints_no_clock.sdc ENDPOINT_LIST=$(MODE_ENDPOINTS_BAD)/capture_ss.txt \
+	    $(MODE_ENDPOINT_RUN) > $(MODE_ENDPOINTS_BAD)/no_clock.log 2>&1; then \
+	    echo "mode-endpoints-fail: constraints without a clock passed" >&2; exit 1; fi
+	grep '^MODE ENDPOINTS' $(MODE_ENDPOINTS_BAD)/no_clock.log
+	grep -q '^MODE ENDPOINTS FAIL: capture ss: no timed endpoint under tests/cases/mode_endpoints_no_clock.sdc$$' \
+	    $(MODE_ENDPOINTS_BAD)/no_clock.log
+	cp $(MODE_ENDPOINTS_DIR)/*.txt $(MODE_ENDPOINTS_BAD)/
+	sed -i '0,/^setup  */s/^\(setup  *\)-\?[0-9.]*/\1INF/' $(MODE_ENDPOINTS_BAD)/capture_ss.txt
+	if $(MODE_ENDPOINTS_COMPARE) $(MODE_ENDPOINTS_BAD) > $(MODE_ENDPOINTS_BAD)/unparsed.log; then \
+	    echo "mode-endpoints-fail: an unreadable slack passed" >&2; exit 1; fi
+	cat $(MODE_ENDPOINTS_BAD)/unparsed.log
+	grep -q '^MODE ENDPOINTS FAIL: .*/capture_ss.txt:[0-9]*: unparsed line$$' $(MODE_ENDPOINTS_BAD)/unparsed.log
+	cp $(MODE_ENDPOINTS_DIR)/capture_ss.txt $(MODE_ENDPOINTS_BAD)/
+	sed '/^[a-z_]*  *-\?[0-9]*\.[0-9]*  /d; s/^count .*/count        0/' $(MODE_ENDPOINTS_DIR)/capture_ff.txt \
+	    > $(MODE_ENDPOINTS_BAD)/capture_ff.txt
+	if $(MODE_ENDPOINTS_COMPARE) $(MODE_ENDPOINTS_BAD) > $(MODE_ENDPOINTS_BAD)/empty.log; then \
+	    echo "mode-endpoints-fail: an empty list passed" >&2; exit 1; fi
+	cat $(MODE_ENDPOINTS_BAD)/empty.log
+	grep -q '^MODE ENDPOINTS FAIL: .*/capture_ff.txt: capture at ff has no timed endpoint$$' $(MODE_ENDPOINTS_BAD)/empty.log
+	@echo "mode-endpoints-fail: the bad inputs failed as expected"
+
+# Transition, load and fanout of the final layout in func at SS, a record
+drv-report:
+	@mkdir -p $(CHECKS_DIR)
+	DRV_DB=$(FINAL_DB) DRV_SPEF=$(SIGNOFF_PARASITICS)/SS.spef $(PNR_RUN) scripts/drv_report.tcl \
+	    > $(CHECKS_DIR)/drv_report.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/drv_report.log >&2; exit 1; }
+	grep '^DRV' $(CHECKS_DIR)/drv_report.log | tee $(CHECKS_DIR)/drv_report.txt
 
 # ============================================================================
 # Wiring kept by an ECO
@@ -265,48 +366,121 @@ views-readback:
 	READBACK_VIEWS=$(COMMITTED_VIEWS) $(VIEWS_READBACK) 2>&1 | tee $(CHECKS_DIR)/views_readback.log
 
 # Copies of the committed views, one with the block's MACRO renamed in the
-# abstract, one with the cells' area in place of the footprint at TT
+# abstract, one with the cells' area in place of the footprint at TT, and
+# one whose shift model at SS has lost the arcs of scan_out[3]
 VIEWS_BAD       := $(CHECKS_DIR)/views_bad
+SHIFT_MODEL_SS  := $(VIEW_NAME)_shift_ss.lib
 
 views-readback-fail:
-	@mkdir -p $(VIEWS_BAD)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	cp $(COMMITTED_VIEWS)/*.* $(VIEWS_BAD)/
-	sed -i 's/^MACRO $(DESIGN)$$/MACRO $(DESIGN)_renamed/; s/^END $(DESIGN)$$/END $(DESIGN)_renamed/' \
-	    $(VIEWS_BAD)/$(DESIGN).lef
+	sed -i 's/^MACRO $(VIEW_NAME)$$/MACRO $(VIEW_NAME)_renamed/; s/^END $(VIEW_NAME)$$/END $(VIEW_NAME)_renamed/' \
+	    $(VIEWS_BAD)/$(VIEW_NAME).lef
 	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_bad.log 2>&1; then \
 	    echo "views-readback-fail: the bad input passed" >&2; exit 1; fi
 	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_bad.log
-	grep -q '^VIEWS READBACK FAIL: .*/$(DESIGN).lef has no MACRO $(DESIGN)$$' $(CHECKS_DIR)/views_readback_bad.log
+	grep -q '^VIEWS READBACK FAIL: .*/$(VIEW_NAME).lef has no MACRO $(VIEW_NAME)$$' $(CHECKS_DIR)/views_readback_bad.log
 	cp $(COMMITTED_VIEWS)/*.* $(VIEWS_BAD)/
-	sed -i 's/^\( *area : \)[0-9.]*;/\115492.427;/' $(VIEWS_BAD)/$(DESIGN)_tt.lib
+	sed -i 's/^\( *area : \)[0-9.]*;/\115492.427;/' $(VIEWS_BAD)/$(VIEW_NAME)_tt.lib
 	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_area.log 2>&1; then \
 	    echo "views-readback-fail: the cell area passed" >&2; exit 1; fi
 	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_area.log | tail -n 1
-	grep -q '^VIEWS READBACK FAIL: .*_tt.lib gives $(DESIGN) area 15492.4' $(CHECKS_DIR)/views_readback_area.log
+	grep -q '^VIEWS READBACK FAIL: .*_tt.lib gives $(VIEW_NAME) area 15492.4' $(CHECKS_DIR)/views_readback_area.log
+	cp $(COMMITTED_VIEWS)/*.* $(VIEWS_BAD)/
+	awk -v pin='scan_out[3]' -f tests/cases/liberty_drop_arcs.awk $(COMMITTED_VIEWS)/$(SHIFT_MODEL_SS) \
+	    > $(VIEWS_BAD)/$(SHIFT_MODEL_SS)
+	if READBACK_VIEWS=$(VIEWS_BAD) $(VIEWS_READBACK) > $(CHECKS_DIR)/views_readback_arcs.log 2>&1; then \
+	    echo "views-readback-fail: a model without arcs on scan_out[3] passed" >&2; exit 1; fi
+	grep '^VIEWS READBACK' $(CHECKS_DIR)/views_readback_arcs.log | tail -n 1
+	grep -q '^VIEWS READBACK FAIL: .*/$(SHIFT_MODEL_SS) lacks the arcs of 1 live ports of shift: scan_out\[3\] (no clock' \
+	    $(CHECKS_DIR)/views_readback_arcs.log
 	@echo "views-readback-fail: the bad inputs failed as expected"
 
+# The SS shift model written with scan_en and test_mode held high, as
+# shift.sdc holds them
+views-model-fail:
+	@mkdir -p $(CHECKS_DIR)
+	if VIEWS_DIR=$(CHECKS_DIR)/views_held VIEW_FREE_PORTS= VIEW=timing VIEW_MODE=shift VIEW_CORNER=ss \
+	    $(PNR_RUN) flow/views.tcl > $(CHECKS_DIR)/views_held.log 2>&1; then \
+	    echo "views-model-fail: a shift model behind held clock gates passed" >&2; exit 1; fi
+	grep '^STOP' $(CHECKS_DIR)/views_held.log
+	grep -q '^STOP: shift model: [0-9]* clock gates have their test enable held at 1' $(CHECKS_DIR)/views_held.log
+	@echo "views-model-fail: the bad input failed as expected"
+
 # ============================================================================
-# One abstract for every grade and ECO
+# A derivative's renamed GDS and netlist
 # ============================================================================
 
-# The committed abstracts of both grades' bases and ECOs, compared by
-# outline, pins and obstructions, since each header names its build folder
-ABSTRACT_LEFS   := $(foreach grade,$(GRADES),$(foreach eco,base $(ECOS),views$(if $(filter $(MAIN_GRADE),$(grade)),,/$(grade))$(if $(filter base,$(eco)),,/$(eco))/$(DESIGN).lef))
-ABSTRACT_COMPARE := $(PYTHON) scripts/abstract_compare.py --macro $(DESIGN)
+# A copy of the renamed GDS with one M2 shape of the top moved 48 nm, and a
+# GDS that is missing
+views-xor-fail:
+	@test -n "$(DERIVATIVE)" || { echo "views-xor-fail: give DERIVATIVE" >&2; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/gds_shape_moved.py $(VIEWS_DIR)/$(VIEW_NAME).gds $(CHECKS_DIR)/xor_moved.gds \
+	    $(VIEW_NAME) 20/0 48
+	if $(VIEWS_XOR) $(FLOW_DIR)/final.gds $(DESIGN) $(CHECKS_DIR)/xor_moved.gds $(VIEW_NAME) \
+	    > $(CHECKS_DIR)/xor_moved.log 2>&1; then \
+	    echo "views-xor-fail: a moved shape passed" >&2; exit 1; fi
+	grep -v ' 0 XOR polygons, 0 texts differ$$' $(CHECKS_DIR)/xor_moved.log
+	grep -q '^GDS XOR FAIL: .* on 1 of [0-9]* layers: 20/0$$' $(CHECKS_DIR)/xor_moved.log
+	if $(VIEWS_XOR) $(CHECKS_DIR)/missing.gds $(DESIGN) $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEW_NAME) \
+	    > $(CHECKS_DIR)/xor_missing.log 2>&1; then \
+	    echo "views-xor-fail: a missing GDS passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/xor_missing.log
+	grep -q '^GDS XOR FAIL: cannot compare: missing .*/missing.gds$$' $(CHECKS_DIR)/xor_missing.log
+	@echo "views-xor-fail: the bad inputs failed as expected"
+
+# A copy of the renamed netlist with its first XOR2x2 made an XNOR2x2
+views-equiv-fail:
+	@test -n "$(DERIVATIVE)" || { echo "views-equiv-fail: give DERIVATIVE" >&2; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	sed '0,/^ XOR2x2_ASAP7_75t_L _/s// XNOR2x2_ASAP7_75t_L _/' $(VIEWS_DIR)/$(VIEW_NAME).v > $(CHECKS_DIR)/equiv_xnor.v
+	! cmp -s $(VIEWS_DIR)/$(VIEW_NAME).v $(CHECKS_DIR)/equiv_xnor.v
+	if $(VIEWS_EQUIV) $(FLOW_DIR)/final.v $(DESIGN) $(CHECKS_DIR)/equiv_xnor.v $(VIEW_NAME) \
+	    $(CHECKS_DIR)/equiv_xnor $(THREADS) > $(CHECKS_DIR)/equiv_xnor.log 2>&1; then \
+	    echo "views-equiv-fail: a changed gate passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/equiv_xnor.log
+	grep -q '^NETLIST EQUIV FAIL: .*equiv_xnor.v ($(VIEW_NAME)) is not equivalent' $(CHECKS_DIR)/equiv_xnor.log
+	@echo "views-equiv-fail: the bad input failed as expected"
+
+# ============================================================================
+# Abstracts and names of every configuration
+# ============================================================================
+
+# The committed views of every configuration. Those that share a block name
+# must have one abstract, compared by outline, pins and obstructions since
+# each header names its build folder, and no Liberty cell or library name
+# may stand for two outlines.
+ABSTRACT_VIEWS  := $(foreach grade,$(GRADES),$(foreach eco,base $(ECOS),views$(if $(filter $(MAIN_GRADE),$(grade)),,/$(grade))$(if $(filter base,$(eco)),,/$(eco)))) \
+                   $(DERIVATIVES:%=views/%)
+ABSTRACT_COMPARE := $(PYTHON) scripts/abstract_compare.py
+ABSTRACT_BAD    := $(CHECKS_DIR)/abstract_bad
 
 abstract-check:
-	$(ABSTRACT_COMPARE) $(ABSTRACT_LEFS)
+	$(ABSTRACT_COMPARE) $(ABSTRACT_VIEWS)
 
-# res_hit moved one slot east in a copy of the last abstract
+# res_hit moved one slot east in a copy of the main grade's ECO, and a copy
+# of the first derivative under the base's name
 abstract-check-fail:
-	@mkdir -p $(CHECKS_DIR)
+	rm -rf $(ABSTRACT_BAD) && mkdir -p $(ABSTRACT_BAD)/moved $(ABSTRACT_BAD)/shared
+	cp views/eco1/$(DESIGN).lef views/eco1/*.lib $(ABSTRACT_BAD)/moved/
 	awk '$$1 == "PIN" {pin = ($$2 == "res_hit")} pin && $$1 == "RECT" {$$2 += 0.576; $$4 += 0.576; moved = 1} \
-	    {print} END {exit !moved}' $(lastword $(ABSTRACT_LEFS)) > $(CHECKS_DIR)/abstract_moved.lef
-	if $(ABSTRACT_COMPARE) $(ABSTRACT_LEFS) $(CHECKS_DIR)/abstract_moved.lef > $(CHECKS_DIR)/abstract_bad.log; then \
+	    {print} END {exit !moved}' views/eco1/$(DESIGN).lef > $(ABSTRACT_BAD)/moved/$(DESIGN).lef
+	if $(ABSTRACT_COMPARE) $(ABSTRACT_VIEWS) $(ABSTRACT_BAD)/moved > $(CHECKS_DIR)/abstract_bad.log; then \
 	    echo "abstract-check-fail: a moved pin passed" >&2; exit 1; fi
 	cat $(CHECKS_DIR)/abstract_bad.log
-	grep -q '^FAIL  .*abstract_moved.lef: 1 differences .*pin res_hit' $(CHECKS_DIR)/abstract_bad.log
-	@echo "abstract-check-fail: the bad input failed as expected"
+	grep -q '^FAIL  .*moved/$(DESIGN).lef: MACRO $(DESIGN) as in .*, with 1 differences: pin res_hit' $(CHECKS_DIR)/abstract_bad.log
+	derivative=$(firstword $(DERIVATIVES)); \
+	cp views/$$derivative/*.lef views/$$derivative/*.lib $(ABSTRACT_BAD)/shared/ && \
+	sed -i 's/^MACRO $(DESIGN)_'$$derivative'$$/MACRO $(DESIGN)/; s/^END $(DESIGN)_'$$derivative'$$/END $(DESIGN)/' \
+	    $(ABSTRACT_BAD)/shared/*.lef && \
+	sed -i 's/^\( *cell *( *"\?\)$(DESIGN)_'$$derivative'\("\? *)\)/\1$(DESIGN)\2/' $(ABSTRACT_BAD)/shared/*.lib
+	if $(ABSTRACT_COMPARE) $(ABSTRACT_VIEWS) $(ABSTRACT_BAD)/shared > $(CHECKS_DIR)/abstract_shared.log; then \
+	    echo "abstract-check-fail: two outlines under one name passed" >&2; exit 1; fi
+	cat $(CHECKS_DIR)/abstract_shared.log
+	grep -q '^FAIL  .*shared/.*\.lef: MACRO $(DESIGN) as in .*, with [0-9]* differences: size ' $(CHECKS_DIR)/abstract_shared.log
+	grep -q '^FAIL  Liberty cell $(DESIGN) stands for 2 outlines' $(CHECKS_DIR)/abstract_shared.log
+	@echo "abstract-check-fail: the bad inputs failed as expected"
 
 # ============================================================================
 # Speed grades
@@ -349,7 +523,7 @@ grade-summary-fail:
 DROP_SUPPLY     := 0.7
 DROP_MAPS_DIR   := $(CHECKS_DIR)/drop_maps
 SIGNOFF_IR_DIR  := $(BUILD)/signoff/$(GRADE_NAME)/ir
-DIE_SIZE         = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' views/$(DESIGN).lef)
+DIE_SIZE         = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(COMMITTED_VIEWS)/$(VIEW_NAME).lef)
 
 drop-maps: $(FINISH_STAMP)
 	@mkdir -p $(DROP_MAPS_DIR)
@@ -365,31 +539,42 @@ drop-maps: $(FINISH_STAMP)
 # Released configurations unchanged
 # ============================================================================
 
-# The released configurations rebuilt here against a build of the release
-# commit in RELEASE_BUILD (a clone's build folder): netlists and final DEFs
-# equal by content.
+# Every configuration laid out again here and compared with a build of the
+# release commit in RELEASE_BUILD (a clone's build folder). The RTL and
+# synthesis are frozen, so each synthesized netlist must equal the release's,
+# and the layout files that changed are listed without failing.
 RELEASE_BUILD   ?=
 COMPARE_BUILDS  := scripts/compare_builds.sh
 
 release-compare:
 	@test -n "$(RELEASE_BUILD)" || { echo "release-compare: give RELEASE_BUILD" >&2; exit 1; }
-	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO= finish
-	$(MAKE) --no-print-directory GRADE=900ps ECO= finish
-	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO=eco1 finish
-	$(MAKE) --no-print-directory GRADE=900ps ECO=eco1 finish
+	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO= DERIVATIVE= finish
+	$(MAKE) --no-print-directory GRADE=900ps ECO= DERIVATIVE= finish
+	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO=eco1 DERIVATIVE= finish
+	$(MAKE) --no-print-directory GRADE=900ps ECO=eco1 DERIVATIVE= finish
+	$(MAKE) --no-print-directory GRADE=$(MAIN_GRADE) ECO= DERIVATIVE=p4 finish
 	$(COMPARE_BUILDS) $(RELEASE_BUILD) $(BUILD) | tee $(BUILD)/release_compare.txt
 
-# A copy of this build with one line added to the 900 ps ECO's final DEF
+# A copy of this build, first with one line added to the 900 ps ECO's final
+# DEF, which is listed, and then with one line of the 1000 ps ECO's
+# synthesized netlist changed, which fails
+COMPARE_BAD     := $(BUILD)/compare_bad
+
 release-compare-fail:
-	rm -rf $(BUILD)/compare_bad
-	for dir in flow 900ps/flow eco1/flow 900ps/eco1/flow; do \
-	    mkdir -p $(BUILD)/compare_bad/$$dir; \
-	    cp $(BUILD)/$$dir/1_synth.v $(BUILD)/$$dir/final.def $(BUILD)/$$dir/final.v $(BUILD)/compare_bad/$$dir/ || exit 1; \
+	rm -rf $(COMPARE_BAD)
+	for dir in flow 900ps/flow eco1/flow 900ps/eco1/flow p4/flow; do \
+	    mkdir -p $(COMPARE_BAD)/$$dir; \
+	    cp $(BUILD)/$$dir/1_synth.v $(BUILD)/$$dir/final.def $(BUILD)/$$dir/final.v $(COMPARE_BAD)/$$dir/ || exit 1; \
 	done
-	echo "# changed" >> $(BUILD)/compare_bad/900ps/eco1/flow/final.def
-	if $(COMPARE_BUILDS) $(BUILD) $(BUILD)/compare_bad > $(BUILD)/compare_bad.log; then \
-	    echo "release-compare-fail: a changed DEF passed" >&2; exit 1; fi
+	echo "# changed" >> $(COMPARE_BAD)/900ps/eco1/flow/final.def
+	$(COMPARE_BUILDS) $(BUILD) $(COMPARE_BAD) > $(BUILD)/compare_bad_def.log
+	cat $(BUILD)/compare_bad_def.log
+	grep -q '^900ps/eco1/flow    final.def .* changed$$' $(BUILD)/compare_bad_def.log
+	grep -q '^COMPARE PASS: 5 synthesized netlists equal, 1 of 10 layout files changed$$' $(BUILD)/compare_bad_def.log
+	sed -i '5s|$$| // changed|' $(COMPARE_BAD)/eco1/flow/1_synth.v
+	if $(COMPARE_BUILDS) $(BUILD) $(COMPARE_BAD) > $(BUILD)/compare_bad.log; then \
+	    echo "release-compare-fail: a changed netlist passed" >&2; exit 1; fi
 	cat $(BUILD)/compare_bad.log
-	grep -q '^900ps/eco1/flow    final.def .* DIFFERENT$$' $(BUILD)/compare_bad.log
-	grep -q '^COMPARE FAIL: 1 of 12 files differ' $(BUILD)/compare_bad.log
+	grep -q '^eco1/flow          1_synth.v .* DIFFERENT, byte [0-9]*, line 5$$' $(BUILD)/compare_bad.log
+	grep -q '^COMPARE FAIL: 1 of 5 synthesized netlists differ$$' $(BUILD)/compare_bad.log
 	@echo "release-compare-fail: the bad input failed as expected"

@@ -3,49 +3,101 @@
 # compare_builds.sh    Released configurations against a reference build
 # ----------------------------------------------------------------------------
 # Usage: scripts/compare_builds.sh REFERENCE_BUILD BUILD
-# Compares the synthesized netlist, the final DEF and the final netlist of
-# each released configuration by content. Exits 1 on a difference and 2 when
-# a file is missing.
+# Exits 1 when a synthesized netlist differs and 2 when a file is missing.
 
 set -uo pipefail
 
-configurations=(flow 900ps/flow eco1/flow 900ps/eco1/flow)
-products=(1_synth.v final.def final.v)
+configurations=(flow 900ps/flow eco1/flow 900ps/eco1/flow p4/flow)
+netlist=1_synth.v
+layout_files=(final.def final.v)
+
+# The derivative's netlist may carry either top name.
+derivative=p4/flow
+top_names='segrel_lir|segrel_lir_p4'
 
 [[ $# -eq 2 ]] || { echo "usage: $0 REFERENCE_BUILD BUILD" >&2; exit 2; }
 reference=$1
 build=$2
 
+short_sum() {
+    sha256sum < "$1" | cut -c1-16
+}
+
+row() {
+    printf '%-18s %-10s %-16s %-16s %s\n' "$@"
+}
+
+absent() {
+    local path
+    for path in "$@"; do
+        [[ -s $path ]] || printf ' %s' "$path"
+    done
+}
+
+# ============================================================================
+# Synthesized netlists
+# ============================================================================
+
 missing=0
-differ=0
-printf '%-18s %-10s %-16s %-16s %s\n' configuration product reference build result
+netlists_differ=0
+row configuration file reference build result
 for configuration in "${configurations[@]}"; do
-    for product in "${products[@]}"; do
-        here=$build/$configuration/$product
-        there=$reference/$configuration/$product
+    here=$build/$configuration/$netlist
+    there=$reference/$configuration/$netlist
+    if [[ ! -s $here || ! -s $there ]]; then
+        row "$configuration" "$netlist" - - "MISSING$(absent "$there" "$here")"
+        missing=$((missing + 1))
+        continue
+    fi
+    result=equal
+    if ! cmp -s "$there" "$here"; then
+        result="DIFFERENT, $(cmp "$there" "$here" 2>&1 | sed -E 's/.*differ: //; s/^cmp: //')"
+        if [[ $configuration == "$derivative" ]] && cmp -s \
+            <(sed -E "s/^module ($top_names)\\b/module TOP/" "$there") \
+            <(sed -E "s/^module ($top_names)\\b/module TOP/" "$here"); then
+            result="equal but for the module name"
+        else
+            netlists_differ=$((netlists_differ + 1))
+        fi
+    fi
+    row "$configuration" "$netlist" "$(short_sum "$there")" "$(short_sum "$here")" "$result"
+done
+
+# ============================================================================
+# Layout files
+# ============================================================================
+
+# Every configuration is laid out again in this release, so only the files
+# that changed are listed.
+layouts_differ=0
+for configuration in "${configurations[@]}"; do
+    for file in "${layout_files[@]}"; do
+        here=$build/$configuration/$file
+        there=$reference/$configuration/$file
         if [[ ! -s $here || ! -s $there ]]; then
-            printf '%-18s %-10s %s\n' "$configuration" "$product" "MISSING ${here} or ${there}"
+            row "$configuration" "$file" - - "MISSING$(absent "$there" "$here")"
             missing=$((missing + 1))
             continue
         fi
-        sum_here=$(sha256sum < "$here" | cut -c1-16)
-        sum_there=$(sha256sum < "$there" | cut -c1-16)
-        result=equal
-        if [[ $sum_here != "$sum_there" ]]; then
-            result=DIFFERENT
-            differ=$((differ + 1))
+        if ! cmp -s "$there" "$here"; then
+            row "$configuration" "$file" "$(short_sum "$there")" "$(short_sum "$here")" changed
+            layouts_differ=$((layouts_differ + 1))
         fi
-        printf '%-18s %-10s %-16s %-16s %s\n' "$configuration" "$product" "$sum_there" "$sum_here" "$result"
     done
 done
 
-count=$(( ${#configurations[@]} * ${#products[@]} ))
+# ============================================================================
+# Verdict
+# ============================================================================
+
+netlists=${#configurations[@]}
+layouts=$(( ${#configurations[@]} * ${#layout_files[@]} ))
+if (( netlists_differ )); then
+    echo "COMPARE FAIL: $netlists_differ of $netlists synthesized netlists differ"
+fi
 if (( missing )); then
-    echo "COMPARE FAIL: $missing of $count files missing"
+    echo "COMPARE FAIL: $missing of $((netlists + layouts)) files missing"
     exit 2
 fi
-if (( differ )); then
-    echo "COMPARE FAIL: $differ of $count files differ"
-    exit 1
-fi
-echo "COMPARE PASS: $count files equal"
+(( netlists_differ )) && exit 1
+echo "COMPARE PASS: $netlists synthesized netlists equal, $layouts_differ of $layouts layout files changed"

@@ -6,7 +6,8 @@ source flow/settings.tcl
 
 set views_dir [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "views"}]
 set mode      [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : ""}]
-set netlist   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]/$design_name.v
+set view_name $design_name[expr {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "" ? "_$::env(DERIVATIVE)" : ""}]
+set netlist   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]/$view_name.v
 set tech_dir  build/tech
 
 proc fail {text} {
@@ -44,12 +45,19 @@ suppress_message STA 1212
 
 set kit_lefs [list_file $tech_dir/lef.list]
 set kit_libs [list_file $tech_dir/lib_ss.list]
-set abstract $views_dir/$design_name.lef
-set timing_views [lmap corner {ss tt ff} { list $corner $views_dir/${design_name}_$corner.lib }]
-set constraint_views [lmap name $view_modes { list $name $views_dir/${design_name}_$name.sdc }]
+set abstract $views_dir/$view_name.lef
+set timing_views {}
+foreach name $view_modes {
+    foreach corner {ss tt ff} {
+        set library $view_name[expr {$name eq $functional_mode ? "" : "_$name"}]_$corner
+        lappend timing_views [list $name $corner $views_dir/$library.lib $library]
+    }
+}
+set constraint_views [lmap name $view_modes { list $name $views_dir/${view_name}_$name.sdc }]
 
 set files [concat $kit_lefs $kit_libs [list $netlist $abstract]]
-foreach view [concat $timing_views $constraint_views] { lappend files [lindex $view 1] }
+foreach view $timing_views { lappend files [lindex $view 2] }
+foreach view $constraint_views { lappend files [lindex $view 1] }
 foreach file $files {
     if {![file readable $file]} { fail "missing $file" }
 }
@@ -65,9 +73,9 @@ foreach lib $kit_libs {
     if {[catch {read_liberty $lib} message]} { fail "cannot read $lib: $message" }
 }
 if {[catch {read_verilog $netlist} message]} { fail "cannot read $netlist: $message" }
-if {[catch {link_design $design_name} message]} { fail "cannot link $design_name from $netlist: $message" }
+if {[catch {link_design $view_name} message]} { fail "cannot link $view_name from $netlist: $message" }
 set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
-if {![llength $ports]} { fail "$netlist gives $design_name no ports" }
+if {![llength $ports]} { fail "$netlist gives $view_name no ports" }
 
 # ============================================================================
 # Constraints of one mode
@@ -77,7 +85,7 @@ if {![llength $ports]} { fail "$netlist gives $design_name no ports" }
 # read in a session of its own, started further down.
 if {$mode ne ""} {
     if {$mode ni $view_modes} { fail "READBACK_MODE $mode is none of $view_modes" }
-    set sdc $views_dir/${design_name}_$mode.sdc
+    set sdc $views_dir/${view_name}_$mode.sdc
     if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
 
     set clocks {}
@@ -158,11 +166,11 @@ if {$mode ne ""} {
 if {[catch {read_lef $abstract} message]} { fail "cannot read $abstract: $message" }
 set master ""
 foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findMaster $design_name]
+    set found [$lib findMaster $view_name]
     if {$found ne "NULL"} { set master $found }
 }
-if {$master eq ""} { fail "$abstract has no MACRO $design_name" }
-if {[$master getType] ne "BLOCK"} { fail "$abstract gives $design_name CLASS [$master getType], not BLOCK" }
+if {$master eq ""} { fail "$abstract has no MACRO $view_name" }
+if {[$master getType] ne "BLOCK"} { fail "$abstract gives $view_name CLASS [$master getType], not BLOCK" }
 
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
@@ -170,7 +178,7 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
     fail [format "%s gives %s SIZE %.3f BY %.3f, the die is %.3f by %.3f um" \
-        $abstract $design_name $width $height $die_width $die_height]
+        $abstract $view_name $width $height $die_width $die_height]
 }
 
 set signal_pins {}
@@ -197,23 +205,75 @@ foreach supply {{VDD POWER} {VSS GROUND}} {
 }
 set layer_text [join [lmap {layer count} [lsort -stride 2 $layer_counts] { list $layer $count }] {, }]
 puts [format "Views readback: %s MACRO %s CLASS BLOCK SIZE %.3f BY %.3f, %d signal pins (%s), VDD and VSS" \
-    $abstract $design_name $width $height [llength $signal_pins] $layer_text]
-puts "VIEWS READBACK PASS: $abstract, block $design_name with its size and every port of the netlist"
+    $abstract $view_name $width $height [llength $signal_pins] $layer_text]
+puts "VIEWS READBACK PASS: $abstract, block $view_name with its size and every port of the netlist"
 
 # ============================================================================
 # Timing views
 # ============================================================================
 
-foreach view $timing_views {
-    lassign $view corner lib
-    set library ${design_name}_$corner
-    if {[catch {read_liberty $lib} message]} { fail "cannot read $lib: $message" }
-    if {[get_lib_cells -quiet $library/$design_name] eq ""} {
-        fail "$lib has no cell $design_name in library $library"
+# Ports that each mode's model must time. Capture holds the chains' enable
+# and gates scan_out, and func holds the chains and bounds the resets by a
+# maximum delay alone.
+set live_ports [dict create \
+    func    {desc_* res_* ring_in_* ring_out_*} \
+    shift   {scan_in* scan_out* scan_en test_mode} \
+    capture {desc_* res_* ring_in_* ring_out_* core_rst_n ring_rst_n}]
+
+set directions [dict create]
+foreach port [get_ports *] { dict set directions [get_full_name $port] [get_property $port direction] }
+
+# An input must have a setup or recovery check and a hold or removal check
+# against a clock, an output an arc from a clock or from an input.
+proc check_arcs {lib cell mode} {
+    set kinds [dict create]
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        set to [$arc_set to]
+        if {$from eq "NULL" || $to eq "NULL"} continue
+        set clocked [expr {[$from name] in $::flow_clocks}]
+        switch -- [$arc_set role] {
+            setup - recovery { if {$clocked} { dict set kinds [$to name] late 1 } }
+            hold - removal   { if {$clocked} { dict set kinds [$to name] early 1 } }
+            "Reg Clk to Q"   { if {$clocked} { dict set kinds [$to name] out 1 } }
+            combinational    { dict set kinds [$to name] out 1 }
+        }
     }
 
+    if {![dict exists $::live_ports $mode]} { fail "no live ports are listed for the $mode model" }
+    set checked {}
+    set faults {}
+    foreach pattern [dict get $::live_ports $mode] {
+        set matched [lsearch -all -inline -glob $::ports $pattern]
+        if {![llength $matched]} { fail "the netlist has no port $pattern for the $mode model" }
+        foreach port $matched {
+            if {$port in $checked} continue
+            lappend checked $port
+            set found [expr {[dict exists $kinds $port] ? [dict get $kinds $port] : {}}]
+            if {[dict get $::directions $port] eq "output"} {
+                if {![dict exists $found out]} { lappend faults "$port (no clock-to-output or combinational arc)" }
+            } else {
+                set missing {}
+                if {![dict exists $found late]} { lappend missing "setup or recovery" }
+                if {![dict exists $found early]} { lappend missing "hold or removal" }
+                if {[llength $missing]} { lappend faults "$port (no [join $missing { and no }] to a clock)" }
+            }
+        }
+    }
+    if {[llength $faults]} {
+        fail "$lib lacks the arcs of [llength $faults] live ports of $mode: [join [lrange $faults 0 4] {, }]"
+    }
+    return [llength $checked]
+}
+
+foreach view $timing_views {
+    lassign $view model_mode corner lib library
+    if {[catch {read_liberty $lib} message]} { fail "cannot read $lib: $message" }
+    set cell [get_lib_cells -quiet $library/$view_name]
+    if {$cell eq ""} { fail "$lib has no cell $view_name in library $library" }
+
     # Bus pins come back with their bits, and only the bits are compared.
-    set names [lmap pin [get_lib_pins $library/$design_name/*] { get_name $pin }]
+    set names [lmap pin [get_lib_pins $library/$view_name/*] { get_name $pin }]
     set buses [lsort -unique [lmap name $names {
         if {![regexp {^(.*)\[[0-9]+\]$} $name -> bus]} continue
         set bus
@@ -221,16 +281,17 @@ foreach view $timing_views {
     set bits [lmap name $names { if {$name in $buses} continue; set name }]
     compare_pins $lib $bits $ports
     foreach clock $flow_clocks {
-        if {![get_property [get_lib_pins $library/$design_name/$clock] is_clock]} {
+        if {![get_property [get_lib_pins $library/$view_name/$clock] is_clock]} {
             fail "$lib does not mark $clock as a clock pin"
         }
     }
-    set area [get_property [get_lib_cells $library/$design_name] area]
+    set area [get_property $cell area]
     if {![string is double -strict $area] || abs($area - $width * $height) > 0.01} {
-        fail [format "%s gives %s area %s, the footprint is %.3f um2" $lib $design_name $area [expr {$width * $height}]]
+        fail [format "%s gives %s area %s, the footprint is %.3f um2" $lib $view_name $area [expr {$width * $height}]]
     }
-    puts "Views readback: $lib library $library cell $design_name, [llength $bits] pins, clocks [join $flow_clocks { and }], area $area"
-    puts "VIEWS READBACK PASS: $lib, cell $design_name with every port of the netlist and the footprint as area"
+    set timed [check_arcs $lib $cell $model_mode]
+    puts "Views readback: $lib library $library cell $view_name, [llength $bits] pins, clocks [join $flow_clocks { and }], area $area"
+    puts "VIEWS READBACK PASS: $lib, $model_mode model with every port of the netlist, the footprint as area and arcs on its $timed live ports"
 }
 
 # ============================================================================

@@ -35,9 +35,9 @@ vars = { CORE_PERIOD_PS = "1000" }
 # Hand-off views
 # ============================================================================
 
-# The LEF abstract, the Liberty views at SS, TT and FF and the constraints
-# of each mode are committed under views/ (make views-copy). GDS, netlist and
-# SPEF stay build products.
+# The LEF abstract, the Liberty models of each mode at SS, TT and FF and the
+# constraints of each mode are committed under views/ (make views-copy). GDS,
+# netlist and SPEF stay build products.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "build/views/*.lef"

@@ -35,8 +35,9 @@ vars = { CORE_PERIOD_PS = "900" }
 # Hand-off views
 # ============================================================================
 
-# The grade's Liberty views at SS, TT and FF and its constraints by mode are
-# committed under views/900ps/ (make GRADE=900ps views-copy). The LEF
+# The grade's Liberty models of each mode at SS, TT and FF and its
+# constraints by mode are committed under views/900ps/ (make GRADE=900ps
+# views-copy). The LEF
 # abstract is committed there too, since its pins stand elsewhere along the
 # same edges.
 [[rebuilt]]

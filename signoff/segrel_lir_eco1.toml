@@ -79,8 +79,9 @@ fails = "bench"
 # Hand-off views
 # ============================================================================
 
-# The chip takes the ECO'd block. Its LEF abstract, Liberty views at SS, TT
-# and FF and constraints by mode are committed under views/eco1/.
+# The chip takes the ECO'd block. Its LEF abstract, Liberty models of each
+# mode at SS, TT and FF and constraints by mode are committed under
+# views/eco1/.
 [[rebuilt]]
 committed = "views/eco1/*.lef"
 built     = "build/eco1/views/*.lef"

@@ -34,8 +34,9 @@ vars = { CORE_PERIOD_PS = "1000" }
 # Hand-off views
 # ============================================================================
 
-# The derivative's LEF abstract, Liberty views at SS, TT and FF and
-# constraints by mode are committed under views/p4/.
+# The derivative is handed off as segrel_lir_p4. Its LEF abstract, Liberty
+# models of each mode at SS, TT and FF and constraints by mode are committed
+# under views/p4/ with that name, which the globs below take in.
 [[rebuilt]]
 committed = "views/p4/*.lef"
 built     = "build/p4/views/*.lef"
