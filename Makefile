@@ -149,6 +149,9 @@ ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),
 ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
 FINISH_HASH   := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl $(CLOSING_COMMON),$(ECO_HASH))
 GDS_HASH      = $(call content_hash,flow/gds.py $(GDS_TECH) $(GDS_CELLS),$(LAST_HASH))
+# Name of the views, which a derivative gives its own
+VIEW_NAME     := $(DESIGN)$(if $(DERIVATIVE),_$(DERIVATIVE))
+VIEWS_RENAME_FILES := $(if $(DERIVATIVE),flow/rename_top.py scripts/gds_xor.py $(EQUIV_RENAME_FILES))
 VIEWS_HASH    = $(call content_hash,flow/views.tcl flow/settings.tcl $(DERIVATIVE_SETTINGS) \
                 $(VIEW_MODES:%=constraints/%.sdc) constraints/limits.sdc $(VIEWS_RENAME_FILES),$(GDS_HASH) $(VIEW_NAME))
 
@@ -275,13 +278,11 @@ $(GDS_STAMP): $(LAST_STAMP)
 # hold it beside the base. Its GDS, netlist and SPEF are renamed copies of
 # the signed-off files, the GDS proved equal by XOR and the netlist by
 # equivalence.
-VIEW_NAME       := $(DESIGN)$(if $(DERIVATIVE),_$(DERIVATIVE))
 FUNCTIONAL_MODE := $(shell sed -n 's/^set functional_mode *//p' flow/settings.tcl)
 VIEW_CORNERS    := ss tt ff
 TIMING_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                    $(VIEW_NAME)$(if $(filter $(FUNCTIONAL_MODE),$(mode)),,_$(mode))_$(corner).lib))
 VIEWS_LOGS      := $(PRODUCT_LOGS)
-VIEWS_RENAME_FILES := $(if $(DERIVATIVE),flow/rename_top.py scripts/gds_xor.py $(EQUIV_RENAME_FILES))
 VIEWS_XOR       := $(PYTHON_EXE) scripts/gds_xor.py --threads $(THREADS)
 VIEWS_EQUIV     := $(EQUIV_RENAME_RUN)
 

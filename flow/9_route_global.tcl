@@ -67,8 +67,13 @@ if {$antennas > 0} {
 # Report and save
 # ============================================================================
 
+# On global routes the tree's arrivals read high: the table engine's
+# registers came 57 ps late here, against a fresh session on the same
+# layout, and the 900 ps mean 16 ps above its routed figure. A macro clock
+# pin far from the registers' mean is therefore reported here, and stops the
+# flow only from routing on.
 estimate_parasitics -global_routing
-report_clock_arrivals 9_grt
+report_clock_arrivals 9_grt 0
 report_corner_slack 9_grt
 report_cells 9_grt
 

@@ -85,8 +85,9 @@ proc report_cells {name} {
 # Latency at every clock pin of registers and macros, with the spread about
 # the mean, at each corner. The sign-off clock check counts registers only,
 # so the macros' pins are reported here beside them, and one that lies more
-# than the skew limit from the registers' mean stops the flow.
-proc report_clock_arrivals {name} {
+# than the skew limit from the registers' mean stops the flow, unless
+# stop_far is 0.
+proc report_clock_arrivals {name {stop_far 1}} {
     set channel [open $::report_dir/${name}_clock.rpt w]
     set far {}
     foreach clock $::flow_clocks {
@@ -134,7 +135,8 @@ proc report_clock_arrivals {name} {
     close $channel
     report_clock_skew -digits 1 >> $::report_dir/${name}_clock.rpt
     report_clock_latency -digits 1 >> $::report_dir/${name}_clock.rpt
-    if {[llength $far]} { stop [lindex $far 0] }
+    if {[llength $far] && $stop_far} { stop [lindex $far 0] }
+    foreach line $far { puts "Clock: $line" }
 }
 
 # Where a clock enters and where the first two levels of its tree stand

@@ -59,6 +59,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$vars signoff-grade 2>&1 | tee $(SIGNOFF_LOGS)/$$run.log; \
 	done
 	@$(PYTHON) scripts/grade_summary.py $(SIGNOFF_RUNS:%=$(SIGNOFF_LOGS)/%.log)
+	@$(MAKE) --no-print-directory stage-table
 
 signoff-grade:
 	STEP_MAKE="$(MAKE)" scripts/signoff_steps.sh --logs $(CHECKS_DIR)/steps --config $(GRADE_NAME) \
@@ -66,6 +67,7 @@ signoff-grade:
 	    clock_tree=clock-tree slvt_share=slvt-share utilization=utilization \
 	    rc_correlation=rc-correlation slack_correlation=slack-correlation \
 	    scan_shift=scan-shift floorplan_check=floorplan-check views_readback=views-readback \
+	    drv_report=drv-report mode_endpoints=mode-endpoints \
 	    $(if $(ECO),eco_wiring=eco-wiring)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
