@@ -305,3 +305,117 @@ DR-55  Only two attribute macros face one      Medium    Attribute pairs either 
                                                          The crossing is carried in the FETCH
                                                          and ATTR budgets
 =====  ======================================  ========  ====================================  ================================
+
+
+7 Release 1.5
+=============
+
+Release 1.5 lays every configuration out again from the frozen RTL, with
+design-rule limits, a capture mode, shift and capture timing models in the
+views and the derivative named segrel_lir_p4 in its views. The findings
+are numbered on from section 6. A finding that the release run covers
+names it as the release 1.5 run until that run has its number. None called
+for an RTL change.
+
+7.1 Plan
+--------
+
+The findings below come from the reading of the hand-off corrections plan,
+before the layouts were made again.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-56  In capture, test_mode takes ring_rst_n  Serious   Capture bounds ring_rst_n into        The sign-off's capture mode:
+       through the ring reset's bypass into              core_clk by a maximum delay of its    crossings, constrained, hold and
+       the table engine's core_clk lir_sync.             own and a synchronizer entry limited  removal at FF, in every
+       The reset crossing entry covers func              to capture. The layout's constraints  configuration; release 1.5 run
+       only, and the locked limits make                  keep removal at the reset
+       ring_rst_n a ring_clk port in capture,            synchronizers, so the flow repairs
+       so the crossings and constrained                  hold and removal for capture too
+       checks fail in every configuration.
+       Each reset pin reaches its
+       synchronizers' clear through little
+       more than its input buffer, 10 to
+       15 ps, against about 19 ps of removal
+       and 8 ps of uncertainty at FF, and the
+       flow keeps test_mode low, so it never
+       repairs capture
+DR-57  M9 straps run to the die edges and fed  Serious   The grid stays, its straps 2.15 um    Integration notes, section 5,
+       there alone: each 1.6 um strap, about             inside the north and south edges.     against the sign-off's IR
+       22 ohm end to end and carrying about              The chip feeds them from its pad      report; release 1.5 run
+       5 mA, drops about 14 mV before the                layer through V9, and the
+       inner M8 pairs, the whole 2% budget.              integration notes give the strap
+       Abutted copies cannot share one grid,             positions, the feed-point pitch and
+       since 360.504 um is not a multiple of             the IR split
+       the 21.6 um pitch
+DR-58  ECO 1 made again on new bases cannot    Serious   Spare mix and the ECO's repeater      Specification, section 6.6; the
+       meet a tighter transition limit. At SS            span derived from the new limit       sign-off's electrical checks and
+       a NAND2x1 or NOR2x1 spare reaches                 before the bases are laid out. The    frozen goals of both ECO
+       about 170 ps at 11.5 fF (about 50 um              spare buffer becomes a BUFx4, which   configurations; release 1.5 run
+       of wire) and a BUFx2 about 168 ps at              reaches 150 ps at about 40 fF, and
+       23 fF. ECO 1's clearing net spans 62              each long new net is driven by the
+       to 73 um with seven loads and once                spare buffer nearest its driver. The
+       reached 349 ps, and a metal-only                  ECO's frozen goals follow its new
+       change can neither resize nor add a               plan
+       cell
+DR-59  A shift model written with scan_en      Serious   Shift model written with scan_en      ``make views-readback`` and
+       held at the port loses the chains'                free, and a capture model. The        ``make views-readback-fail``;
+       arcs, because an ICG with its test                read-back checks their arcs and must  release 1.5 run
+       enable held high passes no rising edge            be seen to fail once on a model
+       in OpenSTA. No model carries capture's            without them
+       reset arcs
+DR-60  Renaming the derivative breaks the      Serious   Renamed in its views step after the   XOR and equivalence of the
+       checks that name its top                          sign-off. The renamed GDS is proved   renamed derivative; ``make
+                                                         equal by XOR and the renamed netlist  views-readback`` on views/p4/;
+                                                         by equivalence, and the Liberty       release 1.5 run
+                                                         libraries get names of their own
+=====  ======================================  ========  ====================================  ================================
+
+7.2 Release 1.4 hand-off
+------------------------
+
+The findings below come from reading the views, constraints and records of
+release 1.4 as a chip team would use them.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-61  The derivative's views name it as the   Serious   Named segrel_lir_p4 in its views, as  XOR and equivalence of the
+       base: the LEF macro and the Liberty               DR-60 gives                           renamed derivative; ``make
+       cell are segrel_lir for both outlines,                                                  views-readback`` on views/p4/;
+       so a chip that holds both cannot tell                                                   release 1.5 run
+       them apart
+DR-62  No design-rule limits: every net was    Serious   constraints/limits.sdc sets 150 ps    The sign-off's electrical checks
+       held only to the kit's 320 ps default.            for data, 60 ps for clock paths,      in every mode and configuration;
+       On release 1.4's 1000 ps base at SS,              60 fF and a fanout of 32 in every     release 1.5 run
+       measured on the flow's own extraction,            mode, and the flow repairs to them
+       3,978 data pins exceed 150 ps, 294                (specification, section 7.3)
+       exceed 200 ps and 13 exceed 250 ps.
+       The worst is 358 ps on a gate
+       output, bank write data reaches
+       276 ps at the macros' wd_in pins and a
+       hold buffer input 286 ps
+DR-63  Capture was untimed: the constraints    Serious   Capture mode in                       The sign-off's capture mode:
+       held func and shift only, so no mode              constraints/capture.sdc: both clocks  crossings, constrained, hold and
+       timed a capture cycle with scan_en low            10 ns, scan_en 0, test_mode 1, both   removal at FF; release 1.5 run
+       and test_mode high, nor the reset                 resets free as ports of their clocks
+       paths that it opens                               (specification, section 5.1)
+DR-64  No shift or capture timing model: the   Medium    Shift and capture models in the       ``make views-readback`` and
+       Liberty views model func alone, so a              views of every configuration,         ``make views-readback-fail``;
+       chip cannot time the block in test                written as DR-59 gives                release 1.5 run
+       from its views
+DR-65  The supply hand-off was unstated: the   Medium    Integration notes, section 5: the     The integration notes against
+       integration notes gave the straps but             straps of each outline, the feed      the sign-off's IR report;
+       not how the chip feeds them, the                  through V9 from the pad layer, the    release 1.5 run
+       feed-point pitch that the block's IR              feed-point pitch and the IR split at
+       figure assumes, or the split of the               TT and SS
+       drop at the SS corner
+DR-66  The correlation record hid the repair   Medium    The correlation table gives the       The correlation table in
+       on global routes. It compared the                 slack on global routes before and     doc/correlation.rst; release 1.5
+       post-CTS slack with the signed-off                after repair for every configuration  run
+       slack alone, while the derivative's
+       worst setup went from -180.4 ps to
+       +19.2 ps at the repair on global
+       routes (run 024)
+=====  ======================================  ========  ====================================  ================================

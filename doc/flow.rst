@@ -49,12 +49,28 @@ stops if the starting utilization leaves its band. The scan swap turns each
 DFFHQNx* outside the synchronizers into the SDFHx* of the same drive and
 flavour, and the stitch chains the flops by location after global placement.
 Detailed placement puts in the spare clusters (section 9.2) and repairs
-setup, the clock tree and global routing stages
-repair setup and hold, and each caps the SLVT share after its repair. From
-the clock tree on, a stage stops if a macro clock pin lies more than
-clock_max_skew from the registers' mean arrival. The ECO stage reads
-sign-off's parasitics where ECO_SPEF_DIR names them, and repairs only where
-setup, hold or a limit fails or ECO_ROUND=1 is given. The finish stage stops
+the design-rule limits (constraints/limits.sdc) and setup. The clock tree
+and global routing stages repair the limits, setup and hold, and the limits
+again behind the hold buffers, and each caps the SLVT share after its
+repair. Every repair before routing keeps repair_slew_margin and
+repair_cap_margin (10%) of each limit in hand for the routed wires, and
+also buffers the nets of ports under case analysis, such as test_mode.
+Global routing repairs in up to two rounds: the second runs where setup or
+a limit still fails on the wires as placed after the first round's hold
+buffers were legalized. The clock tree stage and every stage from routing
+on stop if a macro clock pin lies more than clock_max_skew from the
+registers' mean arrival. Global routing only reports it, because the tree's
+arrivals read high on global routes (the 900 ps mean 16 ps above its routed
+figure).
+The ECO stage reads sign-off's parasitics where ECO_SPEF_DIR names them,
+and runs a repair round only where setup, hold or a limit fails or
+ECO_ROUND=1 is given. Rounds repeat, up to five, while a limit still fails,
+because a net between the two sides of an attribute macro stack can be
+routed round the stack (runs/014). Before each round's repair, the driver
+of every net over the transition limit on the routed wires is made an x12
+buffer or x8 inverter of its own threshold voltage, since the repair
+prices such a net as a straight crossing and would only add weak buffers
+at its ends. The finish stage stops
 on any unplaced cell, unrouted net, antenna, router marker or wiring fault,
 and reports slack at SS and FF and power at SS. A second session then
 estimates the static drop at TT (section 8).
@@ -78,6 +94,8 @@ equiv              Equivalence of 1_synth.v with the RTL, and of 6_stitch.v
 signoff            The views, the whole sign-off run and the own checks
 ci                 The landing checks of scripts/ci.sh, through make place
 own-checks         Reset, clock tree, SLVT, utilization and both correlations
+clock-tree         Clock-path slew and clock skew at every corner and mode
+                   (below), and clock-tree-fail on two bad inputs
 own-checks-fail    The own checks on bad inputs of tests/cases/, which must fail
 scan-checks        Scan shift and floorplan checks, each also on a bad input
 trial-bank         One-bank trial of laid-down macros (run 001)
@@ -88,9 +106,62 @@ grade-check        Each speed grade's configuration against the main one
                    (section 6), and grade-check-fail on a bad grade
 trial-edges        A derivative's macro row on either long edge, through
                    global routing (section 7.2)
-release-compare    The released configurations against a build of the
-                   release commit (section 7.4), and release-compare-fail
+release-compare    Every configuration against a build of an earlier
+                   release (section 7.4), and release-compare-fail
+stage-table        Worst setup and hold slack of every configuration at each
+                   stage, synthesis to sign-off, for the correlation record,
+                   and stage-table-fail
+mode-endpoints     Timed endpoints of each mode, and the checks that capture
+                   alone times, and mode-endpoints-fail
+drv-report         Transition bands, largest loads and fanouts of the final
+                   layout at SS, a record
+views-write        The views of any finished layout in FLOW_DIR, no stage
+                   redone
+views-xor,         A derivative's renamed GDS against the signed-off one by
+views-equiv        XOR, and its renamed netlist by equivalence, each with a
+                   -fail target
 =================  ===========================================================
+
+The clock-tree check (scripts/clock_tree.sh) reads the final database with
+the sign-off run's parasitics, so it runs after signoff-run. It opens one
+timing session for each corner (SS, TT and FF) and each mode of view_modes
+(func, shift and capture), nine in all, because a session that holds
+several corners reports the worst slew of a pin over all of them. Each
+session (scripts/clock_tree_report.tcl) loads its corner's Liberty, its
+mode's constraints and the SPEF of the same corner from
+build/signoff/NAME/parasitics/. It stops when that SPEF is older than the
+database or a clock net has no parasitics. Every session judges the items
+below.
+
+================  ============================================================
+Item              Passes when
+================  ============================================================
+Clock-path slew   Every pin and port that a clock reaches (tree buffers and
+                  inverters, clock gates, any other cell on the tree, and the
+                  clock pins of registers and macros) is within the
+                  ``set_max_transition -clock_path`` limit of its clocks
+Limit             Each clock on the tree has a clock-path limit in the
+                  constraints as the timer holds them, written back out with
+                  write_sdc (60 ps from constraints/limits.sdc)
+Pin count         At least one clock-network pin is found
+Timer             The timer's own slew check finds the same pins over their
+                  limits
+Macros            core_clk reaches the clock pin of every macro
+Skew              core_clk skew with the macros is at most 30 ps, judged at
+                  SS in func alone and reported at the other eight
+================  ============================================================
+
+Each session writes CORNER_MODE.rpt (arrivals, the pin count of each kind,
+the worst pin of each kind, every pin over the limit and the 20 nearest to
+it) and CORNER_MODE.sdc, the constraints as loaded, to
+signoff_checks/clock_tree/ of the configuration. It prints one CLOCK TREE
+PASS line with the worst pin, or a CLOCK TREE FAIL line for each miss, and
+the last line gives the verdict over the nine sessions. summary.txt in the
+same folder keeps the printed lines. clock-tree-fail runs
+the SS session in func on two bad inputs, which must each fail:
+tests/cases/clock_tree_tight_limit.sdc lowers the clock-path limit to 30 ps,
+and tests/cases/clock_tree_late_macro_pin.tcl delays the clock pin of one
+fakeram_256x64 macro by 60 ps.
 
 
 2 Technology set-up
@@ -261,8 +332,8 @@ design_name                     segrel_lir                   Top module, view na
 flow_clocks, synth_clock        core_clk ring_clk, core_clk  Clocks margined, reported
 bank_master                     fakeram_256x128              Bank macros
 attribute_master                fakeram_256x64               Attribute macros
-view_modes, functional_mode     func shift, func             SDC views, synthesis and
-                                                             Liberty mode
+view_modes, functional_mode     func shift capture, func     SDC views and timing
+                                                             models, synthesis mode
 setup_uncertainty               30 ps                        Base of the stage margins
 core_width, core_height         343.224, 85.590 um           Fixed core (run 004)
 core_margin_x, core_margin_y    8.64, 2.16 um                Die 360.504 x 89.91 um
@@ -279,6 +350,11 @@ clock_root_buffer               BUFx16f_ASAP7_75t_L          Root buffer
 clock_buffers                   BUFx4, BUFx8, BUFx12f (L)    Tree buffers
 clock_max_skew, clock_max_slew  20 ps, 50 ps                 Tree builder bounds
 clock_cluster_diameter          15 um                        Leaf clusters
+clock_buffer_distance           60 um                        Longest tree-cell span
+repair_slew_margin,             10%, 10%                     Share of each limit kept
+repair_cap_margin                                            before routing
+spare_mix, spare_buffer_span    12 spares and a tie, 30 um   Spare clusters, ECO
+                                                             repeater span
 m5_strap to m9_strap            M8 offset 9.1 um,            Power grid, M8 pairs
                                 M6 0.160 um wide             centred (runs/010), M6
                                                              left to signals
@@ -310,6 +386,20 @@ hold check. The sign-off configuration lists
 each crossing as a ``[[crossing]]`` entry with its scheme (reset,
 synchroniser or qualified) and reason, and a crossing without one fails
 sign-off, as on run 002. Each view mode needs its ``constraints/<mode>.sdc``.
+Every mode sources constraints/limits.sdc, the design-rule limits of the
+specification (section 7.3), after its clocks. Synthesis reads the
+functional constraints without them (the script sets
+skip_design_rule_limits), so that its netlist stays that of the frozen
+release.
+
+The layout's constraints (constraints/flow.sdc) are the functional ones with
+scan_en, the chain inputs and test_mode released from case analysis.
+test_mode is released only so that the repair sees the transition of its
+nets, which the timer does not compute on a net held constant. Nothing is
+timed from it, and a false path through each reset synchronizer's bypass
+input keeps the reset pins off the block as func does. They also keep the
+removal check at the reset synchronizers (layout_removal), which func drops
+and capture times, so the flow repairs it.
 
 
 5 Block names outside the settings
@@ -341,13 +431,13 @@ Makefile                    102              ``fakeram_.*``             Macros w
 Makefile                    128              eco1                       The derivative's
                                                                         patched sources
 Makefile                    133, 138         constraints/func.sdc       Stage inputs
-flow/signoff.mk             96, 112, 113     res_valid, res_attr,       Bad-input cases
-                                             core_clk, ring_clk,
-                                             u_macro
-flow/signoff.mk             256, 300 to 308  u_merge.merge_hit,         Bad-input cases
+flow/signoff.mk             97, 122, 123     res_valid, res_attr,       Bad-input cases
+                                             core_clk
+flow/signoff.mk             303, 347 to 355  u_merge.merge_hit,         Bad-input cases
                                              res_hit
-flow/signoff.mk             377 to 379,      900ps, eco1                Released
-                            385, 389, 393                               configurations
+flow/signoff.mk             425 to 428,      900ps, eco1, p4            Released
+                            438, 442, 445,                              configurations
+                            447, 451
 flow/scan.mk                42, 54           scan_en                    Bad-input cases
 flow/scan.mk                96 to 98, 101,   u_attr2, res_valid,        Bad-input cases
                             109, 113, 120,   ring_out_data, res_hit
@@ -457,7 +547,8 @@ file, that file is an input of the derivative's stages alone, and an edit
 of it never redoes or moves a released configuration. A stage script that
 takes a derivative's setting, as the tree stage takes
 clock_buffer_distance, keeps the base's commands where the setting is not
-set, and release-compare (section 7.4) shows the released layouts equal.
+set, and release-compare (section 7.4) showed the released layouts equal
+at release 1.4.
 
 ========================  ==========================  ==========================
 Setting                   Base                        p4
@@ -580,14 +671,31 @@ so each gate gets buffers of its own (run 024).
 
 The derivative changed flow/settings.tcl, the floorplan script and the
 checks that the released configurations share. ``make release-compare
-RELEASE_BUILD=DIR`` shows that those configurations are unchanged. It
-rebuilds the four released configurations through the finish stage, and
-scripts/compare_builds.sh compares the synthesized netlist, the final DEF
-and the final netlist of each with those in DIR, the build folder of a clone
-at the release commit. All 12 files must be equal by content (COMPARE
-PASS), and the comparison is written to build/release_compare.txt.
-release-compare-fail adds one line to the 900 ps ECO's final DEF in a copy
-of this build and must fail with one of 12 files different.
+RELEASE_BUILD=DIR`` compares this build with DIR, the build folder of a
+clone at an earlier release commit. It lays out all five configurations
+through the finish stage, and scripts/compare_builds.sh then compares the
+files below by content. The RTL and synthesis are frozen since release 1.4,
+while every configuration is laid out again for the design-rule limits of
+constraints/limits.sdc and the capture mode.
+
+===================  ========================================================
+File                 Rule
+===================  ========================================================
+1_synth.v            Equal in each of the five configurations (flow,
+                     900ps/flow, eco1/flow, 900ps/eco1/flow, p4/flow). The
+                     derivative's may differ in its top module's name alone
+                     (segrel_lir or segrel_lir_p4), which synthesis keeps
+                     as segrel_lir.
+final.def, final.v   Listed, one line each, when they differ, without
+                     failing
+Any of these         Missing on either side fails
+===================  ========================================================
+
+The comparison is written to build/release_compare.txt and ends with
+COMPARE PASS or COMPARE FAIL. release-compare-fail copies those 15 files of
+this build. One line added to the 900 ps ECO's final DEF must be listed
+with COMPARE PASS, and one line then changed in the 1000 ps ECO's
+synthesized netlist must give COMPARE FAIL.
 
 
 8 Drop estimate

@@ -7,11 +7,12 @@ Segrel-LIR integration
 =======================
 
 Segrel-LIR is delivered as one hard block, ``segrel_lir``, with its GDS,
-abstract LEF, Liberty for the SS, TT and FF corners, netlist, SPEF and SDC for
-the func and shift modes. ``make views`` writes them into build/views/ from
-the final database, and the LEF, Liberty and SDC views are committed under
-views/. This document gives what the chip needs beyond the interface
-document.
+abstract LEF, Liberty timing models of the func, shift and capture modes for
+the SS, TT and FF corners, netlist, SPEF and SDC for the three modes. The
+four-profile derivative is delivered in the same way as ``segrel_lir_p4``
+(section 8). ``make views`` writes them into build/views/ from the final
+database, and the LEF, Liberty and SDC views are committed under views/.
+This document gives what the chip needs beyond the interface document.
 
 
 1 Outline, pins and routing
@@ -91,8 +92,8 @@ on the west edge (y 20.124 um). The tree of each is built inside the block,
 ring_clk's separately because it is asynchronous to core_clk. The mean
 arrival of each clock at the block's registers, counted from its pin, is
 listed below for each grade's released (ECO'd) layout, from ``make
-clock-tree`` on the routed layouts of release 1.3 (runs/017 and 018) with
-their parasitics, as the mean of the early and late arrivals under the 5%
+clock-tree`` in the release run of 1.4 (run 025) with each layout's
+parasitics, as the mean of the early and late arrivals under the 5%
 derate. TT lies between SS and FF, and the Liberty views give it for each
 path. The bases read the same within 0.1 ps.
 
@@ -152,7 +153,8 @@ is asserted two edges of its own clock after the pin falls, and each side
 learns of the other's reset through a two-flop synchronizer. The resets may
 be asserted and released in any order, alone or together, and the block
 recovers from either alone (interface document, section 6). In shift mode
-both are held high.
+both are held high, and in capture mode each is an input of its own clock
+(section 6).
 
 
 4 Register ring
@@ -174,37 +176,95 @@ so the master must allow for that before it times out.
 5 Power
 =======
 
-5.1 Supply pins
----------------
+5.1 Supply straps
+-----------------
 
-The block has one supply pair, VDD and VSS, each as 16 straps on M9,
-1.6 um wide at a 21.6 um pitch, that run north to south from y 2.151 um to
-87.759 um. The VDD straps start at x 12.44 um and the VSS straps at
-x 9.84 um. The block's M8 straps lie beneath them, in four pairs centred
-on the core. Since the abstract
-obstructs the rest of M9, the chip's grid joins the straps from above,
-through V9.
+The block has one supply pair, VDD and VSS. Its supply pins are straps on
+M9 that run north to south and stop 2.151 um inside the north and south
+die edges. Each strap is 1.6 um wide, the straps of one net stand at a
+21.6 um pitch, and each VSS strap stands 1.0 um west of its VDD strap. The
+abstract obstructs the rest of M9 over the whole outline. The table gives
+the straps of each outline in the block's coordinates, from the final DEFs
+of release 1.4 (run 025). Both grades and their ECOs have the base's
+straps.
 
-5.2 IR drop budget
+==========  ===  =====  ======================  ======================  ================
+Outline     Net  Count  First strap, x (um)     Last strap, x (um)      y (um)
+==========  ===  =====  ======================  ======================  ================
+Base        VDD  16     12.440 to 14.040        336.440 to 338.040      2.151 to 87.759
+Base        VSS  16     9.840 to 11.440         333.840 to 335.440      2.151 to 87.759
+Derivative  VDD  14     12.440 to 14.040        293.240 to 294.840      2.151 to 76.959
+Derivative  VSS  14     9.840 to 11.440         290.640 to 292.240      2.151 to 76.959
+==========  ===  =====  ======================  ======================  ================
+
+Inside the block each strap meets its net only through V8, where it
+crosses the four M8 straps of that net. The M8 straps are centred at the
+heights below, at a 21.6 um pitch in the base and 18.0 um in the
+derivative.
+
+==========  ===  ==================================
+Outline     Net  M8 strap centres, y (um)
+==========  ===  ==================================
+Base        VDD  13.86, 35.46, 57.06, 78.66
+Base        VSS  11.26, 32.86, 54.46, 76.06
+Derivative  VDD  12.92, 30.92, 48.92, 66.92
+Derivative  VSS  10.32, 28.32, 46.32, 64.32
+==========  ===  ==================================
+
+5.2 Feeding the straps
+----------------------
+
+The chip reaches the straps from its pad layer through V9, with bumps or
+a redistribution layer over the block, since the abstract leaves no other
+way in. The straps are not run to the die edges to be fed there. Fed only
+at its ends, a base strap (about 22 ohm end to end, carrying about 5 mA at
+the workload) would drop about 14 mV before the inner M8 pairs, the whole
+budget of section 5.3. Nor can copies placed side by side share one grid
+at the block's pitch, because the width of 360.504 um is not a multiple of
+21.6 um.
+
+The block's sign-off configurations set no power sources, so the sign-off's
+IR analysis feeds each net over its block pins and holds every strap at the
+supply over its whole length. Its report in run 025 reads "static, with
+ideal supplies: VDD over its 16 pin shapes on M9" for the base, and over 14
+for the derivative. Since a strap meets the grid below only at its four M8
+crossings, this equals one feed on every strap at each crossing with an M8
+strap of its net. The block's IR figure therefore assumes feed points at the
+strap pitch of 21.6 um across the block, and along each strap at the M8
+heights of section 5.1, 21.6 um apart in the base and 18.0 um in the
+derivative. A chip that feeds the straps at a coarser pitch adds the drop
+along the straps to its own share.
+
+5.3 IR drop budget
 ------------------
 
-The specification allows a static drop of 2% of the supply on each rail. The
-sign-off analyses the drop at the typical corner, whose supply is 0.7 V, so
-the budget is 14 mV on each rail. The drop of the chip's grid up to the
-block's M9 straps and the drop inside the block add, so the two levels share
-the budget as listed below. The block's figure is its sign-off figure of
-release 1.3 (the ECO'd layouts, runs/017 and 018) on the worse rail, with
-ideal supplies on its 16 straps of each net.
+The specification allows a static drop of 2% of the supply on each rail.
+The drop of the chip's grid up to the block's straps and the drop inside
+the block add, so the chip's share is the 2% less the block's. The
+sign-off analyses the static drop at TT, 0.7 V, at the workload's power,
+so the budget there is 14.0 mV. The block's figures below are the
+sign-off's of release 1.4 (run 025) on VDD, the worse rail in every
+configuration, and each ECO reads the same as its base. The release 1.5
+run will replace them.
 
-=======================================  ==================  ==================
-Share                                    1000 ps grade       900 ps grade
-=======================================  ==================  ==================
-Budget, each rail                        14.0 mV (2.0%)      14.0 mV (2.0%)
-Block (VDD, the worse rail)              6.2 mV (0.89%)      6.7 mV (0.95%)
-Chip grid up to the block's M9 straps    7.8 mV (1.11%)      7.3 mV (1.05%)
-=======================================  ==================  ==================
+==================================  ================  ================  ================
+Share of the drop on VDD            1000 ps grade     900 ps grade      Derivative
+==================================  ================  ================  ================
+Budget at TT, 0.7 V                 14.0 mV (2.0%)    14.0 mV (2.0%)    14.0 mV (2.0%)
+Block at TT                         6.22 mV (0.89%)   6.65 mV (0.95%)   7.17 mV (1.02%)
+Chip grid up to the straps at TT    7.78 mV (1.11%)   7.35 mV (1.05%)   6.83 mV (0.98%)
+Budget at SS, 0.63 V                12.6 mV (2.0%)    12.6 mV (2.0%)    12.6 mV (2.0%)
+Block at SS                         5.60 mV (0.89%)   5.99 mV (0.95%)   6.45 mV (1.02%)
+Chip grid up to the straps at SS    7.00 mV (1.11%)   6.61 mV (1.05%)   6.15 mV (0.98%)
+==================================  ================  ================  ================
 
-5.3 Macro power
+At the SS timing corner the shares are the same percentages of the lower
+supply. The timing libraries at SS are characterized at 0.63 V flat, and
+the timing sign-off applies no drop, so the chip must hold its own grid
+within its share at SS as well. The block's cells then see at most the
+2% budget below 0.63 V.
+
+5.4 Macro power
 ---------------
 
 The macros have only a typical timing and power view, so the power and IR
@@ -227,28 +287,32 @@ Of which the specification's figures           21.0       21.0
 ======
 
 The block has full scan with eight core_clk chains and one ring_clk chain.
-The test pins must be driven as listed below in the two modes of the
+The test pins must be driven as listed below in the three modes of the
 constraints.
 
-==============  =============================  ===================================
-Pin             func                           shift
-==============  =============================  ===================================
-scan_en         Low                            High
-test_mode       Low                            High
-scan_in[7:0]    Held low                       Chain inputs, on core_clk
-scan_in[8]      Held low                       Chain input, on ring_clk
-scan_out[7:0]   Low, since gated by scan_en    Chain outputs, on core_clk
-scan_out[8]     Low, since gated by scan_en    Chain output, on ring_clk
-core_rst_n      Functional                     Held high
-ring_rst_n      Functional                     Held high
-core_clk        1.0 ns                         10 ns
-ring_clk        10 ns                          10 ns
-==============  =============================  ===================================
+==============  ===========================  ============================  ============================
+Pin             func                         shift                         capture
+==============  ===========================  ============================  ============================
+scan_en         Low                          High                          Low
+test_mode       Low                          High                          High
+scan_in[7:0]    Held low                     Chain inputs, on core_clk     Not used
+scan_in[8]      Held low                     Chain input, on ring_clk      Not used
+scan_out[7:0]   Low, since gated by scan_en  Chain outputs, on core_clk    Low, since gated by scan_en
+scan_out[8]     Low, since gated by scan_en  Chain output, on ring_clk     Low, since gated by scan_en
+core_rst_n      Functional                   Held high                     Input on core_clk
+ring_rst_n      Functional                   Held high                     Input on ring_clk
+core_clk        1.0 ns                       10 ns                         10 ns
+ring_clk        10 ns                        10 ns                         10 ns
+==============  ===========================  ============================  ============================
 
 The functional constraints take scan_in as constant low, because it reaches
 only scan data pins that scan_en has deselected. In shift, scan_en opens
 every clock gate, test_mode makes each internal reset follow its pin, and
-every port has a budget of 4 ns each way against its clock (section 2).
+every port has a budget of 4 ns each way against its clock (section 2). In
+capture, every flop takes its functional data and each clock gate its
+functional enable, and test_mode bypasses the reset synchronizers, so the
+tester drives each reset pin as an input of its own clock with the same
+4 ns budgets.
 
 Each scan flop passes its data inverted, so a chain of odd length returns
 the pattern inverted. The chains are listed below. The stitched order of
@@ -292,88 +356,154 @@ Grade            Configuration                    Committed views              B
 900 ps, base     signoff/segrel_lir_900ps.toml    views/900ps/                 build/900ps/views/
 ===============  ===============================  ===========================  ==========================
 
-The four-profile derivative has views, pins and a pin table of its own,
-which section 8 gives. Its views lie under views/p4/ and never mix with
-those above.
+The four-profile derivative has views, pins, a pin table and names of its
+own, which section 8 gives. Its views lie under views/p4/ and never mix
+with those above.
 
 All four abstracts above have the same outline, pins, obstructions and
-supply straps, which ``make abstract-check`` compares by shape. A chip therefore
-routes to one abstract and takes the Liberty and SDC views of the grade and
-configuration that it places. The views and what each rests on are listed
-below for the main grade's ECO, and the others are the same for their own
-layout and period.
+supply straps, which ``make abstract-check`` compares by shape. A chip
+therefore routes to one abstract and takes the Liberty and SDC views of the
+grade and configuration that it places. The views and what each rests on
+are listed below for the main grade's ECO, and the others are the same for
+their own layout and period.
 
-================================  ==============  ===========================================
-File                              Corner or mode  Rests on
-================================  ==============  ===========================================
-views/eco1/segrel_lir.lef         All             Abstract of the final database, pins and
-                                                  supply straps, M1 to M9 obstructed
-views/eco1/segrel_lir_ss.lib      SS, 0.63 V,     Timing model of func mode, written from the
-                                  100 C           routed block with its SPEF and the kit's
-                                                  Liberty of that corner
-views/eco1/segrel_lir_tt.lib      TT, 0.7 V,      Same, at TT
-                                  25 C
-views/eco1/segrel_lir_ff.lib      FF, 0.77 V,     Same, at FF
-                                  0 C
-views/eco1/segrel_lir_func.sdc    func            constraints/func.sdc, written out on the
-                                                  final netlist
-views/eco1/segrel_lir_shift.sdc   shift           constraints/shift.sdc, the same
-build/eco1/views/segrel_lir.gds   All             Final layout with the kit's cell layouts.
-                                                  The macros are black boxes, since the kit
-                                                  has no layout for them
-build/eco1/views/segrel_lir.v     All             Final netlist with the scan chains, without
-                                                  taps, fill and decaps
-build/eco1/views/segrel_lir.spef  One RC corner   Extraction of the final layout with the
-                                                  kit's RC rules
-================================  ==============  ===========================================
+==========================================  ==============  ===========================================
+File                                        Corner or mode  Rests on
+==========================================  ==============  ===========================================
+views/eco1/segrel_lir.lef                   All             Abstract of the final database, pins and
+                                                            supply straps, M1 to M9 obstructed
+views/eco1/segrel_lir_ss.lib                SS, 0.63 V,     Timing model of func mode, written from the
+                                            100 C           routed block with its SPEF and the kit's
+                                                            Liberty of that corner (section 7.2)
+views/eco1/segrel_lir_tt.lib                TT, 0.7 V,      Same, at TT
+                                            25 C
+views/eco1/segrel_lir_ff.lib                FF, 0.77 V,     Same, at FF
+                                            0 C
+views/eco1/segrel_lir_shift_ss.lib,         SS, TT, FF      Timing models of shift mode
+_tt.lib, _ff.lib
+views/eco1/segrel_lir_capture_ss.lib,       SS, TT, FF      Timing models of capture mode
+_tt.lib, _ff.lib
+views/eco1/segrel_lir_func.sdc              func            constraints/func.sdc, written out on the
+                                                            final netlist
+views/eco1/segrel_lir_shift.sdc             shift           constraints/shift.sdc, the same
+views/eco1/segrel_lir_capture.sdc           capture         constraints/capture.sdc, the same
+build/eco1/views/segrel_lir.gds             All             Final layout with the kit's cell layouts.
+                                                            The macros are black boxes, since the kit
+                                                            has no layout for them
+build/eco1/views/segrel_lir.v               All             Final netlist with the scan chains, without
+                                                            taps, fill and decaps
+build/eco1/views/segrel_lir.spef            One RC corner   Extraction of the final layout with the
+                                                            kit's RC rules
+==========================================  ==============  ===========================================
 
 The macros have only a typical timing view, so every arc of the Liberty
 views that passes a macro, and every figure derived from one, is an
-estimate. The timing models cover func mode only. Each Liberty view gives
-the block the area of its footprint, 32,412.915 um2 (the abstract's SIZE),
-in place of the 15,492 um2 of its cells and macros that the timing model
-writes, because chip floorplanning and area reports read it. The SDC views name the
-block's internal registers (the reference pins of the port budgets and the
-registers of the clock crossings), so they apply with the block's netlist,
-not with its Liberty model.
+estimate. Each Liberty view gives the block the area of its footprint,
+32,412.915 um2 (the abstract's SIZE), in place of the 15,492 um2 of its
+cells and macros that the timing model writes, because chip floorplanning
+and area reports read it. The SDC views name the block's internal
+registers (the reference pins of the port budgets and the registers of the
+clock crossings), so they apply with the block's netlist, not with its
+Liberty model.
 
-7.2 Read-back
+7.2 Timing models by mode
+-------------------------
+
+The chip times each mode of the block with that mode's model, as listed
+below for the main grade's ECO. CORNER stands for ss, tt or ff. The
+library of each model has the file's name without the extension
+(segrel_lir_shift_ff), and its cell is segrel_lir.
+
+=========  ==============================  ===================================  ======================================
+Mode       Model                           Held in the model                    Ports with arcs
+=========  ==============================  ===================================  ======================================
+func       segrel_lir_CORNER.lib           scan_en, test_mode and scan_in low   desc_*, res_*, ring_in_*, ring_out_*,
+                                                                                and the resets with setup alone
+shift      segrel_lir_shift_CORNER.lib     core_rst_n and ring_rst_n high       scan_in, scan_out, scan_en, test_mode,
+                                                                                and the functional ports
+capture    segrel_lir_capture_CORNER.lib   scan_en low, test_mode high          core_rst_n, ring_rst_n and the
+                                                                                functional ports
+=========  ==============================  ===================================  ======================================
+
+Each model is written in a session with its corner alone, because with
+several corners loaded the fast model takes the slow corner's
+clock-to-output and hides hold at the chip. The constraints of the mode are
+read without set_driving_cell, which the writer would otherwise count into
+every arc.
+
+The shift model leaves scan_en and test_mode free. Held high, the test
+enable of a clock gate passes no rising edge in OpenSTA with the kit's ICG
+model (section 7.3), so every register behind a gate would stand unclocked
+and a chain that starts or ends behind one would lose its arcs. The shift
+model therefore also holds the arcs of scan_en low, and scan_out has a
+combinational arc from scan_en beside its clock-to-output arc. The chip
+holds scan_en high in shift as section 6 says. The views step stops rather
+than write a model in which a clock gate's test enable is held high, and
+``make views-model-fail`` shows that on the SS shift model written with
+scan_en and test_mode held.
+
+In capture every clock gate's test enable is low, and each reset pin has
+setup and hold arcs against its own clock through the synchronizers'
+bypass.
+
+Where one block's scan_out meets the next block's scan_in by abutment
+(section 1.1), only the pins' wiring lies between the last flop of one
+chain and the first flop of the next, so this is the shortest path of the
+chain. The chip must check hold on it at FF with the shift models of both
+blocks (segrel_lir_shift_ff.lib), with its own clock arrival at each block.
+This applies to scan_out[7:0] into scan_in[7:0] on core_clk and to
+scan_out[8] into scan_in[8] on ring_clk.
+
+7.3 Read-back
 -------------
 
 ``make views-readback`` (``scripts/views_readback.tcl``, in OpenROAD) reads
 each committed view back as a chip flow would. It reads the kit's technology
 and cell LEF and the macro LEF, then the abstract, and checks the block's
-size, class and pins against the netlist. It reads each Liberty view and
-checks the cell, its pins and that its area equals the abstract's SIZE. It reads each SDC view in a session of its own
-with the block's netlist, the kit's SS Liberty and the macro Liberty, checks
-that both clocks exist, and requires check_setup to find no unclocked
-register, port without a delay or unconstrained endpoint. The log is
+size, class and pins against the netlist. It reads each Liberty model and
+checks the library and cell names, the pins and that its area equals the
+abstract's SIZE. It then requires arcs on the ports that are live in the
+model's mode: desc_*, res_*, ring_in_* and ring_out_* in func, every bit of
+scan_in and scan_out with scan_en and test_mode in shift, and both resets
+with the same data ports in capture. An input needs a setup or recovery
+check and a hold or removal check against a clock, and an output a
+clock-to-output or combinational arc. The func model's resets are not
+required, because func mode bounds them by a maximum delay alone. It reads each SDC view in a session of its own with the block's
+netlist, the kit's SS Liberty and the macro Liberty, checks that both
+clocks exist, and requires check_setup to find no unclocked register, port
+without a delay or unconstrained endpoint. The log is
 build/signoff_checks/views_readback.log, and ``make views-readback-fail``
-shows the check failing on an abstract whose MACRO is renamed and on a TT
-view that gives the cells' area. ``make signoff`` runs the read-back after
+shows the check failing on an abstract whose MACRO is renamed, on a TT
+model that gives the cells' area, and on an SS shift model whose
+scan_out[3] has lost its arcs. ``make signoff`` runs the read-back after
 the sign-off.
 
 In shift, scan_en holds the test enable of all 55 clock gates high. With the
 kit's ICG model OpenSTA then passes no rising edge through a gate, because
 the model gives the gate's falling arc a when condition, and every register
 behind a gate is left untimed. The read-back therefore counts the
-unconstrained endpoints of a mode that holds a test enable high, and does
-not judge them. The sign-off times these registers itself, and a chip that
-times shift mode with the kit's Liberty in OpenSTA must work around the same
-fault of the model.
+unconstrained endpoints of an SDC view that holds a test enable high, and
+does not judge them. The sign-off times these registers itself, and a chip
+that times shift mode with the kit's Liberty in OpenSTA must work around the
+same fault of the model.
 
 The 45 spare flops have their clocks tied, so the read-back sets them
 aside by name and count, as the flow's endpoint check does, and still
 fails on any other unclocked register. The lines below are from the
-read-back of the main grade's ECO'd views (run 017). The other three
-configurations' read the same from their own folders.
+read-back of the main grade's ECO'd views, written from the release 1.4
+layout with the constraints of the three modes. The other configurations
+read the same from their own folders.
 
 .. code-block:: text
 
    VIEWS READBACK PASS: views/eco1/segrel_lir.lef, block segrel_lir with its size and every port
                         of the netlist
-   VIEWS READBACK PASS: views/eco1/segrel_lir_ss.lib, cell segrel_lir with every port of the
-                        netlist and the footprint as area
+   VIEWS READBACK PASS: views/eco1/segrel_lir_ss.lib, func model with every port of the netlist,
+                        the footprint as area and arcs on its 257 live ports
+   VIEWS READBACK PASS: views/eco1/segrel_lir_shift_ss.lib, shift model with every port of the
+                        netlist, the footprint as area and arcs on its 20 live ports
+   VIEWS READBACK PASS: views/eco1/segrel_lir_capture_ss.lib, capture model with every port of
+                        the netlist, the footprint as area and arcs on its 259 live ports
    Views readback: 45 spare flops unclocked in views/eco1/segrel_lir_func.sdc, as placed
    VIEWS READBACK PASS: views/eco1/segrel_lir_func.sdc, clocks core_clk and ring_clk, check_setup
                         finds no unconstrained endpoint, unclocked register or port without delay
@@ -382,6 +512,9 @@ configurations' read the same from their own folders.
                    9244 endpoints untimed in OpenSTA, not judged
    VIEWS READBACK PASS: views/eco1/segrel_lir_shift.sdc, clocks core_clk and ring_clk, check_setup
                         finds no unclocked register or port without delay, endpoints not judged
+   VIEWS READBACK PASS: views/eco1/segrel_lir_capture.sdc, clocks core_clk and ring_clk,
+                        check_setup finds no unconstrained endpoint, unclocked register or port
+                        without delay
 
 
 8 Four-profile derivative
@@ -396,7 +529,7 @@ the forwarding block and the ring need no logical change. Its outline is
 316.44 um by 79.11 um, against 360.504 um by 89.910 um, and its pins stand
 at other positions. A four-profile pipeline therefore needs its own slot in
 the chip floorplan, and its neighbours are placed against the derivative's
-abstract, views/p4/segrel_lir.lef. Placed in a base's slot it would leave
+abstract, views/p4/segrel_lir_p4.lef. Placed in a base's slot it would leave
 gaps to its neighbours, and its pins would not meet theirs.
 
 The east edge repeats the west edge's slots, as in the base, so ring and
@@ -455,14 +588,11 @@ centre of the north edge and ring_clk on the west edge, as in the base.
 8.3 Power and test
 ------------------
 
-The derivative has the base's supply pair on M9, as 14 straps of each net,
-1.6 um wide at a 21.6 um pitch, that run from y 2.151 um to 76.959 um. The
-VDD straps start at x 12.44 um and the VSS straps at x 9.84 um. The
-sign-off adds the specification's 1.5 mW for each of the twelve
-fakeram_256x64, 18 mW in all. The block's share of the IR budget is its
-sign-off figure, 7.17 mV (1.02%) on VDD, and its power at the workload is
-57.9 mW at TT, of which 52.6 mW the macros (run 024, specification,
-section 10.5).
+The derivative's supply straps, their feed points and its share of the IR
+budget are given in section 5 with the base's. The sign-off adds the
+specification's 1.5 mW for each of the twelve fakeram_256x64, 18 mW in
+all, and the derivative's power at the workload is 57.9 mW at TT, of which
+52.6 mW the macros (run 024, specification, section 10.5).
 
 The scan interface and the test pins are those of section 6. The
 derivative's chains are eight core_clk chains of 536 or 537 flops and the
@@ -472,8 +602,9 @@ Its 20 spare flops lie on no chain and have their clocks and data tied
 low.
 
 The mean clock arrivals of section 2 on the derivative's routed layout
-(run 024) are listed below in ps, from ``make DERIVATIVE=p4 clock-tree``
-as in section 2. The Liberty views carry them in their timing arcs.
+are listed below in ps, from ``make DERIVATIVE=p4 clock-tree`` in the
+release run of 1.4 (run 025) as in section 2. Run 024, which made the
+layout, read the same. The Liberty views carry them in their timing arcs.
 
 =========  ======  ======  =====================================
 Clock      SS      FF      Sinks
@@ -485,25 +616,63 @@ ring_clk   224.3   134.4   154 registers
 8.4 Views
 ---------
 
-The derivative's views have the file names of section 7.1 and lie under
-the folders below.
+The derivative is handed off under its own name, so that one chip can hold
+it beside the base. Its GDS top cell, netlist module, LEF macro and Liberty
+cell are ``segrel_lir_p4``, and its file and library names carry
+segrel_lir_p4 in place of the base's segrel_lir, as listed below. The ports
+are the base's.
 
-===============  ===============================  ===========================  ==========================
-Configuration    Sign-off                         Committed views              Built views
-===============  ===============================  ===========================  ==========================
-segrel_lir_p4    signoff/segrel_lir_p4.toml       views/p4/                    build/p4/views/
-===============  ===============================  ===========================  ==========================
+=============================================  ===========================================
+File                                           Names inside
+=============================================  ===========================================
+views/p4/segrel_lir_p4.lef                     MACRO and FOREIGN segrel_lir_p4
+views/p4/segrel_lir_p4_CORNER.lib              Library segrel_lir_p4_CORNER, cell
+                                               segrel_lir_p4, func mode
+views/p4/segrel_lir_p4_shift_CORNER.lib,       Libraries segrel_lir_p4_shift_CORNER and
+views/p4/segrel_lir_p4_capture_CORNER.lib      segrel_lir_p4_capture_CORNER, cell
+                                               segrel_lir_p4
+views/p4/segrel_lir_p4_func.sdc, _shift.sdc,   current_design segrel_lir_p4
+_capture.sdc
+build/p4/views/segrel_lir_p4.gds               Top cell segrel_lir_p4
+build/p4/views/segrel_lir_p4.v                 Module segrel_lir_p4
+build/p4/views/segrel_lir_p4.spef              \*DESIGN segrel_lir_p4
+=============================================  ===========================================
 
-views/p4/ holds the derivative's abstract (segrel_lir.lef), its Liberty
-views at SS, TT and FF and its SDC views of the func and shift modes, all
-written from the layout of run 024. The GDS, netlist and SPEF are built in
-build/p4/views/. The rebuilt check of
-the derivative's sign-off holds each committed view equal to the built one.
-Each Liberty view gives the block the area of its footprint,
+The derivative is built and signed off as segrel_lir (build/p4/flow/final.*,
+signoff/segrel_lir_p4.toml), and its views step renames it. The abstract,
+the timing models and the SDC views are written from the signed-off database
+under the new name. The GDS, netlist and SPEF are copies of the signed-off
+files in which the top's name alone changes, and each copy is proved equal
+to its source before the step completes, as listed below. A failed proof
+stops the views step.
+
+=============  ===========================================  =====================================
+File           Proof                                        Target
+=============  ===========================================  =====================================
+GDS            XOR of both files flattened, on every        ``make DERIVATIVE=p4 views-xor``
+               layer, texts included: no difference         (``scripts/gds_xor.py``)
+Netlist        Equivalence, registers paired by name,       ``make DERIVATIVE=p4 views-equiv``
+               scan_en free
+SPEF           Exactly the \*DESIGN line differs             ``flow/rename_top.py``
+=============  ===========================================  =====================================
+
+``make DERIVATIVE=p4 views-xor-fail`` shows the XOR failing on a copy with
+one M2 shape of the top moved 48 nm and on a missing GDS, and
+``make DERIVATIVE=p4 views-equiv-fail`` shows the equivalence failing on a
+copy with one XOR gate made an XNOR.
+
+views/p4/ holds the derivative's abstract, its timing models of the three
+modes at SS, TT and FF and its SDC views of the three modes. The rebuilt
+check of the derivative's sign-off holds each committed view equal to the
+built one. Each Liberty view gives the block the area of its footprint,
 25,033.568 um2. The derivative's abstract differs from the four base
 abstracts in outline, pins and supply straps, so a chip takes the
 derivative's abstract, Liberty and SDC views together and never mixes them
-with a base's.
+with a base's. ``make abstract-check`` reads the views of all five
+configurations and fails when two of them with different outlines share a
+LEF macro name, a Liberty cell name or a Liberty library name.
+``make abstract-check-fail`` shows it failing on a pin moved in a copy of
+views/eco1/ and on a copy of views/p4/ renamed back to segrel_lir.
 
 
 9 Layouts

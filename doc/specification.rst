@@ -33,7 +33,7 @@ Item                                   Target
 Core clock                             1.0 GHz at SS, 0.63 V, 100 C, 5% OCV
 Setup and hold uncertainty             30 ps and 8 ps, hold also at FF
 Ring clock                             100 MHz, asynchronous to core_clk
-Modes                                  func, and shift at 100 MHz
+Modes                                  func, and shift and capture at 100 MHz
 Descriptor input delay                 400 ps
 Result output delay                    450 ps
 Ring port delays                       4 ns each way
@@ -158,14 +158,43 @@ involves them is an estimate. The sign-off derates them by 10%.
 --------------------
 
 There are two clocks, core_clk and ring_clk, asynchronous to each other. The
-two modes are listed below.
+three modes are listed below.
 
-=====  ========  ========  =======  =========  ========================
-Mode   core_clk  ring_clk  scan_en  test_mode  Resets
-=====  ========  ========  =======  =========  ========================
-func   1.0 ns    10 ns     0        0          Functional
-shift  10 ns     10 ns     1        1          Held inactive
-=====  ========  ========  =======  =========  ========================
+=======  ========  ========  =======  =========  ========================
+Mode     core_clk  ring_clk  scan_en  test_mode  Resets
+=======  ========  ========  =======  =========  ========================
+func     1.0 ns    10 ns     0        0          Functional
+shift    10 ns     10 ns     1        1          Held inactive
+capture  10 ns     10 ns     0        1          Free
+=======  ========  ========  =======  =========  ========================
+
+In capture the scan flops take their functional data between two shifts.
+scan_en is low, so every flop reads its functional input and every clock
+gate follows its own enable, while test_mode stays high, so each
+lir_reset_sync passes its pin straight through (section 5.3). Both clocks
+run at 10 ns and stay asynchronous, as in shift. The tester drives the
+resets, so each reset pin is free and timed as a port of its own clock.
+
+Capture has one crossing that the other modes lack. Through the ring
+reset's bypass, ring_rst_n reaches the table engine's lir_sync for the ring
+reset state, which runs on core_clk, with no ring_clk register between. The
+capture constraints bound that wire to one core period beyond the pin's
+4 ns budget (5 ns from the pin's clock edge) with a maximum delay of its
+own, and the sign-off takes it as a synchronizer crossing in capture only.
+The bound makes the pin asynchronous in capture, so the sign-off also lists
+its path to the clear of the ring side's own synchronizer as a reset, and
+its path into the ring node, which capture times as an input on ring_clk.
+
+The layout holds test_mode free, so that the repair sees its nets (the
+timer computes no transition on a net under case analysis), times no path
+from it, and blocks each reset pin's path through the bypass, which func
+holds closed.
+
+Each reset pin also reaches the asynchronous clear of its synchronizer's
+flops through little more than its input buffer, a path of 10 to 15 ps at
+FF against a removal time of about 19 ps and 8 ps of uncertainty. The
+layout's constraints therefore keep the removal check at the reset
+synchronizers, and the flow repairs it in every configuration.
 
 5.2 Crossings
 -------------
@@ -400,8 +429,8 @@ polarity or a drive, and adding a cycle. The kit has no two-input
 multiplexer, and its XOR2 and XNOR2 cells are barred because their timing
 arcs differ between corners, so AO22 with an inverter serves as a
 multiplexer and NOR2 with AOI21 as an XOR. NAND2, NOR2 and inverters come
-twice, since a gating fix mostly covers several bits. The cells are RVT
-and of drive x1 or x2.
+twice, since a gating fix mostly covers several bits. The cells are RVT,
+the gates of drive x1 and the buffer x4.
 
 =====================  =====  ==================================================
 Cell                   Count  Use
@@ -412,7 +441,7 @@ INVx1                  2      Polarity, and the second half of AND and OR
 AOI21x1                1      AND-OR, XOR with NOR2
 OAI21x1                1      OR-AND, XNOR with NAND2
 AO22x1                 1      Two-input multiplexer with an inverter
-BUFx2                  1      Drive of a longer new net
+BUFx4                  2      Drive of a longer new net, or of a tap
 DFFHQNx1               1      A new pipeline or state bit
 TIELOx1                1      Tie of the cluster's inputs
 =====================  =====  ==================================================
@@ -425,12 +454,28 @@ middle row passes through the 0.96 um gap between the stacked attribute
 macros, so W2, the centre channel and E2 form one stretch of 137.8 um with
 five columns at x 125.1, 152.7, 180.3, 207.8 and 235.4 um, three of them
 in the centre channel. That gives nine columns
-and 45 clusters of 11 spares and a tie, 495 spares in all, about 1.8% of
+and 45 clusters of 12 spares and a tie, 540 spares in all, about 1.9% of
 the standard cells: one column in each edge strip and in W1, W2, E2 and E1,
 and three in the centre channel, which holds the merge and result stages. No point of a standard-cell row
 lies more than 25 um (Manhattan) from the centre of a cluster, which the
 floorplan check measures on each layout. A 25 um wire on M2 to M4 adds
 about 5 fF, a few picoseconds at SS.
+
+A metal-only change can neither resize a spare nor add one, so the mix must
+meet the transition limit of section 7.3 as it stands. At SS, with a 40 ps
+input, the x1 gates of the mix reach 150 ps at 9.8 to 10.3 fF (NAND2x1
+9.8 fF, OAI21x1 9.9 fF, NOR2x1 and INVx1 10.3 fF), a BUFx2 at 20.5 fF and a
+BUFx4 at 39.8 fF. With about 0.18 fF per um of wire on M2 to M5 and
+0.6 fF per load, an x1 spare can drive 30 um of new wire and five loads
+(8.4 fF, within 90% of its limit). An ECO therefore drives a new net that
+spans more than 30 um (half the perimeter of its pins' box) through the
+free spare buffer nearest its driver. The BUFx4 reaches ECO 1's longest new
+net, the entry-clearing net of 62 to 73 um with seven loads (about 17 fF),
+with more than half of its load in hand, where a BUFx2 would have had 10%.
+A base net that the new logic reads cannot have its driver resized, so a
+spare load of it that lies beyond the same span is driven through the free
+spare buffer nearest that driver, and the base loads keep their wire. ECO 1
+takes seven buffers in the three centre columns, so each cluster has two.
 
 
 7 Timing margins and wire models
@@ -466,6 +511,48 @@ platform's values and are fitted to OpenRCX extraction of the routed block,
 within 10% on each of M2 to M7. The fitted values and the extraction they
 came from are in the correlation record.
 
+7.3 Design-rule limits
+----------------------
+
+The kit's delay and transition tables are characterized at input
+transitions of 5, 10, 20, 40, 80, 160 and 320 ps, and at loads up to
+46 fF for x1 cells. A transition above 160 ps is therefore read between two
+points a factor of two apart, and the flow runs no crosstalk analysis, for
+which a transition limit is the usual stand-in. Without limits of its own,
+every net is held only to the kit's default of 320 ps. The 1000 ps base of
+release 1.4 had, at SS on the flow's extraction, 3,978 data pins over
+150 ps, 294 over 200 ps and 13 over 250 ps, the worst at 358 ps, with bank
+write data up to 276 ps at the macros and a hold buffer's input at 286 ps.
+
+The limits below are set in the constraints of every mode
+(``constraints/limits.sdc``) and hold at every corner. The flow repairs to
+them at placement, after the clock tree, on global routes and in the ECO
+round on the routed database, after hold repair too. Synthesis builds the
+netlist without them.
+
+=======================  ========  =============================================
+Limit                    Value     Reason
+=======================  ========  =============================================
+Data transition          150 ps    Below the tables' 160 ps point, with 10 ps for
+                                   coupling. 15% of the period at 1000 ps and
+                                   17% at 900 ps.
+Clock-path transition    60 ps     The sign-off's limit on clock pins at TT, held
+                                   at SS, so the TT figure stays well under it.
+                                   The tree is built to 50 ps.
+Capacitance              60 fF     A macro clock pin with its leaf wire (about
+                                   40 fF) with half again in hand. Above x4 the
+                                   transition limit alone would let one buffer
+                                   drive a net across the strip.
+Fanout                   32        Each spare cluster's tie net (24 inputs) and
+                                   the tree's leaf clusters, which the tree
+                                   builder fills up to the fanout limit.
+=======================  ========  =============================================
+
+Release 1.4 had its worst clock pin at 51.9 ps at SS, and its widest data
+nets, apart from the spare ties, drove up to 60 inputs. The figures before
+and after the limits, for each configuration, are in the release 1.5 run's
+record.
+
 
 8 Size
 ======
@@ -483,7 +570,7 @@ Count, at RTL freeze                   Value
 Flip-flops                             5,225
 Synthesized cells                      21,343
 Placed cells, without taps and fill    about 28,000, 540 spare cells
-                                       and ties among them (1.3)
+                                       and ties among them
 Taps                                   5,075
 Placed instances, without fill         about 33,000
 Fill and decap cells                   about 60,000

@@ -11,6 +11,7 @@ flat ASAP7 block, `segrel_lir`, with ten SRAM macros, closed at 1.0 GHz and
 in a faster grade at 1.11 GHz, both at SS, each with ECO 1 made in metal
 alone. The four-profile derivative `segrel_lir_p4` carries the same function
 at four profiles on a smaller outline at 1.0 GHz, with twelve macros.
+The block is timed in three modes: func, shift and capture.
 
 <img src="doc/figures/routed.png" alt="Routed layout of segrel_lir, 1000 ps grade" width="480">
 
@@ -27,12 +28,12 @@ figures, rest on the macros' typical-only views and are estimates.
 | Lookup rate | 1,000 M/s, 1,111 M/s | 1,000 M/s (workload run) | 1,111 M/s (workload run) | 1,000 M/s (workload run) | `signoff` goals |
 | Descriptor-to-result latency | at most 12 cycles | 11 cycles | 11 cycles | 11 cycles | `signoff` goals |
 | Outline | 4:1, long edges N and S, die at most 32,413 um2 (derivative 25,034 um2) | die 360.50 x 89.91 um (32,413 um2) | the same | die 316.44 x 79.11 um (25,034 um2) | `signoff` goals, `scripts/check_floorplan.py` |
-| Pins | as the specification, one plan | the same 283 pins in all four abstracts | the same | its own plan of 281 pins, equal to views/p4/ | `scripts/check_floorplan.py`, `make abstract-check` |
+| Pins | as the specification, one plan | the same 281 signal pins and 2 supply pins in all four abstracts | the same | its own plan of 281 signal pins and 2 supply pins, equal to views/p4/ | `scripts/check_floorplan.py`, `make abstract-check` |
 | Starting utilization | 52% | 52.0% | 52.1% | 51.9% | `scripts/utilization.py` |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` routing |
 | SLVT share | at most 25% | 9.9% | 14.9% | 7.2% | `scripts/slvt_share.py` |
-| Static IR drop | at most 2% per rail | 0.89% (6.2 mV, VDD)% | 0.95% (6.7 mV, VDD)% | 1.02% (7.2 mV, VDD)% | `signoff` ir |
-| Clock skew, macros included | 30 ps at SS | 25.0 ps at SS, 21.3 ps at FF | 23.8 ps at SS, 21.9 ps at FF | 24.0 ps at SS, 13.9 ps at FF, 12 macros | `scripts/clock_tree_report.tcl` |
+| Static IR drop | at most 2% per rail | 0.89% (6.2 mV, VDD) | 0.95% (6.7 mV, VDD) | 1.02% (7.2 mV, VDD) | `signoff` ir |
+| Clock skew, macros included | 30 ps at SS | 25.0 ps at SS | 23.8 ps at SS | 24.0 ps at SS, 12 macros | `scripts/clock_tree_report.tcl` |
 | Pre-route R and C against OpenRCX, M2 to M7 | within 10% | R within 0.1%, C within 5.1% (M3) | R within 0.1%, C within 6.6% (M3) | R within 0.1%, C within 6.6% (M7), its own values | `scripts/rc_correlation.py` |
 | Post-CTS slack with margin against sign-off | within 25 ps | -21.4 ps | -12.3 ps | +4.3 ps | `scripts/slack_correlation.py` |
 | Scan | full scan, 8 + 1 chains | 8 core chains of 632 to 633, ring chain of 144 | the same | 8 core chains of 536 to 537, ring chain of 144 | `scripts/scan_shift.sh` |
