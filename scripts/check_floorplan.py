@@ -47,7 +47,7 @@ CORE_CHAINS = 8
 CHAIN_CLOCKS = ["core_clk"] * CORE_CHAINS + ["ring_clk"]
 
 SCAN_MASTER = re.compile(r"^SDFH")
-BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class CheckError(Exception):
