@@ -81,6 +81,21 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 025    4e30941   Release, PASS, five  +51.0       0      +9.1      0         0      3,690.3      025_release_1_4.rst
                  configurations,
                  derivative
+026    7df900f   Sign-off, 1000 ps    +80.5       0      +10.0     0         0      4,950.2      026_design_rule_limits.rst
+                 base to the limits,
+                 FAIL (record)
+027    bb3f555   Release, sign-off    +81.6       0      +10.0     0         0      4,950.2      027_release_1_5.rst
+                 PASS, five
+                 configurations,
+                 1000 ps
+027    bb3f555   Release, sign-off    +27.7       0      +10.1     0         0      5,097.5      027_release_1_5.rst
+                 PASS, five
+                 configurations,
+                 900 ps
+027    bb3f555   Release, sign-off    +33.0       0      +8.3      0         0      4,250.9      027_release_1_5.rst
+                 PASS, five
+                 configurations,
+                 derivative
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -125,3 +140,11 @@ the RC correlation. Run 025 is the release run of 1.4, from a clean clone
 with an empty build folder, which signed off all five configurations and
 renewed runs/signoff.csv. Its grade rows give the worse of each grade's base
 and ECO.
+Run 026 took the five configurations to the design-rule limits of release
+1.5 in eleven steps, each built through the finish stage, refitted the
+per-layer R and C once, and signed off the 1000 ps base, whose record check
+failed for want of renewed rows and whose slack correlation missed; its
+row gives that sign-off. Run 027 is the release run of 1.5, from a clean
+clone with an empty build folder: the sign-off command passed in all five
+configurations, one project check stays listed and one was corrected and
+passed on its layouts. Its grade rows give each grade's ECO.
