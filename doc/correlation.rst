@@ -337,23 +337,61 @@ them and check again on the new layout, and never refit the margins for
 one block.
 
 
-6 Stage slacks
+6 Release 1.5
+=============
+
+6.1 Per-layer R and C
+---------------------
+
+The layouts to the design-rule limits of release 1.5 carry more and larger
+repair buffers, and their short M2 connections moved the routed C of M2
+below the values set since release 1.2. The first 1000 ps layout to the
+limits read M2 C 16.0% above its routed fit, and the derivative's missed on
+M2 (+10.6%), M5 (+11.5%) and M6 (-13.5%). Following the procedure of
+section 5.3, the base's values were fitted once to that 1000 ps layout and
+the derivative's to its own, with ``make rc-fit``, which now writes the
+base's block into flow/settings.tcl as it does the derivative's. The
+layouts built with them lie within 4.0% (1000 ps, M4), 6.8% (900 ps, M7)
+and 4.9% (derivative, M6) of the values they were built with (runs/026).
+
+6.2 Setup slack after the clock tree
+------------------------------------
+
+On the refitted values the 1000 ps base's post-CTS figure misses its
+target. Its worst path after the tree, into bank 4's address through the
+profile's CRC chain, reads +26.5 ps with the 5 ps margin, and the repair on
+global routes resizes that chain on wires that the global routes read
+55 ps slower than the router's. The routed block signs off at +80.5 ps, so
+the post-CTS figure lies 54.0 ps below sign-off. The first layout to the
+limits, on the old values, met it at +5.0 ps. On the 900 ps grade and the
+derivative the tree stage's slack lies within 10 ps of the routed flow's,
+so a change of the stage margins, which would move every configuration
+alike, cannot bring the 1000 ps base within 25 ps without taking the
+others out. The margins therefore stay, and the miss stands in
+signoff/pending. The stage table below shows where the figure moves.
+
+
+7 Stage slacks
 ==============
 
-The post-CTS figure of section 2 meets its target on every configuration,
-but the agreement comes from the repair on the global routes, not from the
-wire estimate of the tree stage. Timed on its global routes before any
-repair, the tree stage's netlist lost setup slack at SS on every
-configuration of run 025, 20.1 ps at 1000 ps (+36.4 to +16.3 ps), 16.7 ps at
-900 ps and 235.7 ps on the derivative (+55.3 to -180.4 ps). At that point no
-configuration lay within 25 ps of its signed-off slack. The repair on the
-global routes (``flow/9_route_global.tcl``) then wins the slack back, in the
-derivative from -180.4 to +19.2 ps, as in run 024, and detailed routing adds
-3.6 to 21.6 ps more. The estimate after the tree thus judges a netlist that
-is repaired once more before it is routed, and the agreement lasts only as
-long as that repair wins back what the global routes take. Hold at FF moves
-the same way. The tree stage repairs it to the 10 ps hold margin, the global
-routes take up to 16.1 ps of it again, and the repair on them restores it.
+The post-CTS figure of section 2 comes from the tree stage, but the
+agreement with sign-off rests on the repair on the global routes, not on
+the wire estimate of the tree stage. Timed on its global routes before any
+repair, the tree stage's netlist of run 027 lost setup slack at SS on every
+configuration, 13.8 ps at 1000 ps (+26.5 to +12.7 ps), 49.0 ps at 900 ps
+(+23.6 to -25.4 ps) and 294.6 ps on the derivative (+26.0 to -268.6 ps).
+The repair on the global routes (``flow/9_route_global.tcl``) then wins it
+back, in the derivative from -268.6 to +13.8 ps, as it did in runs 024 and
+025 (-180.4 to +19.2 ps), and detailed routing adds 3.6 to 11.2 ps more on
+the 900 ps grade and the derivative. On the 1000 ps base detailed routing
+adds 55.5 ps (+17.3 to +72.8 ps), because its worst paths read slower on
+the global routes than on the router's wires, and the post-CTS figure
+misses its target there (section 6.2). The estimate after the tree thus
+judges a netlist that is repaired once more before it is routed, and the
+agreement lasts only as long as that repair wins back what the global
+routes take and the routes add no more. Hold at FF moves the same way. The
+tree stage repairs it to the 10 ps hold margin, the global routes take up
+to 15.9 ps of it again, and the repair on them restores it.
 
 The tables are written by ``scripts/stage_table.py`` (``make stage-table``,
 into ``build/signoff_checks/stage_table.rst`` with a CSV file beside it).
@@ -375,15 +413,16 @@ of the derivative's report after repair on the global routes.
 
 The synthesis figure is the worst path of its estimate of the layout, with
 the clock tree, wires and port buffers estimated. Its report of the netlist
-on ideal clocks and fan-out wires (-344 ps at 1000 ps in run 025) is left
+on ideal clocks and fan-out wires (-344 ps at 1000 ps in runs 025 and 027) is left
 out, because synthesis leaves the buffering of large fan-outs to the layout.
 An ECO configuration starts from its base's final database
 (``flow/eco.mk``), as its ``eco_spares.log`` shows, so its stages from
 placement to the ECO stage are shown as not run. Its netlist is the base's
 with the new module spliced in, and the steps that wire the spares, route
 the changed nets and load the result do not time, so its first figure is the
-finish stage's. In run 025 each base's ECO stage found nothing to repair on
-the flow's extraction, so no round ran.
+finish stage's. In run 027 the 900 ps base's ECO stage found nothing to
+repair on the flow's extraction, and the 1000 ps base's and the
+derivative's ran rounds for the design-rule limits.
 
 The tables below list, for each configuration, the setup margin and the
 worst setup slack at SS and worst hold slack at FF at each stage, in ps. The
@@ -392,84 +431,84 @@ STAGE_TABLE_UPDATE=doc/correlation.rst STAGE_TABLE_SOURCE="..."``.
 
 .. BEGIN generated by scripts/stage_table.py --update; do not edit
 
-Generated by ``scripts/stage_table.py`` from run 025's build.
+Generated by ``scripts/stage_table.py`` from run 027's build.
 
 ``segrel_lir``, 1000 ps: reports and logs of ``flow``, sign-off in ``signoff/segrel_lir``.
 
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ============================
 Stage                         Source                                          Margin       Setup at SS   Hold at FF
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ============================
 Synthesis, layout estimate    1_synth_estimate.rpt                            50           -11.6         not timed
-Placement, after repair       7_place.log                                     30 (repair)  -31.1         not timed
-Clock tree, before repair     8_cts_tree_slack.rpt                            5            -50.8         -19.3
-Clock tree, after repair      8_cts_slack.rpt                                 5            +36.4         +10.0
-Global routes, before repair  9_grt_routed_slack.rpt                          0            +16.3         -5.9
-Global routes, after repair   9_grt_slack.rpt                                 0            +44.9         +10.5
-Detailed routing              10_route_slack.rpt                              0            +48.5         +8.7
-ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +48.5         +8.7
-ECO round                     11_eco.log, nothing to repair                                not run       not run
-Final                         12_finish_slack.rpt                             0            +48.5         +8.7
-Sign-off                      report.json, PASS                               0            +57.8 (func)  +7.8 (func, shift)
-============================  ==============================================  ===========  ============  ==================
+Placement, after repair       7_place.log                                     30 (repair)  +93.4         not timed
+Clock tree, before repair     8_cts_tree_slack.rpt                            5            +21.9         -18.2
+Clock tree, after repair      8_cts_slack.rpt                                 5            +26.5         +10.0
+Global routes, before repair  9_grt_routed_slack.rpt                          0            +12.7         +2.5
+Global routes, after repair   9_grt_slack.rpt                                 0            +17.3         +11.1
+Detailed routing              10_route_slack.rpt                              0            +72.8         +10.4
+ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +72.8         +10.4
+ECO round                     11_eco_slack.rpt                                0            +72.8         +10.4
+Final                         12_finish_slack.rpt                             0            +72.8         +10.4
+Sign-off                      report.json, PASS                               0            +80.5 (func)  +10.0 (capture, func, shift)
+============================  ==============================================  ===========  ============  ============================
 
 ``segrel_lir_eco1``, 1000 ps, ECO 1: reports and logs of ``eco1/flow``, sign-off in ``signoff/segrel_lir_eco1``.
 
-=========================  ===========================================  ======  ============  ==================
+=========================  ===========================================  ======  ============  ============================
 Stage                      Source                                       Margin  Setup at SS   Hold at FF
-=========================  ===========================================  ======  ============  ==================
+=========================  ===========================================  ======  ============  ============================
 Synthesis, netlist splice  1_synth.log                                          not timed     not timed
 Placement to ECO stage     eco_spares.log: build/flow/final.odb                 not run       not run
 Metal-only ECO             eco_spares.log, eco_route.log, eco_load.log          not timed     not timed
-Final                      12_finish_slack.rpt                          0       +48.5         +8.7
-Sign-off                   report.json, PASS                            0       +57.8 (func)  +7.8 (func, shift)
-=========================  ===========================================  ======  ============  ==================
+Final                      12_finish_slack.rpt                          0       +73.8         +10.6
+Sign-off                   report.json, PASS                            0       +81.6 (func)  +10.0 (capture, func, shift)
+=========================  ===========================================  ======  ============  ============================
 
 ``segrel_lir_900ps``, 900 ps: reports and logs of ``900ps/flow``, sign-off in ``signoff/segrel_lir_900ps``.
 
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ============================
 Stage                         Source                                          Margin       Setup at SS   Hold at FF
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ============================
 Synthesis, layout estimate    1_synth_estimate.rpt                            50           -17.8         not timed
-Placement, after repair       7_place.log                                     30 (repair)  +78.5         not timed
-Clock tree, before repair     8_cts_tree_slack.rpt                            5            +0.6          -16.4
-Clock tree, after repair      8_cts_slack.rpt                                 5            +29.5         +10.0
-Global routes, before repair  9_grt_routed_slack.rpt                          0            +12.8         -6.1
-Global routes, after repair   9_grt_slack.rpt                                 0            +28.9         +10.2
-Detailed routing              10_route_slack.rpt                              0            +36.4         +5.5
-ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +36.4         +5.5
+Placement, after repair       7_place.log                                     30 (repair)  +68.4         not timed
+Clock tree, before repair     8_cts_tree_slack.rpt                            5            -55.3         -25.7
+Clock tree, after repair      8_cts_slack.rpt                                 5            +23.6         +10.1
+Global routes, before repair  9_grt_routed_slack.rpt                          0            -25.4         -5.8
+Global routes, after repair   9_grt_slack.rpt                                 0            +16.2         +10.1
+Detailed routing              10_route_slack.rpt                              0            +19.8         +9.0
+ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +19.8         +9.0
 ECO round                     11_eco.log, nothing to repair                                not run       not run
-Final                         12_finish_slack.rpt                             0            +36.4         +5.5
-Sign-off                      report.json, PASS                               0            +41.8 (func)  +4.8 (func, shift)
-============================  ==============================================  ===========  ============  ==================
+Final                         12_finish_slack.rpt                             0            +19.8         +9.0
+Sign-off                      report.json, PASS                               0            +28.1 (func)  +10.1 (capture, func, shift)
+============================  ==============================================  ===========  ============  ============================
 
 ``segrel_lir_900ps_eco1``, 900 ps, ECO 1: reports and logs of ``900ps/eco1/flow``, sign-off in ``signoff/segrel_lir_900ps_eco1``.
 
-=========================  ===========================================  ======  ============  ==================
+=========================  ===========================================  ======  ============  ============================
 Stage                      Source                                       Margin  Setup at SS   Hold at FF
-=========================  ===========================================  ======  ============  ==================
+=========================  ===========================================  ======  ============  ============================
 Synthesis, netlist splice  1_synth.log                                          not timed     not timed
 Placement to ECO stage     eco_spares.log: build/900ps/flow/final.odb           not run       not run
 Metal-only ECO             eco_spares.log, eco_route.log, eco_load.log          not timed     not timed
-Final                      12_finish_slack.rpt                          0       +36.4         +5.4
-Sign-off                   report.json, PASS                            0       +41.8 (func)  +4.7 (func, shift)
-=========================  ===========================================  ======  ============  ==================
+Final                      12_finish_slack.rpt                          0       +19.5         +8.9
+Sign-off                   report.json, PASS                            0       +27.7 (func)  +10.1 (capture, func, shift)
+=========================  ===========================================  ======  ============  ============================
 
 ``segrel_lir_p4``, derivative: reports and logs of ``p4/flow``, sign-off in ``signoff/segrel_lir_p4``.
 
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ===========================
 Stage                         Source                                          Margin       Setup at SS   Hold at FF
-============================  ==============================================  ===========  ============  ==================
+============================  ==============================================  ===========  ============  ===========================
 Synthesis, layout estimate    1_synth_estimate.rpt                            50           -7.3          not timed
-Placement, after repair       7_place.log                                     30 (repair)  +81.0         not timed
-Clock tree, before repair     8_cts_tree_slack.rpt                            5            +59.1         -25.1
-Clock tree, after repair      8_cts_slack.rpt                                 5            +55.3         +10.0
-Global routes, before repair  9_grt_routed_slack.rpt                          0            -180.4        +3.5
-Global routes, after repair   9_grt_slack.rpt                                 0            +19.2         +10.0
-Detailed routing              10_route_slack.rpt                              0            +40.8         +9.1
-ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +40.8         +9.1
-ECO round                     11_eco.log, nothing to repair                                not run       not run
-Final                         12_finish_slack.rpt                             0            +40.8         +9.1
-Sign-off                      report.json, PASS                               0            +51.0 (func)  +9.1 (func, shift)
-============================  ==============================================  ===========  ============  ==================
+Placement, after repair       7_place.log                                     30 (repair)  +60.4         not timed
+Clock tree, before repair     8_cts_tree_slack.rpt                            5            -14.3         -21.9
+Clock tree, after repair      8_cts_slack.rpt                                 5            +26.0         +10.0
+Global routes, before repair  9_grt_routed_slack.rpt                          0            -268.6        +5.4
+Global routes, after repair   9_grt_slack.rpt                                 0            +13.8         +10.8
+Detailed routing              10_route_slack.rpt                              0            +25.0         +10.3
+ECO stage, routed wires       11_eco_before_slack.rpt, the flow's extraction  0            +25.0         +10.3
+ECO round                     11_eco_slack.rpt                                0            +25.0         +10.3
+Final                         12_finish_slack.rpt                             0            +25.0         +10.3
+Sign-off                      report.json, PASS                               0            +33.0 (func)  +8.3 (capture, func, shift)
+============================  ==============================================  ===========  ============  ===========================
 
 .. END generated block

@@ -313,9 +313,9 @@ DR-55  Only two attribute macros face one      Medium    Attribute pairs either 
 Release 1.5 lays every configuration out again from the frozen RTL, with
 design-rule limits, a capture mode, shift and capture timing models in the
 views and the derivative named segrel_lir_p4 in its views. The findings
-are numbered on from section 6. A finding that the release run covers
-names it as the release 1.5 run until that run has its number. None called
-for an RTL change.
+are numbered on from section 6, and the release run is run 027. None
+called for an RTL change. The 1000 ps base's post-CTS slack correlation,
+which run 027 leaves open, is listed in the release note (section 1.4).
 
 7.1 Plan
 --------
@@ -329,7 +329,7 @@ Ref    Failing case                            Severity  Fix                    
 DR-56  In capture, test_mode takes ring_rst_n  Serious   Capture bounds ring_rst_n into        The sign-off's capture mode:
        through the ring reset's bypass into              core_clk by a maximum delay of its    crossings, constrained, hold and
        the table engine's core_clk lir_sync.             own and a synchronizer entry limited  removal at FF, in every
-       The reset crossing entry covers func              to capture. The layout's constraints  configuration; release 1.5 run
+       The reset crossing entry covers func              to capture. The layout's constraints  configuration; run 027
        only, and the locked limits make                  keep removal at the reset
        ring_rst_n a ring_clk port in capture,            synchronizers, so the flow repairs
        so the crossings and constrained                  hold and removal for capture too
@@ -343,7 +343,7 @@ DR-56  In capture, test_mode takes ring_rst_n  Serious   Capture bounds ring_rst
        repairs capture
 DR-57  M9 straps run to the die edges and fed  Serious   The grid stays, its straps 2.15 um    Integration notes, section 5,
        there alone: each 1.6 um strap, about             inside the north and south edges.     against the sign-off's IR
-       22 ohm end to end and carrying about              The chip feeds them from its pad      report; release 1.5 run
+       22 ohm end to end and carrying about              The chip feeds them from its pad      report; run 027
        5 mA, drops about 14 mV before the                layer through V9, and the
        inner M8 pairs, the whole 2% budget.              integration notes give the strap
        Abutted copies cannot share one grid,             positions, the feed-point pitch and
@@ -352,7 +352,7 @@ DR-57  M9 straps run to the die edges and fed  Serious   The grid stays, its str
 DR-58  ECO 1 made again on new bases cannot    Serious   Spare mix and the ECO's repeater      Specification, section 6.6; the
        meet a tighter transition limit. At SS            span derived from the new limit       sign-off's electrical checks and
        a NAND2x1 or NOR2x1 spare reaches                 before the bases are laid out. The    frozen goals of both ECO
-       about 170 ps at 11.5 fF (about 50 um              spare buffer becomes a BUFx4, which   configurations; release 1.5 run
+       about 170 ps at 11.5 fF (about 50 um              spare buffer becomes a BUFx4, which   configurations; run 027
        of wire) and a BUFx2 about 168 ps at              reaches 150 ps at about 40 fF, and
        23 fF. ECO 1's clearing net spans 62              each long new net is driven by the
        to 73 um with seven loads and once                spare buffer nearest its driver. The
@@ -361,14 +361,14 @@ DR-58  ECO 1 made again on new bases cannot    Serious   Spare mix and the ECO's
        cell
 DR-59  A shift model written with scan_en      Serious   Shift model written with scan_en      ``make views-readback`` and
        held at the port loses the chains'                free, and a capture model. The        ``make views-readback-fail``;
-       arcs, because an ICG with its test                read-back checks their arcs and must  release 1.5 run
+       arcs, because an ICG with its test                read-back checks their arcs and must  run 027
        enable held high passes no rising edge            be seen to fail once on a model
        in OpenSTA. No model carries capture's            without them
        reset arcs
 DR-60  Renaming the derivative breaks the      Serious   Renamed in its views step after the   XOR and equivalence of the
        checks that name its top                          sign-off. The renamed GDS is proved   renamed derivative; ``make
                                                          equal by XOR and the renamed netlist  views-readback`` on views/p4/;
-                                                         by equivalence, and the Liberty       release 1.5 run
+                                                         by equivalence, and the Liberty       run 027
                                                          libraries get names of their own
 =====  ======================================  ========  ====================================  ================================
 
@@ -384,11 +384,11 @@ Ref    Failing case                            Severity  Fix                    
 DR-61  The derivative's views name it as the   Serious   Named segrel_lir_p4 in its views, as  XOR and equivalence of the
        base: the LEF macro and the Liberty               DR-60 gives                           renamed derivative; ``make
        cell are segrel_lir for both outlines,                                                  views-readback`` on views/p4/;
-       so a chip that holds both cannot tell                                                   release 1.5 run
+       so a chip that holds both cannot tell                                                   run 027
        them apart
 DR-62  No design-rule limits: every net was    Serious   constraints/limits.sdc sets 150 ps    The sign-off's electrical checks
        held only to the kit's 320 ps default.            for data, 60 ps for clock paths,      in every mode and configuration;
-       On release 1.4's 1000 ps base at SS,              60 fF and a fanout of 32 in every     release 1.5 run
+       On release 1.4's 1000 ps base at SS,              60 fF and a fanout of 32 in every     run 027
        measured on the flow's own extraction,            mode, and the flow repairs to them
        3,978 data pins exceed 150 ps, 294                (specification, section 7.3)
        exceed 200 ps and 13 exceed 250 ps.
@@ -398,16 +398,16 @@ DR-62  No design-rule limits: every net was    Serious   constraints/limits.sdc 
        hold buffer input 286 ps
 DR-63  Capture was untimed: the constraints    Serious   Capture mode in                       The sign-off's capture mode:
        held func and shift only, so no mode              constraints/capture.sdc: both clocks  crossings, constrained, hold and
-       timed a capture cycle with scan_en low            10 ns, scan_en 0, test_mode 1, both   removal at FF; release 1.5 run
+       timed a capture cycle with scan_en low            10 ns, scan_en 0, test_mode 1, both   removal at FF; run 027
        and test_mode high, nor the reset                 resets free as ports of their clocks
        paths that it opens                               (specification, section 5.1)
 DR-64  No shift or capture timing model: the   Medium    Shift and capture models in the       ``make views-readback`` and
        Liberty views model func alone, so a              views of every configuration,         ``make views-readback-fail``;
-       chip cannot time the block in test                written as DR-59 gives                release 1.5 run
+       chip cannot time the block in test                written as DR-59 gives                run 027
        from its views
 DR-65  The supply hand-off was unstated: the   Medium    Integration notes, section 5: the     The integration notes against
        integration notes gave the straps but             straps of each outline, the feed      the sign-off's IR report;
-       not how the chip feeds them, the                  through V9 from the pad layer, the    release 1.5 run
+       not how the chip feeds them, the                  through V9 from the pad layer, the    run 027
        feed-point pitch that the block's IR              feed-point pitch and the IR split at
        figure assumes, or the split of the               TT and SS
        drop at the SS corner

@@ -431,13 +431,15 @@ Makefile                    102              ``fakeram_.*``             Macros w
 Makefile                    128              eco1                       The derivative's
                                                                         patched sources
 Makefile                    133, 138         constraints/func.sdc       Stage inputs
-flow/signoff.mk             97, 122, 123     res_valid, res_attr,       Bad-input cases
+flow/signoff.mk             100, 125, 126    res_valid, res_attr,       Bad-input cases
                                              core_clk
-flow/signoff.mk             303, 347 to 355  u_merge.merge_hit,         Bad-input cases
-                                             res_hit
-flow/signoff.mk             425 to 428,      900ps, eco1, p4            Released
-                            438, 442, 445,                              configurations
-                            447, 451
+flow/signoff.mk             359, 372, 392,   u_merge.merge_hit,         Bad-input cases
+                            395, 397, 464    scan_out[3], res_hit
+                            to 474
+flow/signoff.mk             248, 252, 468,   900ps, eco1, p4            Bad-input cases and
+                            470, 554 to                                 released
+                            557, 567, 571,                              configurations
+                            574 to 580
 flow/scan.mk                42, 54           scan_en                    Bad-input cases
 flow/scan.mk                96 to 98, 101,   u_attr2, res_valid,        Bad-input cases
                             109, 113, 120,   ring_out_data, res_hit

@@ -6,18 +6,161 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.4 adds the four-profile derivative segrel_lir_p4 to the four
-configurations of release 1.3, which stay exactly as released. It is
-described first. Release 1.3, which gave both speed grades one pin plan,
-spare cells and ECO 1, release 1.2, which added the 900 ps grade, release
-1.1, which corrected the hand-off and the template of release 1.0, and
-release 1.0 follow as they were issued.
+Release 1.5 lays out every configuration of release 1.4 again, from the
+same frozen RTL and ECO 1's patches, to design-rule limits that the
+constraints now set, and adds the capture mode, shift and capture timing
+models and the derivative's own name. It is described first. Release 1.4,
+which added the four-profile derivative segrel_lir_p4, release 1.3, which
+gave both speed grades one pin plan, spare cells and ECO 1, release 1.2,
+which added the 900 ps grade, release 1.1, which corrected the hand-off and
+the template of release 1.0, and release 1.0 follow as they were issued.
 
 
-1 Release 1.4
+1 Release 1.5
 =============
 
-1.1 Changes from 1.3
+1.1 Changes from 1.4
+--------------------
+
+The function, the clocks and their periods, the port budgets, the outlines
+and the pin plans are those of release 1.4, and so are the synthesized
+netlists. The changes of the release are listed below.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+Design-rule limits           Every net was held only to the kit's 320 ps, and
+(constraints/limits.sdc)     the 1000 ps base had 3,173 data pins over 150 ps
+                             at SS. 150 ps data and 60 ps clock-path
+                             transition, 60 fF and a fanout of 32 in every
+                             mode (specification, section 7.3), repaired at
+                             every stage of the flow.
+Capture mode                 Nothing timed the capture cycle. Both clocks at
+(constraints/capture.sdc)    10 ns, scan_en low, test_mode high, the resets
+                             free; the ring reset's bypass crossing bounded
+                             and listed for capture alone; removal at the
+                             reset synchronizers repaired by the flow.
+Spare mix and ECO 1          An x1 spare reaches 150 ps at about 10 fF. Each
+                             cluster has two BUFx4, and a new net or a tap
+                             beyond 30 um is driven through the free buffer
+                             nearest its driver. ECO 1 was made again on each
+                             new base by its scripted stage.
+Timing models                The views held func alone. Shift and capture
+                             models at SS, TT and FF for every configuration,
+                             the shift model with scan_en free, since a clock
+                             gate with its test enable held high passes no
+                             edge in the timer.
+Derivative's name            Its LEF macro and Liberty cell were segrel_lir,
+                             as the base's. Its views, GDS, netlist and SPEF
+                             are segrel_lir_p4, renamed after sign-off and
+                             proved equal by XOR and equivalence.
+Per-layer R and C            The layouts to the limits moved the routed C, so
+                             the base's values were fitted to the 1000 ps
+                             layout and the derivative's to its own (runs/026).
+Clock tree                   Tree cells at most 60 um apart (derivative
+                             30 um), since long trunks reached the clock-path
+                             limit.
+Records                      Stage slacks of every configuration, the supply
+                             hand-off, the endpoints that only capture times,
+                             and the transition record.
+===========================  ==================================================
+
+Every mask set changes, because the repair to the limits adds and resizes
+cells in every configuration, the spare clusters have a second buffer, and
+ECO 1 is made again on its new base. A chip that took the views of release
+1.4 must take every view of release 1.5 again: the GDS, netlist and SPEF,
+the Liberty views, which now include the shift and capture models, and the
+SDC views, which carry the limits and the capture mode. The LEF abstracts
+keep their outlines, pins and obstructions, but the derivative's macro is
+now segrel_lir_p4, so a chip that placed the derivative must take its new
+name in the netlist, the LEF, the Liberty and the GDS.
+
+1.2 Runs
+--------
+
+The runs of the release are listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+026    Layouts of the five configurations to the design-rule limits, in
+       eleven steps, each with its cause and change; the refit of the
+       per-layer R and C; sign-off of the 1000 ps base.
+027    Release run from a clean clone: all five configurations signed off,
+       the release comparison with release 1.4.
+=====  ==================================================================
+
+1.3 Sign-off
+------------
+
+The release run (run 027, runs/027_release_1_5.rst) started from a clean
+clone of commit bb3f555 with an empty build folder and the locked limits
+present. ``make signoff SIGNOFF_FLAGS=--record`` built and signed off both
+grades' bases, each ECO on its base and the derivative last, ran each
+configuration's project checks, records and the read-back of its views,
+and renewed runs/signoff.csv, in 94 minutes. The sign-off command passed
+in all five configurations. The 1000 ps base and its ECO ended OPEN on the
+listed slack correlation, and the 900 ps ECO FAIL on the floorplan check,
+whose chain trace did not follow a CKINVDCx20 that the repair had put on a
+chain. That check was corrected (commit 901efc8, the check script alone)
+and passed on the release run's layouts. ``signoff run ... --release``
+then ran each configuration again under the release bars. Their verdict
+lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_p4: 31 passed; not applicable: frozen, antenna, levels
+
+The synthesized netlists of all five configurations equal those of
+release 1.4, and every final DEF and final netlist differs (make
+release-compare, run 027). The main figures of the released layouts are in
+the README's targets table and in run 027's record: setup +81.6 ps
+(1000 ps ECO), +27.7 ps (900 ps ECO) and +33.0 ps (derivative) at SS in
+func, hold +10.0, +10.1 and +8.3 ps at FF, no data pin over 150 ps and no
+clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.98%
+and 1.02%, and power 57.0, 60.6 and 58.5 mW at the workload.
+
+1.4 Open items
+--------------
+
+Only the item below stands in ``signoff/pending``.
+
+* The 1000 ps base's post-CTS slack lies -54.0 ps from its signed-off
+  slack (its ECO -55.1 ps), against 25 ps. Its worst path after the tree
+  runs into bank 4's address, and the repair on global routes resizes it
+  on wires that the global routes read 55 ps slower than the router's. The
+  first layout to the limits met the figure but not the RC correlation.
+  The stage margins were not changed, since they move every configuration
+  alike and the other three lie within 7.0 ps (runs/026, correlation
+  record, section 6.2).
+
+The items below are listed open.
+
+* The release run's make signoff failed the 900 ps ECO on the floorplan
+  check, which was corrected and passed on the same layouts; the whole
+  make signoff was not run again on the corrected commit.
+* The repair to the limits added 8 to 15% of cell area, and the 900 ps
+  grade's setup slack fell from +41.8 to +27.7 ps and the derivative's from
+  +51.0 to +33.0 ps. The 1000 ps grade's rose to +81.6 ps.
+* The design-rule limits hold on the flow's extraction and the sign-off's;
+  the flow runs no crosstalk analysis, for which the transition limit
+  stands in (specification, section 7.3).
+* The shift model carries arcs for both values of scan_en, and the func
+  model none for the resets, since func gives them no hold check.
+* The derivative's SPEF is renamed by a one-line change and checked by that
+  count, not by a proof.
+* The items of release 1.4 (section 2.4) stand, but for the derivative's
+  tree-cell distance, now 30 um after a miss at 40 um (runs/026).
+
+
+2 Release 1.4
+=============
+
+2.1 Changes from 1.3
 --------------------
 
 The derivative takes the released function, with ECO 1's merge rule, at
@@ -28,8 +171,8 @@ four profiles on its own 4:1 outline at 1.0 GHz (specification, section
 Change                       Reason
 ===========================  ==================================================
 Derivative segrel_lir_p4     Four profiles, each bank of two 256x64 macros,
-(designs/segrel_lir_p4.json, twelve macros in one row along the south edge,
-flow/settings_p4.tcl)        die 316.44 x 79.11 um (25,034 um2), in the
+(designs/segrel_lir_p4.json  twelve macros in one row along the south edge,
+and flow/settings_p4.tcl)    die 316.44 x 79.11 um (25,034 um2), in the
                              locked limits of its own configuration.
 Own per-layer R and C        The template's C missed the derivative's routed
                              fit by up to 29%, and no one set met both
@@ -62,7 +205,7 @@ about 2.7 mW on each macro's clock pin and the derivative has two macros
 more. The specification (section 10.5) gives the breakdown, which rests on
 the macros' typical-only views.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of the derivative are listed below.
@@ -82,7 +225,7 @@ Run    Step
 025    Release run from a clean clone: all five configurations signed off.
 =====  ==================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 025, runs/025_release_1_4.rst) started from a clean
@@ -112,7 +255,7 @@ SS, static IR drop 1.02%, power 57.9 mW at the workload, SLVT share 7.17%,
 the RC correlation within 6.6% (M7) on its own values and the post-CTS
 slack +4.3 ps from sign-off. The README gives the targets table.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is open at the sign-off, so ``signoff/pending`` holds no row. The
@@ -186,10 +329,10 @@ The items of release 1.3 below stand.
   lists none in the present testbench.
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Changes from 1.2
+3.1 Changes from 1.2
 --------------------
 
 Release 1.3 holds each grade in two configurations: the base, rebuilt from
@@ -232,7 +375,7 @@ Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
                              abstract (``make abstract-check``).
 ===========================  ==================================================
 
-2.2 Base 1.3 and ECO 1
+3.2 Base 1.3 and ECO 1
 ----------------------
 
 The runs of the release are listed below.
@@ -255,10 +398,10 @@ Run    Step
 =====  ==================================================================
 
 Both grades gained setup margin against release 1.2 and lost hold margin,
-as listed in section 2.3. ECO 1 moved no figure of its base by more than
+as listed in section 3.3. ECO 1 moved no figure of its base by more than
 0.6 ps but the worst path into GATHER.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run (run 018, runs/018_release_1_3.rst) started from a clean
@@ -297,7 +440,7 @@ SLVT share                             4.13 to 9.88%        5.98 to 14.90%
 Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
 =====================================  ===================  ===================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -315,13 +458,13 @@ items below are listed open in the README.
   give a silent wrong hit, as specified.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes.
-* The open items of release 1.1 (section 4.3) stand.
+* The open items of release 1.1 (section 5.3) stand.
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Changes from 1.1
+4.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -356,7 +499,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-3.2 Closure of the 900 ps grade
+4.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -384,7 +527,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -421,7 +564,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -432,14 +575,14 @@ items below are listed open in the README.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers.
-* The open items of release 1.1 (section 4.3) stand, but for the hold
+* The open items of release 1.1 (section 5.3) stand, but for the hold
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes from 1.0
+5.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -478,7 +621,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -498,9 +641,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 5.3) stays unchecked.
+release 1.0 left unchecked (section 6.3) stays unchecked.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -518,7 +661,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -527,7 +670,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -550,7 +693,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -570,7 +713,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-5.3 Not checked
+6.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -592,7 +735,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

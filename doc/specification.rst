@@ -608,7 +608,11 @@ profiles, at lower area and power. It is the block of release 1.3 with ECO
 grade. ``make DERIVATIVE=p4`` builds it in build/p4 with the flow settings
 that differ from the base's in flow/settings_p4.tcl, and
 signoff/segrel_lir_p4.toml signs it off against the locked limits of
-signoff/segrel_lir_p4.limits.toml.
+signoff/segrel_lir_p4.limits.toml. It is built and signed off under the top
+name segrel_lir, and its views step hands it off as segrel_lir_p4: GDS top
+cell, netlist module, LEF macro, Liberty cell and libraries, with the
+renamed GDS proved equal to the signed-off one by XOR and the renamed
+netlist by equivalence, so that one chip can hold it beside the base.
 
 10.1 Function and memories
 --------------------------
