@@ -9,9 +9,11 @@ SYNTH         := gatesyn
 SYNTH_RUN     := $(SYNTH) tools/synth.tcl
 ECO_SYNTH_RUN := $(SYNTH) tools/eco_synth.tcl
 
-# Layout: laypnr, OpenROAD's commands and Tcl
+# Layout: laypnr, OpenROAD's commands and Tcl, with its own repair options
+# in a hook that every stage reads
 PNR           := laypnr
-PNR_RUN       := $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_OPTIONS   := tools/layout_options.tcl
+PNR_RUN       := env LAYOUT_OPTIONS=$(PNR_OPTIONS) $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Simulation: Poppy
 SIM           := poppy
