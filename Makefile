@@ -34,6 +34,7 @@ endif
 CORE_PERIOD_PS:= $(GRADE:%ps=%)
 GRADE_DIR     := $(if $(filter $(MAIN_GRADE),$(GRADE)),$(BUILD),$(BUILD)/$(GRADE))
 GRADE_NAME    := $(DESIGN)$(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))
+BASE_GRADE_NAME := $(GRADE_NAME)
 OTHER_GRADE   := $(firstword $(filter-out $(GRADE),$(GRADES)))
 OTHER_GRADE_DIR := $(if $(filter $(MAIN_GRADE),$(OTHER_GRADE)),$(BUILD),$(BUILD)/$(OTHER_GRADE))
 BASE_FLOW_DIR := $(GRADE_DIR)/flow
@@ -71,7 +72,7 @@ endif
 # that differ from the base's in flow/settings_p4.tcl.
 DERIVATIVES   := p4
 DERIVATIVE    ?=
-DESIGN_FILE   := $(if $(filter $(MAIN_GRADE),$(GRADE)),design.json,designs/$(GRADE_NAME).json)
+DESIGN_FILE   := $(if $(filter $(MAIN_GRADE),$(GRADE)),design.json,designs/$(BASE_GRADE_NAME).json)
 ifneq ($(DERIVATIVE),)
 ifneq ($(words $(filter $(DERIVATIVES),$(DERIVATIVE))),1)
 $(error DERIVATIVE must be empty or one of $(DERIVATIVES), not '$(DERIVATIVE)')
@@ -118,7 +119,8 @@ export ECO_SPEF_DIR ECO_ROUND
 content_hash = $(shell { echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum | cut -c1-16)
 
 RTL_FILES     := $(shell cat rtl/files.f 2>/dev/null)
-STAGE_COMMON  := flow/stage.tcl flow/settings.tcl $(DERIVATIVE_SETTINGS) flow/spare_cells.tcl tools/tools.mk Makefile
+STAGE_COMMON  := flow/stage.tcl flow/settings.tcl $(DERIVATIVE_SETTINGS) flow/spare_cells.tcl tools/tools.mk \
+                 $(PNR_OPTIONS) Makefile
 
 # A derivative's synthesis reads the sources and defines of its design file,
 # which name the ECO's patched copy of the RTL.
@@ -144,7 +146,8 @@ STITCH_HASH   := $(call content_hash,flow/6_scan_stitch.tcl flow/scan_procs.tcl 
 PLACE_HASH    := $(call content_hash,flow/7_place_detail.tcl $(STAGE_COMMON) $(CONSTRAINTS),$(STITCH_HASH))
 CLOSING_COMMON:= $(STAGE_COMMON) flow/closing_procs.tcl $(CONSTRAINTS)
 CTS_HASH      := $(call content_hash,flow/8_cts.tcl $(CLOSING_COMMON),$(PLACE_HASH))
-GRT_HASH      := $(call content_hash,flow/9_route_global.tcl $(CLOSING_COMMON),$(CTS_HASH))
+GRT_HASH      := $(call content_hash,flow/9_route_global.tcl flow/9_route_repair.tcl scripts/route_session.tcl \
+                 $(CLOSING_COMMON),$(CTS_HASH))
 ROUTE_HASH    := $(call content_hash,flow/10_route_detail.tcl $(CLOSING_COMMON),$(GRT_HASH))
 ECO_HASH      := $(call content_hash,flow/11_eco.tcl $(CLOSING_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ROUTE_HASH) $(ECO_SPEF_DIR) $(ECO_ROUND))
 FINISH_HASH   := $(call content_hash,flow/12_finish.tcl flow/12_finish_drop.tcl $(CLOSING_COMMON),$(ECO_HASH))
@@ -246,8 +249,18 @@ $(PLACE_STAMP): $(STITCH_STAMP)
 $(CTS_STAMP): $(PLACE_STAMP)
 	$(call layout_stage,flow/8_cts.tcl,8_cts)
 
+# Global routes, two repair rounds that each start from the routes saved
+# before them, and the saved result timed again in a fresh session
 $(GRT_STAMP): $(CTS_STAMP)
-	$(call layout_stage,flow/9_route_global.tcl,9_grt)
+	@mkdir -p $(LOGS) $(STAMPS)
+	rm -f $(BASE_FLOW_DIR)/9_grt_round*.odb $(BASE_FLOW_DIR)/9_grt_round*.segments
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) flow/9_route_global.tcl 2>&1 | tee $(LOGS)/9_grt.log
+	for round in 1 2; do \
+	    FLOW_DIR=$(BASE_FLOW_DIR) REPAIR_ROUND=$$round $(PNR_RUN) flow/9_route_repair.tcl 2>&1 \
+	        | tee $(LOGS)/9_grt_round$$round.log || exit 1; \
+	done
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) scripts/route_session.tcl 2>&1 | tee $(LOGS)/9_grt_session.log
+	@rm -f $(STAMPS)/9_grt.* && touch $@
 
 $(ROUTE_STAMP): $(GRT_STAMP)
 	$(call layout_stage,flow/10_route_detail.tcl,10_route)

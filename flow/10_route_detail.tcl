@@ -44,7 +44,7 @@ if {$antennas > 0} {
 detailed_route -check_only -output_drc $report_dir/10_route_check.rpt -verbose 0
 set markers [router_markers $report_dir/10_route_check.rpt]
 puts "Route: $markers router markers"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "Route: $faults wiring faults"
 
 # ============================================================================

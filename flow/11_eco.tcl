@@ -88,12 +88,12 @@ while {1} {
     remove_fillers
     global_route -start_incremental
     upsize_round_drivers
-    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -skip_last_gasp
-    # Only ends that miss the margin are repaired, since padding every end
-    # that meets it narrowly took over a thousand buffers for four ends.
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-    repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -skip_last_gasp {*}$repair_failing_paths
+    # Only ends under the floor are padded, since padding every end that
+    # meets it narrowly took over a thousand buffers for four ends.
+    repair_timing -hold -hold_margin $hold_floor {*}$repair_hold_floor
+    repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     cap_slvt $slvt_cap
     detailed_placement
     filler_placement $fill_patterns

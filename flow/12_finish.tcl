@@ -38,7 +38,7 @@ set markers [router_markers $report_dir/12_finish_drc.rpt]
 puts "Finish: $markers router markers"
 if {$markers > 0} { stop "$markers router markers on the final layout" }
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "Finish: $faults wiring faults"
 if {$faults > 0} { stop "$faults wiring faults on the final layout" }
 

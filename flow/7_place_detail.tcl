@@ -37,7 +37,7 @@ foreach port [get_ports *] {
 # Repair
 # ============================================================================
 
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 cap_slvt $slvt_cap
 

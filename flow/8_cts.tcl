@@ -46,14 +46,21 @@ report_corner_slack 8_cts_tree
 # Repair
 # ============================================================================
 
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# The tree stage's figure is the last to see sizing over the whole block,
+# so hold is padded here far enough to stand without later repair.
+set before [cell_state]
+repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set before [report_changes 8_cts design $before]
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+set before [report_changes 8_cts setup $before]
+repair_timing -hold -hold_margin $cts_hold_margin
+set before [report_changes 8_cts hold $before]
 
 # Hold buffers stand on short wires of weak drivers, so the limits are
 # repaired again behind them.
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 cap_slvt $slvt_cap
+report_changes 8_cts limits $before
 
 detailed_placement
 global_connect

@@ -37,6 +37,84 @@ proc report_corner_slack {name} {
         > $::report_dir/${name}_drv.rpt
 }
 
+# ============================================================================
+# Repair records
+# ============================================================================
+
+set changes_written {}
+
+# Master and worst setup and hold slack of each cell, in ps, before a repair
+# step
+proc cell_state {} {
+    set masters [dict create]
+    foreach cell [get_cells *] {
+        dict set masters [get_full_name $cell] [get_property $cell ref_name]
+    }
+    set setup [dict create]
+    set hold [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+        set name [get_full_name $pin]
+        set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+        foreach {slacks property} [list setup slack_max hold slack_min] {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value]} continue
+            if {![dict exists [set $slacks] $cell] || $value < [dict get [set $slacks] $cell]} {
+                dict set $slacks $cell $value
+            }
+        }
+    }
+    return [dict create masters $masters setup $setup hold $hold]
+}
+
+# Cells that a repair step added, removed or changed, and how many of the
+# changed ones met setup (or the hold floor) before it. One line per step
+# goes into the log and the stage's changes report. Returns the new state.
+proc report_changes {stage step before} {
+    set after [cell_state]
+    set old [dict get $before masters]
+    set new [dict get $after masters]
+    set counts [dict create added 0 removed 0 up 0 down 0 vt 0 other 0 met 0 hold_met 0]
+    dict for {cell master} $new {
+        if {![dict exists $old $cell]} {
+            dict incr counts added
+            continue
+        }
+        set previous [dict get $old $cell]
+        if {$previous eq $master} continue
+        set old_base [regsub {_ASAP7_75t_[A-Z]+$} $previous ""]
+        set new_base [regsub {_ASAP7_75t_[A-Z]+$} $master ""]
+        if {$old_base eq $new_base} {
+            dict incr counts vt
+        } else {
+            set old_area [get_property [lindex [get_lib_cells */$previous] 0] area]
+            set new_area [get_property [lindex [get_lib_cells */$master] 0] area]
+            dict incr counts [expr {$new_area > $old_area ? "up" : ($new_area < $old_area ? "down" : "other")}]
+        }
+        set setup [dict get $before setup]
+        if {[dict exists $setup $cell] && [dict get $setup $cell] >= 0} { dict incr counts met }
+        set hold [dict get $before hold]
+        if {[dict exists $hold $cell] && [dict get $hold $cell] >= $::hold_floor} {
+            dict incr counts hold_met
+        }
+    }
+    dict for {cell master} $old {
+        if {![dict exists $new $cell]} { dict incr counts removed }
+    }
+    set changed [expr {[dict get $counts up] + [dict get $counts down] + [dict get $counts vt]
+                       + [dict get $counts other]}]
+    set line [format "%-8s %-8s added %5d removed %5d changed %5d (up %d, down %d, vt %d, other %d), met setup %d, met hold floor %d" \
+        $stage $step [dict get $counts added] [dict get $counts removed] $changed \
+        [dict get $counts up] [dict get $counts down] [dict get $counts vt] [dict get $counts other] \
+        [dict get $counts met] [dict get $counts hold_met]]
+    puts "Changes: $line"
+    set access [expr {$stage in $::changes_written ? "a" : "w"}]
+    lappend ::changes_written $stage
+    set channel [open $::report_dir/${stage}_changes.rpt $access]
+    puts $channel $line
+    close $channel
+    return $after
+}
+
 # Extraction of the routed wires, written as SPEF and read back, since the
 # timer keeps its estimates until it reads the file
 proc extract_routed {spef} {

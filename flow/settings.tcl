@@ -246,8 +246,13 @@ set clock_cluster_diameter 15
 # registers' mean, and 60 um kept it within 1 ps.
 set clock_buffer_distance  60
 
-# Hold slack kept in hand at the fast corner, in ps
-set hold_margin            10
+# Hold slack at the fast corner, in ps. The tree stage pads every end to
+# its margin, which holds the 15.9 ps that the 900 ps grade lost from the
+# tree to the global routes in run 027 and the 2.5 ps that the derivative
+# lost from them to sign-off. Later repairs pad only the ends under the
+# floor, which keeps that 2.5 ps in hand.
+set cts_hold_margin        22
+set hold_floor             4
 
 # ============================================================================
 # Routing

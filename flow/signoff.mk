@@ -253,6 +253,26 @@ stage-table-fail:
 	    $(STAGE_TABLE_DIR)/stage_table_bad.log
 	@echo "stage-table-fail: the bad input failed as expected"
 
+# The saved global routes timed again in a fresh session against a copy of
+# the stage's reports whose SS setup figure was changed
+ROUTE_SESSION_BAD := $(BUILD)/signoff_checks/route_session_bad
+.PHONY: route-session route-session-fail
+route-session:
+	$(PNR_RUN) scripts/route_session.tcl 2>&1 | tee $(LOGS)/9_grt_session.log
+
+route-session-fail:
+	rm -rf $(ROUTE_SESSION_BAD)
+	mkdir -p $(ROUTE_SESSION_BAD)/reports
+	ln -s $(abspath $(FLOW_DIR))/9_grt.odb $(abspath $(FLOW_DIR))/9_grt.segments $(ROUTE_SESSION_BAD)/
+	cp $(FLOW_DIR)/reports/9_grt_clock.rpt $(ROUTE_SESSION_BAD)/reports/
+	sed -E 's/^(ss +setup worst) +[-0-9.]+/\1    999.9/' $(FLOW_DIR)/reports/9_grt_slack.rpt \
+	    > $(ROUTE_SESSION_BAD)/reports/9_grt_slack.rpt
+	if FLOW_DIR=$(ROUTE_SESSION_BAD) $(PNR_RUN) scripts/route_session.tcl > $(ROUTE_SESSION_BAD).log 2>&1; then \
+	    echo "route-session-fail: the bad input passed" >&2; exit 1; fi
+	grep 'Session:\|ROUTE SESSION' $(ROUTE_SESSION_BAD).log
+	grep -q '^ROUTE SESSION FAIL: 1 figures of 9_grt differ' $(ROUTE_SESSION_BAD).log
+	@echo "route-session-fail: the bad input failed as expected"
+
 # Each signal net's load on global routes against the placement estimate,
 # on the tree database, and the nets that cross a macro
 route-detours:

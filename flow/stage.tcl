@@ -6,6 +6,16 @@ source build/tech/setup.tcl
 source flow/settings.tcl
 source flow/spare_cells.tcl
 
+# Repair options beyond OpenROAD's come from the tool's hook (LAYOUT_OPTIONS),
+# and are empty where none is named.
+set repair_case_ports    {}
+set repair_failing_paths {}
+set repair_hold_floor    {}
+proc wiring_faults {} { stop "no check of the routed wiring is named for this tool" }
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
+}
+
 # A trial runs the stages in a build folder of its own (FLOW_DIR).
 set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir $build_dir/reports
@@ -260,6 +270,20 @@ proc check_macro_grid {} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
+}
+
+# The global routes as the router holds them, beside the database, which
+# keeps only their guides. A later session reads them back to time the same
+# wires as the stage did.
+proc save_routes {name} {
+    write_db $::build_dir/$name.odb
+    write_global_route_segments $::build_dir/$name.segments
+}
+
+proc open_routes {name} {
+    open_stage $::build_dir/$name.odb
+    if {![file readable $::build_dir/$name.segments]} { stop "missing $::build_dir/$name.segments" }
+    read_global_route_segments $::build_dir/$name.segments
 }
 
 proc report_timing_summary {name} {
