@@ -37,8 +37,16 @@ if {$round > 1 && [sta::worst_slack -max] >= 0 && $limits == 0} {
     set before [report_changes $stage design $before]
     repair_timing -setup -skip_last_gasp {*}$repair_failing_paths
     set before [report_changes $stage setup $before]
+
+    # Hold is judged on the tree stage's estimate, whose clock arrivals the
+    # routed block keeps. The global routes read the FF skew 6 to 12 ps
+    # above both (runs/028), which took up to 15.9 ps of hold in run 027.
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    report_corner_slack ${stage}_tree_estimate
     repair_timing -hold -hold_margin $hold_floor {*}$repair_hold_floor
     set before [report_changes $stage hold $before]
+    estimate_parasitics -global_routing
 
     # Hold buffers stand on short wires of weak drivers, so the limits are
     # repaired again behind them.

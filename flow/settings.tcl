@@ -247,11 +247,11 @@ set clock_cluster_diameter 15
 set clock_buffer_distance  60
 
 # Hold slack at the fast corner, in ps. The tree stage pads every end to
-# its margin, which holds the 15.9 ps that the 900 ps grade lost from the
-# tree to the global routes in run 027 and the 2.5 ps that the derivative
-# lost from them to sign-off. Later repairs pad only the ends under the
-# floor, which keeps that 2.5 ps in hand.
-set cts_hold_margin        22
+# its margin. Against the tree's own estimate, routing and sign-off took up
+# to 1.7 ps of it in run 027 (the derivative). Later repairs judge hold on
+# that estimate and pad only ends under the floor, which keeps that 1.7 ps
+# twice over.
+set cts_hold_margin        10
 set hold_floor             4
 
 # ============================================================================
