@@ -273,6 +273,26 @@ route-session-fail:
 	grep -q '^ROUTE SESSION FAIL: 1 figures of 9_grt differ' $(ROUTE_SESSION_BAD).log
 	@echo "route-session-fail: the bad input failed as expected"
 
+# The tree stage's and the sign-off's worst setup paths split into clock,
+# cell and wire delay at every stage, with the cells changed between stages
+PATH_SPLIT_DIR := $(BUILD)/signoff_checks/path_split
+.PHONY: path-split route-compare
+path-split:
+	PNR_RUN="$(PNR_RUN)" scripts/path_split.sh --config $(GRADE_NAME) \
+	    --signoff $(BUILD)/signoff/$(GRADE_NAME) --out $(PATH_SPLIT_DIR)
+
+# The global routes' estimate against the routed extraction, net by net, on
+# the worst setup paths of the global routes
+ROUTE_COMPARE_DIR := $(BUILD)/signoff_checks/route_compare/$(GRADE_NAME)
+route-compare:
+	@mkdir -p $(ROUTE_COMPARE_DIR)
+	for side in global routed; do \
+	    COMPARE_SIDE=$$side COMPARE_DIR=$(ROUTE_COMPARE_DIR) $(PNR_RUN) scripts/route_compare.tcl \
+	        > $(ROUTE_COMPARE_DIR)/$$side.log 2>&1 || { tail -3 $(ROUTE_COMPARE_DIR)/$$side.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/route_compare.py --dir $(ROUTE_COMPARE_DIR) --routed-spef $(FLOW_DIR)/10_route.spef \
+	    --label $(GRADE_NAME)
+
 # Each signal net's load on global routes against the placement estimate,
 # on the tree database, and the nets that cross a macro
 route-detours:
