@@ -34,7 +34,9 @@ Global placement    5_place_global.tcl   5_gpl.odb, .def             gpl
 Scan stitch         6_scan_stitch.tcl    6_stitch.odb, .def, .v      stitch
 Detailed placement  7_place_detail.tcl   7_place.odb, .def           place
 Clock trees         8_cts.tcl            8_cts.odb, .def             cts
-Global routing      9_route_global.tcl   9_grt.odb, .def             grt
+Global routing      9_route_global.tcl,  9_grt_routed, 9_grt_round1  grt
+                    9_route_repair.tcl   and 2, 9_grt (.odb,
+                                         .segments), 9_grt.def
 Detailed routing    10_route_detail.tcl  10_route.odb, .def, .spef   route
 ECO                 11_eco.tcl           11_eco.odb, .def            eco
 Finish              12_finish.tcl,       final.odb, .def, .v, .spef  finish
@@ -50,18 +52,17 @@ DFFHQNx* outside the synchronizers into the SDFHx* of the same drive and
 flavour, and the stitch chains the flops by location after global placement.
 Detailed placement puts in the spare clusters (section 9.2) and repairs
 the design-rule limits (constraints/limits.sdc) and setup. The clock tree
-and global routing stages repair the limits, setup and hold, and the limits
-again behind the hold buffers, and each caps the SLVT share after its
-repair. Every repair before routing keeps repair_slew_margin and
-repair_cap_margin (10%) of each limit in hand for the routed wires, and
-also buffers the nets of ports under case analysis, such as test_mode.
-Global routing repairs in up to two rounds: the second runs where setup or
-a limit still fails on the wires as placed after the first round's hold
-buffers were legalized. The clock tree stage and every stage from routing
+stage repairs the limits, setup and hold over the whole block, and its
+post-CTS figure is taken after that repair. From global routing on, the
+flow repairs only what fails (section 1.1). Every repair keeps
+repair_slew_margin and repair_cap_margin (10%) of each limit in hand for the
+routed wires, and buffers the nets of ports under case analysis, such as
+test_mode, where the tool can (tools/README.rst). Each stage caps the SLVT
+share after its repair. The clock tree stage and every stage from routing
 on stop if a macro clock pin lies more than clock_max_skew from the
-registers' mean arrival. Global routing only reports it, because the tree's
-arrivals read high on global routes (the 900 ps mean 16 ps above its routed
-figure).
+registers' mean arrival. Global routing only reports it, because the
+global routes read the tree's FF skew about 6 ps above the tree stage and
+the routed block (21.5 ps against 15.3 and 14.9 ps at 1000 ps in run 027).
 The ECO stage reads sign-off's parasitics where ECO_SPEF_DIR names them,
 and runs a repair round only where setup, hold or a limit fails or
 ECO_ROUND=1 is given. Rounds repeat, up to five, while a limit still fails,
@@ -82,6 +83,65 @@ later stage with it. The settings file is an input of every stage, the
 technology set-up and synthesis included, so any edit of it redoes the whole
 flow. The Makefile, tools/tools.mk and flow/stage.tcl are inputs of every
 layout stage.
+
+Global routing runs in three sessions of the tool. The first routes the
+block and saves 9_grt_routed.odb with the router's segments beside it
+(9_grt_routed.segments). Each of the two repair rounds
+(flow/9_route_repair.tcl) then opens the routes that the session before it
+saved, and saves its own (9_grt_round1, 9_grt_round2, and 9_grt for the
+stage). A session that had routed the whole block read the nets that it
+rerouted incrementally 6.7 to 8.4 ps faster than the same routes read
+back, so the repair had judged wires that no later session sees (runs/028).
+The stage ends by timing the saved 9_grt in a fresh session
+(scripts/route_session.tcl), which fails if a corner's worst setup or
+hold slack or a clock's mean arrival lies more than 0.5 ps from the
+stage's own report. route-session-fail shows it failing on a copy of the
+reports with the SS setup figure changed.
+
+1.1 Repair after the tree
+-------------------------
+
+The post-CTS figure is read at the tree stage, so every sizing of the whole
+block belongs at or before it. After it, each repair changes only what
+fails, as listed below, and writes the cells it added, removed and changed,
+with how many of those met setup or the hold floor before it, to
+reports/STAGE_changes.rpt.
+
+========================  ===========================================  =========================
+Repair                    Changes                                      Judged on
+========================  ===========================================  =========================
+Tree stage, limits        Nets within 10% of a limit                   Placement estimate
+Tree stage, setup         Any cell of the block                        Placement estimate, with
+                                                                       the 5 ps stage margin
+Tree stage, hold          Ends under cts_hold_margin (22 ps)           Placement estimate
+Global routes, limits     Nets within 10% of a limit                   Global routes
+Global routes, setup      Cells of paths under the repair's target     Global routes
+Global routes, hold       Ends under hold_floor (4 ps), to the floor   Global routes
+ECO stage, limits         Drivers and nets over a limit                Routed extraction
+ECO stage, setup          Cells of failing paths                       Routed extraction
+ECO stage, hold           Ends under hold_floor, to the floor          Routed extraction
+========================  ===========================================  =========================
+
+Design-rule repair keeps its 10% in hand after the tree as the one
+exception to the rule. A net that meets a limit narrowly on the estimate
+can miss it on the routed wires, and the routed rounds mend only a few
+nets at a time (run 026 still had one miss after five rounds).
+
+The tree stage pads hold to 22 ps because the global routes took up to
+15.9 ps of its hold slack in run 027 (900 ps) and routing and sign-off up to
+2.5 ps more (the derivative). After the tree, hold is padded only at ends
+under 4 ps, the floor that keeps that 2.5 ps in hand. The repairs on global
+routes time setup again after their hold buffers are legal, and a second
+round runs where setup or a limit then fails.
+
+Setup repair after the tree runs in the tool's failing-path mode, which the
+hook in tools/ names. The tool otherwise sizes every cell of the block
+together before detailed routing when a few ends fall under its target,
+which in run 027 resized 2,684 cells on global routes, most of them on
+paths that met, after the figure was taken. Where no such whole-block
+sizing runs, at the tree stage because nothing fails there or under a tool
+that has none, the tree stage's own repair is the last sizing of paths
+that meet, and the figure still sees every cell that the later stages keep.
 
 The other targets are listed below.
 
@@ -424,22 +484,22 @@ designs/                                     Design files of the        Each gra
 eco/                                         Registers, module, files   The ECO's own plan and
                                                                         patches
 Makefile                    28, 29           1000ps, 900ps              Speed grades
-Makefile                    51               eco1                       The ECOs
-Makefile                    72               p4                         The derivatives
-Makefile                    102              ``fakeram_.*``             Macros without GDS
+Makefile                    52               eco1                       The ECOs
+Makefile                    73               p4                         The derivatives
+Makefile                    103              ``fakeram_.*``             Macros without GDS
                             (GDS_BLACK_BOX)
-Makefile                    128              eco1                       The derivative's
+Makefile                    130              eco1                       The derivative's
                                                                         patched sources
-Makefile                    133, 138         constraints/func.sdc       Stage inputs
+Makefile                    135, 140         constraints/func.sdc       Stage inputs
 flow/signoff.mk             100, 125, 126    res_valid, res_attr,       Bad-input cases
                                              core_clk
-flow/signoff.mk             359, 372, 392,   u_merge.merge_hit,         Bad-input cases
-                            395, 397, 464    scan_out[3], res_hit
-                            to 474
-flow/signoff.mk             248, 252, 468,   900ps, eco1, p4            Bad-input cases and
-                            470, 554 to                                 released
-                            557, 567, 571,                              configurations
-                            574 to 580
+flow/signoff.mk             399, 412, 432,   u_merge.merge_hit,         Bad-input cases
+                            435, 437, 504    scan_out[3], res_hit
+                            to 514
+flow/signoff.mk             248, 252, 508,   900ps, eco1, p4            Bad-input cases and
+                            510, 594 to                                 released
+                            597, 607, 611,                              configurations
+                            614 to 620
 flow/scan.mk                42, 54           scan_en                    Bad-input cases
 flow/scan.mk                96 to 98, 101,   u_attr2, res_valid,        Bad-input cases
                             109, 113, 120,   ring_out_data, res_hit

@@ -241,6 +241,8 @@ def base_rows(flow_dir, margins):
     for stage, name, margin in (("Clock tree, before repair", "8_cts_tree", cts),
                                 ("Clock tree, after repair", "8_cts", cts),
                                 ("Global routes, before repair", "9_grt_routed", 0),
+                                ("Global routes, round 1 on the tree's estimate", "9_grt_round1_tree_estimate", 0),
+                                ("Global routes, after round 1", "9_grt_round1", 0),
                                 ("Global routes, after repair", "9_grt", 0),
                                 ("Detailed routing", "10_route", 0)):
         rows.append(corner_row(flow_dir, stage, name, f"{margin:.0f}", plain + margin))

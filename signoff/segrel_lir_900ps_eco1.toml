@@ -38,14 +38,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The ECO plan wires 20 spare gates, and a spare buffer as a repeater where a new
-# net or a tap spans more than 30 um (specification, section 6.6). It
-# routes 40 nets: 21 new nets, the 13 nets that the new logic taps at the
-# gather registers, and the tie nets of the 6 clusters that it draws on
-# (eco1/flow/eco_patch_nets.txt of run 026).
+# The ECO plan wires 20 spare gates, and 6 spare buffers as repeaters where a
+# new net or a tap spans more than 30 um (specification, section 6.6). It
+# routes 47 nets: 26 new nets, the 13 nets that the new logic taps at the
+# gather registers, and the tie nets of the 8 clusters that it draws on
+# (eco1/flow/eco_patch_nets.txt of run 028).
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 47
 
 # ============================================================================
 # Modes

@@ -42,7 +42,7 @@ max    = 0
 # net or a tap spans more than 30 um (specification, section 6.6). It
 # routes 45 nets: 25 new nets, the 13 nets that the new logic taps at the
 # gather registers, and the tie nets of the 7 clusters that it draws on
-# (eco1/flow/eco_patch_nets.txt of run 026).
+# (eco1/flow/eco_patch_nets.txt of runs 026 and 028).
 [[goal]]
 figure = "nets_rerouted"
 max    = 45
