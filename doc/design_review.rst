@@ -315,7 +315,7 @@ design-rule limits, a capture mode, shift and capture timing models in the
 views and the derivative named segrel_lir_p4 in its views. The findings
 are numbered on from section 6, and the release run is run 027. None
 called for an RTL change. The 1000 ps base's post-CTS slack correlation,
-which run 027 leaves open, is listed in the release note (section 1.4).
+which run 027 leaves open, is listed in the release note (section 2.4).
 
 7.1 Plan
 --------
@@ -418,4 +418,107 @@ DR-66  The correlation record hid the repair   Medium    The correlation table g
        worst setup went from -180.4 ps to
        +19.2 ps at the repair on global
        routes (run 024)
+=====  ======================================  ========  ====================================  ================================
+
+
+8 Release 1.6
+=============
+
+Release 1.6 lays every configuration out again from the frozen RTL and ECO
+1's patches, with the repair after the tree limited to what fails. The
+findings are numbered on from section 7, and the release run is run 029.
+None called for an RTL change.
+
+8.1 Plan
+--------
+
+The findings below come from the reading of the post-CTS correlation plan,
+before the layouts were made again.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-67  Hold repair after the tree changed as   Serious   The tree stage pads hold to 10 ps as  Hold at FF in every mode and
+       much as the sizing it replaced. On the            before. The rounds on global routes   configuration at sign-off; the
+       1000 ps base the global routes read               judge hold on the tree's own          hold buffers of each step in the
+       +2.5 ps of hold at FF before repair,              estimate, whose clock arrivals the    changes reports of each stage;
+       yet round 1 put in 1,268 hold buffers             routed block keeps, and pad only      runs/028 and 029
+       for 158 ends under the 10 ps margin,              ends under a 4 ps floor, and setup
+       and in run 026 such buffers moved the             is timed again once the buffers are
+       worst setup path by 80 ps once legal              legal. Padding to 22 ps at the tree
+                                                         took the 900 ps grade's tree figure
+                                                         to +0.4 ps
+DR-68  Repairing only failing paths might not  Serious   The global-route stage alone was run  runs/028 (+13.2 ps and +20.4 ps
+       close the 900 ps grade and the                    in the failing-path mode on run       after repair); each
+       derivative, which read -25.4 ps and               027's tree databases of both before   configuration's slack
+       -268.6 ps on global routes before                 any rebuild; setup stayed positive,   correlation in run 029
+       repair                                            so the tree stage keeps its own
+                                                         sizing
+DR-69  The per-layer values cannot stay fixed  Serious   Repair policy and routing set-up      RC and slack correlation of
+       while the repair and the routing                  settled first, then the new layouts   every configuration in run 029
+       change: release 1.5 met the slack                 judged by correlation section 5.3:
+       figure with M2 16% off, and met RC and            the base, within 6.0% on every
+       missed the slack figure after the                 layer, keeps its values, and the
+       refit                                             derivative, 22.0% off on M7, was
+                                                         fitted once and rebuilt from global
+                                                         placement; both figures judged on
+                                                         the same layouts
+DR-70  The failing-path mode and the global-   Serious   The tool's options, and its wiring    doc/flow.rst, section 1.1; a
+       route estimate's settings are options             check, in tools/layout_options.tcl,   search of flow/ and scripts/ for
+       of the layout tool, not of OpenROAD,              named by tools/tools.mk and listed    the tool's own commands
+       and two such options already stood in             in tools/README.rst; flow/stage.tcl
+       flow/                                             sets them empty for another tool;
+                                                         the flow document states the rule
+                                                         without the tool
+DR-71  Repairing only nets over a limit would  Serious   Design-rule repair keeps its 10% in   The sign-off's electrical
+       give up the share kept in hand: with              hand after the tree, as the one       checks; the routed miss counts
+       10% in hand, 62 slew misses still                 stated exception, judged by the       of run 029 against run 027
+       reached global routes and 10 reached              routed miss count against run 027's
+       routing in run 027
+=====  ======================================  ========  ====================================  ================================
+
+8.2 Release 1.5's layouts
+-------------------------
+
+The findings below come from a reading of release 1.5's build (run 027)
+and the trials of run 028.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-72  The flow sized the whole block again    Serious   Setup repair after the tree changes   the changes reports of each
+       after the post-CTS figure was taken:              the cells of failing paths alone      stage; the path split of
+       the second repair round on global                 (DR-70), and each repair step         correlation section 8; run 029
+       routes resized 2,684 cells of the 1000            records what it changed
+       ps base, 1,609 up, 259 down and 816 to
+       another threshold voltage, most on
+       paths that met, and 17 of the 23 cells
+       of the worst path after the tree
+DR-73  The pending row gave half the cause of  Medium    Cause corrected in correlation        Correlation section 8; run 029
+       the 1000 ps miss: it named the global             sections 6.2 and 7 and in runs/026;
+       routes' slow wires and not the whole-             the pending row went with the miss
+       block sizing that followed them
+DR-74  The estimate on global routes depended  Serious   Each repair round starts from the     scripts/route_session.tcl in
+       on the session: the stage read the 900            routes saved before it, and the       every layout; make route-
+       ps grade's worst setup 6.7 ps (round              stage ends by timing its saved        session-fail; runs/028
+       2) and 8.4 ps (round 1) better than a             routes in a fresh session, which
+       fresh session on the database it saved            fails on a difference over 0.5 ps
+=====  ======================================  ========  ====================================  ================================
+
+8.3 Release run
+---------------
+
+The finding below comes from the release run of 1.6.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-75  No layout stage judges the register     Serious   None in this release: the miss        make clock-tree on every
+       skew: the derivative's routed core_clk            stands in signoff/pending with its    configuration; run 029
+       skew with the macros reached 32.7 ps              cause, and the released layout
+       at SS against 30 ps, with 18.3 ps at              stands
+       the tree, and only the project's
+       clock-tree check found it, because the
+       stages stop only on a macro clock pin
+       far from the registers' mean
 =====  ======================================  ========  ====================================  ================================

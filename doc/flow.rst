@@ -113,10 +113,10 @@ Repair                    Changes                                      Judged on
 Tree stage, limits        Nets within 10% of a limit                   Placement estimate
 Tree stage, setup         Any cell of the block                        Placement estimate, with
                                                                        the 5 ps stage margin
-Tree stage, hold          Ends under cts_hold_margin (22 ps)           Placement estimate
+Tree stage, hold          Ends under cts_hold_margin (10 ps)           Placement estimate
 Global routes, limits     Nets within 10% of a limit                   Global routes
 Global routes, setup      Cells of paths under the repair's target     Global routes
-Global routes, hold       Ends under hold_floor (4 ps), to the floor   Global routes
+Global routes, hold       Ends under hold_floor (4 ps), to the floor   The tree stage's estimate
 ECO stage, limits         Drivers and nets over a limit                Routed extraction
 ECO stage, setup          Cells of failing paths                       Routed extraction
 ECO stage, hold           Ends under hold_floor, to the floor          Routed extraction
@@ -127,12 +127,19 @@ exception to the rule. A net that meets a limit narrowly on the estimate
 can miss it on the routed wires, and the routed rounds mend only a few
 nets at a time (run 026 still had one miss after five rounds).
 
-The tree stage pads hold to 22 ps because the global routes took up to
-15.9 ps of its hold slack in run 027 (900 ps) and routing and sign-off up to
-2.5 ps more (the derivative). After the tree, hold is padded only at ends
-under 4 ps, the floor that keeps that 2.5 ps in hand. The repairs on global
-routes time setup again after their hold buffers are legal, and a second
-round runs where setup or a limit then fails.
+The tree stage pads hold to 10 ps. The repairs after it judge hold on the
+tree stage's own estimate, whose clock arrivals the routed block keeps,
+because the global routes read the tree's FF skew 6 to 12 ps high, which
+took up to 15.9 ps of hold in run 027 and came back on the routed block.
+They pad only ends under 4 ps. Padding to 22 ps at the tree instead, to
+cover that reading, took the 900 ps grade's tree stage from +23.6 to
++0.4 ps of setup, and 16 ps to +1.3 ps (runs/028). The hold repair spends
+setup slack down to the stage's target, as a buffer at a register's D pin
+delays its setup paths too. Routing then
+took the 900 ps grade's hold under the floor at six scan paths, and the
+ECO stage's round padded them. The repairs on global routes time setup
+again after their hold buffers are legal, and a second round runs where
+setup or a limit then fails.
 
 Setup repair after the tree runs in the tool's failing-path mode, which the
 hook in tools/ names. The tool otherwise sizes every cell of the block
@@ -291,7 +298,8 @@ Synthesis   synth_setup_margin  50 ps   80 ps uncertainty on synth_clock
 Placement   place_setup_margin  30 ps   60 ps uncertainty, repair margin
 Clock tree  cts_setup_margin    5 ps    35 ps uncertainty
 Routing     None                0       The constraints' 30 ps
-Hold, FF    hold_margin         10 ps   Hold repair from the clock tree on
+Hold, FF    cts_hold_margin     10 ps   Hold repair at the clock tree
+Hold, FF    hold_floor          4 ps    Hold repair after it (section 1.1)
 ==========  ==================  ======  ======================================
 
 The clock tree margin was cut from 20 ps to 5 ps at commit 0830cca, after

@@ -92,7 +92,7 @@ on the west edge (y 20.124 um). The tree of each is built inside the block,
 ring_clk's separately because it is asynchronous to core_clk. The mean
 arrival of each clock at the block's registers, counted from its pin, is
 listed below for each grade's released (ECO'd) layout, from ``make
-clock-tree`` in the release run of 1.5 (run 027) with each layout's
+clock-tree`` in the release run of 1.6 (run 029) with each layout's
 parasitics, as the mean of the early and late arrivals under the 5%
 derate. TT lies between SS and FF, and the Liberty views give it for each
 path. The bases read the same within 0.5 ps.
@@ -100,10 +100,10 @@ path. The bases read the same within 0.5 ps.
 =========  =======  ======  ======  =====================================
 Clock      Grade    SS      FF      Sinks
 =========  =======  ======  ======  =====================================
-core_clk   1000 ps  197.4   115.5   5,071 registers and the 10 macros
-ring_clk   1000 ps  156.7   94.2    154 registers
-core_clk   900 ps   253.2   150.3   5,071 registers and the 10 macros
-ring_clk   900 ps   210.4   124.8   154 registers
+core_clk   1000 ps  197.7   115.7   5,071 registers and the 10 macros
+ring_clk   1000 ps  157.0   94.3    154 registers
+core_clk   900 ps   252.7   149.9   5,071 registers and the 10 macros
+ring_clk   900 ps   211.2   125.2   154 registers
 =========  =======  ======  ======  =====================================
 
 The figures are in ps. A chip-level tree that balances the block against
@@ -185,8 +185,8 @@ die edges. Each strap is 1.6 um wide, the straps of one net stand at a
 21.6 um pitch, and each VSS strap stands 1.0 um west of its VDD strap. The
 abstract obstructs the rest of M9 over the whole outline. The table gives
 the straps of each outline in the block's coordinates, from the final DEFs
-of release 1.4 (run 025), whose M9 straps those of release 1.5 (run 027)
-equal. Both grades and their ECOs have the base's straps.
+of release 1.4 (run 025), whose M9 straps those of releases 1.5 and 1.6
+(runs 027 and 029) equal. Both grades and their ECOs have the base's straps.
 
 ==========  ===  =====  ======================  ======================  ================
 Outline     Net  Count  First strap, x (um)     Last strap, x (um)      y (um)
@@ -243,18 +243,18 @@ The drop of the chip's grid up to the block's straps and the drop inside
 the block add, so the chip's share is the 2% less the block's. The
 sign-off analyses the static drop at TT, 0.7 V, at the workload's power,
 so the budget there is 14.0 mV. The block's figures below are the
-sign-off's of the release run of 1.5 (run 027) on VDD, the worse rail in
+sign-off's of the release run of 1.6 (run 029) on VDD, the worse rail in
 every configuration, and each ECO reads the same as its base.
 
 ==================================  ================  ================  ================
 Share of the drop on VDD            1000 ps grade     900 ps grade      Derivative
 ==================================  ================  ================  ================
 Budget at TT, 0.7 V                 14.0 mV (2.0%)    14.0 mV (2.0%)    14.0 mV (2.0%)
-Block at TT                         6.23 mV (0.89%)   6.87 mV (0.98%)   7.17 mV (1.02%)
-Chip grid up to the straps at TT    7.77 mV (1.11%)   7.13 mV (1.02%)   6.83 mV (0.98%)
+Block at TT                         6.23 mV (0.89%)   6.66 mV (0.95%)   7.16 mV (1.02%)
+Chip grid up to the straps at TT    7.77 mV (1.11%)   7.34 mV (1.05%)   6.84 mV (0.98%)
 Budget at SS, 0.63 V                12.6 mV (2.0%)    12.6 mV (2.0%)    12.6 mV (2.0%)
-Block at SS                         5.61 mV (0.89%)   6.19 mV (0.98%)   6.45 mV (1.02%)
-Chip grid up to the straps at SS    6.99 mV (1.11%)   6.41 mV (1.02%)   6.15 mV (0.98%)
+Block at SS                         5.61 mV (0.89%)   5.99 mV (0.95%)   6.45 mV (1.02%)
+Chip grid up to the straps at SS    6.99 mV (1.11%)   6.61 mV (1.05%)   6.15 mV (0.98%)
 ==================================  ================  ================  ================
 
 At the SS timing corner the shares are the same percentages of the lower
@@ -602,14 +602,14 @@ low.
 
 The mean clock arrivals of section 2 on the derivative's routed layout
 are listed below in ps, from ``make DERIVATIVE=p4 clock-tree`` in the
-release run of 1.5 (run 027) as in section 2. The Liberty views carry them
+release run of 1.6 (run 029) as in section 2. The Liberty views carry them
 in their timing arcs.
 
 =========  ======  ======  =====================================
 Clock      SS      FF      Sinks
 =========  ======  ======  =====================================
-core_clk   279.1   169.3   4,301 registers and the 12 macros
-ring_clk   332.8   194.7   154 registers
+core_clk   255.9   154.0   4,301 registers and the 12 macros
+ring_clk   271.2   166.5   154 registers
 =========  ======  ======  =====================================
 
 8.4 Views
@@ -677,7 +677,7 @@ views/eco1/ and on a copy of views/p4/ renamed back to segrel_lir.
 9 Layouts
 =========
 
-The 1000 ps base of release 1.5 (run 027), on which ECO 1 is made, is shown
+The 1000 ps base of release 1.6 (run 029), on which ECO 1 is made, is shown
 below, with the ten macros (blue) in the core and the cells (grey) around
 them.
 
@@ -693,7 +693,8 @@ repeaters).
    :width: 720
    :alt: Spare cells of the 1000 ps grade with ECO 1
 
-The 900 ps grade's layout and its spares with ECO 1 (21 in use) follow.
+The 900 ps grade's layout and its spares with ECO 1 (26 in use, 20 gates
+and 6 repeaters) follow.
 
 .. image:: figures/routed_900ps.png
    :width: 720
@@ -703,13 +704,13 @@ The 900 ps grade's layout and its spares with ECO 1 (21 in use) follow.
    :width: 720
    :alt: Spare cells of the 900 ps grade with ECO 1
 
-The four-profile derivative's routed layout (run 027) has its twelve macros
+The four-profile derivative's routed layout (run 029) has its twelve macros
 in one row along the south edge and the logic in the band above them. Its
 spare cells follow.
 
 .. image:: figures/routed_p4.png
    :width: 720
-   :alt: Routed layout of segrel_lir_p4, run 027
+   :alt: Routed layout of segrel_lir_p4, run 029
 
 .. image:: figures/spares_p4.png
    :width: 720

@@ -6,20 +6,160 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.5 lays out every configuration of release 1.4 again, from the
-same frozen RTL and ECO 1's patches, to design-rule limits that the
-constraints now set, and adds the capture mode, shift and capture timing
-models and the derivative's own name. It is described first. Release 1.4,
+Release 1.6 lays out every configuration of release 1.5 again, from the
+same frozen RTL and ECO 1's patches, with a flow that repairs only what
+fails once the clock tree stands, so that the post-CTS figure sees every
+cell that the routed block keeps. It is described first. Release 1.5,
+which set the design-rule limits and added the capture mode, release 1.4,
 which added the four-profile derivative segrel_lir_p4, release 1.3, which
 gave both speed grades one pin plan, spare cells and ECO 1, release 1.2,
 which added the 900 ps grade, release 1.1, which corrected the hand-off and
 the template of release 1.0, and release 1.0 follow as they were issued.
 
 
-1 Release 1.5
+1 Release 1.6
 =============
 
-1.1 Changes from 1.4
+1.1 Changes from 1.5
+--------------------
+
+The function, the clocks and their periods, the port budgets, the design-
+rule limits, the outlines and the pin plans are those of release 1.5, and
+so are the synthesized netlists. The changes of the release are listed
+below.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+Repair after the tree        The second round on global routes sized the whole
+(flow document, section      1000 ps block again after the post-CTS figure,
+1.1)                         2,684 cells, and the figure missed sign-off by
+                             54.0 ps. Setup repair after the tree now changes
+                             the cells of failing paths alone, and the limit
+                             repair keeps its 10% in hand.
+Hold after the tree          Hold is padded to 10 ps at the tree as before,
+                             judged after it on the tree stage's own estimate,
+                             and padded only under a 4 ps floor. The global
+                             routes read the tree's FF skew 6 to 12 ps high.
+Global-route stage           Each repair round starts from the routes saved
+(flow/9_route_global.tcl,    before it, since a session that had routed the
+flow/9_route_repair.tcl)     block read its incremental reroutes up to 8.4 ps
+                             fast. The stage times its saved routes again in
+                             a fresh session and stops on a difference.
+Tool hook                    The router's own repair options and wiring check
+(tools/layout_options.tcl)   stand in tools/, and the flow scripts keep to
+                             OpenROAD's commands.
+Derivative's per-layer R     Its M7 read 22.0% off on the new layout, so its
+and C                        values were fitted once more (runs/028). The
+                             base's lay within 6.0% and stand.
+ECO 1                        Made again on each new base by its scripted
+                             stage, metal-only. The 900 ps ECO routes 47 nets
+                             with six repeaters.
+Records                      The path split at every stage, the net comparison
+                             of global routes with routed wires, the cells
+                             each repair step changed, and the fresh-session
+                             check of the global routes.
+===========================  ==================================================
+
+Every mask set changes, because the repair after the tree changes fewer
+cells and the hold buffers fall in other places, so every configuration's
+placement and routing differ from release 1.5's, and ECO 1 is made again
+on its new base. A chip that took the views of release 1.5 must take the
+GDS, netlist and SPEF of each configuration again, and its Liberty views,
+whose arcs follow the new layouts, and its SDC views, whose port delays
+name other reference registers. The LEF abstracts keep their outlines,
+pins and obstructions, and the names are those of release 1.5.
+
+1.2 Runs
+--------
+
+The runs of the release are listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+028    Trials of the repair after the tree and of the global-route stage on
+       run 027's tree databases, the hold margin at the tree, the estimate
+       settings, and the first layouts of all five configurations with the
+       derivative's refit.
+029    Release run from a clean clone: all five configurations signed off,
+       the release comparison with release 1.5.
+=====  ==================================================================
+
+1.3 Sign-off
+------------
+
+The release run (run 029, runs/029_release_1_6.rst) started from a clean
+clone of commit 49a1712 with an empty build folder and the locked limits
+present. ``make signoff SIGNOFF_FLAGS=--record`` built and signed off both
+grades' bases, each ECO on its base and the derivative last, ran each
+configuration's project checks, records and the read-back of its views,
+and renewed runs/signoff.csv, in 112 minutes. The sign-off command passed
+in all five configurations. The four configurations of the grades ended
+MAKE SIGNOFF PASS, and the derivative FAIL on the clock-tree check (skew
+32.7 ps at SS), which was then listed in ``signoff/pending``.
+``signoff run ... --release`` then ran each configuration again under the
+release bars. Their verdict lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_p4: 31 passed; not applicable: frozen, antenna, levels
+
+The synthesized netlists of all five configurations equal those of
+release 1.5, and every final DEF and final netlist differs (make
+release-compare, run 029). The main figures of the released layouts are in
+the README's targets table and in run 029's record: setup +41.3 ps
+(1000 ps ECO), +31.6 ps (900 ps ECO) and +50.7 ps (derivative) at SS in
+func, hold +3.6, +4.5 and +4.9 ps at FF, no data pin over 150 ps and no
+clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.95%
+and 1.02%, and power 56.9, 60.6 and 58.1 mW at the workload. The post-CTS
+figure lies -14.8, -8.0 and -13.5 ps from sign-off.
+
+1.4 Open items
+--------------
+
+Only the item below stands in ``signoff/pending``.
+
+* The derivative's core_clk skew with the macros is 32.7 ps at SS in every
+  mode, against 30 ps (23.7 ps at TT, 19.8 ps at FF). The overflow table
+  entry 2's registers behind its clock gate arrive 23 ps later on the
+  routed block than at the tree, because the gate's trunk is routed 34.4 um
+  for a 26 um span and reads 11.4 fF against 7.2 fF. The flow stops only
+  on a macro clock pin far from the registers' mean, so no stage stopped
+  on it. It was found in the release run, and no fix was tried on the
+  released layout.
+
+The items below are listed open.
+
+* Hold at FF is met with +3.6 to +4.9 ps, against +8.3 to +10.1 ps in
+  release 1.5, since the repairs after the tree pad only under the 4 ps
+  floor on the tree's estimate. Raising the tree stage's margin to 16 or
+  22 ps took the 900 ps grade's post-CTS setup to about +1 ps (runs/028).
+  The sign-off command's notes on ASAP7 record flat timing of a top that
+  read hold inside a block 4 to 6 ps worse than the block alone, so a chip
+  that times this block flat should check hold at its boundary.
+* The 1000 ps base's signed-off setup fell from +80.5 to +41.3 ps, as the
+  late sizing of release 1.5 gave it about 40 ps.
+* The global routes still read the tree's FF skew about 6 ps high and the
+  1000 ps base's setup after round 2 at -12.9 ps against +33.3 ps routed.
+  No setting of the estimate was found at fault (runs/028).
+* The fresh-session check of the global routes runs inside the layout
+  stage and on a bad input by hand (make route-session-fail), not in CI.
+* The base's per-layer values were not refitted, since every layer lay
+  within 6.0% (correlation record, section 8.4).
+* The items of release 1.5 (section 2.4) stand, but for the slack
+  correlation, now closed, and the floorplan check, which the whole make
+  signoff of this release ran.
+
+
+2 Release 1.5
+=============
+
+2.1 Changes from 1.4
 --------------------
 
 The function, the clocks and their periods, the port budgets, the outlines
@@ -75,7 +215,7 @@ keep their outlines, pins and obstructions, but the derivative's macro is
 now segrel_lir_p4, so a chip that placed the derivative must take its new
 name in the netlist, the LEF, the Liberty and the GDS.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -90,7 +230,7 @@ Run    Step
        the release comparison with release 1.4.
 =====  ==================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 027, runs/027_release_1_5.rst) started from a clean
@@ -124,7 +264,7 @@ func, hold +10.0, +10.1 and +8.3 ps at FF, no data pin over 150 ps and no
 clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.98%
 and 1.02%, and power 57.0, 60.6 and 58.5 mW at the workload.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Only the item below stands in ``signoff/pending``.
@@ -153,14 +293,14 @@ The items below are listed open.
   model none for the resets, since func gives them no hold check.
 * The derivative's SPEF is renamed by a one-line change and checked by that
   count, not by a proof.
-* The items of release 1.4 (section 2.4) stand, but for the derivative's
+* The items of release 1.4 (section 3.4) stand, but for the derivative's
   tree-cell distance, now 30 um after a miss at 40 um (runs/026).
 
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Changes from 1.3
+3.1 Changes from 1.3
 --------------------
 
 The derivative takes the released function, with ECO 1's merge rule, at
@@ -205,7 +345,7 @@ about 2.7 mW on each macro's clock pin and the derivative has two macros
 more. The specification (section 10.5) gives the breakdown, which rests on
 the macros' typical-only views.
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs of the derivative are listed below.
@@ -225,7 +365,7 @@ Run    Step
 025    Release run from a clean clone: all five configurations signed off.
 =====  ==================================================================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run (run 025, runs/025_release_1_4.rst) started from a clean
@@ -249,13 +389,13 @@ below.
 The four configurations of release 1.3 rebuilt with the same synthesized
 netlists, final DEFs and final netlists as the build of release commit
 1ddb3f2 (12 of 12 files equal), and their figures equal those of section
-2.3. The derivative's main figures are setup +51.0 ps (func) and +137.0 ps
+4.3. The derivative's main figures are setup +51.0 ps (func) and +137.0 ps
 (shift) at SS, hold +9.1 ps at FF, clock skew with the macros 24.0 ps at
 SS, static IR drop 1.02%, power 57.9 mW at the workload, SLVT share 7.17%,
 the RC correlation within 6.6% (M7) on its own values and the post-CTS
 slack +4.3 ps from sign-off. The README gives the targets table.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is open at the sign-off, so ``signoff/pending`` holds no row. The
@@ -329,10 +469,10 @@ The items of release 1.3 below stand.
   lists none in the present testbench.
 
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Changes from 1.2
+4.1 Changes from 1.2
 --------------------
 
 Release 1.3 holds each grade in two configurations: the base, rebuilt from
@@ -375,7 +515,7 @@ Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
                              abstract (``make abstract-check``).
 ===========================  ==================================================
 
-3.2 Base 1.3 and ECO 1
+4.2 Base 1.3 and ECO 1
 ----------------------
 
 The runs of the release are listed below.
@@ -398,10 +538,10 @@ Run    Step
 =====  ==================================================================
 
 Both grades gained setup margin against release 1.2 and lost hold margin,
-as listed in section 3.3. ECO 1 moved no figure of its base by more than
+as listed in section 4.3. ECO 1 moved no figure of its base by more than
 0.6 ps but the worst path into GATHER.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release run (run 018, runs/018_release_1_3.rst) started from a clean
@@ -440,7 +580,7 @@ SLVT share                             4.13 to 9.88%        5.98 to 14.90%
 Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
 =====================================  ===================  ===================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -461,10 +601,10 @@ items below are listed open in the README.
 * The open items of release 1.1 (section 5.3) stand.
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Changes from 1.1
+5.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -499,7 +639,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-4.2 Closure of the 900 ps grade
+5.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -527,7 +667,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -564,7 +704,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -579,10 +719,10 @@ items below are listed open in the README.
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Changes from 1.0
+6.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -621,7 +761,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -643,7 +783,7 @@ SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
 release 1.0 left unchecked (section 6.3) stays unchecked.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -661,7 +801,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -670,7 +810,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -693,7 +833,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -713,7 +853,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-6.3 Not checked
+7.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -735,7 +875,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-6.4 Open items
+7.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

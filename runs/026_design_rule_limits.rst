@@ -124,10 +124,14 @@ After the refit the 1000 ps base's worst path after the tree runs from
 g_probe[4]'s profile register through the CRC chain into bank 4's address.
 It arrives at 1096.0 ps after the tree and at 1020.0 ps on the routed
 block. The repair on global routes resized its cells (XOR2x2 to SLVT
-XOR2x1, an OR2x6, a BUFx6f at the pin) on wires that the global routes
-read 55 ps slower than the router's: +17.3 ps after that repair, +72.8 ps
+XOR2x1, an OR2x6, a BUFx6f at the pin): +17.3 ps after that repair, +72.8 ps
 after detailed routing. The post-CTS figure then lies 54.0 ps below the
-signed-off +80.5 ps. The first layout to the limits met it (+5.0 ps) but
+signed-off +80.5 ps. This record first gave as the cause wires that the
+global routes read 55 ps slower than the router's. A reading of run 027
+found that half of it: the second round on global routes, started by the
+slew misses and a few ends that those wires left, sized the whole block
+after the figure was taken, 2,684 cells of them, and 17 of the path's 23
+cells (runs/028, correlation section 8.1). The first layout to the limits met it (+5.0 ps) but
 not the RC correlation. The stage margins were left, since they change
 only for the whole template, and on the 900 ps grade and the derivative
 the tree stage's slack lies within 10 ps of the routed flow's.

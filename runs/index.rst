@@ -96,6 +96,20 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                  PASS, five
                  configurations,
                  derivative
+028    009d12c   Layouts, timing-     +41.3       0      +3.6      0         0      4,789.4      028_repair_after_tree.rst
+                 only sign-off,
+                 1000 ps
+029    49a1712   Release, sign-off    +41.3       0      +3.6      0         0      4,789.4      029_release_1_6.rst
+                 PASS, five
+                 configurations,
+                 1000 ps
+029    49a1712   Release, sign-off    +31.6       0      +4.5      0         0      4,911.6      029_release_1_6.rst
+                 PASS, five
+                 configurations,
+                 900 ps
+029    49a1712   Release, sign-off    +50.7       0      +4.9      0         0      4,009.5      029_release_1_6.rst
+                 PASS, skew open,
+                 derivative
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -148,3 +162,10 @@ row gives that sign-off. Run 027 is the release run of 1.5, from a clean
 clone with an empty build folder: the sign-off command passed in all five
 configurations, one project check stays listed and one was corrected and
 passed on its layouts. Its grade rows give each grade's ECO.
+Run 028 changed the repair after the tree on run 027's tree databases,
+removed the global-route stage's session dependence and laid out all five
+configurations again with the derivative's refit; its row gives a
+timing-only sign-off of the 1000 ps base. Run 029 is the release run of
+1.6, from a clean clone with an empty build folder: the sign-off command
+passed in all five configurations, and the derivative's skew with the
+macros stays listed. Its grade rows give each grade's ECO.
