@@ -131,7 +131,8 @@ Only the item below stands in ``signoff/pending``.
   for a 26 um span and reads 11.4 fF against 7.2 fF. The flow stops only
   on a macro clock pin far from the registers' mean, so no stage stopped
   on it. It was found in the release run, and no fix was tried on the
-  released layout.
+  released layout. A retune of the routed tree on a copy read 30.8 ps
+  against 34.9 ps on the flow's extraction (runs/029).
 
 The items below are listed open.
 

@@ -135,6 +135,18 @@ The layouts of run 028 in the working build equal the release run's: the
 final DEFs and netlists of the 1000 ps base and its ECO were compared byte
 for byte, and the pictures of doc/figures/ come from that build.
 
+Trial after the run
+===================
+
+The router's own retune of a routed tree was run once on a copy of the
+derivative's final database after the run, outside the flow, with a 25 ps
+skew aim. On the flow's extraction it took the register skew at SS from
+34.9 to 30.8 ps in one kept round (a second was undone), setup from +42.2
+to +45.7 ps and hold at FF from +5.1 to +3.3 ps, and changed 585 clock
+cells and connections. It was not signed off or released, and the project's
+clock-tree check, which read 32.7 ps where the flow read 34.9 ps, was not
+run on it.
+
 Not checked
 ===========
 
