@@ -105,7 +105,7 @@ cache. Every stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs as its test command: lock, design, bench, coverage and mutants of the main configuration by `signoff`, the lock, design and bench of the 900 ps grade, ECO 1 and the derivative, the seed sweep of all three design files, unit benches, the dropped-store check and the exact rules' planted faults, ECO 1's planted faults on the derivative, the flow through detailed placement with `signoff --early` for each grade and the derivative, equivalence, and the floorplan, scan, grade and abstract checks with their bad inputs. On clean clones it ran its 22 steps in 21 min 59 s on the release commit 49a1712 beside the release run's make signoff, and in 24 min 53 s on commit e9edd4e beside its release sign-offs. |
+| `make ci` | The landing checks, which CI runs as its test command: lock, design, bench, coverage and mutants of the main configuration by `signoff`, the lock, design and bench of the 900 ps grade, ECO 1 and the derivative, the seed sweep of all three design files, unit benches, the dropped-store check and the exact rules' planted faults, ECO 1's planted faults on the derivative, the flow through detailed placement with `signoff --early` for each grade and the derivative, equivalence, and the floorplan, scan, grade and abstract checks with their bad inputs. On clean clones it ran its 22 steps in 21 min 59 s on the release commit 49a1712 beside the release run's make signoff, in 24 min 53 s on commit e9edd4e beside its release sign-offs, and in 20 min 27 s on commit d530994, whose later commits change only records. |
 | `make layout` | Synthesis to the routed and filled GDS (`build/flow/final.*`) |
 | `make GRADE=900ps layout`, `make ECO=eco1 layout`, `make DERIVATIVE=p4 layout` | The same for the 900 ps grade, ECO 1 on a grade's base, or the derivative |
 | `make signoff` | Layout, views, the whole `signoff run`, the project's checks and records and the views' read-back of all five configurations, with one verdict (`make signoff-grade` for one) |
