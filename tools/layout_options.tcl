@@ -17,3 +17,13 @@ set ::repair_hold_floor      {-hold_missed_only}
 
 # Opens, shorts and dangling wires of the routed nets, as a count
 proc wiring_faults {} { check_wiring }
+
+# The estimate from placement prices clock trunks by set_wire_rc -clock, as
+# OpenROAD does, for the tree stage and the hold judgement on the tree's
+# estimate. laypnr otherwise prices them by the layers that they will be
+# routed on (EST-0326). Later estimates keep taut routes.
+proc estimate_tree {} {
+    set_global_route_estimate centers
+    estimate_parasitics -placement
+    set_global_route_estimate taut
+}
