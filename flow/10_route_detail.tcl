@@ -61,4 +61,5 @@ report_cells 10_route
 
 extract_routed $build_dir/10_route.spef
 report_clock_arrivals 10_route
+check_skew 10_route 0
 report_corner_slack 10_route

@@ -31,6 +31,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 report_corner_slack 11_eco_before
+report_clock_arrivals 11_eco_before 0
 
 # ============================================================================
 # Repair round
@@ -67,10 +68,11 @@ proc upsize_round_drivers {} {
     }
 }
 
-# A round runs only where setup, hold or a limit fails on the routed
-# wires, or where it is asked for (ECO_ROUND=1). The buffers of a round
-# get new wires, and a wire that crosses an attribute stack can be routed
-# round it, so rounds repeat while a limit still fails, up to five.
+# A round runs where setup or a limit fails on the routed wires, hold lies
+# under the routed floor, skew lies over the stage's stop, or where it is
+# asked for (ECO_ROUND=1). The buffers of a round get new wires, and a wire
+# that crosses an attribute stack can be routed round it, so rounds repeat
+# while a limit still fails, up to five.
 set asked [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND)}]
 set fill_patterns [lsort -unique [lmap cell $filler_cells { regsub {_[A-Z]+$} $cell {_*} }]]
 set round 0
@@ -79,8 +81,11 @@ while {1} {
     set hold [sta::worst_slack -min]
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                       + [sta::max_fanout_violation_count]}]
-    puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
-    if {$setup >= 0 && $hold >= 0 && $limits == 0 && !($asked && $round == 0)} break
+    set skew $::clock_skew($skew_clock,$skew_corner)
+    set skewed [expr {$skew > [dict get $skew_stops 11_eco]}]
+    puts [format "ECO: setup %.1f ps, hold %.1f ps (floor %.1f), %d limit violations, skew %.1f ps (stop %.1f)" \
+        $setup $hold $routed_hold_floor $limits $skew [dict get $skew_stops 11_eco]]
+    if {$setup >= 0 && $hold >= $routed_hold_floor && $limits == 0 && !$skewed && !($asked && $round == 0)} break
     if {$round == 5} break
     incr round
     puts "ECO: repair round $round"
@@ -88,11 +93,12 @@ while {1} {
     remove_fillers
     global_route -start_incremental
     upsize_round_drivers
+    if {$skewed} { puts "ECO: [mend_late_branch] clock cells made stronger" }
     repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -skip_last_gasp {*}$repair_failing_paths
     # Only ends under the floor are padded, since padding every end that
     # meets it narrowly took over a thousand buffers for four ends.
-    repair_timing -hold -hold_margin $hold_floor {*}$repair_hold_floor
+    repair_timing -hold -hold_margin $routed_hold_floor {*}$repair_hold_floor
     repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     cap_slvt $slvt_cap
     detailed_placement
@@ -112,6 +118,7 @@ while {1} {
     # is judged on the flow's extraction.
     set spef_dir ""
     read_parasitics
+    report_clock_arrivals 11_eco_round$round 0
 }
 if {$round == 0} {
     puts "ECO: nothing to repair"
@@ -119,5 +126,6 @@ if {$round == 0} {
 save_stage 11_eco
 
 report_clock_arrivals 11_eco
+check_skew 11_eco
 report_corner_slack 11_eco
 report_cells 11_eco

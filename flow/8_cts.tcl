@@ -6,7 +6,6 @@ source flow/stage.tcl
 source flow/closing_procs.tcl
 open_stage $build_dir/7_place.odb
 read_constraints constraints/flow.sdc
-set_wire_rc -clock -layer $clock_wire_layer
 
 # ============================================================================
 # Clock trees
@@ -22,9 +21,24 @@ if {[info exists clock_buffer_distance]} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
+    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_rule_levels {*}$tree_options
 
 report_cts -out_file $report_dir/8_cts_tree.rpt
+
+# Trunks behind the clock gates, which the tree builder leaves at single
+# spacing, get its rule too where they do not span a macro. In run 029 they
+# read 19% more capacitance per um than the root's trunks, which have the
+# rule. Over the banks M6 alone runs horizontally, and trunks that span a
+# bank with double spacing were routed round it (runs/030).
+set rules [[ord::get_db_block] getNonDefaultRules]
+if {[llength $rules] != 1} { stop "the tree made [llength $rules] spacing rules, not one" }
+set rule [[lindex $rules 0] getName]
+foreach net [clock_trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL" && ![spans_macro $net]} {
+        assign_ndr -ndr $rule -net [$net getName]
+    }
+}
+report_clock_rules
 foreach clock $flow_clocks {
     report_clock_root $clock
 }
@@ -38,7 +52,7 @@ foreach clock $flow_clocks {
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $cts_setup_margin}] [get_clocks $flow_clocks]
-estimate_parasitics -placement
+estimate_tree
 report_clock_arrivals 8_cts_tree
 report_corner_slack 8_cts_tree
 
@@ -72,8 +86,9 @@ check_supply
 # Report and save
 # ============================================================================
 
-estimate_parasitics -placement
+estimate_tree
 report_clock_arrivals 8_cts
+check_skew 8_cts
 report_corner_slack 8_cts
 report_cells 8_cts
 report_port_tree $scan_enable_port

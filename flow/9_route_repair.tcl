@@ -41,9 +41,10 @@ if {$round > 1 && [sta::worst_slack -max] >= 0 && $limits == 0} {
     # Hold is judged on the tree stage's estimate, whose clock arrivals the
     # routed block keeps. The global routes read the FF skew 6 to 12 ps
     # above both (runs/028), which took up to 15.9 ps of hold in run 027.
-    set_wire_rc -clock -layer $clock_wire_layer
-    estimate_parasitics -placement
+    estimate_tree
     report_corner_slack ${stage}_tree_estimate
+    report_clock_arrivals ${stage}_tree_estimate 0
+    check_skew 9_grt
     repair_timing -hold -hold_margin $hold_floor {*}$repair_hold_floor
     set before [report_changes $stage hold $before]
     estimate_parasitics -global_routing

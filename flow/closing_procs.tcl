@@ -161,10 +161,9 @@ proc report_cells {name} {
 # ============================================================================
 
 # Latency at every clock pin of registers and macros, with the spread about
-# the mean, at each corner. The sign-off clock check counts registers only,
-# so the macros' pins are reported here beside them, and one that lies more
-# than the skew limit from the registers' mean stops the flow, unless
-# stop_far is 0.
+# the mean, at each corner. The macros' pins are reported beside the
+# registers, and one that lies more than macro_clock_offset from the
+# registers' mean stops the flow, unless stop_far is 0.
 proc report_clock_arrivals {name {stop_far 1}} {
     set channel [open $::report_dir/${name}_clock.rpt w]
     set far {}
@@ -178,10 +177,17 @@ proc report_clock_arrivals {name {stop_far 1}} {
             set corner [$scene name]
             set registers {}
             set macros {}
+            set arrivals {}
+            set latest ""
             foreach pin $pins {
                 with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
                 if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} continue
                 set value [expr {($early + $late) / 2}]
+                lappend arrivals [get_full_name $pin] $value
+                if {$latest eq "" || $value > $latest_value} {
+                    set latest $pin
+                    set latest_value $value
+                }
                 if {[get_property [$pin instance] ref_name] in $::macro_masters} {
                     lappend macros $value
                 } else {
@@ -202,8 +208,11 @@ proc report_clock_arrivals {name {stop_far 1}} {
             }
             puts "Clock: $line"
             puts $channel $line
+            set ::clock_skew($clock,$corner) [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+            set ::latest_sink($clock,$corner) [get_full_name $latest]
+            set ::sink_arrivals($clock,$corner) $arrivals
             foreach value $macros {
-                if {abs($value - $mean) > $::clock_max_skew} {
+                if {abs($value - $mean) > $::macro_clock_offset} {
                     lappend far [format "%s at %s: a macro clock pin %.1f ps from the register mean" \
                         $clock $corner [expr {$value - $mean}]]
                 }
@@ -215,6 +224,236 @@ proc report_clock_arrivals {name {stop_far 1}} {
     report_clock_latency -digits 1 >> $::report_dir/${name}_clock.rpt
     if {[llength $far] && $stop_far} { stop [lindex $far 0] }
     foreach line $far { puts "Clock: $line" }
+}
+
+# ============================================================================
+# Skew stops
+# ============================================================================
+
+# A stage stops when the skew of the limited clock with the macros lies
+# above its stop, which is the limit less the growth that the later stages
+# added on the trial layouts. The arrivals are those of the last
+# report_clock_arrivals. The routed stage hands a miss to the routed-database
+# repair instead (pass 0).
+proc check_skew {stage {stop_over 1}} {
+    if {![dict exists $::skew_stops $stage]} { stop "no skew stop for stage $stage" }
+    set key $::skew_clock,$::skew_corner
+    if {![info exists ::clock_skew($key)]} { stop "no arrivals of $::skew_clock at $::skew_corner for the skew stop" }
+    set stop [dict get $::skew_stops $stage]
+    set line [format "%s %s skew %.1f ps, stop %.1f ps at %s, latest sink %s" $::skew_clock $::skew_corner \
+        $::clock_skew($key) $stop $stage $::latest_sink($key)]
+    if {$::clock_skew($key) <= $stop} {
+        puts "Skew: $line"
+        return 0
+    }
+    if {$stop_over} { stop "skew over its stop: $line" }
+    puts "Skew: over its stop, left to the routed-database repair: $line"
+    return 1
+}
+
+# Clock cells from a sink up to its clock gate or the root buffer, nearest
+# first
+proc clock_branch {pin} {
+    set cells {}
+    set net [get_nets -of_objects [get_pins $pin]]
+    while {[llength $cells] < 16} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        lappend cells $cell
+        if {[get_property $cell is_clock_gate]} break
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} break
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return $cells
+}
+
+# The next stronger cell of the same kind and threshold voltage, or nothing
+proc stronger_clock_cell {master} {
+    if {![regexp {^(BUF|INV|ICG)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive suffix vt]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_$vt\$" $name -> other]} continue
+        if {$other <= $drive} continue
+        if {$best eq "" || $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+# Skew of the limited clock with the macros at its corner, with the latest
+# sink and every sink's arrival kept as report_clock_arrivals keeps them
+proc limited_skew {} {
+    set clock $::skew_clock
+    set corner $::skew_corner
+    set arrivals {}
+    set latest ""
+    set earliest ""
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} continue
+        set value [expr {($early + $late) / 2}]
+        lappend arrivals [get_full_name $pin] $value
+        if {$latest eq "" || $value > $latest_value} {
+            set latest [get_full_name $pin]
+            set latest_value $value
+        }
+        if {$earliest eq "" || $value < $earliest_value} {
+            set earliest $pin
+            set earliest_value $value
+        }
+    }
+    if {$latest eq ""} { stop "no arrivals of $clock at $corner" }
+    set ::latest_sink($clock,$corner) $latest
+    set ::sink_arrivals($clock,$corner) $arrivals
+    set ::clock_skew($clock,$corner) [expr {$latest_value - $earliest_value}]
+    return $::clock_skew($clock,$corner)
+}
+
+# The cells of the latest sink's branch, up to its gate and while every sink
+# below the cell arrives after the mean, are each made stronger one size at a
+# time for as long as the skew falls on the routed wires. A stronger cell
+# also loads its driver more, so each change is timed before it is kept.
+proc mend_late_branch {} {
+    set key $::skew_clock,$::skew_corner
+    set sink $::latest_sink($key)
+    set earliest [dict create]
+    set total 0.0
+    set count 0
+    foreach {pin value} $::sink_arrivals($key) {
+        set total [expr {$total + $value}]
+        incr count
+        foreach cell [clock_branch $pin] {
+            set name [get_full_name $cell]
+            if {![dict exists $earliest $name] || $value < [dict get $earliest $name]} {
+                dict set earliest $name $value
+            }
+        }
+    }
+    set mean [expr {$total / $count}]
+    set skew $::clock_skew($key)
+    set changed 0
+    foreach cell [clock_branch $sink] {
+        set name [get_full_name $cell]
+        if {[dict get $earliest $name] <= $mean} break
+        set master [get_property $cell ref_name]
+        while {[set stronger [stronger_clock_cell $master]] ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+            set trial [limited_skew]
+            if {$trial >= $skew - 0.05} {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                limited_skew
+                break
+            }
+            puts [format "Skew: %s %s made %s, skew %.1f ps from %.1f ps" $name $master $stronger $trial $skew]
+            set skew $trial
+            set master $stronger
+            incr changed
+        }
+        if {[get_property $cell is_clock_gate]} break
+    }
+    return $changed
+}
+
+# Trunks: clock nets that reach no macro and no CLK pin, which registers
+# and clock gates have, so only tree buffers and gate outputs
+proc clock_trunk_nets {} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+                set trunk 0
+                break
+            }
+        }
+        if {$trunk} { lappend trunks $net }
+    }
+    return $trunks
+}
+
+# Estimated length in um of each trunk net, from the tree's estimate with
+# clock wires at 1 fF/um. The wire values are set again afterwards.
+proc trunk_estimates {} {
+    set_wire_rc -clock -resistance 1 -capacitance 1
+    estimate_tree
+    set lengths [dict create]
+    set scene [sta::cmd_scene]
+    foreach net [clock_trunk_nets] {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {![llength $sta_net]} continue
+        dict set lengths [$net getName] [expr {1e15 * [$sta_net wire_capacitance $scene max]}]
+    }
+    apply_wire_rc
+    return $lengths
+}
+
+# Global-route length in um of each net of a segments file
+proc route_lengths {file} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set lengths [dict create]
+    set channel [open $file r]
+    set net ""
+    while {[gets $channel line] >= 0} {
+        set words [split [string trim $line]]
+        if {[llength $words] == 1 && $words ni {( )}} {
+            set net [string map {\\ ""} [lindex $words 0]]
+            dict set lengths $net 0.0
+        } elseif {[llength $words] == 6} {
+            lassign $words x1 y1 layer1 x2 y2 layer2
+            if {$layer1 eq $layer2} {
+                dict set lengths $net [expr {[dict get $lengths $net] + double(abs($x1 - $x2) + abs($y1 - $y2)) / $dbu}]
+            }
+        } elseif {$words ni {( )}} {
+            close $channel
+            stop "$file: unparsed line '$line'"
+        }
+    }
+    close $channel
+    return $lengths
+}
+
+# Trunk nets whose global route runs longer than the factor times their
+# estimate, and by more than the excess in um, longest first
+proc detoured_trunks {estimates routes factor excess} {
+    set found {}
+    dict for {name estimate} $estimates {
+        if {![dict exists $routes $name]} { stop "trunk net $name has no global route" }
+        set routed [dict get $routes $name]
+        if {$routed > $factor * $estimate && $routed > $estimate + $excess} {
+            lappend found [list $name $routed $estimate]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $found]
+}
+
+# Whether the box of a net's pins overlaps a macro
+proc spans_macro {net} {
+    set box [$net getTermBBox]
+    foreach inst [macro_insts] {
+        set macro [$inst getBBox]
+        if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] &&
+            [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Trunk nets on a spacing rule, and those without
+proc report_clock_rules {} {
+    set ruled 0
+    set plain 0
+    foreach net [clock_trunk_nets] {
+        if {[$net getNonDefaultRule] eq "NULL"} { incr plain } else { incr ruled }
+    }
+    puts "Clock: $ruled trunk nets on a spacing rule, $plain without"
 }
 
 # Where a clock enters and where the first two levels of its tree stand

@@ -18,6 +18,12 @@ set channel [open $build_dir/eco_patch_nets.txt r]
 set patch [split [string trim [read $channel]] \n]
 close $channel
 
+# The base's clock wires stay as they are, so that a metal-only change
+# cannot move the tree's arrivals.
+foreach name $patch {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} { stop "the ECO would route the clock net $name again" }
+}
+
 # A net that an earlier pass freed still has its base wires here
 foreach name $patch {
     set wire [[$block findNet $name] getWire]
@@ -90,6 +96,11 @@ if {$count > 0} {
         foreach source $sources {
             if {![regexp {^net:(.+)$} $source -> name]} continue
             if {$name ni $patch && $name ni $freed} { lappend freed $name }
+        }
+    }
+    foreach name $freed {
+        if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+            stop "router markers against the clock net $name, whose wires the ECO keeps"
         }
     }
     if {[llength $freed]} {

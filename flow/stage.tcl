@@ -6,11 +6,13 @@ source build/tech/setup.tcl
 source flow/settings.tcl
 source flow/spare_cells.tcl
 
-# Repair options beyond OpenROAD's come from the tool's hook (LAYOUT_OPTIONS),
-# and are empty where none is named.
+# Repair options and estimates beyond OpenROAD's come from the tool's hook
+# (LAYOUT_OPTIONS). Where none is named, the options are empty and the
+# tree's estimate is OpenROAD's own from placement.
 set repair_case_ports    {}
 set repair_failing_paths {}
 set repair_hold_floor    {}
+proc estimate_tree {} { estimate_parasitics -placement }
 proc wiring_faults {} { stop "no check of the routed wiring is named for this tool" }
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
     source $::env(LAYOUT_OPTIONS)
@@ -40,7 +42,8 @@ proc apply_wire_rc {} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
     set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
-    set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+    lassign $::clock_wire_fit resistance capacitance ratio
+    set_wire_rc -clock -resistance [expr {$resistance * $ratio}] -capacitance [expr {$capacitance * $ratio}]
 }
 
 proc open_stage {database} {

@@ -79,8 +79,7 @@ if {$margin_on} {
 set estimate $parasitics
 switch -- $parasitics {
     placement {
-        set_wire_rc -clock -layer $clock_wire_layer
-        estimate_parasitics -placement
+        estimate_tree
     }
     global_routing {
         # Segments saved beside a database replace the routes it holds.

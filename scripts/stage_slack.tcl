@@ -60,12 +60,11 @@ if {$spef ne ""} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
     set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-    if {$slack_stage eq "cts"} {
-        set_wire_rc -clock -layer $clock_wire_layer
-    } else {
-        set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
-    }
-    estimate_parasitics -placement
+    lassign $clock_wire_fit resistance capacitance ratio
+    set_wire_rc -clock -resistance [expr {$resistance * $ratio}] -capacitance [expr {$capacitance * $ratio}]
+    proc estimate_tree {} { estimate_parasitics -placement }
+    if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} { source $::env(LAYOUT_OPTIONS) }
+    estimate_tree
 }
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks $flow_clocks]
 puts [format "stage slack: %s, %s, setup uncertainty %s ps, core period %s ps" $slack_stage \
