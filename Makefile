@@ -446,6 +446,7 @@ include flow/scan.mk
 # ============================================================================
 
 include flow/signoff.mk
+include trial_top/trial_top.mk
 
 # Landing checks: bench, mutants, flow through placement, equivalence, early
 # sign-off, floorplan and scan targets

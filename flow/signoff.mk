@@ -17,6 +17,7 @@ FINAL_DB        := $(FLOW_DIR)/final.odb
 FINAL_DEF       := $(FLOW_DIR)/final.def
 FINAL_SPEF      := $(FLOW_DIR)/final.spef
 RC_SPEF         := $(CHECKS_DIR)/rc/final.spef
+CLOCK_ESTIMATE  := $(CHECKS_DIR)/rc/clock_estimate.spef
 
 CLOCK_TREE      = PNR_RUN="$(PNR_RUN)" scripts/clock_tree.sh --db $(FINAL_DB) \
                   --parasitics $(BUILD)/signoff/$(GRADE_NAME)/parasitics --corners "ss tt ff" --modes "$(VIEW_MODES)"
@@ -24,13 +25,13 @@ RESET_CHECK     := SIM_RUN="$(SIM_RUN)" scripts/reset_four_state.sh$(if $(ECO), 
 UTILIZATION     := $(PYTHON) scripts/utilization.py
 SLVT_SHARE      := $(PYTHON) scripts/slvt_share.py
 RC_SETTINGS     := --settings flow/settings.tcl$(if $(DERIVATIVE), --settings $(DERIVATIVE_SETTINGS))
-RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF)
+RC_CORRELATION  := $(PYTHON) scripts/rc_correlation.py $(FINAL_DEF) $(RC_SPEF) --clock-estimate $(CLOCK_ESTIMATE)
 SLACK_CORRELATION := $(PYTHON) scripts/slack_correlation.py
 VIEWS_READBACK  := $(OPENROAD_RUN) scripts/views_readback.tcl
 
 .PHONY: signoff signoff-grade signoff-run own-checks own-checks-fail reset-four-state reset-four-state-fail \
         clock-tree clock-tree-fail slvt-share slvt-share-fail utilization utilization-fail \
-        rc-extract rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
+        rc-extract rc-clock-estimate rc-correlation rc-fit rc-correlation-fail slack-correlation slack-correlation-fail \
         stage-slack route-detours exception-endpoints views-readback views-readback-fail views-model-fail \
         views-xor-fail views-equiv-fail drop-maps \
         grade-check grade-check-fail grade-summary-fail endpoint-check-fail \
@@ -162,24 +163,40 @@ rc-extract:
 	RC_DEF=$(FINAL_DEF) RC_SPEF=$(RC_SPEF) $(OPENROAD_RUN) scripts/rc_extract.tcl \
 	    2>&1 | tee $(CHECKS_DIR)/rc/extract.log
 
-rc-correlation: rc-extract
+# Each clock net's estimated length, from the estimate that the tree stage
+# makes, for the clock rows
+rc-clock-estimate:
+	@mkdir -p $(CHECKS_DIR)/rc
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(CLOCK_ESTIMATE) $(PNR_RUN) scripts/clock_estimate.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/rc/clock_estimate.log
+
+rc-correlation: rc-extract rc-clock-estimate
 	$(RC_CORRELATION) $(RC_SETTINGS)
 
-# Fitted values for the layer_rc block of the settings. RC_FIT_UPDATE names a
-# settings file whose generated block takes them, RC_FIT_SOURCE the run and
-# commit of the layout (a derivative's own fit: doc/flow.rst, section 7).
+# Fitted values for the layer_rc block of the settings, or with RC_FIT_CLOCK=1
+# for the clock_wire_fit block. RC_FIT_UPDATE names a settings file whose
+# generated block takes them, RC_FIT_SOURCE the run and commit of the layout
+# (a derivative's own fit: doc/flow.rst, section 7).
 RC_FIT_UPDATE ?=
 RC_FIT_SOURCE ?=
-rc-fit: rc-extract
-	$(RC_CORRELATION) $(RC_SETTINGS) --fit$(if $(RC_FIT_UPDATE), --update $(RC_FIT_UPDATE) --source "$(RC_FIT_SOURCE)")
+RC_FIT_CLOCK  ?=
+rc-fit: rc-extract rc-clock-estimate
+	$(RC_CORRELATION) $(RC_SETTINGS) $(if $(RC_FIT_CLOCK),--fit-clock,--fit)$(if $(RC_FIT_UPDATE), \
+	    --update $(RC_FIT_UPDATE) --source "$(RC_FIT_SOURCE)")
 
-rc-correlation-fail: rc-extract
+# A layer's C far from extraction, and the clock wires' C twice the routed
+rc-correlation-fail: rc-extract rc-clock-estimate
 	if $(RC_CORRELATION) --settings tests/cases/rc_correlation_bad_settings.tcl \
 	    > $(CHECKS_DIR)/rc_bad.log 2>&1; then \
 	    echo "rc-correlation-fail: the bad input passed" >&2; exit 1; fi
 	cat $(CHECKS_DIR)/rc_bad.log
 	grep -q '^RC CORRELATION FAIL: over 10%: .*M4 C +' $(CHECKS_DIR)/rc_bad.log
-	@echo "rc-correlation-fail: the bad input failed as expected"
+	if $(RC_CORRELATION) --settings tests/cases/rc_correlation_bad_clock_settings.tcl \
+	    > $(CHECKS_DIR)/rc_bad_clock.log 2>&1; then \
+	    echo "rc-correlation-fail: the bad clock input passed" >&2; exit 1; fi
+	grep -E '^(clock |RC CORRELATION)' $(CHECKS_DIR)/rc_bad_clock.log
+	grep -q '^RC CORRELATION FAIL: over 10%: .*clock C +' $(CHECKS_DIR)/rc_bad_clock.log
+	@echo "rc-correlation-fail: the bad inputs failed as expected"
 
 # ============================================================================
 # Slack correlation
@@ -241,9 +258,10 @@ stage-table:
 stage-table-fail:
 	rm -rf $(STAGE_TABLE_BAD)
 	mkdir -p $(STAGE_TABLE_BAD)
-	cd $(STAGE_TABLE_BUILD) && find . -path ./signoff_checks -prune -o \( -path '*flow/reports/*' \
-	    \( -name '*_slack.rpt' -o -name '*_setup.rpt' -o -name 1_synth_estimate.rpt \) \
-	    -o -path '*flow/logs/*.log' -o -path './signoff/*/report.json' \) -print \
+	cd $(STAGE_TABLE_BUILD) && find . -path ./signoff_checks/stage_table_bad -prune -o \( -path '*flow/reports/*' \
+	    \( -name '*_slack.rpt' -o -name '*_setup.rpt' -o -name '*_clock.rpt' -o -name 1_synth_estimate.rpt \) \
+	    -o -path '*flow/logs/*.log' -o -path './signoff/*/report.json' \
+	    -o -path '*signoff_checks/clock_tree/ss_func.rpt' \) -print \
 	    | xargs cp --parents -t $(abspath $(STAGE_TABLE_BAD))
 	cp tests/cases/stage_table_slack.rpt $(STAGE_TABLE_BAD)/p4/flow/reports/9_grt_slack.rpt
 	if $(STAGE_TABLE) --build $(STAGE_TABLE_BAD) > $(STAGE_TABLE_DIR)/stage_table_bad.log 2>&1; then \
@@ -252,6 +270,23 @@ stage-table-fail:
 	grep -q '^STAGE TABLE FAIL: .*/p4/flow/reports/9_grt_slack.rpt:2: unparsed line$$' \
 	    $(STAGE_TABLE_DIR)/stage_table_bad.log
 	@echo "stage-table-fail: the bad input failed as expected"
+
+# The tree stage's skew stop on its saved database, and with the stops of a
+# case file set far below the tree's skew
+SKEW_STOP_BAD := $(BUILD)/signoff_checks/skew_stop_bad.log
+.PHONY: skew-stop skew-stop-fail
+skew-stop:
+	FLOW_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) scripts/skew_stop.tcl 2>&1 | tee $(BASE_FLOW_DIR)/skew_stop.log
+	grep -q '^SKEW STOP PASS: 8_cts$$' $(BASE_FLOW_DIR)/skew_stop.log
+
+skew-stop-fail:
+	@mkdir -p $(dir $(SKEW_STOP_BAD))
+	if FLOW_DIR=$(BASE_FLOW_DIR) SKEW_CASE=tests/cases/skew_stops_low.tcl $(PNR_RUN) scripts/skew_stop.tcl \
+	    > $(SKEW_STOP_BAD) 2>&1; then \
+	    echo "skew-stop-fail: the low stops passed" >&2; exit 1; fi
+	grep -E '^(Skew|STOP)' $(SKEW_STOP_BAD)
+	grep -q '^STOP: skew over its stop: core_clk ss skew [0-9.]* ps, stop 5.0 ps at 8_cts' $(SKEW_STOP_BAD)
+	@echo "skew-stop-fail: the bad input failed as expected"
 
 # The saved global routes timed again in a fresh session against a copy of
 # the stage's reports whose SS setup figure was changed

@@ -191,6 +191,30 @@ def read_signoff(path):
     return result, report.get("verdict", "no verdict")
 
 
+def read_clock_skew(path):
+    """Skew of core_clk with the macros at SS, of a report_clock_arrivals report"""
+    for line_number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.startswith(f"{CLOCK} {SETUP_CORNER} "):
+            continue
+        match = re.match(rf"^{CLOCK}\s+{SETUP_CORNER}\s+registers\s+\d+\s+mean\s+\S+\s+min\s+\S+\s+max\s+\S+"
+                         rf"\s+skew\s+(\S+)(?:\s+macros\s+\d+\s+min\s+\S+\s+max\s+\S+\s+all skew\s+(\S+))?\s*$", line)
+        if not match:
+            raise TableError(f"{path}:{line_number}: unparsed line")
+        return number(match.group(2) or match.group(1), path, line_number)
+    raise TableError(f"{path}: no line for {CLOCK} at {SETUP_CORNER}")
+
+
+def read_check_skew(path):
+    """Skew of core_clk at SS in the functional mode, of the project's clock-tree check"""
+    for line_number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if words[:3] == [CLOCK, SETUP_CORNER, "func"]:
+            if len(words) < 9:
+                raise TableError(f"{path}:{line_number}: unparsed line")
+            return number(words[8], path, line_number)
+    raise TableError(f"{path}: no line for {CLOCK} at {SETUP_CORNER} in func")
+
+
 def log_lines(path, prefix):
     return [line for line in read_text(path).splitlines() if line.startswith(prefix)]
 
@@ -211,18 +235,22 @@ class Cell:
 
 
 class Row:
-    def __init__(self, stage, source, margin, setup, hold):
+    def __init__(self, stage, source, margin, setup, hold, skew=None):
         self.stage = stage
         self.source = source
         self.margin = margin
         self.setup = setup
         self.hold = hold
+        self.skew = skew or Cell(note="not reported")
 
 
-def corner_row(flow_dir, stage, name, margin, expected):
+def corner_row(flow_dir, stage, name, margin, expected, clock=None):
     setup, hold = read_corner_slack(os.path.join(flow_dir, f"reports/{name}_slack.rpt"))
     check_uncertainty(os.path.join(flow_dir, f"reports/{name}_setup.rpt"), expected)
-    return Row(stage, f"{name}_slack.rpt", margin, Cell(setup), Cell(hold))
+    skew = None
+    if clock:
+        skew = Cell(read_clock_skew(os.path.join(flow_dir, f"reports/{clock}_clock.rpt")))
+    return Row(stage, f"{name}_slack.rpt", margin, Cell(setup), Cell(hold), skew)
 
 
 def base_rows(flow_dir, margins):
@@ -238,28 +266,38 @@ def base_rows(flow_dir, margins):
     rows.append(Row("Placement, after repair", "7_place.log",
                     f"{margins['place_setup_margin']:.0f} (repair)", Cell(placed), Cell(note="not timed")))
 
-    for stage, name, margin in (("Clock tree, before repair", "8_cts_tree", cts),
-                                ("Clock tree, after repair", "8_cts", cts),
-                                ("Global routes, before repair", "9_grt_routed", 0),
-                                ("Global routes, round 1 on the tree's estimate", "9_grt_round1_tree_estimate", 0),
-                                ("Global routes, after round 1", "9_grt_round1", 0),
-                                ("Global routes, after repair", "9_grt", 0),
-                                ("Detailed routing", "10_route", 0)):
-        rows.append(corner_row(flow_dir, stage, name, f"{margin:.0f}", plain + margin))
+    for stage, name, margin, clock in (
+            ("Clock tree, before repair", "8_cts_tree", cts, "8_cts_tree"),
+            ("Clock tree, after repair", "8_cts", cts, "8_cts"),
+            ("Global routes, before repair", "9_grt_routed", 0, "9_grt_routed"),
+            ("Global routes, round 1 on the tree's estimate", "9_grt_round1_tree_estimate", 0,
+             "9_grt_round1_tree_estimate"),
+            ("Global routes, after round 1", "9_grt_round1", 0, None)):
+        rows.append(corner_row(flow_dir, stage, name, f"{margin:.0f}", plain + margin, clock))
+    round_log = os.path.join(flow_dir, "logs/9_grt_round2.log")
+    if log_lines(round_log, "Repair: 9_grt_round1 left nothing failing"):
+        rows.append(Row("Global routes, round 2 on the tree's estimate", "9_grt_round2.log, nothing to repair",
+                        "", Cell(note="not run"), Cell(note="not run"), Cell(note="not run")))
+    else:
+        rows.append(corner_row(flow_dir, "Global routes, round 2 on the tree's estimate",
+                               "9_grt_round2_tree_estimate", "0", plain, "9_grt_round2_tree_estimate"))
+    for stage, name, clock in (("Global routes, after repair", "9_grt", "9_grt"),
+                               ("Detailed routing", "10_route", "10_route")):
+        rows.append(corner_row(flow_dir, stage, name, "0", plain, clock))
 
     # ECO stage: the routed wires as it judged them, then its round if one ran
     log = os.path.join(flow_dir, "logs/11_eco.log")
     sources = log_lines(log, "ECO: parasitics from ")
     if not sources:
         raise TableError(f"{log}: no line 'ECO: parasitics from'")
-    row = corner_row(flow_dir, "ECO stage, routed wires", "11_eco_before", "0", plain)
+    row = corner_row(flow_dir, "ECO stage, routed wires", "11_eco_before", "0", plain, "11_eco_before")
     row.source += ", " + sources[0][len("ECO: parasitics from "):]
     rows.append(row)
     if log_lines(log, "ECO: nothing to repair"):
         rows.append(Row("ECO round", "11_eco.log, nothing to repair", "", Cell(note="not run"),
-                        Cell(note="not run")))
+                        Cell(note="not run"), Cell(note="not run")))
     elif len(sources) >= 2:
-        rows.append(corner_row(flow_dir, "ECO round", "11_eco", "0", plain))
+        rows.append(corner_row(flow_dir, "ECO round", "11_eco", "0", plain, "11_eco"))
     else:
         raise TableError(f"{log}: shows neither a repair round nor 'nothing to repair'")
     return rows
@@ -299,9 +337,11 @@ def configuration_rows(build, name, flow, extra_settings, settings):
         rows = eco_rows(flow_dir)
     else:
         rows = base_rows(flow_dir, margins)
-    rows.append(corner_row(flow_dir, "Final", "12_finish", "0", plain))
+    rows.append(corner_row(flow_dir, "Final", "12_finish", "0", plain, "12_finish"))
     (setup, hold), verdict = read_signoff(os.path.join(build, f"signoff/{name}/report.json"))
-    rows.append(Row("Sign-off", f"report.json, {verdict}", "0", setup, hold))
+    checks = os.path.join(build, os.path.dirname(flow), "signoff_checks/clock_tree/ss_func.rpt")
+    rows.append(Row("Sign-off", f"report.json, {verdict}; clock-tree check", "0", setup, hold,
+                    Cell(read_check_skew(checks))))
     return rows
 
 
@@ -309,11 +349,12 @@ def configuration_rows(build, name, flow, extra_settings, settings):
 # Output
 # ============================================================================
 
-HEADER = ("Stage", "Source", "Margin", "Setup at SS", "Hold at FF")
+HEADER = ("Stage", "Source", "Margin", "Setup at SS", "Hold at FF", "Skew at SS")
 
 
 def rst_table(rows):
-    cells = [HEADER] + [(row.stage, row.source, row.margin, row.setup.text(), row.hold.text()) for row in rows]
+    cells = [HEADER] + [(row.stage, row.source, row.margin, row.setup.text(), row.hold.text(),
+                         row.skew.text().lstrip("+")) for row in rows]
     widths = [max(len(line[column]) for line in cells) for column in range(len(HEADER))]
     rule = "  ".join("=" * width for width in widths)
 
@@ -335,12 +376,13 @@ def write_csv(path, tables):
     with open(path, "w", newline="") as channel:
         writer = csv.writer(channel)
         writer.writerow(["configuration", "stage", "source", "margin_ps", "setup_ss_ps", "setup_note",
-                         "hold_ff_ps", "hold_note"])
+                         "hold_ff_ps", "hold_note", "skew_ss_ps", "skew_note"])
         for (name, _, _, _), rows in tables:
             for row in rows:
                 writer.writerow([name, row.stage, row.source, row.margin,
                                  "" if row.setup.value is None else f"{row.setup.value:.1f}", row.setup.note,
-                                 "" if row.hold.value is None else f"{row.hold.value:.1f}", row.hold.note])
+                                 "" if row.hold.value is None else f"{row.hold.value:.1f}", row.hold.note,
+                                 "" if row.skew.value is None else f"{row.skew.value:.1f}", row.skew.note])
 
 
 def update_block(path, lines):
