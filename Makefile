@@ -188,7 +188,7 @@ endef
 # ============================================================================
 
 .PHONY: all tech synth floorplan pdn scan gpl stitch place ci-flow equiv equiv-stitch equiv-place trial-bank trial-edges picture clean
-.PHONY: cts grt route eco finish layout views views-copy views-write views-xor views-equiv pictures picture-routed picture-spares trial-regions
+.PHONY: cts grt route eco finish layout views views-copy views-write views-xor views-equiv pictures picture-routed picture-clock picture-spares trial-regions
 all: place
 
 tech:      $(TECH_STAMP)
@@ -430,6 +430,11 @@ FIGURE_SUFFIX := $(if $(filter $(MAIN_GRADE),$(GRADE)),,_$(GRADE))$(if $(ECO),_$
 picture-routed: $(LAST_STAMP)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/routed$(FIGURE_SUFFIX).png \
 	    $(PICTURE_RUN) flow/picture.tcl
+
+# The routed clock trees alone: their wires, cells and the macros
+picture-clock: $(LAST_STAMP)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/figures/clock$(FIGURE_SUFFIX).png \
+	    $(PICTURE_RUN) flow/clock_picture.tcl
 
 picture-spares: $(LAST_STAMP)
 	$(PYTHON_EXE) scripts/spare_map.py $(FLOW_DIR)/final.def doc/figures/spares$(FIGURE_SUFFIX).png \
