@@ -315,7 +315,7 @@ design-rule limits, a capture mode, shift and capture timing models in the
 views and the derivative named segrel_lir_p4 in its views. The findings
 are numbered on from section 6, and the release run is run 027. None
 called for an RTL change. The 1000 ps base's post-CTS slack correlation,
-which run 027 leaves open, is listed in the release note (section 2.4).
+which run 027 leaves open, is listed in the release note (section 3.4).
 
 7.1 Plan
 --------
@@ -521,4 +521,103 @@ DR-75  No layout stage judges the register     Serious   None in this release: t
        clock-tree check found it, because the
        stages stop only on a macro clock pin
        far from the registers' mean
+=====  ======================================  ========  ====================================  ================================
+
+9 Release 1.7
+=============
+
+Release 1.7 changes the clock nets' routing set-up, gives the tree stage a
+fitted clock estimate, stops each stage on the register skew and keeps a
+hold allowance for flat timing at the top. The findings are numbered on
+from section 8. The trials are run 030 and the release run is run 031.
+None called for an RTL change.
+
+9.1 Plan
+--------
+
+The findings below come from the reading of the hand-off margins plan,
+before any layout was changed.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-76  A skew stop taken from release 1.6's    Serious   The clock routing was settled first,  The stage table's skew column in
+       growth would halt the derivative at               and each stage's stop taken from the  runs/030 and 031; make clock-tree
+       the tree: 18.3 ps grew to 32.7 ps, so             growth after it on that set-up's      on every configuration; make
+       a stop at 30 ps less the growth lay               trial layouts, per grade; the rounds  skew-stop-fail
+       below the builder's 20 ps target, and             on global routes judge it on the
+       the global routes read FF skew 6 to 12            tree's estimate; the builder's
+       ps high                                           target (15 ps) lies below every tree
+                                                         stop
+DR-77  The clock wire estimate had no          Serious   Clock rows in the RC correlation (R   make rc-correlation on every
+       target: the late trunk read 11.4 fF               and C per routed um, routed over      configuration, rc-correlation-
+       against 7.2 fF, and the RC fit left               estimated length) held within 10%;    fail
+       clock nets out                                    the tree stage prices clock trunks
+                                                         from that fit
+DR-78  Padding hold at the tree to the         Serious   Clock routing fixed first; the tree   The 900 ps tree stage at 12 ps in
+       allowance would cost the 900 ps grade             pads to 12 ps and the global routes   run 030 (+24.7 ps setup); hold
+       its setup: 16 ps at the tree took it              to 8 ps, and the ECO stage pads the   buffers of each step in the
+       from +23.6 to +1.3 ps in run 028                  few ends under the routed floor       changes reports
+DR-79  A refit after the margins were set      Serious   In order: routing trials, RC check    runs/030; the RC correlation of
+       would invalidate them: a clock rule               of M2 to M7 on the trial layouts (all every configuration in run 031
+       changes the signal routing on M6, and             within 7.9%, no refit), clock fit,
+       the 900 ps ECO's M7 already read 6.2%             then stops and margins, then the
+                                                         rebuild
+DR-80  ECO 1 can neither pad hold nor mend     Serious   Each base keeps room for its ECO in   The ECO configurations' hold and
+       skew, yet moved skew by up to 1.4 ps              both figures (1.4 ps of skew in the   clock-tree checks in run 031;
+       and hold by 0.1 ps in run 029                     stops, 0.6 ps of hold in the routed   eco-wiring
+                                                         floor); ECO 1's route stops if it
+                                                         would route a clock net again
+DR-81  The floor was judged on an extraction   Minor     The routed floor is the allowance     Hold at FF in every configuration
+       that reads hold high, and the routed              plus the measured offset (up to 1.6   at sign-off
+       round ran only below zero                         ps) plus the ECO's change; the ECO
+                                                         stage runs a round whenever hold is
+                                                         under it
+=====  ======================================  ========  ====================================  ================================
+
+9.2 Release 1.6 reading
+-----------------------
+
+The findings below come from the reading of release 1.6 that opened this
+release.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-82  No stage after the tree judged the      Serious   Every stage from the tree on reports  The stage table's skew column;
+       register skew, so the derivative's                the skew and stops above its stop;    make skew-stop-fail; runs/030
+       32.7 ps was first seen in the release             the ECO stage mends a late branch
+       run                                               on the routed wires
+DR-83  The release note handed the flat-       Serious   The block keeps a 6.8 ps allowance,   Integration notes, section 2.1;
+       timing hold risk to the chip instead              measured by a flat trial, in every    make flat-trial; hold at FF at
+       of keeping the margin: signed-off hold            configuration                         sign-off
+       was +3.6 ps against a 4 to 6 ps flat
+       loss
+DR-84  The release commit's own make signoff   Medium    The release run of 1.7 is one make    runs/031 and the README
+       was not repeated after the pending row            signoff on the release commit, whose
+       was added                                         verdict the README quotes
+=====  ======================================  ========  ====================================  ================================
+
+9.3 Trials
+----------
+
+The findings below come from run 030's trials.
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-85  The tree stage's clock setting did      Serious   The fitted values reach the trunks    tools/README.rst, section 6;
+       nothing: the layout tool prices clock             through the tool's hook; the clock    the clock rows
+       trunks by their routing layers and                rows judge the estimate that the
+       leaf nets by the signal values, and               tree stage makes
+       ignored ``set_wire_rc -clock``
+DR-86  The spacing rule on every trunk sent    Serious   The rule goes only to trunks whose    The global-route stage's log of
+       trunks round the banks of both                    pins span no macro, and global        each trunk that lost its rule;
+       grades, where M6 alone runs                       routing takes it off any trunk        runs/030
+       horizontally (210 um for pins 71 um               routed over 1.3 times its estimate
+       apart)
+DR-87  Making every cell of the late branch    Medium    Each step is timed on the routed      The ECO stage's log; runs/030
+       stronger at once made the derivative's            wires and kept only where the skew
+       skew worse (28.6 to 32.0 ps), since a             falls
+       stronger gate loads its driver
 =====  ======================================  ========  ====================================  ================================

@@ -59,13 +59,14 @@ repair_slew_margin and repair_cap_margin (10%) of each limit in hand for the
 routed wires, and buffers the nets of ports under case analysis, such as
 test_mode, where the tool can (tools/README.rst). Each stage caps the SLVT
 share after its repair. The clock tree stage and every stage from routing
-on stop if a macro clock pin lies more than clock_max_skew from the
-registers' mean arrival. Global routing only reports it, because the
+on stop if a macro clock pin lies more than macro_clock_offset from the
+registers' mean arrival, and every stage from the tree on stops on its
+skew stop (section 1.2). Global routing only reports the macro pins, because the
 global routes read the tree's FF skew about 6 ps above the tree stage and
 the routed block (21.5 ps against 15.3 and 14.9 ps at 1000 ps in run 027).
 The ECO stage reads sign-off's parasitics where ECO_SPEF_DIR names them,
-and runs a repair round only where setup, hold or a limit fails or
-ECO_ROUND=1 is given. Rounds repeat, up to five, while a limit still fails,
+and runs a repair round only where setup or a limit fails, hold lies under
+the routed floor, skew lies over its stop, or ECO_ROUND=1 is given. Rounds repeat, up to five, while a limit still fails,
 because a net between the two sides of an attribute macro stack can be
 routed round the stack (runs/014). Before each round's repair, the driver
 of every net over the transition limit on the routed wires is made an x12
@@ -113,13 +114,17 @@ Repair                    Changes                                      Judged on
 Tree stage, limits        Nets within 10% of a limit                   Placement estimate
 Tree stage, setup         Any cell of the block                        Placement estimate, with
                                                                        the 5 ps stage margin
-Tree stage, hold          Ends under cts_hold_margin (10 ps)           Placement estimate
+Tree stage, hold          Ends under cts_hold_margin (12 ps)           The tree's estimate
 Global routes, limits     Nets within 10% of a limit                   Global routes
 Global routes, setup      Cells of paths under the repair's target     Global routes
-Global routes, hold       Ends under hold_floor (4 ps), to the floor   The tree stage's estimate
+Global routes, hold       Ends under hold_floor (8 ps), to the floor   The tree's estimate
 ECO stage, limits         Drivers and nets over a limit                Routed extraction
 ECO stage, setup          Cells of failing paths                       Routed extraction
-ECO stage, hold           Ends under hold_floor, to the floor          Routed extraction
+ECO stage, hold           Ends under routed_hold_floor (9.0 ps), to    Routed extraction
+                          the floor
+ECO stage, skew           Cells of the latest sink's branch, up to     Routed extraction
+                          its gate, one size stronger while the skew
+                          falls
 ========================  ===========================================  =========================
 
 Design-rule repair keeps its 10% in hand after the tree as the one
@@ -127,19 +132,21 @@ exception to the rule. A net that meets a limit narrowly on the estimate
 can miss it on the routed wires, and the routed rounds mend only a few
 nets at a time (run 026 still had one miss after five rounds).
 
-The tree stage pads hold to 10 ps. The repairs after it judge hold on the
-tree stage's own estimate, whose clock arrivals the routed block keeps,
-because the global routes read the tree's FF skew 6 to 12 ps high, which
-took up to 15.9 ps of hold in run 027 and came back on the routed block.
-They pad only ends under 4 ps. Padding to 22 ps at the tree instead, to
-cover that reading, took the 900 ps grade's tree stage from +23.6 to
-+0.4 ps of setup, and 16 ps to +1.3 ps (runs/028). The hold repair spends
-setup slack down to the stage's target, as a buffer at a register's D pin
-delays its setup paths too. Routing then
-took the 900 ps grade's hold under the floor at six scan paths, and the
-ECO stage's round padded them. The repairs on global routes time setup
-again after their hold buffers are legal, and a second round runs where
-setup or a limit then fails.
+The tree stage pads hold to 12 ps. The repairs on global routes judge hold
+on the tree's own estimate, because the global routes read the tree's FF
+skew 6 to 12 ps high, which took up to 15.9 ps of hold in run 027 and came
+back on the routed block. They pad only ends under 8 ps. Routing took 2.5
+to 9.7 ps of the tree's hold on the trial layouts of run 030, so the ECO
+stage pads the ends under the routed floor: the block's hold allowance for
+flat timing at the top (6.8 ps, integration notes), the flow extraction's
+reading above sign-off (up to 1.6 ps) and the ECO's hold change (up to
+0.6 ps). Padding to 22 ps at the tree instead took the 900 ps grade's tree
+stage from +23.6 to +0.4 ps of setup, and 16 ps to +1.3 ps (runs/028); at
+12 ps it kept +24.7 ps (run 030). The hold repair spends setup slack down
+to the stage's target, as a buffer at a register's D pin delays its setup
+paths too. The repairs on global routes time setup again after their hold
+buffers are legal, and a second round runs where setup or a limit then
+fails.
 
 Setup repair after the tree runs in the tool's failing-path mode, which the
 hook in tools/ names. The tool otherwise sizes every cell of the block
@@ -149,6 +156,65 @@ paths that met, after the figure was taken. Where no such whole-block
 sizing runs, at the tree stage because nothing fails there or under a tool
 that has none, the tree stage's own repair is the last sizing of paths
 that meet, and the figure still sees every cell that the later stages keep.
+
+1.2 Clock tree and clock routing
+--------------------------------
+
+The tree builder gives its spacing rule, double spacing on every layer, to
+the upper half of each tree's levels. The tree stage then gives the same
+rule to every other trunk, the nets behind the clock gates included, whose
+pins do not span a macro. A trunk here is a clock net that reaches neither
+a macro nor a CLK pin, which registers and clock gates have. Leaf nets
+keep single spacing, and so do the nets into the clock gates where the
+builder did not give them its rule. In release 1.6 the trunks behind the
+gates ran through the crowded logic at single spacing, read 19% more
+capacitance per um than the root's trunks, and their branches grew by 10
+to 21 ps after the tree,
+which took the derivative's skew to 32.7 ps (runs/030). Over the banks M6
+alone runs horizontally, and a trunk that crosses a bank with double
+spacing was routed round it. Global routing therefore compares each
+trunk's route with its estimated length, takes the rule off every trunk
+routed more than 1.3 times and 10 um over it, and routes the block again.
+The log lists each such trunk with both lengths.
+
+The tree stage and the hold and skew judged on the tree's estimate price
+clock wires at clock_wire_fit, the R and C per um of the routed clock nets
+times their routed length over the estimate's, fitted by ``make rc-fit
+RC_FIT_CLOCK=1`` and held within 10% by the clock rows of the RC
+correlation. Under the present tool only the trunks follow these values,
+through the hook of tools/ (tools/README.rst, section 6), and the leaf nets
+follow the signal values.
+
+Every stage from the tree on reports core_clk skew with the macros at SS
+on the arrivals that the project's clock-tree check reads, and stops above
+its value in skew_stops: the limit of 30 ps less the growth that the
+stages after it added on each configuration's trial layout up to
+sign-off, and less 1.4 ps for the ECO. The rounds on global routes judge
+it on the tree's estimate. The routed stage hands a skew over its stop to
+the ECO stage, whose round makes the cells of the latest sink's branch,
+from its leaf buffer up to its clock gate and while every sink below the
+cell arrives after the mean, one size stronger, one step at a time, and
+keeps a step only where the skew on the routed wires falls. A stronger
+gate loads its driver, so a change made without that timing can make the
+branch later (run 030). The ECO stage then stops above its own stop. No
+stage retunes the whole tree. The tree builder's own target (15 ps) stays
+below the tree stage's stop, and ``make skew-stop-fail`` shows the tree
+stage's stop failing on stops of 5 ps. The stops of each configuration are
+listed below.
+
+=========  ==============  ==============  ===========================
+Stage      1000 ps (ps)    900 ps (ps)     Derivative (ps)
+=========  ==============  ==============  ===========================
+Tree       19.3            20.9            22.4
+GR rounds  19.3            20.9            22.4
+Routed     28.3            28.3            28.3
+ECO stage  28.3            28.3            28.3
+=========  ==============  ==============  ===========================
+
+ECO 1's route holds every net of the base but its own as fixed wiring,
+and stops if a clock net would be routed again, so that a metal-only
+change cannot move the tree. eco-wiring then checks that every other net
+kept its wiring.
 
 The other targets are listed below.
 
@@ -175,9 +241,14 @@ trial-edges        A derivative's macro row on either long edge, through
                    global routing (section 7.2)
 release-compare    Every configuration against a build of an earlier
                    release (section 7.4), and release-compare-fail
-stage-table        Worst setup and hold slack of every configuration at each
-                   stage, synthesis to sign-off, for the correlation record,
-                   and stage-table-fail
+stage-table        Worst setup and hold slack and skew of every configuration
+                   at each stage, synthesis to sign-off, for the correlation
+                   record, and stage-table-fail
+skew-stop          The tree stage's skew stop on its saved database, and
+                   skew-stop-fail with stops of 5 ps
+flat-trial         Flat hold of the block in a test top against the block
+                   alone and its views (integration notes), and
+                   flat-trial-fail
 mode-endpoints     Timed endpoints of each mode, and the checks that capture
                    alone times, and mode-endpoints-fail
 drv-report         Transition bands, largest loads and fanouts of the final
@@ -330,7 +401,8 @@ Capacitance moves with routing density. Run 003 missed on M5 (-10.8%) and
 M7 (-13.6%) against the fit of run 002, so the values were set from the fits
 of run 002, an unsigned intermediate layout and run 004 together. Each lies
 within the spread of those fits except M4, at 1.870E-01 against a highest fit
-of 1.859E-01. M1 and the signal and clock wire values keep the kit's figures.
+of 1.859E-01. M1 and the signal wire values keep the kit's figures, and
+the clock wire values are fitted to the routed clock nets (section 1.2).
 
 The per-layer values belong to a block's wiring, not to the technology
 alone. The derivative of section 7, whose horizontal wires all run in one
@@ -356,9 +428,12 @@ never refit for one. A new block takes its per-layer values as follows.
    a finding on the template, never a reason to refit the margins for one
    block.
 
-signal_wire_rc, the value that the placement estimate uses, and the clock
-wire values stay the kit's, as in the base's fit. The targets below serve
-the procedure. rc-fit and rc-correlation first extract the final DEF with
+signal_wire_rc, the value that the placement estimate uses, stays the
+kit's, as in the base's fit. A block's clock wire values are fitted the
+same way, from its own routed clock nets, once its clock routing set-up is
+settled and before its skew stops and hold margins are set (``make rc-fit
+RC_FIT_CLOCK=1 RC_FIT_UPDATE=FILE``). The targets below serve the
+procedure. rc-fit and rc-correlation first extract the final DEF with
 OpenRCX and the kit's rules (scripts/rc_extract.tcl), then fit R and C per
 layer by least squares over every signal net (scripts/rc_correlation.py).
 
@@ -367,10 +442,12 @@ Target              Report
 ==================  ==========================================================
 rc-fit              A layer_rc block, written into RC_FIT_UPDATE's generated
                     block when that is given, the length-weighted average
-                    and the fitted via resistance
+                    and the fitted via resistance; with RC_FIT_CLOCK=1 the
+                    clock_wire_fit block instead
 rc-correlation      Length, nets, and R and C fitted, set and their difference
-                    per layer, then RC CORRELATION PASS, or FAIL naming each
-                    layer of M2 to M7 over 10%
+                    per layer, the three clock rows, the clock nets' spread
+                    and worst nets, then RC CORRELATION PASS, or FAIL naming
+                    each layer of M2 to M7 and each clock row over 10%
 slack-correlation   Post-CTS worst setup slack with margin (8_cts_slack.rpt),
                     the signed-off worst setup slack (report.json of a sign-off
                     run), and SLACK CORRELATION PASS, or FAIL on a gap over 25 ps
@@ -416,7 +493,15 @@ scan_chains                     core_clk 8, ring_clk 1       Chains per clock
 scan_keep_patterns              ``u_*sync``, two resets      Flops kept out of chains
 clock_root_buffer               BUFx16f_ASAP7_75t_L          Root buffer
 clock_buffers                   BUFx4, BUFx8, BUFx12f (L)    Tree buffers
-clock_max_skew, clock_max_slew  20 ps, 50 ps                 Tree builder bounds
+clock_max_skew, clock_max_slew  15 ps, 50 ps                 Tree builder bounds
+clock_rule_levels               half                         Builder's spacing rule
+clock_detour_factor, _excess    1.3, 10 um                   Trunk detour that takes
+                                                             the rule off
+macro_clock_offset              20 ps                        Macro clock pin from the
+                                                             register mean
+skew_stops                      per grade (section 1.2)      Skew stop of each stage
+cts_hold_margin, hold_floor,    12, 8, 9.0 ps                Hold at the tree, on
+routed_hold_floor                                            global routes, routed
 clock_cluster_diameter          15 um                        Leaf clusters
 clock_buffer_distance           60 um                        Longest tree-cell span
 repair_slew_margin,             10%, 10%                     Share of each limit kept

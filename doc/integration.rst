@@ -92,7 +92,7 @@ on the west edge (y 20.124 um). The tree of each is built inside the block,
 ring_clk's separately because it is asynchronous to core_clk. The mean
 arrival of each clock at the block's registers, counted from its pin, is
 listed below for each grade's released (ECO'd) layout, from ``make
-clock-tree`` in the release run of 1.6 (run 029) with each layout's
+clock-tree`` in the release run of 1.7 (run 031) with each layout's
 parasitics, as the mean of the early and late arrivals under the 5%
 derate. TT lies between SS and FF, and the Liberty views give it for each
 path. The bases read the same within 0.5 ps.
@@ -102,8 +102,8 @@ Clock      Grade    SS      FF      Sinks
 =========  =======  ======  ======  =====================================
 core_clk   1000 ps  197.7   115.7   5,071 registers and the 10 macros
 ring_clk   1000 ps  157.0   94.3    154 registers
-core_clk   900 ps   252.7   149.9   5,071 registers and the 10 macros
-ring_clk   900 ps   211.2   125.2   154 registers
+core_clk   900 ps   253.1   150.0   5,071 registers and the 10 macros
+ring_clk   900 ps   211.3   125.3   154 registers
 =========  =======  ======  ======  =====================================
 
 The figures are in ps. A chip-level tree that balances the block against
@@ -129,6 +129,54 @@ All, in shift      both        4 ns each way at 10 ns
 The parser must present desc_valid and the descriptor fields for one cycle
 each, with no back-pressure. The forwarding block samples the result
 exactly 11 core cycles after the descriptor.
+
+2.1 Hold allowance for flat timing
+----------------------------------
+
+The block keeps 6.8 ps of hold at FF, in every mode and every
+configuration, the ECOs included, so that a chip that times it flat still
+meets hold inside it and at its pins. The chip cannot pad inside the block,
+so the margin is the block's. The allowance is the largest loss that a flat
+trial measured (``make flat-trial``, runs/030), which lies above the 6 ps
+that the plan set as the least. The trial's top brings each clock to the
+block's clock pin through a root buffer and a branch buffer of its own, and
+clocks registers that stand for the parser and the forwarding block from
+the same root, each wired straight to its pin. It timed the released
+layouts' routed netlists with their sign-off SPEF at FF, one mode and one
+corner a session. The figures are the worst hold slack in ps.
+
+=============  ====================  ====================  =================
+Configuration  Internal hold, alone  Boundary hold, view   Largest loss at
+               / flat                / flat                one pin
+=============  ====================  ====================  =================
+1000 ps        7.58 / 7.59           25.53 / 20.99         12.82
+900 ps         7.37 / 7.37           25.96 / 22.49         7.77
+Derivative     8.65 / 8.65           23.46 / 16.72         11.24
+=============  ====================  ====================  =================
+
+Inside the block flat timing read the same hold as the block alone, to
+0.01 ps on the worst 20 ends, because the top's part of the clock paths
+cancels in the common-point credit. The block's outputs read up to 6.74 ps
+less hold flat than against the hand-off view (the derivative), and its
+inputs about 4 ps more. Single output pins lost up to 12.82 ps, on pins
+that kept 27 ps or more. Read into the top, the SPEF's port nets lose
+their wire resistance (the timer warns for every port net), so the
+block's first clock buffer sees the top buffer's edge directly and the
+block's clock arrives about 4.3 ps earlier than the view assumes. The
+top's clock buffers also drive a faster edge (about 10 ps at FF) than the
+views' driving cell (17 ps). The trial on release 1.6's layouts read the
+same pattern (6.62 ps on the derivative's outputs).
+
+A chip should time the block as follows.
+
+1. Time hold flat at FF with the block's netlist and the SPEF of that
+   corner, one corner a session, and join the block's clock port nets with
+   resistance, or keep the 6.8 ps margin on the boundary paths.
+2. Against the timing views, keep at least 6.8 ps of hold on paths into
+   the block's inputs and from its outputs, since a flat reading of the
+   outputs can lie that much lower.
+3. Drive the block's clock pins with an edge of 10 to 17 ps at FF, within
+   the range that the trial and the views cover.
 
 
 3 Resets
@@ -243,18 +291,18 @@ The drop of the chip's grid up to the block's straps and the drop inside
 the block add, so the chip's share is the 2% less the block's. The
 sign-off analyses the static drop at TT, 0.7 V, at the workload's power,
 so the budget there is 14.0 mV. The block's figures below are the
-sign-off's of the release run of 1.6 (run 029) on VDD, the worse rail in
+sign-off's of the release run of 1.7 (run 031) on VDD, the worse rail in
 every configuration, and each ECO reads the same as its base.
 
 ==================================  ================  ================  ================
 Share of the drop on VDD            1000 ps grade     900 ps grade      Derivative
 ==================================  ================  ================  ================
 Budget at TT, 0.7 V                 14.0 mV (2.0%)    14.0 mV (2.0%)    14.0 mV (2.0%)
-Block at TT                         6.23 mV (0.89%)   6.66 mV (0.95%)   7.16 mV (1.02%)
-Chip grid up to the straps at TT    7.77 mV (1.11%)   7.34 mV (1.05%)   6.84 mV (0.98%)
+Block at TT                         6.23 mV (0.89%)   6.94 mV (0.99%)   7.16 mV (1.02%)
+Chip grid up to the straps at TT    7.77 mV (1.11%)   7.06 mV (1.01%)   6.84 mV (0.98%)
 Budget at SS, 0.63 V                12.6 mV (2.0%)    12.6 mV (2.0%)    12.6 mV (2.0%)
-Block at SS                         5.61 mV (0.89%)   5.99 mV (0.95%)   6.45 mV (1.02%)
-Chip grid up to the straps at SS    6.99 mV (1.11%)   6.61 mV (1.05%)   6.15 mV (0.98%)
+Block at SS                         5.61 mV (0.89%)   6.24 mV (0.99%)   6.45 mV (1.02%)
+Chip grid up to the straps at SS    6.99 mV (1.11%)   6.36 mV (1.01%)   6.15 mV (0.98%)
 ==================================  ================  ================  ================
 
 At the SS timing corner the shares are the same percentages of the lower
@@ -602,14 +650,14 @@ low.
 
 The mean clock arrivals of section 2 on the derivative's routed layout
 are listed below in ps, from ``make DERIVATIVE=p4 clock-tree`` in the
-release run of 1.6 (run 029) as in section 2. The Liberty views carry them
+release run of 1.7 (run 031) as in section 2. The Liberty views carry them
 in their timing arcs.
 
 =========  ======  ======  =====================================
 Clock      SS      FF      Sinks
 =========  ======  ======  =====================================
-core_clk   255.9   154.0   4,301 registers and the 12 macros
-ring_clk   271.2   166.5   154 registers
+core_clk   248.5   149.1   4,301 registers and the 12 macros
+ring_clk   262.6   161.4   154 registers
 =========  ======  ======  =====================================
 
 8.4 Views
@@ -677,7 +725,7 @@ views/eco1/ and on a copy of views/p4/ renamed back to segrel_lir.
 9 Layouts
 =========
 
-The 1000 ps base of release 1.6 (run 029), on which ECO 1 is made, is shown
+The 1000 ps base of release 1.7 (run 031), on which ECO 1 is made, is shown
 below, with the ten macros (blue) in the core and the cells (grey) around
 them.
 
@@ -693,8 +741,8 @@ repeaters).
    :width: 720
    :alt: Spare cells of the 1000 ps grade with ECO 1
 
-The 900 ps grade's layout and its spares with ECO 1 (26 in use, 20 gates
-and 6 repeaters) follow.
+The 900 ps grade's layout and its spares with ECO 1 (21 in use, 20 gates
+and 1 repeater) follow.
 
 .. image:: figures/routed_900ps.png
    :width: 720
@@ -704,14 +752,31 @@ and 6 repeaters) follow.
    :width: 720
    :alt: Spare cells of the 900 ps grade with ECO 1
 
-The four-profile derivative's routed layout (run 029) has its twelve macros
+The four-profile derivative's routed layout (run 031) has its twelve macros
 in one row along the south edge and the logic in the band above them. Its
 spare cells follow.
 
 .. image:: figures/routed_p4.png
    :width: 720
-   :alt: Routed layout of segrel_lir_p4, run 029
+   :alt: Routed layout of segrel_lir_p4, run 031
 
 .. image:: figures/spares_p4.png
    :width: 720
    :alt: Spare cells of segrel_lir_p4
+
+The routed clock trees follow: their wires in the layer colours, the tree's
+cells and the macros, for the 1000 ps base, the 900 ps grade and the
+derivative (run 031). The trunks run on M4 to M7 with the tree's double
+spacing where their pins span no macro (flow document, section 1.2).
+
+.. image:: figures/clock.png
+   :width: 720
+   :alt: Routed clock trees of segrel_lir, 1000 ps grade
+
+.. image:: figures/clock_900ps.png
+   :width: 720
+   :alt: Routed clock trees of segrel_lir, 900 ps grade
+
+.. image:: figures/clock_p4.png
+   :width: 720
+   :alt: Routed clock trees of segrel_lir_p4

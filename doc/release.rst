@@ -6,10 +6,12 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.6 lays out every configuration of release 1.5 again, from the
-same frozen RTL and ECO 1's patches, with a flow that repairs only what
-fails once the clock tree stands, so that the post-CTS figure sees every
-cell that the routed block keeps. It is described first. Release 1.5,
+Release 1.7 lays out every configuration of release 1.6 again, from the
+same frozen RTL and ECO 1's patches, with the clock trunks' routing set-up
+fixed at the cause of the skew that grew after the tree, the register skew
+judged at every stage, and a hold allowance kept for flat timing at the
+top. It is described first. Release 1.6, which repaired only what fails
+once the clock tree stands, release 1.5,
 which set the design-rule limits and added the capture mode, release 1.4,
 which added the four-profile derivative segrel_lir_p4, release 1.3, which
 gave both speed grades one pin plan, spare cells and ECO 1, release 1.2,
@@ -17,10 +19,138 @@ which added the 900 ps grade, release 1.1, which corrected the hand-off and
 the template of release 1.0, and release 1.0 follow as they were issued.
 
 
-1 Release 1.6
+1 Release 1.7
 =============
 
-1.1 Changes from 1.5
+1.1 Changes from 1.6
+--------------------
+
+The function, the clocks and their periods, the port budgets, the design-
+rule limits, the outlines, the pin plans, the stage margins and the
+synthesized netlists are those of release 1.6. The changes of the release
+are listed below.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+Spacing rule on the clock    The trunks behind the clock gates ran at single
+trunks (flow document,       spacing through the crowded logic, read 19% more
+section 1.2)                 capacitance per um than the root's trunks, and
+                             grew their branches by 10 to 21 ps after the
+                             tree. Every trunk whose pins span no macro now
+                             has the tree's double-spacing rule, and global
+                             routing takes it off a trunk that it routes
+                             more than 1.3 times its estimate.
+Clock wire estimate          The tree stage's clock setting was ignored by
+                             the tool and missed the routed clock nets by up
+                             to 23.5%. The tree stage prices clock trunks at
+                             values fitted to the routed clock nets, and the
+                             RC correlation holds them within 10%.
+Skew stops                   Every stage from the tree on reports and stops
+                             on core_clk skew with the macros, and the ECO
+                             stage mends a late branch on the routed wires.
+Hold allowance               The block keeps 6.8 ps of hold at FF for flat
+                             timing at the top, measured by a flat trial. The
+                             tree pads to 12 ps, the global routes to 8 ps
+                             and the ECO stage to 9.0 ps.
+ECO 1                        Made again on each new base, metal-only; its
+                             route stops if it would route a clock net again.
+Records                      Clock rows in the RC correlation, skew in the
+                             stage table, the flat trial, and runs 030 and
+                             031.
+===========================  ==================================================
+
+Every mask set changes, because the clock trunks' spacing, the tree's
+estimate and the hold padding change the placement and routing of every
+configuration, and ECO 1 is made again on each new base. A chip that took
+the views of release 1.6 must take the GDS, netlist and SPEF of each
+configuration again, its Liberty views, whose arcs follow the new
+layouts and clock arrivals, and its SDC views. The LEF abstracts keep their
+outlines, pins and obstructions, and the names are those of release 1.6.
+It must also time hold as integration notes section 2.1 says.
+
+1.2 Runs
+--------
+
+The runs of the release are listed below.
+
+=====  ==================================================================
+Run    Step
+=====  ==================================================================
+030    Cause of the late trunk and of the branch growth, eight clock
+       routing trials from release 1.6's placed databases, the clock fit,
+       the flat hold trial, and the settled layouts of all five
+       configurations timed by sign-off, which set the stops and margins.
+031    Release run from a clean clone: all five configurations signed off
+       with no project check pending, the release comparison with 1.6.
+=====  ==================================================================
+
+1.3 Sign-off
+------------
+
+The release run (run 031, runs/031_release_1_7.rst) started from a clean
+clone of commit 492d5dd with an empty build folder and the locked limits
+present. ``make signoff SIGNOFF_FLAGS=--record`` built and signed off both
+grades' bases, each ECO on its base and the derivative last, ran each
+configuration's project checks, records and the read-back of its views,
+renewed runs/signoff.csv and wrote the stage table, in 108 minutes. It
+ended MAKE SIGNOFF PASS for all five configurations, with nothing in
+``signoff/pending``. ``signoff run ... --release`` then ran each
+configuration again under the release bars. Their verdict lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_p4: 31 passed; not applicable: frozen, antenna, levels
+
+The synthesized netlists of all five configurations equal those of
+release 1.6, and every final DEF and final netlist differs (make
+release-compare, run 031). The main figures of the released layouts are in
+the README's targets table and in run 031's record: setup +40.2 ps
+(1000 ps ECO), +30.9 ps (900 ps ECO) and +32.2 ps (derivative) at SS in
+func, hold +7.6, +7.1 and +8.7 ps at FF, core_clk skew with the macros
+25.5, 28.9 and 27.0 ps at SS, no data pin over 150 ps and no clock pin over
+60 ps in any mode or corner, static IR drop 0.89%, 0.99% and 1.02%, and
+power 56.9, 60.6 and 58.1 mW at the workload. The post-CTS figure lies
+-8.7, -6.2 and -14.4 ps from sign-off.
+
+1.4 Open items
+--------------
+
+Nothing stands in ``signoff/pending``. The items below are listed open.
+
+* The 900 ps grade's skew is 28.5 ps at SS (28.9 ps with ECO 1), within
+  1.1 ps of the limit, and its ECO stage made three clock cells stronger
+  to bring it there. The grades' skew rose by 1.9 to 2.7 ps against
+  release 1.6, while the derivative's fell by 5.7 ps.
+* The trunks that span a macro keep single spacing, and global routing took
+  the rule off 1, 3 and 11 more that it had routed round a crowded region.
+  Global routing ends with 121 gcell edges over capacity on the
+  derivative (26 in release 1.6), mostly on M4 and M2, which detailed
+  routing clears.
+* The derivative's signed-off setup fell from +50.7 to +32.2 ps, and shift
+  and capture at 1000 ps from +137.4 to +75.8 ps.
+* The flat trial drops the clock port nets' wire resistance when it reads
+  the block's SPEF into the top, so its boundary figures mix that
+  omission with the top's faster clock edge (integration notes, section
+  2.1). Single output pins read up to 12.8 ps less hold flat, on pins that
+  keep 27 ps or more.
+* The leaf clock nets follow the signal values in the tool's estimate, not
+  the fitted clock values (flow document, section 1.2).
+* The skew stops rest on one trial layout of each configuration. The
+  routed stop (28.3 ps) lies 0.1 ps above the 900 ps grade's figure after
+  its ECO stage.
+* The items of release 1.6 (section 2.4) stand, but for the derivative's
+  skew and the thin hold, now closed.
+
+
+2 Release 1.6
+=============
+
+2.1 Changes from 1.5
 --------------------
 
 The function, the clocks and their periods, the port budgets, the design-
@@ -70,7 +200,7 @@ whose arcs follow the new layouts, and its SDC views, whose port delays
 name other reference registers. The LEF abstracts keep their outlines,
 pins and obstructions, and the names are those of release 1.5.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -86,7 +216,7 @@ Run    Step
        the release comparison with release 1.5.
 =====  ==================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 029, runs/029_release_1_6.rst) started from a clean
@@ -119,7 +249,7 @@ clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.95%
 and 1.02%, and power 56.9, 60.6 and 58.1 mW at the workload. The post-CTS
 figure lies -14.8, -8.0 and -13.5 ps from sign-off.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Only the item below stands in ``signoff/pending``.
@@ -152,15 +282,15 @@ The items below are listed open.
   stage and on a bad input by hand (make route-session-fail), not in CI.
 * The base's per-layer values were not refitted, since every layer lay
   within 6.0% (correlation record, section 8.4).
-* The items of release 1.5 (section 2.4) stand, but for the slack
+* The items of release 1.5 (section 3.4) stand, but for the slack
   correlation, now closed, and the floorplan check, which the whole make
   signoff of this release ran.
 
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Changes from 1.4
+3.1 Changes from 1.4
 --------------------
 
 The function, the clocks and their periods, the port budgets, the outlines
@@ -216,7 +346,7 @@ keep their outlines, pins and obstructions, but the derivative's macro is
 now segrel_lir_p4, so a chip that placed the derivative must take its new
 name in the netlist, the LEF, the Liberty and the GDS.
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -231,7 +361,7 @@ Run    Step
        the release comparison with release 1.4.
 =====  ==================================================================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run (run 027, runs/027_release_1_5.rst) started from a clean
@@ -265,7 +395,7 @@ func, hold +10.0, +10.1 and +8.3 ps at FF, no data pin over 150 ps and no
 clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.98%
 and 1.02%, and power 57.0, 60.6 and 58.5 mW at the workload.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Only the item below stands in ``signoff/pending``.
@@ -294,14 +424,14 @@ The items below are listed open.
   model none for the resets, since func gives them no hold check.
 * The derivative's SPEF is renamed by a one-line change and checked by that
   count, not by a proof.
-* The items of release 1.4 (section 3.4) stand, but for the derivative's
+* The items of release 1.4 (section 4.4) stand, but for the derivative's
   tree-cell distance, now 30 um after a miss at 40 um (runs/026).
 
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Changes from 1.3
+4.1 Changes from 1.3
 --------------------
 
 The derivative takes the released function, with ECO 1's merge rule, at
@@ -346,7 +476,7 @@ about 2.7 mW on each macro's clock pin and the derivative has two macros
 more. The specification (section 10.5) gives the breakdown, which rests on
 the macros' typical-only views.
 
-3.2 Runs
+4.2 Runs
 --------
 
 The runs of the derivative are listed below.
@@ -366,7 +496,7 @@ Run    Step
 025    Release run from a clean clone: all five configurations signed off.
 =====  ==================================================================
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release run (run 025, runs/025_release_1_4.rst) started from a clean
@@ -396,7 +526,7 @@ SS, static IR drop 1.02%, power 57.9 mW at the workload, SLVT share 7.17%,
 the RC correlation within 6.6% (M7) on its own values and the post-CTS
 slack +4.3 ps from sign-off. The README gives the targets table.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is open at the sign-off, so ``signoff/pending`` holds no row. The
@@ -470,10 +600,10 @@ The items of release 1.3 below stand.
   lists none in the present testbench.
 
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Changes from 1.2
+5.1 Changes from 1.2
 --------------------
 
 Release 1.3 holds each grade in two configurations: the base, rebuilt from
@@ -516,7 +646,7 @@ Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
                              abstract (``make abstract-check``).
 ===========================  ==================================================
 
-4.2 Base 1.3 and ECO 1
+5.2 Base 1.3 and ECO 1
 ----------------------
 
 The runs of the release are listed below.
@@ -539,10 +669,10 @@ Run    Step
 =====  ==================================================================
 
 Both grades gained setup margin against release 1.2 and lost hold margin,
-as listed in section 4.3. ECO 1 moved no figure of its base by more than
+as listed in section 5.3. ECO 1 moved no figure of its base by more than
 0.6 ps but the worst path into GATHER.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The release run (run 018, runs/018_release_1_3.rst) started from a clean
@@ -581,7 +711,7 @@ SLVT share                             4.13 to 9.88%        5.98 to 14.90%
 Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
 =====================================  ===================  ===================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -599,13 +729,13 @@ items below are listed open in the README.
   give a silent wrong hit, as specified.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes.
-* The open items of release 1.1 (section 5.3) stand.
+* The open items of release 1.1 (section 7.3) stand.
 
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Changes from 1.1
+6.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -640,7 +770,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-5.2 Closure of the 900 ps grade
+6.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -668,7 +798,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -705,7 +835,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -716,14 +846,14 @@ items below are listed open in the README.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers.
-* The open items of release 1.1 (section 5.3) stand, but for the hold
+* The open items of release 1.1 (section 7.3) stand, but for the hold
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Changes from 1.0
+7.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -762,7 +892,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -782,9 +912,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 6.3) stays unchecked.
+release 1.0 left unchecked (section 8.3) stays unchecked.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -802,7 +932,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -811,7 +941,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -834,7 +964,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -854,7 +984,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-7.3 Not checked
+8.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -876,7 +1006,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-7.4 Open items
+8.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

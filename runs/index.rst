@@ -110,6 +110,22 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
 029    49a1712   Release, sign-off    +50.7       0      +4.9      0         0      4,009.5      029_release_1_6.rst
                  PASS, skew open,
                  derivative
+030    492d5dd   Layouts, timing-     +30.9       0      +7.1      0         --     4,935.7      030_clock_routing.rst
+                 only sign-off, five
+                 configurations,
+                 900 ps ECO
+031    492d5dd   Release, sign-off    +40.2       0      +7.6      0         0      4,811.8      031_release_1_7.rst
+                 PASS, five
+                 configurations,
+                 1000 ps
+031    492d5dd   Release, sign-off    +30.9       0      +7.1      0         0      4,935.7      031_release_1_7.rst
+                 PASS, five
+                 configurations,
+                 900 ps
+031    492d5dd   Release, sign-off    +32.2       0      +8.7      0         0      4,033.4      031_release_1_7.rst
+                 PASS, five
+                 configurations,
+                 derivative
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -169,3 +185,11 @@ timing-only sign-off of the 1000 ps base. Run 029 is the release run of
 1.6, from a clean clone with an empty build folder: the sign-off command
 passed in all five configurations, and the derivative's skew with the
 macros stays listed. Its grade rows give each grade's ECO.
+Run 030 found why the clock trees grew after the tree stage, tried eight
+clock routing set-ups from release 1.6's placed databases, measured the
+hold that flat timing at the top takes, and built and timed all five
+configurations on the settled set-up. Its row gives the 900 ps ECO, the
+least setup and hold of the five. Run 031 is the release run of 1.7, from a
+clean clone with an empty build folder: make signoff passed in all five
+configurations with no project check pending. Its grade rows give each
+grade's ECO.
