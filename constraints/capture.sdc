@@ -74,7 +74,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # functional bounds.
 set core_crossing [get_cells {u_table_engine.response_* u_table_engine.core_in_reset*
                               u_table_engine.core_done* u_table_engine.core_ack*}]
-set ring_crossing [get_cells {u_ring_node.request*}]
+set ring_crossing [get_cells {u_ring_node.request* u_ring_node.node_running*}]
 
 # The core side holds its response word and status, and raises done,
 # acknowledge and its reset state into the ring node's lir_sync. The ring
@@ -84,21 +84,12 @@ set_max_delay -ignore_clock_latency 1000 -from $core_crossing -to [get_clocks ri
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]
 
-# The ring side holds its request word and raises the request into the
-# table engine's lir_sync. The core side reads the word only after the
-# synchronized request, so the same bound applies.
+# The ring side holds its request word and raises the request and its reset
+# state into the table engine's lir_sync instances. The core side reads the
+# word only after the synchronized request, so the same bound applies.
 set_max_delay -ignore_clock_latency 1000 -from $ring_crossing -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold check.
 set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
-
-# With test mode high the ring reset's bypass takes ring_rst_n, not the
-# ring side's retiming stage, into the table engine's lir_sync for the ring
-# reset state. The pin is held for many cycles around each change, so its
-# wire gets the same one-period bound on top of the pin's 4000 ps budget,
-# which the bound counts in.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n] -to [get_clocks core_clk]
-# The clocks are asynchronous, so the crossing has no hold check.
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 
 # ============================================================================
 # Design-rule limits

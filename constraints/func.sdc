@@ -103,7 +103,7 @@ if {![info exists ::layout_removal]} {
 
 set core_crossing [get_cells {u_table_engine.response_* u_table_engine.core_in_reset*
                               u_table_engine.core_done* u_table_engine.core_ack*}]
-set ring_crossing [get_cells {u_ring_node.request* u_ring_reset.retime_stage*}]
+set ring_crossing [get_cells {u_ring_node.request* u_ring_node.node_running*}]
 
 # The core side holds its response word and status, and raises done,
 # acknowledge and its reset state into the ring node's lir_sync. The ring

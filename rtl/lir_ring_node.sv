@@ -25,7 +25,10 @@ module lir_ring_node
   input  logic        core_done,
   input  logic [1:0]  response_status,
   input  logic [31:0] response_data,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+
+  // Ring reset state to the core
+  output logic        node_running
 );
 
   // ==========================================================================
@@ -109,6 +112,16 @@ module lir_ring_node
         response_waiting <= 1'b0;
       end
     end
+  end
+
+  // Ring reset state
+  // It follows the node's reset input one edge later, so it falls at the
+  // edge at which the reset clears request and rises at the first edge at
+  // which the node can take a request. request is therefore never high
+  // while node_running is low, and a request opened at the last edge before
+  // the reset stays high for a whole ring cycle with node_running high.
+  always_ff @(posedge ring_clk) begin
+    node_running <= ring_rst_n;
   end
 
   // Request fields

@@ -14,7 +14,7 @@ module lir_table_engine
   input  logic                                    request_write,
   input  logic [15:0]                             request_address,
   input  logic [31:0]                             request_data,
-  input  logic                                    ring_reset_n,
+  input  logic                                    node_running,
   output logic                                    core_ack,
   output logic                                    core_done,
   output logic [1:0]                              response_status,
@@ -86,9 +86,13 @@ module lir_table_engine
     .q   (request_synced)
   );
 
+  // The ring node's reset state comes from the node's own register, which
+  // falls at the ring edge that clears request. So the request is seen here
+  // for a ring cycle before the reset state falls, and a request that the
+  // node opened is always captured, however each synchronizer resolves.
   lir_sync u_ring_reset_sync (
     .clk (clk),
-    .d   (ring_reset_n),
+    .d   (node_running),
     .q   (ring_running)
   );
 

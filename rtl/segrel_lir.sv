@@ -81,6 +81,7 @@ module segrel_lir
   logic [1:0]  response_status;
   logic [31:0] response_data;
   logic        core_in_reset;
+  logic        node_running;
 
   lir_ring_node u_ring_node (
     .ring_clk        (ring_clk),
@@ -97,7 +98,8 @@ module segrel_lir
     .core_done       (core_done),
     .response_status (response_status),
     .response_data   (response_data),
-    .core_in_reset   (core_in_reset)
+    .core_in_reset   (core_in_reset),
+    .node_running    (node_running)
   );
 
   // ==========================================================================
@@ -145,7 +147,7 @@ module segrel_lir
     .request_write          (request_write),
     .request_address        (request_address),
     .request_data           (request_data),
-    .ring_reset_n           (ring_reset_n),
+    .node_running           (node_running),
     .core_ack               (core_ack),
     .core_done              (core_done),
     .response_status        (response_status),

@@ -44,17 +44,9 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "reset pins, asserted asynchronously and released through lir_reset_sync"
 
-# Capture bounds the ring reset pin into core_clk, so the pin counts as
-# asynchronous there. With test mode high the bypass takes it into the table
-# engine's lir_sync for the ring reset state, into the clear of the ring
-# side's own synchronizer, and into the ring node as its reset.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["ring_rst_n"]
-to     = ["u_table_engine.u_ring_reset_sync.first_stage"]
-modes  = ["capture"]
-reason = "ring reset pin through the test bypass, synchronized in the table engine"
-
+# In capture the tester drives the ring reset on ring_clk, and test mode
+# takes the pin through the bypass into the ring node as its synchronous
+# reset, and into the clear of the ring side's own synchronizer.
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
@@ -65,8 +57,9 @@ reason = "ring reset pin at its own synchronizer's asynchronous clear"
 [[crossing]]
 scheme = "other"
 from   = ["ring_rst_n"]
+to     = ["u_ring_node.request", "u_ring_node.response_waiting", "u_ring_node.ring_out_valid", "u_ring_node.ring_out_data", "u_ring_node.node_running"]
 modes  = ["capture"]
-reason = "in capture the tester drives the ring reset on ring_clk, and the ring node takes it through the bypass as a synchronous reset, timed on ring_clk"
+reason = "in capture the tester drives the ring reset on ring_clk, and the ring node takes it through the bypass as the synchronous reset of its registers and the input of its reset state register, timed on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,8 +73,8 @@ reason = "acknowledge and done levels and the core reset state, synchronized in 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_reset.retime_stage"]
-reason = "ring reset state, synchronized in the table engine"
+from   = ["u_ring_node.node_running"]
+reason = "ring reset state as the ring node applies it, synchronized in the table engine"
 
 [[crossing]]
 scheme = "qualified"

@@ -69,13 +69,6 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_cells {u_launch_core_rst_n u_launch_ring_rst_n}]
 }
 
-# The ring reset reaches the table engine's lir_sync through the bypass in
-# capture, and the clocks are asynchronous, so that crossing has no hold
-# check, as in the block's constraints.
-if {$mode eq "capture"} {
-    set_false_path -hold -from [get_cells u_launch_ring_rst_n] -to [get_clocks core_clk]
-}
-
 # ============================================================================
 # Crossings inside the block
 # ============================================================================
@@ -85,11 +78,7 @@ if {$mode eq "capture"} {
 if {$::trial_flat} {
     set core_crossing [get_cells {u_block/u_table_engine.response_* u_block/u_table_engine.core_in_reset*
                                   u_block/u_table_engine.core_done* u_block/u_table_engine.core_ack*}]
-    if {$mode eq "capture"} {
-        set ring_crossing [get_cells {u_block/u_ring_node.request*}]
-    } else {
-        set ring_crossing [get_cells {u_block/u_ring_node.request* u_block/u_ring_reset.retime_stage*}]
-    }
+    set ring_crossing [get_cells {u_block/u_ring_node.request* u_block/u_ring_node.node_running*}]
 
     # The clocks are asynchronous, so the crossing has no hold check.
     set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]

@@ -46,7 +46,7 @@ module tb_counter_saturation;
     .request_write          (request_write),
     .request_address        (request_address),
     .request_data           (request_data),
-    .ring_reset_n           (1'b1),
+    .node_running           (1'b1),
     .core_ack               (core_ack),
     .core_done              (core_done),
     .response_status        (response_status),

@@ -73,6 +73,10 @@ module tb_ring_node;
   logic        core_done;
   logic [1:0]  response_status;
   logic [31:0] response_data;
+  // The node's ring reset state: the core stand-in has no ring reset input
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        node_running;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   lir_ring_node dut (
     .ring_clk        (ring_clk),
@@ -89,7 +93,8 @@ module tb_ring_node;
     .core_done       (core_done),
     .response_status (response_status),
     .response_data   (response_data),
-    .core_in_reset   (!core_rst_n)
+    .core_in_reset   (!core_rst_n),
+    .node_running    (node_running)
   );
 
   // ==========================================================================
