@@ -155,6 +155,8 @@ Bits   Field     Meaning
 63:57  check     SEC-DED check bits over bits 56:0, section 2.6
 =====  ========  ==================================================
 
+Check bit i of section 2.6 is bit 57+i of the entry.
+
 A way hits when its profile applies, its entry decodes without an
 uncorrectable error, its corrected valid bit is set and its corrected key
 equals the masked key. When both ways hit, way 0 is taken. A single-bit
@@ -248,10 +250,11 @@ set.
 ------------------------------
 
 The attribute table holds 1,024 records, one for each subinterface, as
-64-bit words: attributes in bits 55:0, check bits over them in bits 62:56,
-and bit 63, which is written as zero and ignored. The record of res_subif
-is read on every lookup, hit or miss. res_attr is the corrected attribute
-field. An uncorrectable record is returned as stored.
+64-bit words: attributes in bits 55:0, check bits over them in bits 62:56
+(check bit i of section 2.6 in bit 56+i), and bit 63, which is written as
+zero and ignored. The record of res_subif is read on every lookup, hit or
+miss. res_attr is the corrected attribute field. An uncorrectable record is
+returned as stored.
 
 res_error bit 0 is set when a way of an applying profile was uncorrectable,
 and the lookup is then a miss (section 2.7). res_error bit 1 is set when the
@@ -316,17 +319,28 @@ for a read the register value. A write response carries data zero.
 If the core enters reset while a request is open, that request is answered
 with status in reset, also when the core's completion reaches the node in
 the same ring cycle. A request that arrives while the core is in reset is
-answered in reset, whether the node is busy or not. A ring master that keeps
-one request outstanding on the whole ring never sees busy.
+answered in reset, whether the node is busy or not. In func mode, a ring
+master that keeps one request outstanding on the whole ring never sees busy,
+except after a ring reset that caught a command (section 6.2). With core_clk
+at 10 ns, as in capture, a request that reaches the node at the first or
+second ring_clk edge after its previous response was sampled can be
+answered busy.
 
 3.3 Completion
 --------------
 
-A read or write of a register completes within a few cycles of each clock.
-A write of CMD completes when its table command has acted (section 5), which
-can take as long as descriptors fill every slot. A write to an address that
-is not in section 4 completes with status bad address and changes nothing,
-and a read returns bad address with data zero.
+A read or write of a register completes at C3 (section 4). A write of CMD
+completes at the core edge at which its table command acts (section 5.2), or
+two core edges later for a read of a bank row or record. The command waits
+as long as descriptors fill every slot. The node latches the completion at the
+third ring_clk edge after it and sends the response in the first empty slot
+after that edge. On an empty ring the next node therefore samples the
+response at the fifth ring_clk edge after the completion, which for a
+register access in func mode is the fifth edge after R. When the completion
+falls within a flop's setup time before a ring_clk edge, each of these edges
+can come one later. A write to an address that is not in section 4 completes
+with status bad address and changes nothing, and a read returns bad address
+with data zero.
 
 
 4 Registers
@@ -346,18 +360,29 @@ Address  Name                Type  Reset   Meaning
 0x0005   CMD_STATUS          RO    0       Error status of the last read
                                            command, section 5.3
 0x0008   DEFAULT_SUBIF       RW    0       Bits 9:0, subinterface of a miss
-0x0010   BANK_CORRECTED      RC    0       Lookups with a corrected bank way
-0x0011   BANK_UNCORRECTABLE  RC    0       Lookups with an uncorrectable bank
+0x0010   BANK_CORRECTED      WC    0       Lookups with a corrected bank way
+0x0011   BANK_UNCORRECTABLE  WC    0       Lookups with an uncorrectable bank
                                            way (res_error bit 0)
-0x0012   ATTR_CORRECTED      RC    0       Lookups with a corrected record
-0x0013   ATTR_UNCORRECTABLE  RC    0       Lookups with an uncorrectable
+0x0012   ATTR_CORRECTED      WC    0       Lookups with a corrected record
+0x0013   ATTR_UNCORRECTABLE  WC    0       Lookups with an uncorrectable
                                            record (res_error bit 1)
 =======  ==================  ====  ======  ===================================
 
 The four counters count results with res_valid high. Each counter is 32 bits
-and holds at its largest value. Type RC means that a write of any value sets
-the counter to zero. When a write and a count fall in the same core cycle,
-the counter ends at zero.
+and holds at its largest value. Type WC means that a write of any value sets
+the counter to zero, and a read leaves it unchanged. When a write and a
+count fall in the same core cycle, the counter ends at zero. A single error
+in a check bit counts as corrected. A lookup with a corrected way beside an
+uncorrectable way (section 2.7) counts in both BANK_CORRECTED and
+BANK_UNCORRECTABLE.
+
+A result is counted at the core edge that puts it on the outputs, one edge
+before the forwarding block samples it. A clear opened at C3 (defined
+below) therefore leaves no count of a result sampled at C4 or earlier and
+keeps the count of every result sampled at C5 or later. A read opened at C3
+returns the counts of the results sampled at C3 or earlier.
+
+A write to CMD_STATUS completes with status done and changes nothing.
 
 A write to DEFAULT_SUBIF is taken in the core cycle in which its request is
 opened, and applies to every lookup whose merge stage (cycle 6 after the
@@ -398,9 +423,16 @@ Bits    Field    Meaning
                  profile 0 to PROFILES-1
 ======  =======  ============================================================
 
-A command with a bank or profile number of PROFILES or more, a bank row
-above 255, or an overflow entry above 15, completes with status bad address
-and acts on nothing.
+The bank field is used by bank row commands alone, so a record, overflow or
+profile command ignores it and is not refused for a bank of PROFILES or
+more. The raw bit acts on bank rows and records alone.
+
+A bank row command with a bank of PROFILES or more or a row above 255, an
+overflow command with an entry above 15, or a profile command with a
+profile of PROFILES or more, completes with status bad address and acts on
+nothing. It is answered at once, at C4, without waiting for an idle slot.
+CMD reads back as written, and CMD_STATUS and CMD_DATA0 to CMD_DATA3 keep
+their values, also for a read command.
 
 5.2 Slots
 ---------
@@ -408,8 +440,11 @@ and acts on nothing.
 A command acts in an idle descriptor slot, that is a slot with no descriptor
 in it, at the stage that reads its target. Bank rows, overflow entries and
 profiles are read and written at the hash stage (cycle 2 after the slot
-enters), attribute records at the fetch stage (cycle 7). A command takes the
-first idle slot that reaches its stage after CMD was written. While
+enters), attribute records at the fetch stage (cycle 7). With CMD written
+at C3 (section 4), a command acts in the first idle slot whose stage ends at
+C6 or later. That is the first slot at C4 or later with desc_valid low for a
+bank row, overflow entry or profile command, and the first at the fourth
+edge before C3 or later for an attribute record command. While
 descriptors arrive in every cycle the command waits, without limit. Every
 lookup sees the whole of a table entry or profile either before or after the
 command, never a mixture, as the table below shows.
@@ -476,12 +511,12 @@ An uncorrectable way is returned as stored.
 6.1 Core reset alone
 --------------------
 
-A core reset clears the lookup pipeline, every profile (enable low), every
-overflow entry (valid low), DEFAULT_SUBIF, CMD, CMD_STATUS, the command data
-registers and the four counters. The macros keep their contents. Results in
-flight are lost, res_valid stays low, and descriptors are not taken. The ring
-node keeps forwarding words and answers every request for the core, an
-already open one included, with status in reset.
+A core reset clears the lookup pipeline, DEFAULT_SUBIF, CMD, CMD_STATUS, the
+command data registers and the four counters, and sets every field of every
+profile and every overflow entry to zero. The macros keep their contents.
+Results in flight are lost, res_valid stays low, and descriptors are not
+taken. The ring node keeps forwarding words and answers every request for
+the core, an already open one included, with status in reset.
 
 6.2 Ring reset alone
 --------------------
@@ -489,7 +524,10 @@ already open one included, with status in reset.
 A ring reset clears the ring node and holds ring_out_valid low. Ring words
 are not taken. The core keeps looking up without a gap. A command already
 handed to the core acts unchanged and its response is dropped. Until it has
-acted, the node answers every request busy.
+acted, the node answers every request busy. The node opens a request again
+that reaches it at the third ring_clk edge after the core edge that follows
+the command's completion (section 3.3), or later, and never before the
+fifth ring_clk edge after ring_rst_n rises.
 
 6.3 Timing of each reset
 ------------------------
@@ -516,6 +554,16 @@ section 4. When the pin falls within a flop's setup time before the first
 edge, the reset can be seen one edge later, and a result may then also
 appear at the fourth edge, never at the fifth. With test_mode high, a result
 may appear only at the first edge.
+
+On the ring, the words that the node samples at the first two rising edges
+of ring_clk after ring_rst_n falls are handled as usual, and the next node
+sees ring_out_valid low from the fourth edge on.
+
+After core_rst_n rises, the node opens a request that reaches it at the
+third rising edge of ring_clk after the fifth rising edge of core_clk, or
+later, and answers an earlier one in reset. When that core_clk edge falls
+within a flop's setup time before a ring_clk edge, the request may have to
+reach the node one edge later.
 
 The minimum assertion of each reset is four ring_clk cycles (40 ns). This
 covers the two stages of each synchronizer, the two retiming stages after
