@@ -271,17 +271,19 @@ set clock_detour_excess    10
 set clock_buffer_distance  60
 
 # Register skew of core_clk with the macros at SS, on the arrivals of the
-# project's clock-tree check, against the 30 ps of the timing budget. Each
-# stage stops above the limit less the growth that the stages after it
-# added on each grade's trial layout, sign-off included, and less 1.4 ps
-# for the ECO (runs/030). The rounds on global routes judge it on the
-# tree's estimate, and the routed stage hands a miss to the routed-database
-# repair. The routed stops are the smallest that any configuration gave.
+# project's clock-tree check, against the 30 ps of the timing budget. The
+# routed stops are the limit less the growth to sign-off and 1.4 ps for the
+# ECO, the smallest that any configuration gave (runs/030). The tree's
+# estimate does not foretell the routed skew: trees of 17.3 to 23.7 ps
+# routed to 24.7 to 30.6 ps in no common order (runs/032). The tree and
+# global-route stages therefore stop only a tree that already reads the
+# routed stop. The rounds on global routes judge it on the tree's estimate,
+# and the routed stage hands a miss to the routed-database repair.
 set skew_clock             core_clk
 set skew_corner            ss
 set skew_stops_by_grade {
-    1000 {8_cts 19.3  9_grt 19.3  10_route 28.3  11_eco 28.3}
-    900  {8_cts 20.9  9_grt 20.9  10_route 28.3  11_eco 28.3}
+    1000 {8_cts 28.3  9_grt 28.3  10_route 28.3  11_eco 28.3}
+    900  {8_cts 28.3  9_grt 28.3  10_route 28.3  11_eco 28.3}
 }
 set skew_stops [dict get $skew_stops_by_grade $::env(CORE_PERIOD_PS)]
 

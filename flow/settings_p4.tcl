@@ -125,6 +125,6 @@ set clock_wire_fit {2.28714E-02  1.58190E-01  1.0464}
 # Skew stops
 # ============================================================================
 
-# The derivative's own stops at the tree and on global routes, from the
-# growth after them on its trial layout (runs/030). It has no ECO.
-set skew_stops          {8_cts 22.4  9_grt 22.4  10_route 28.3  11_eco 28.3}
+# The derivative has no ECO configuration, and its stops are those of the
+# grades (flow/settings.tcl).
+set skew_stops          {8_cts 28.3  9_grt 28.3  10_route 28.3  11_eco 28.3}
