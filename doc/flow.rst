@@ -187,29 +187,24 @@ follow the signal values.
 
 Every stage from the tree on reports core_clk skew with the macros at SS
 on the arrivals that the project's clock-tree check reads, and stops above
-its value in skew_stops: the limit of 30 ps less the growth that the
-stages after it added on each configuration's trial layout up to
-sign-off, and less 1.4 ps for the ECO. The rounds on global routes judge
-it on the tree's estimate. The routed stage hands a skew over its stop to
-the ECO stage, whose round makes the cells of the latest sink's branch,
-from its leaf buffer up to its clock gate and while every sink below the
-cell arrives after the mean, one size stronger, one step at a time, and
-keeps a step only where the skew on the routed wires falls. A stronger
-gate loads its driver, so a change made without that timing can make the
-branch later (run 030). The ECO stage then stops above its own stop. No
-stage retunes the whole tree. The tree builder's own target (15 ps) stays
-below the tree stage's stop, and ``make skew-stop-fail`` shows the tree
-stage's stop failing on stops of 5 ps. The stops of each configuration are
-listed below.
-
-=========  ==============  ==============  ===========================
-Stage      1000 ps (ps)    900 ps (ps)     Derivative (ps)
-=========  ==============  ==============  ===========================
-Tree       19.3            20.9            22.4
-GR rounds  19.3            20.9            22.4
-Routed     28.3            28.3            28.3
-ECO stage  28.3            28.3            28.3
-=========  ==============  ==============  ===========================
+its value in skew_stops. The routed and ECO stops are the limit of 30 ps
+less the growth to sign-off on each configuration's trial layout, and less
+1.4 ps for the ECO, the smallest that any configuration gave (28.3 ps). The
+tree's estimate did not foretell the routed skew: trees of 17.3 to 23.7 ps
+routed to 24.7 to 30.6 ps in no common order (run 032). The tree stage and
+the rounds on global routes, which judge it on the tree's estimate,
+therefore stop only a tree that already reads the routed stop. The routed
+stage hands a skew over its stop to the ECO stage, whose round makes the
+cells of the latest sink's branch, from its leaf buffer up to its clock
+gate and while every sink below the cell arrives after the mean, one size
+stronger, one step at a time, and keeps a step only where the skew on the
+routed wires falls. A stronger gate loads its driver, so a change made
+without that timing can make the branch later (run 030). The ECO stage then
+stops above its own stop. No stage retunes the whole tree. The tree
+builder's own target (15 ps) stays below the stops, and ``make
+skew-stop-fail`` shows the tree stage's stop failing on stops of 5 ps. Every
+configuration has the same stops: 28.3 ps at the tree, the rounds on global
+routes, the routed stage and the ECO stage.
 
 ECO 1's route holds every net of the base but its own as fixed wiring,
 and stops if a clock net would be routed again, so that a metal-only
