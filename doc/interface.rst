@@ -557,7 +557,10 @@ may appear only at the first edge.
 
 On the ring, the words that the node samples at the first two rising edges
 of ring_clk after ring_rst_n falls are handled as usual, and the next node
-sees ring_out_valid low from the fourth edge on.
+sees ring_out_valid low from the fourth edge on. A request for the node
+sampled at either edge is opened with the core and acts, and its response is
+dropped (section 6.2). This holds in func mode, where the core_clk period is
+under half the ring_clk period.
 
 After core_rst_n rises, the node opens a request that reaches it at the
 third rising edge of ring_clk after the fifth rising edge of core_clk, or
@@ -567,8 +570,9 @@ reach the node one edge later.
 
 The minimum assertion of each reset is four ring_clk cycles (40 ns). This
 covers the two stages of each synchronizer, the two retiming stages after
-it, and the two-stage transfer of the reset state into the other clock
-domain, so that the other side sees every reset.
+it, the ring node's register of the ring reset state, and the two-stage
+transfer of each reset state into the other clock domain, so that the other
+side sees every reset.
 
 Both resets together, from any start state, leave the block as after each
 reset alone.

@@ -175,15 +175,13 @@ lir_reset_sync passes its pin straight through (section 5.3). Both clocks
 run at 10 ns and stay asynchronous, as in shift. The tester drives the
 resets, so each reset pin is free and timed as a port of its own clock.
 
-Capture has one crossing that the other modes lack. Through the ring
-reset's bypass, ring_rst_n reaches the table engine's lir_sync for the ring
-reset state, which runs on core_clk, with no ring_clk register between. The
-capture constraints bound that wire to one core period beyond the pin's
-4 ns budget (5 ns from the pin's clock edge) with a maximum delay of its
-own, and the sign-off takes it as a synchronizer crossing in capture only.
-The bound makes the pin asynchronous in capture, so the sign-off also lists
-its path to the clear of the ring side's own synchronizer as a reset, and
-its path into the ring node, which capture times as an input on ring_clk.
+Through the ring reset's bypass, ring_rst_n reaches only ring_clk
+registers in capture: the ring node's registers, which take it as their
+synchronous reset and capture times as an input on ring_clk, and the clear
+of the ring side's own synchronizer. The ring reset state reaches the core
+from the ring node's register in every mode (section 5.2). The sign-off
+takes the pin as asynchronous, so it lists the path to the clear as a reset
+and the paths into the ring node as a test-mode crossing.
 
 The layout holds test_mode free, so that the repair sees its nets (the
 timer computes no transition on a net under case analysis), times no path
@@ -206,6 +204,16 @@ core). Each side's reset state is passed to the other through a two-flop
 synchronizer, so that a reset of one side never looks like a request or an
 acknowledge on the other. The core keeps a command that was opened before a
 ring reset until it has acted, and the node answers busy until then.
+
+The ring side's state comes from a register of the ring node that follows
+the node's internal reset one ring edge later. It falls at the edge at which
+the reset clears the request level, so the request is never high while the
+state is low, and a request opened at the last edge before the reset stays
+high for a whole ring cycle before the state falls. The core opens a
+request only while it sees the ring running. With the core period under
+half the ring period, as in func, a request opened at either of the two
+ring edges before the reset is therefore captured however each synchronizer
+resolves, and it acts.
 
 5.3 Resets
 ----------
@@ -230,6 +238,7 @@ Core internal reset asserted after the pin falls             2 core cycles
 Core reset state through the ring-side synchronizer          2 ring cycles
 Ring node answers the open request in reset                  1 ring cycle
 Ring internal reset asserted after the pin falls             2 ring cycles
+Ring reset state through the ring node's register            1 ring cycle
 Ring reset state through the core-side synchronizer          2 core cycles
 ===========================================================  ============
 
