@@ -216,6 +216,14 @@ now rebuilds the pool with delete and push_back, which are not stores of the
 whole variable. While the testbench is built with this version, a variable
 that another process reads is rebuilt that way or read between its stores.
 
+A second symptom showed while the writes at E1 and E2 of the reset_ring run
+were written. Two automatic variables of a task, each set in one branch
+before a call that waits, read as zero after the call, so that every such
+write carried data zero. The task was written again without that pattern,
+and the optimizer's trace of the present testbench shows no other read
+replaced in this way. scripts/lost_store.sh --bench leaves automatic
+variables out, so it does not catch this symptom.
+
 The case tests/cases/lost_store.sv stores each of eight variables twice
 around six clock edges of waiting, and another process counts the edges at
 which it sees the first value. scripts/lost_store.sh builds and runs the
@@ -247,8 +255,9 @@ of the sweep, it reports the store to frame_pool and exits 1.
 1.4 Planted faults of the exact rules
 -------------------------------------
 
-Each exact rule of section 1.2 must fail on the planted faults below, at
-both core periods. scripts/exact_faults.sh applies each patch with
+Each exact rule of section 1.2, and the writes at E1 and E2 of the
+reset_ring run (section 2), must fail on the planted faults below, at both
+core periods. scripts/exact_faults.sh applies each patch with
 ``patch -p1`` to a copy of rtl/ under build/exact_faults, builds the
 testbench from that copy with Verilator as the sign-off does, and runs the
 listed run with ``+period_ns=0.9`` and ``+period_ns=1.0``. A case passes
@@ -258,24 +267,45 @@ periods. A build failure, a patch that does not apply, a missing log or an
 unexpected pass fails the script, which exits 1, and it exits 2 when it
 cannot start.
 
-===========================  ==========  ======================================
-Patch in tests/cases         Run         Error of the rule
-===========================  ==========  ======================================
-default_subif_late.patch     commands    Result sampled at C9 carries the old
-                                         value
-default_subif_early.patch    commands    Result sampled at C8 carries the new
-                                         value
-core_reset_early.patch       reset_core  No result at edge 3 after core_rst_n
-                                         fell
-core_reset_late.patch        reset_core  Result at edge 4 after core_rst_n
-                                         fell
-===========================  ==========  ======================================
+============================  ==========  ======================================
+Patch in tests/cases          Run         Error of the rule
+============================  ==========  ======================================
+default_subif_late.patch      commands    Result sampled at C9 carries the old
+                                          value
+default_subif_early.patch     commands    Result sampled at C8 carries the new
+                                          value
+core_reset_early.patch        reset_core  No result at edge 3 after core_rst_n
+                                          fell
+core_reset_late.patch         reset_core  Result at edge 4 after core_rst_n
+                                          fell
+ring_state_from_retime.patch  reset_ring  Write sampled at E2 after ring_rst_n
+                                          fell did not act
+============================  ==========  ======================================
 
-In two runs of the script on the present testbench, all 12 cases were as
-expected, in 70 s and 85 s, most of it spent in the five builds. Each faulty
-run reported the error of its rule first, in the DEFAULT_SUBIF sweep or the
-core reset sweep of its run. The first error lines are listed below, at 0.9 ns
-and then at 1.0 ns for each patch, with the descriptor fields shortened.
+ring_state_from_retime.patch takes the table engine's ring reset state from
+the ring reset synchronizer's output again, as before the ring node's
+register (specification, section 5.2). Each patch below instead adds a
+core_clk flop in front of one of the table engine's two synchronizers, so
+that its first stage resolves a cycle late, and the reset_ring run must
+pass on it at both periods. A failed run, a failed build or a patch that
+does not apply fails the script. An RTL simulation shows one resolution of
+each synchronizer, so the late patches stand for the other.
+
+==========================  ==========  ===================================
+Patch in tests/cases        Run         Synchronizer delayed
+==========================  ==========  ===================================
+request_sync_late.patch     reset_ring  u_request_sync, the request level
+ring_state_sync_late.patch  reset_ring  u_ring_reset_sync, the ring reset
+                                        state (node_running)
+==========================  ==========  ===================================
+
+In two runs of the script before the ring reset cases were added, all 12
+cases were as expected, in 70 s and 85 s, most of it spent in the five
+builds. With them, all 20 cases were as expected in 201 s and 168 s, in
+eight builds. Each faulty run reported the error of its rule first, in the
+DEFAULT_SUBIF sweep, the core reset sweep or the writes at E2 of its run.
+The first error lines are listed below, at 0.9 ns and then at 1.0 ns for
+each patch, with the descriptor fields shortened.
 
 .. code-block:: text
 
@@ -311,6 +341,12 @@ and then at 1.0 ns for each patch, with the descriptor fields shortened.
    ERROR 15033.00 ns [reset_core]: result handle=292 hit=1 subif=30 ...
      at edge 4 after core_rst_n fell (cycle 15033, taken at 15022)
 
+   ring_state_from_retime.patch
+   ERROR 18086.68 ns [reset_ring]: register write sampled at E2 after
+     ring_rst_n fell did not act: CMD_DATA0 is still 453d3b80
+   ERROR 17866.09 ns [reset_ring]: register write sampled at E2 after
+     ring_rst_n fell did not act: CMD_DATA0 is still 947339d8
+
 The script was seen to fail on bad inputs in a scratch copy of the
 repository. With core_reset_late.patch replaced by a patch that changes only
 a comment of lir_reset_sync.sv, both reset_core runs ended with ``BENCH
@@ -318,7 +354,11 @@ PASS`` and were reported as not caught. With the expected error of
 default_subif_early.patch changed to C7, both commands runs were reported as
 not caught although they failed. The script exited 1 in both cases. A
 missing patch was reported as not applying, and a simulator that does not
-start gave exit 2.
+start gave exit 2. With ring_state_from_retime.patch replaced by a comment
+change, and request_sync_late.patch by a copy of ring_state_from_retime.patch,
+the first was reported as not caught and the second as failing. A late patch
+that does not build and a missing one were reported as failing. The script
+exited 1 each time.
 
 The testbench with the earlier windows passed the commands and random runs
 on both DEFAULT_SUBIF faults and the reset_core and reset_both runs on
@@ -539,13 +579,19 @@ reset_core    Core reset of minimum length in mid-traffic, with a   6.1, 6.3    
               20 ps before a core edge to 30 ps after the edge
               before, two within 50 ps, each after a
               DEFAULT_SUBIF write under misses.
-reset_ring    Ring reset of minimum length in mid-traffic with      6.2, 6.3    DR-10
-              every ring slot full around release, a request at
+reset_ring    Ring reset of minimum length in mid-traffic with      3.2, 6.2,   DR-10
+              every ring slot full around release, a request at     6.3
               the fifth edge, and a request during the reset,
               which is not taken. A command waiting under full
               load across a ring reset acts unchanged, its
               response is dropped, and the node answers busy until
               it has acted. The next request is then answered.
+              A write of CMD_DATA0 and a CMD write of an overflow
+              entry with valid low, each three times at E1 and at
+              E2, the first and second ring edges after the pin
+              falls at a random phase. Each leaves an empty slot,
+              acts, has its response dropped, and is read back
+              from the fifth edge after release.
 reset_both    Both resets of minimum length swept in 3.3 ns steps   6.3, 6.4    DR-9
               across a request's handshake, with the pins up to
               1.2 core periods apart. Both resets from a
