@@ -41,7 +41,9 @@ report_clock_arrivals 11_eco_before 0
 # transition limit on the wire's resistance, and repair_design, which
 # prices the net as a straight crossing, would only add a weak buffer at
 # each end. Such a driver is made an x12 buffer (x8 inverter) of its own
-# threshold voltage first.
+# threshold voltage first. repair_design leaves clock nets alone, so a
+# clock cell that drives a pin over the limit is made the next size
+# stronger instead.
 proc upsize_round_drivers {} {
     with_output_to_variable text {report_check_types -max_slew -violators}
     set drivers {}
@@ -56,14 +58,19 @@ proc upsize_round_drivers {} {
     }
     foreach name $drivers {
         set master [get_property [get_cells $name] ref_name]
-        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] && $drive < 12} {
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]
+        if {[$net getSigType] eq "CLOCK"} {
+            set stronger [stronger_clock_cell $master]
+            if {$stronger eq ""} continue
+        } elseif {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] && $drive < 12} {
             set stronger BUFx12f_ASAP7_75t_$vt
         } elseif {[regexp {^INVx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive vt] && $drive < 8} {
             set stronger INVx8_ASAP7_75t_$vt
         } else {
             continue
         }
-        replace_cell [get_cells $name] [get_lib_cells */$stronger]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
         puts "ECO: $name $master made $stronger"
     }
 }

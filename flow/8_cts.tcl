@@ -67,7 +67,7 @@ repair_design {*}$repair_case_ports -slew_margin $repair_slew_margin -cap_margin
 set before [report_changes 8_cts design $before]
 repair_timing -setup -skip_last_gasp
 set before [report_changes 8_cts setup $before]
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_hold_setup_margin
 set before [report_changes 8_cts hold $before]
 
 # Hold buffers stand on short wires of weak drivers, so the limits are

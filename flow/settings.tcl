@@ -294,6 +294,14 @@ set skew_stops [dict get $skew_stops_by_grade $::env(CORE_PERIOD_PS)]
 set cts_hold_margin        12
 set hold_floor             8
 
+# Setup slack in ps, with the tree stage's margin, that the tree's hold
+# padding keeps where it can. Padding with none took the 1000 ps grade's
+# worst path from +28.6 to +22.7 ps, which the repair on global routes won
+# back, and the post-CTS slack then lay 27.2 ps under sign-off (run 032).
+# At 30 ps, the least signed-off setup of release 1.7, the padding picks
+# other cells and meets the same hold.
+set cts_hold_setup_margin  30
+
 # Hold that the block keeps for flat timing at the top (integration notes),
 # and the routed floor on the flow's extraction: the allowance, that
 # extraction's reading above sign-off (up to 1.6 ps) and the ECO's hold
