@@ -621,3 +621,83 @@ DR-87  Making every cell of the late branch    Medium    Each step is timed on t
        skew worse (28.6 to 32.0 ps), since a             falls
        stronger gate loads its driver
 =====  ======================================  ========  ====================================  ================================
+
+10 Release 1.8
+==============
+
+Release 1.8 mends the ring reset's handshake in the RTL of every
+configuration and narrows a capture-mode crossing entry to the registers
+that its reason names. The new layouts then needed three changes of the
+flow (DR-91 to DR-93). The findings are numbered on from section 9. The
+trial and the release run are run 032.
+
+10.1 Ring reset and layouts
+---------------------------
+
+The findings below come from the reading of the ring reset's handshake and
+of the crossing entries (DR-88 to DR-90), and from the layouts of run 032
+(DR-91 to DR-93).
+
+=====  ======================================  ========  ====================================  ================================
+Ref    Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ================================
+DR-88  A write that the node sampled at the    Serious   The ring reset state comes from a     ``test=reset_ring`` (writes at E1
+       second ring edge after ring_rst_n fell            ring node register that follows the   and E2); scripts/exact_faults.sh
+       was taken and lost. The node raised               node's reset one edge later, so it    with ring_state_from_retime.patch
+       request at the edge at which the ring             falls at the edge that clears         (fails), request_sync_late.patch
+       reset state fell, and the core opened             request, and request is never high    and ring_state_sync_late.patch
+       a request only while its synchronized             while it is low                       (pass)
+       copy of that state was high, so two
+       separately synchronized levels decided
+       the outcome
+DR-89  Other levels that cross apart and meet  Medium    None needed, by the reasoning below   Reasoning only, except the
+       again could decide an outcome                     the table                             request and ring state pair of
+                                                                                               DR-88
+DR-90  The capture entry of scheme other had   Medium    The entry names the five ring node    The sign-off's crossings check:
+       no end point, so it would take any                registers that the pin resets         62 crossings under the entry in
+       later crossing from ring_rst_n in                 through the bypass; the capture       capture, 2 under the capture
+       capture without verification                      synchronizer entry went with its      reset entry, and one under the
+                                                         crossing                              node_running entry in func and
+                                                                                               in capture (run 032)
+DR-91  The tree stage's skew stop sat 0.1 ps   Serious   The tree and global-route stages      runs/032; the stage table
+       above release 1.7's own 900 ps tree,              stop at the routed stop of 28.3 ps
+       and halted the mended RTL's tree at
+       23.7 ps, which routed to 28.5 ps and
+       left the ECO stage at 24.5 ps
+DR-92  The 1000 ps grade's post-CTS slack      Serious   The tree's hold padding keeps 30 ps   make slack-correlation on every
+       with margin lay 27.2 ps under                     of setup with the margin where it     configuration (run 032)
+       sign-off: the tree's hold padding took            can; a CTS margin of 0 was tried and
+       the worst path from +28.6 to +22.7 ps,            made the padding take the path to
+       and the repair on global routes won it            +3.8 ps
+       back
+DR-93  A clock pin of the 900 ps grade's       Medium    The ECO round makes a clock cell      The ECO stage's log; make
+       routed layout read 60.38 ps against               that drives a pin over the limit the  drv-report and the sign-off's
+       the 60 ps limit, and five ECO rounds              next size stronger                    electrical check (run 032)
+       left it, since repair_design leaves
+       clock nets alone
+=====  ======================================  ========  ====================================  ================================
+
+The reasoning of DR-89 covers each pair of levels that cross separately and
+are read together. In the ring node, the core's acknowledge, done and reset
+state pass one lir_sync, bit by bit, so two of them can resolve one ring
+edge apart.
+
+- Acknowledge and done fall together when the core goes idle. Where
+  acknowledge is seen low first, the node can open the next request at the
+  following edge, which is the edge at which done is seen low, so a stale
+  done never ends the new request.
+- At a core reset, acknowledge and done fall as the reset state rises. An
+  open request keeps the node busy on its own, and it is answered in reset
+  when the state arrives. A request taken between the two is answered in
+  reset one edge later. Either way the master sees in reset.
+- A completion and a core reset less than a ring cycle apart are answered
+  done or in reset, by which the node sees first. The interface document
+  (section 3.2) allows both.
+
+In the core, the request and the ring reset state both come from ring node
+registers, and request implies the state at every ring edge. At a ring
+reset the state falls at the edge that clears request, a ring cycle or more
+after request rose, so with the core period under half the ring period the
+request has been captured. At the release both can rise at the same edge,
+and where the state is seen a core cycle later, the capture comes a core
+cycle later with the same outcome.

@@ -72,7 +72,10 @@ routed round the stack (runs/014). Before each round's repair, the driver
 of every net over the transition limit on the routed wires is made an x12
 buffer or x8 inverter of its own threshold voltage, since the repair
 prices such a net as a straight crossing and would only add weak buffers
-at its ends. The finish stage stops
+at its ends. The repair leaves clock nets alone, so a clock cell that
+drives a pin over the limit is made the next size stronger instead (a
+900 ps trunk of 164 um left at 60.38 ps by five rounds, run 032). The
+finish stage stops
 on any unplaced cell, unrouted net, antenna, router marker or wiring fault,
 and reports slack at SS and FF and power at SS. A second session then
 estimates the static drop at TT (section 8).
@@ -114,7 +117,8 @@ Repair                    Changes                                      Judged on
 Tree stage, limits        Nets within 10% of a limit                   Placement estimate
 Tree stage, setup         Any cell of the block                        Placement estimate, with
                                                                        the 5 ps stage margin
-Tree stage, hold          Ends under cts_hold_margin (12 ps)           The tree's estimate
+Tree stage, hold          Ends under cts_hold_margin (12 ps), keeping  The tree's estimate
+                          30 ps of setup where it can
 Global routes, limits     Nets within 10% of a limit                   Global routes
 Global routes, setup      Cells of paths under the repair's target     Global routes
 Global routes, hold       Ends under hold_floor (8 ps), to the floor   The tree's estimate
@@ -143,8 +147,14 @@ reading above sign-off (up to 1.6 ps) and the ECO's hold change (up to
 0.6 ps). Padding to 22 ps at the tree instead took the 900 ps grade's tree
 stage from +23.6 to +0.4 ps of setup, and 16 ps to +1.3 ps (runs/028); at
 12 ps it kept +24.7 ps (run 030). The hold repair spends setup slack down
-to the stage's target, as a buffer at a register's D pin delays its setup
-paths too. The repairs on global routes time setup again after their hold
+to the setup margin it is given, as a buffer at a register's D pin delays
+its setup paths too. At the tree it is given cts_hold_setup_margin (30 ps
+with the stage margin, the least signed-off setup of release 1.7). With
+none, the 1000 ps grade's padding took its worst path from +28.6 to
++22.7 ps, which the repair on global routes won back, and the post-CTS
+slack with margin lay 27.2 ps under sign-off against the 25 ps of the
+specification (run 032). With 30 ps the tree read +39.3 ps and the same
+worst hold. The repairs on global routes time setup again after their hold
 buffers are legal, and a second round runs where setup or a limit then
 fails.
 
@@ -191,7 +201,7 @@ its value in skew_stops. The routed and ECO stops are the limit of 30 ps
 less the growth to sign-off on each configuration's trial layout, and less
 1.4 ps for the ECO, the smallest that any configuration gave (28.3 ps). The
 tree's estimate did not foretell the routed skew: trees of 17.3 to 23.7 ps
-routed to 24.7 to 30.6 ps in no common order (run 032). The tree stage and
+routed to 23.4 to 30.6 ps in no common order (run 032). The tree stage and
 the rounds on global routes, which judge it on the tree's estimate,
 therefore stop only a tree that already reads the routed stop. The routed
 stage hands a skew over its stop to the ECO stage, whose round makes the
@@ -364,8 +374,11 @@ Synthesis   synth_setup_margin  50 ps   80 ps uncertainty on synth_clock
 Placement   place_setup_margin  30 ps   60 ps uncertainty, repair margin
 Clock tree  cts_setup_margin    5 ps    35 ps uncertainty
 Routing     None                0       The constraints' 30 ps
-Hold, FF    cts_hold_margin     10 ps   Hold repair at the clock tree
-Hold, FF    hold_floor          4 ps    Hold repair after it (section 1.1)
+Hold, FF    cts_hold_margin     12 ps   Hold repair at the clock tree, which
+                                        keeps cts_hold_setup_margin (30 ps)
+                                        of setup where it can
+Hold, FF    hold_floor          8 ps    Hold repair on global routes (section
+                                        1.1)
 ==========  ==================  ======  ======================================
 
 The clock tree margin was cut from 20 ps to 5 ps at commit 0830cca, after
@@ -373,7 +386,8 @@ runs 002 and 003 read 4 ps and 37 ps below sign-off. On run 004 the post-CTS
 worst setup slack with margin was 47.9 ps against 32.8 ps signed off, a gap
 of +15.1 ps, on run 008 56.3 ps against 72.2 ps, a gap of -15.9 ps, and on
 run 010 56.3 ps against 63.1 ps, a gap of -6.8 ps (doc/correlation.rst,
-section 2.2).
+section 2.2). In release 1.8 the tree's hold padding, not the margin, set
+the gap, and the padding keeps setup instead (section 1.1, run 032).
 
 The per-layer R and C of flow/settings.tcl are listed below with their
 difference from the OpenRCX fits of run 004 (commit 0830cca, 28,300 signal
@@ -494,9 +508,11 @@ clock_detour_factor, _excess    1.3, 10 um                   Trunk detour that t
                                                              the rule off
 macro_clock_offset              20 ps                        Macro clock pin from the
                                                              register mean
-skew_stops                      per grade (section 1.2)      Skew stop of each stage
+skew_stops                      28.3 ps (section 1.2)        Skew stop of each stage
 cts_hold_margin, hold_floor,    12, 8, 9.0 ps                Hold at the tree, on
 routed_hold_floor                                            global routes, routed
+cts_hold_setup_margin           30 ps                        Setup that the tree's
+                                                             hold padding keeps
 clock_cluster_diameter          15 um                        Leaf clusters
 clock_buffer_distance           60 um                        Longest tree-cell span
 repair_slew_margin,             10%, 10%                     Share of each limit kept

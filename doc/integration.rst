@@ -92,7 +92,7 @@ on the west edge (y 20.124 um). The tree of each is built inside the block,
 ring_clk's separately because it is asynchronous to core_clk. The mean
 arrival of each clock at the block's registers, counted from its pin, is
 listed below for each grade's released (ECO'd) layout, from ``make
-clock-tree`` in the release run of 1.7 (run 031) with each layout's
+clock-tree`` in the release run of 1.8 (run 032) with each layout's
 parasitics, as the mean of the early and late arrivals under the 5%
 derate. TT lies between SS and FF, and the Liberty views give it for each
 path. The bases read the same within 0.5 ps.
@@ -100,10 +100,10 @@ path. The bases read the same within 0.5 ps.
 =========  =======  ======  ======  =====================================
 Clock      Grade    SS      FF      Sinks
 =========  =======  ======  ======  =====================================
-core_clk   1000 ps  197.7   115.7   5,071 registers and the 10 macros
-ring_clk   1000 ps  157.0   94.3    154 registers
-core_clk   900 ps   253.1   150.0   5,071 registers and the 10 macros
-ring_clk   900 ps   211.3   125.3   154 registers
+core_clk   1000 ps  221.7   130.1   5,071 registers and the 10 macros
+ring_clk   1000 ps  135.7   82.1    155 registers
+core_clk   900 ps   221.1   130.7   5,071 registers and the 10 macros
+ring_clk   900 ps   134.9   81.7    155 registers
 =========  =======  ======  ======  =====================================
 
 The figures are in ps. A chip-level tree that balances the block against
@@ -141,9 +141,11 @@ trial measured (``make flat-trial``, runs/030), which lies above the 6 ps
 that the plan set as the least. The trial's top brings each clock to the
 block's clock pin through a root buffer and a branch buffer of its own, and
 clocks registers that stand for the parser and the forwarding block from
-the same root, each wired straight to its pin. It timed the released
-layouts' routed netlists with their sign-off SPEF at FF, one mode and one
-corner a session. The figures are the worst hold slack in ps.
+the same root, each wired straight to its pin. It timed release 1.7's
+routed netlists with their sign-off SPEF at FF, one mode and one corner a
+session, and was not repeated on release 1.8's layouts, whose signed-off
+hold at FF is +7.5 to +8.0 ps (run 032). The figures are the worst hold
+slack in ps.
 
 =============  ====================  ====================  =================
 Configuration  Internal hold, alone  Boundary hold, view   Largest loss at
@@ -291,18 +293,18 @@ The drop of the chip's grid up to the block's straps and the drop inside
 the block add, so the chip's share is the 2% less the block's. The
 sign-off analyses the static drop at TT, 0.7 V, at the workload's power,
 so the budget there is 14.0 mV. The block's figures below are the
-sign-off's of the release run of 1.7 (run 031) on VDD, the worse rail in
+sign-off's of the release run of 1.8 (run 032) on VDD, the worse rail in
 every configuration, and each ECO reads the same as its base.
 
 ==================================  ================  ================  ================
 Share of the drop on VDD            1000 ps grade     900 ps grade      Derivative
 ==================================  ================  ================  ================
 Budget at TT, 0.7 V                 14.0 mV (2.0%)    14.0 mV (2.0%)    14.0 mV (2.0%)
-Block at TT                         6.23 mV (0.89%)   6.94 mV (0.99%)   7.16 mV (1.02%)
-Chip grid up to the straps at TT    7.77 mV (1.11%)   7.06 mV (1.01%)   6.84 mV (0.98%)
+Block at TT                         6.22 mV (0.89%)   6.65 mV (0.95%)   7.16 mV (1.02%)
+Chip grid up to the straps at TT    7.78 mV (1.11%)   7.35 mV (1.05%)   6.84 mV (0.98%)
 Budget at SS, 0.63 V                12.6 mV (2.0%)    12.6 mV (2.0%)    12.6 mV (2.0%)
-Block at SS                         5.61 mV (0.89%)   6.24 mV (0.99%)   6.45 mV (1.02%)
-Chip grid up to the straps at SS    6.99 mV (1.11%)   6.36 mV (1.01%)   6.15 mV (0.98%)
+Block at SS                         5.60 mV (0.89%)   5.98 mV (0.95%)   6.44 mV (1.02%)
+Chip grid up to the straps at SS    7.00 mV (1.11%)   6.62 mV (1.05%)   6.16 mV (0.98%)
 ==================================  ================  ================  ================
 
 At the SS timing corner the shares are the same percentages of the lower
@@ -650,14 +652,14 @@ low.
 
 The mean clock arrivals of section 2 on the derivative's routed layout
 are listed below in ps, from ``make DERIVATIVE=p4 clock-tree`` in the
-release run of 1.7 (run 031) as in section 2. The Liberty views carry them
+release run of 1.8 (run 032) as in section 2. The Liberty views carry them
 in their timing arcs.
 
 =========  ======  ======  =====================================
 Clock      SS      FF      Sinks
 =========  ======  ======  =====================================
-core_clk   248.5   149.1   4,301 registers and the 12 macros
-ring_clk   262.6   161.4   154 registers
+core_clk   285.8   169.9   4,301 registers and the 12 macros
+ring_clk   224.2   139.2   155 registers
 =========  ======  ======  =====================================
 
 8.4 Views
@@ -725,7 +727,7 @@ views/eco1/ and on a copy of views/p4/ renamed back to segrel_lir.
 9 Layouts
 =========
 
-The 1000 ps base of release 1.7 (run 031), on which ECO 1 is made, is shown
+The 1000 ps base of release 1.8 (run 032), on which ECO 1 is made, is shown
 below, with the ten macros (blue) in the core and the cells (grey) around
 them.
 
@@ -734,15 +736,13 @@ them.
    :alt: Routed layout of segrel_lir, 1000 ps grade
 
 The spare cells of the 1000 ps grade's ECO'd layout are shown in green over
-the cells and macros, with the 25 that ECO 1 uses in red (20 gates and 5
-repeaters).
+the cells and macros, with the 26 that ECO 1 uses in red.
 
 .. image:: figures/spares_eco1.png
    :width: 720
    :alt: Spare cells of the 1000 ps grade with ECO 1
 
-The 900 ps grade's layout and its spares with ECO 1 (21 in use, 20 gates
-and 1 repeater) follow.
+The 900 ps grade's layout and its spares with ECO 1 (26 in use) follow.
 
 .. image:: figures/routed_900ps.png
    :width: 720
@@ -752,13 +752,13 @@ and 1 repeater) follow.
    :width: 720
    :alt: Spare cells of the 900 ps grade with ECO 1
 
-The four-profile derivative's routed layout (run 031) has its twelve macros
+The four-profile derivative's routed layout (run 032) has its twelve macros
 in one row along the south edge and the logic in the band above them. Its
 spare cells follow.
 
 .. image:: figures/routed_p4.png
    :width: 720
-   :alt: Routed layout of segrel_lir_p4, run 031
+   :alt: Routed layout of segrel_lir_p4, run 032
 
 .. image:: figures/spares_p4.png
    :width: 720
@@ -766,7 +766,7 @@ spare cells follow.
 
 The routed clock trees follow: their wires in the layer colours, the tree's
 cells and the macros, for the 1000 ps base, the 900 ps grade and the
-derivative (run 031). The trunks run on M4 to M7 with the tree's double
+derivative (run 032). The trunks run on M4 to M7 with the tree's double
 spacing where their pins span no macro (flow document, section 1.2).
 
 .. image:: figures/clock.png

@@ -6,23 +6,127 @@
 Segrel-LIR release notes
 =========================
 
-Release 1.7 lays out every configuration of release 1.6 again, from the
-same frozen RTL and ECO 1's patches, with the clock trunks' routing set-up
-fixed at the cause of the skew that grew after the tree, the register skew
-judged at every stage, and a hold allowance kept for flat timing at the
-top. It is described first. Release 1.6, which repaired only what fails
-once the clock tree stands, release 1.5,
-which set the design-rule limits and added the capture mode, release 1.4,
-which added the four-profile derivative segrel_lir_p4, release 1.3, which
-gave both speed grades one pin plan, spare cells and ECO 1, release 1.2,
-which added the 900 ps grade, release 1.1, which corrected the hand-off and
-the template of release 1.0, and release 1.0 follow as they were issued.
+Release 1.8 mends the ring reset's handshake in the RTL of every
+configuration, so that a request that the ring node opens at the second
+ring edge after ring_rst_n falls acts, and lays out all five
+configurations again. It is described first. Release 1.7, which fixed the
+clock trunks' routing set-up and kept a hold allowance for flat timing at
+the top, release 1.6, which repaired only what fails once the clock tree
+stands, release 1.5, which set the design-rule limits and added the
+capture mode, release 1.4, which added the four-profile derivative
+segrel_lir_p4, release 1.3, which gave both speed grades one pin plan,
+spare cells and ECO 1, release 1.2, which added the 900 ps grade, release
+1.1, which corrected the hand-off and the template of release 1.0, and
+release 1.0 follow as they were issued.
 
 
-1 Release 1.7
+1 Release 1.8
 =============
 
-1.1 Changes from 1.6
+1.1 Changes from 1.7
+--------------------
+
+The clocks and their periods, the port budgets, the design-rule limits,
+the outlines, the pin plans and ECO 1's patches are those of release 1.7.
+The changes of the release are listed below.
+
+===========================  ==================================================
+Change                       Reason
+===========================  ==================================================
+Ring reset state (RTL of     The table engine took the ring reset state from
+every configuration)         the reset synchronizer, which fell at the edge at
+                             which the node opened a request sampled at the
+                             second ring edge after ring_rst_n fell. The two
+                             synchronizers then decided whether the request
+                             acted, and in RTL simulation it never did. The
+                             state now comes from a ring node register that
+                             falls at the edge that clears the request
+                             (specification, section 5.2).
+Crossing entries             The capture entry of scheme other names the five
+                             ring node registers that the pin resets. The
+                             capture synchronizer entry into the core and
+                             capture's bound from ring_rst_n into core_clk
+                             went with their crossing.
+Interface document           The slot of a table command (5.2), the busy
+                             promise (3.2), completion edges (3.3), the
+                             counters' type and counting edge (4), bad
+                             numbers and the bank and raw fields (5.1), the
+                             reset figures (6.1 to 6.3) and the order of the
+                             check bits (2.4, 2.8).
+Skew stops                   The tree and global-route stages stop at the
+                             routed stop of 28.3 ps, since the tree's
+                             estimate did not foretell the routed skew.
+Hold padding at the tree     Keeps 30 ps of setup where it can, which brought
+                             the post-CTS correlation of the 1000 ps grade
+                             from -27.2 ps back within 25 ps.
+ECO round                    A clock cell that drives a pin over the slew
+                             limit is made the next size stronger.
+Testbench                    Writes at the first and second ring edges after
+                             ring_rst_n falls, a planted fault and two late
+                             synchronizers in the exact-rule check.
+Records                      Run 032, correlation record section 10, review
+                             entries DR-88 to DR-93.
+===========================  ==================================================
+
+Every mask set and every synthesized netlist changes, since each
+configuration has one more ring_clk flop (node_running), and the ring chain
+holds 145 flops. A chip that took the views of release 1.7 must take the
+GDS, netlist, SPEF, Liberty and SDC views of each configuration again. The
+capture SDC view no longer bounds ring_rst_n into core_clk. The LEF
+abstracts keep their outlines, pins and obstructions.
+
+1.2 Runs
+--------
+
+Run 032 (runs/032_release_1_8.rst) holds the mend, the trials of the
+flow's changes and the release run.
+
+1.3 Sign-off
+------------
+
+The release run started from a clean clone of commit 8ec07e1 with an empty
+build folder and the locked limits present. ``make signoff
+SIGNOFF_FLAGS=--record`` built and signed off both grades' bases, each ECO
+on its base and the derivative last, ran each configuration's project
+checks, records and the read-back of its views, renewed runs/signoff.csv
+and wrote the stage table, in 130 minutes. It ended MAKE SIGNOFF PASS for
+all five configurations, with nothing in ``signoff/pending``, and the
+sign-off command gave SIGNOFF PASS in each. ``signoff run ... --release``
+was not run for this release. The main figures are setup +53.7 ps (1000
+ps ECO), +39.0 ps (900 ps ECO) and +50.4 ps (derivative) at SS in func,
+hold +8.0, +7.5 and +7.8 ps at FF, core_clk skew with the macros 23.2, 26.3
+and 26.0 ps at SS, no data pin over 150 ps and no clock pin over 60 ps in
+any mode or corner, static IR drop 0.89%, 0.95% and 1.02%, and power 56.8,
+60.5 and 58.5 mW at the workload. The post-CTS figure lies -14.4, -6.2 and
+-16.9 ps from sign-off.
+
+1.4 Open items
+--------------
+
+Nothing stands in ``signoff/pending``. The items below are listed open.
+
+* ``signoff run ... --release`` and the release comparison against 1.7
+  were not run, and the flat trial was not repeated on the new layouts.
+* The 900 ps grade's SLVT share rose from 12.65% to 16.06% (cap 25%), and
+  its routed skew read 28.5 ps before its ECO stage made clock cells
+  stronger.
+* The 1000 ps grade's M2 and M4 C lie -8.1% and +7.6% from the values in
+  use, within the 10% of the RC correlation.
+* The insertion delay of core_clk changed by up to 37 ps (derivative, to
+  285.9 ps at SS), and the chip must take the new Liberty views.
+* The tree's hold padding with 30 ps of setup rests on trials of the tree
+  stage and one release run. A request sampled at E1 or E2 acts in func
+  mode, where the core period is under half the ring period; with both
+  clocks at 10 ns, as in capture, the request can be lost.
+* The items of release 1.7 (section 2.4) were not measured again, but for
+  the 900 ps grade's skew (now 26.3 ps), the derivative's setup (now
+  +50.4 ps) and the skew stops (now the routed stop at every stage).
+
+
+2 Release 1.7
+=============
+
+2.1 Changes from 1.6
 --------------------
 
 The function, the clocks and their periods, the port budgets, the design-
@@ -69,7 +173,7 @@ layouts and clock arrivals, and its SDC views. The LEF abstracts keep their
 outlines, pins and obstructions, and the names are those of release 1.6.
 It must also time hold as integration notes section 2.1 says.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -85,7 +189,7 @@ Run    Step
        with no project check pending, the release comparison with 1.6.
 =====  ==================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release run (run 031, runs/031_release_1_7.rst) started from a clean
@@ -117,7 +221,7 @@ func, hold +7.6, +7.1 and +8.7 ps at FF, core_clk skew with the macros
 power 56.9, 60.6 and 58.1 mW at the workload. The post-CTS figure lies
 -8.7, -6.2 and -14.4 ps from sign-off.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing stands in ``signoff/pending``. The items below are listed open.
@@ -143,14 +247,14 @@ Nothing stands in ``signoff/pending``. The items below are listed open.
 * The skew stops rest on one trial layout of each configuration. The
   routed stop (28.3 ps) lies 0.1 ps above the 900 ps grade's figure after
   its ECO stage.
-* The items of release 1.6 (section 2.4) stand, but for the derivative's
+* The items of release 1.6 (section 3.4) stand, but for the derivative's
   skew and the thin hold, now closed.
 
 
-2 Release 1.6
+3 Release 1.6
 =============
 
-2.1 Changes from 1.5
+3.1 Changes from 1.5
 --------------------
 
 The function, the clocks and their periods, the port budgets, the design-
@@ -200,7 +304,7 @@ whose arcs follow the new layouts, and its SDC views, whose port delays
 name other reference registers. The LEF abstracts keep their outlines,
 pins and obstructions, and the names are those of release 1.5.
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -216,7 +320,7 @@ Run    Step
        the release comparison with release 1.5.
 =====  ==================================================================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run (run 029, runs/029_release_1_6.rst) started from a clean
@@ -249,7 +353,7 @@ clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.95%
 and 1.02%, and power 56.9, 60.6 and 58.1 mW at the workload. The post-CTS
 figure lies -14.8, -8.0 and -13.5 ps from sign-off.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Only the item below stands in ``signoff/pending``.
@@ -282,15 +386,15 @@ The items below are listed open.
   stage and on a bad input by hand (make route-session-fail), not in CI.
 * The base's per-layer values were not refitted, since every layer lay
   within 6.0% (correlation record, section 8.4).
-* The items of release 1.5 (section 3.4) stand, but for the slack
+* The items of release 1.5 (section 4.4) stand, but for the slack
   correlation, now closed, and the floorplan check, which the whole make
   signoff of this release ran.
 
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Changes from 1.4
+4.1 Changes from 1.4
 --------------------
 
 The function, the clocks and their periods, the port budgets, the outlines
@@ -346,7 +450,7 @@ keep their outlines, pins and obstructions, but the derivative's macro is
 now segrel_lir_p4, so a chip that placed the derivative must take its new
 name in the netlist, the LEF, the Liberty and the GDS.
 
-3.2 Runs
+4.2 Runs
 --------
 
 The runs of the release are listed below.
@@ -361,7 +465,7 @@ Run    Step
        the release comparison with release 1.4.
 =====  ==================================================================
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release run (run 027, runs/027_release_1_5.rst) started from a clean
@@ -395,7 +499,7 @@ func, hold +10.0, +10.1 and +8.3 ps at FF, no data pin over 150 ps and no
 clock pin over 60 ps in any mode or corner, static IR drop 0.89%, 0.98%
 and 1.02%, and power 57.0, 60.6 and 58.5 mW at the workload.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Only the item below stands in ``signoff/pending``.
@@ -424,14 +528,14 @@ The items below are listed open.
   model none for the resets, since func gives them no hold check.
 * The derivative's SPEF is renamed by a one-line change and checked by that
   count, not by a proof.
-* The items of release 1.4 (section 4.4) stand, but for the derivative's
+* The items of release 1.4 (section 5.4) stand, but for the derivative's
   tree-cell distance, now 30 um after a miss at 40 um (runs/026).
 
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Changes from 1.3
+5.1 Changes from 1.3
 --------------------
 
 The derivative takes the released function, with ECO 1's merge rule, at
@@ -476,7 +580,7 @@ about 2.7 mW on each macro's clock pin and the derivative has two macros
 more. The specification (section 10.5) gives the breakdown, which rests on
 the macros' typical-only views.
 
-4.2 Runs
+5.2 Runs
 --------
 
 The runs of the derivative are listed below.
@@ -496,7 +600,7 @@ Run    Step
 025    Release run from a clean clone: all five configurations signed off.
 =====  ==================================================================
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The release run (run 025, runs/025_release_1_4.rst) started from a clean
@@ -526,7 +630,7 @@ SS, static IR drop 1.02%, power 57.9 mW at the workload, SLVT share 7.17%,
 the RC correlation within 6.6% (M7) on its own values and the post-CTS
 slack +4.3 ps from sign-off. The README gives the targets table.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is open at the sign-off, so ``signoff/pending`` holds no row. The
@@ -600,10 +704,10 @@ The items of release 1.3 below stand.
   lists none in the present testbench.
 
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Changes from 1.2
+6.1 Changes from 1.2
 --------------------
 
 Release 1.3 holds each grade in two configurations: the base, rebuilt from
@@ -646,7 +750,7 @@ Views                        views/eco1/ and views/900ps/eco1/ for the ECO'd
                              abstract (``make abstract-check``).
 ===========================  ==================================================
 
-5.2 Base 1.3 and ECO 1
+6.2 Base 1.3 and ECO 1
 ----------------------
 
 The runs of the release are listed below.
@@ -669,10 +773,10 @@ Run    Step
 =====  ==================================================================
 
 Both grades gained setup margin against release 1.2 and lost hold margin,
-as listed in section 5.3. ECO 1 moved no figure of its base by more than
+as listed in section 6.3. ECO 1 moved no figure of its base by more than
 0.6 ps but the worst path into GATHER.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The release run (run 018, runs/018_release_1_3.rst) started from a clean
@@ -711,7 +815,7 @@ SLVT share                             4.13 to 9.88%        5.98 to 14.90%
 Post-CTS slack against sign-off        -17.3 to -21.4 ps    +0.9 to -12.3 ps
 =====================================  ===================  ===================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -729,13 +833,13 @@ items below are listed open in the README.
   give a silent wrong hit, as specified.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes.
-* The open items of release 1.1 (section 7.3) stand.
+* The open items of release 1.1 (section 8.3) stand.
 
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Changes from 1.1
+7.1 Changes from 1.1
 --------------------
 
 Release 1.2 holds the block in two speed grades, 1000 ps (the main grade,
@@ -770,7 +874,7 @@ CI                           CI also places the 900 ps grade and runs its
                              early sign-off, 13 steps in about 10 minutes.
 ===========================  ==================================================
 
-6.2 Closure of the 900 ps grade
+7.2 Closure of the 900 ps grade
 -------------------------------
 
 The grade's closure went in four runs, listed below.
@@ -798,7 +902,7 @@ retiming was needed, and no item is listed in signoff/pending. The
 grid and shift bound before the release run. Every check passed but the
 record, which still held release 1.1's figures until run 015 renewed them.
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 The release run (run 015, runs/015_release.rst) started from a clean clone
@@ -835,7 +939,7 @@ The 1000 ps grade lost setup margin against release 1.1 (+63.1 ps). The
 loss came with the shift bound at both grades, which moved its placement
 (runs/014). Its hold slack rose from +5.8 ps to +11.0 ps.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -846,14 +950,14 @@ items below are listed open in the README.
 * About 220 nets of each grade still detour round the attribute macro
   stacks on the global routes, and the routing stage's repair sizes their
   drivers.
-* The open items of release 1.1 (section 7.3) stand, but for the hold
+* The open items of release 1.1 (section 8.3) stand, but for the hold
   slack, which is now +11.0 ps and +10.0 ps.
 
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Changes from 1.0
+8.1 Changes from 1.0
 --------------------
 
 The RTL is unchanged, frozen at commit adb6ce5. The changes below come from
@@ -892,7 +996,7 @@ clock skew at SS from 22.1 ps to 23.5 ps. The workload power stayed at
 56.7 mW. The Liberty views carry the new timing, while the LEF abstract and
 the SDC views are unchanged.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release run (run 011, runs/011_release.rst) started from a clean clone
@@ -912,9 +1016,9 @@ verdict lines are below.
 The main figures are those of run 010 on the same layout: setup +63.1 ps at
 SS, hold +5.8 ps at FF, skew with the macros 23.5 ps at SS, static IR drop
 0.88% and workload power 56.7 mW. The README gives the targets table. What
-release 1.0 left unchecked (section 8.3) stays unchecked.
+release 1.0 left unchecked (section 9.3) stays unchecked.
 
-7.3 Open items
+8.3 Open items
 --------------
 
 Nothing is open at the sign-off, so there is no ``signoff/pending``. The
@@ -932,7 +1036,7 @@ items below are listed open in the README.
 * Hold slack at FF is +5.8 ps, against +9.3 ps in 1.0.
 
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 hands the logical-interface resolver ``segrel_lir`` to chip
@@ -941,7 +1045,7 @@ that the other pipeline blocks take as their template and the correlation
 record of its margins and wire models.
 
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The release holds the items below, all at the commit of its sign-off run.
@@ -964,7 +1068,7 @@ Run records                         runs/
 ==================================  ==========================================
 
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release run (run 009, runs/009_release.rst) started from a clean clone
@@ -984,7 +1088,7 @@ SS, hold +9.3 ps at FF, skew with the macros 22.1 ps at SS, static IR drop
 1.06% and workload power 56.7 mW. The README gives the targets table.
 
 
-8.3 Not checked
+9.3 Not checked
 ---------------
 
 The checks below were not made, for the reasons given.
@@ -1006,7 +1110,7 @@ The checks below were not made, for the reasons given.
 * Spacing across the block's boundary to the chip's own cells and wires.
 
 
-8.4 Open items
+9.4 Open items
 --------------
 
 Nothing was open at the sign-off, so there was no ``signoff/pending``. The

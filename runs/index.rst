@@ -126,6 +126,18 @@ Run    Commit    Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC
                  PASS, five
                  configurations,
                  derivative
+032    8ec07e1   Release, sign-off    +53.7       0      +8.0      0         0      4,787.5      032_release_1_8.rst
+                 PASS, five
+                 configurations,
+                 1000 ps ECO
+032    8ec07e1   Release, sign-off    +39.0       0      +7.5      0         0      4,940.1      032_release_1_8.rst
+                 PASS, five
+                 configurations,
+                 900 ps ECO
+032    8ec07e1   Release, sign-off    +50.4       0      +7.8      0         0      4,080.2      032_release_1_8.rst
+                 PASS, five
+                 configurations,
+                 derivative
 =====  ========  ===================  ==========  =====  ========  ========  =====  ===========  ========================
 
 Run 003 passed the sign-off command but missed five of the project's own
@@ -193,3 +205,8 @@ least setup and hold of the five. Run 031 is the release run of 1.7, from a
 clean clone with an empty build folder: make signoff passed in all five
 configurations with no project check pending. Its grade rows give each
 grade's ECO.
+Run 032 mends the ring reset's handshake in the RTL, changes the tree's
+skew stop and hold padding and the ECO round's clock driver repair for the
+new layouts, and is the release run of 1.8 from a clean clone with an empty
+build folder: make signoff passed in all five configurations with no
+project check pending. Its grade rows give each grade's ECO.
