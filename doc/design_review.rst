@@ -559,10 +559,10 @@ DR-78  Padding hold at the tree to the         Serious   Clock routing fixed fir
        its setup: 16 ps at the tree took it              to 8 ps, and the ECO stage pads the   buffers of each step in the
        from +23.6 to +1.3 ps in run 028                  few ends under the routed floor       changes reports
 DR-79  A refit after the margins were set      Serious   In order: routing trials, RC check    runs/030; the RC correlation of
-       would invalidate them: a clock rule               of M2 to M7 on the trial layouts (all every configuration in run 031
-       changes the signal routing on M6, and             within 7.9%, no refit), clock fit,
-       the 900 ps ECO's M7 already read 6.2%             then stops and margins, then the
-                                                         rebuild
+       would invalidate them: a clock rule               of M2 to M7 on the trial layouts      every configuration in run 031
+       changes the signal routing on M6, and             (all within 7.9%, no refit), clock
+       the 900 ps ECO's M7 already read 6.2%             fit, then stops and margins, then
+                                                         the rebuild
 DR-80  ECO 1 can neither pad hold nor mend     Serious   Each base keeps room for its ECO in   The ECO configurations' hold and
        skew, yet moved skew by up to 1.4 ps              both figures (1.4 ps of skew in the   clock-tree checks in run 031;
        and hold by 0.1 ps in run 029                     stops, 0.6 ps of hold in the routed   eco-wiring
