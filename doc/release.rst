@@ -92,7 +92,9 @@ checks, records and the read-back of its views, renewed runs/signoff.csv
 and wrote the stage table, in 130 minutes. It ended MAKE SIGNOFF PASS for
 all five configurations, with nothing in ``signoff/pending``, and the
 sign-off command gave SIGNOFF PASS in each. ``signoff run ... --release``
-was not run for this release. The main figures are setup +53.7 ps (1000
+then gave SIGNOFF PASS on both ECO configurations (32 passed; not
+applicable: antenna, levels), and was not run on the bases or the
+derivative. The main figures are setup +53.7 ps (1000
 ps ECO), +39.0 ps (900 ps ECO) and +50.4 ps (derivative) at SS in func,
 hold +8.0, +7.5 and +7.8 ps at FF, core_clk skew with the macros 23.2, 26.3
 and 26.0 ps at SS, no data pin over 150 ps and no clock pin over 60 ps in
@@ -105,8 +107,9 @@ any mode or corner, static IR drop 0.89%, 0.95% and 1.02%, and power 56.8,
 
 Nothing stands in ``signoff/pending``. The items below are listed open.
 
-* ``signoff run ... --release`` and the release comparison against 1.7
-  were not run, and the flat trial was not repeated on the new layouts.
+* ``signoff run ... --release`` ran on the two ECO configurations alone,
+  the release comparison against 1.7 was not run, and the flat trial was
+  not repeated on the new layouts.
 * The 900 ps grade's SLVT share rose from 12.65% to 16.06% (cap 25%), and
   its routed skew read 28.5 ps before its ECO stage made clock cells
   stronger.

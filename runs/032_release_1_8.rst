@@ -200,9 +200,17 @@ derivative).
 Not checked
 ===========
 
-``signoff run ... --release`` was not run for this release, and no
-release comparison was made, because release 1.7's build is not on this
-machine. The flat trial (``make flat-trial``) was not run on the new
+``signoff run CONFIG -j 8 --release`` ran after the release run on the
+two ECO configurations alone, in 994 s and 1,025 s, and gave the lines
+below. It was not run on the bases or the derivative. No release
+comparison was made, because release 1.7's build is not on this machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS segrel_lir_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS segrel_lir_900ps_eco1: 32 passed; not applicable: antenna, levels
+
+ The flat trial (``make flat-trial``) was not run on the new
 layouts, so the 6.8 ps hold allowance rests on run 030's trial. The ECO
 configurations' figures come from the release run alone. The tree stage's
 hold padding with 20 and 30 ps of setup was tried at the tree only; the

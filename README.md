@@ -60,7 +60,8 @@ folder and the locked limits present. `make signoff SIGNOFF_FLAGS=--record`
 built and signed off all five configurations and ran every project check
 on each layout, in 130 minutes, and gave **MAKE SIGNOFF PASS: 5
 configurations** with nothing in `signoff/pending`, each with **SIGNOFF
-PASS** from the sign-off command. The figures above are that run's
+PASS** from the sign-off command. `signoff run ... --release` then gave
+**SIGNOFF PASS** on both ECO configurations. The figures above are that run's
 ([doc/release.rst](doc/release.rst), section 1.3).
 
 Closed in release 1.8: a write or table command that the ring node takes at
@@ -81,9 +82,10 @@ repair in the ECO round (runs/032).
 
 Open or left alone:
 
-- `signoff run ... --release` and the release comparison against 1.7 were
-  not run for this release, and the flat trial was not repeated on its
-  layouts (the 6.8 ps allowance rests on release 1.7's trial).
+- `signoff run ... --release` ran on the two ECO configurations alone, not
+  on the bases or the derivative. The release comparison against 1.7 was
+  not run, and the flat trial was not repeated on the new layouts (the
+  6.8 ps allowance rests on release 1.7's trial).
 - The 900 ps grade's SLVT share rose to 16.06% (cap 25%), and its routed
   skew read 28.5 ps before its ECO stage made clock cells stronger.
 - The 1000 ps grade's M2 and M4 C lie -8.2% and +7.5% from the values in
